@@ -167,7 +167,7 @@ def test_octants():
     good = acq_model.AcqEngine(payload, flat).search(capture, 0, 0, 1, 1)
     faulty = acq_model.AcqEngine(payload, flat)
     for k in (256, 768):
-        faulty.twiddles[0][k] = 32768 if k == 256 else -32768
+        faulty.twiddles[0][k] = 32768
         faulty.twiddles[1][k] = 0
     bad = faulty.search(capture, 0, 0, 1, 1)
     changed = np.count_nonzero(good.grid != bad.grid)
