@@ -389,9 +389,9 @@ Address Name            Bits   Reset    Function
 ======= =============== ====== ======== ======================================
 0       CAPTURE_CTRL    0      0        1 lets the capture writer fill buffers
 1       EXCLUSION       10:0   2        half-width ``W`` of the runner-up window
-2       IFFT_SCALE      10:0   0x155    bit ``s`` halves stage ``s`` of the
+2       IFFT_SCALE      10:0   0x554    bit ``s`` halves stage ``s`` of the
                                         inverse transform
-3       THRESHOLD       7:0    0x40     monitor flag threshold, unsigned 4.4
+3       THRESHOLD       7:0    0x80     monitor flag threshold, unsigned 4.4
 ======= =============== ====== ======== ======================================
 
 8. Sample port and captures

@@ -265,7 +265,7 @@ def monitor_case(root):
     code = acq_model.code_payload(codes.replica("gps", 7))[0]
     write_case(root, "monitor",
                "Gaussian noise and a CW interferer at +300 kHz (bin 300) 9 dB below the "
-               "noise, monitored over 2 blocks with the reset THRESHOLD of 4.0. The code "
+               "noise, monitored over 2 blocks with the reset THRESHOLD of 8.0. The code "
                "spectrum file holds GPS PRN 7 and is not used by the run.",
                capture, twiddle, code, registers, acq_model.OPCODE_MONITOR,
                (2,), result.words, result.grid)

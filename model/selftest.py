@@ -87,8 +87,8 @@ def test_monitor():
     for blocks in (1, 2, 4):
         noise_only = signals.capture(302 + blocks, noise=1.0)
         counts.append(acq_model.AcqEngine().monitor(noise_only, blocks).words[1])
-    record("monitor noise flags", counts[2] <= 2,
-           "THRESHOLD 4.0 flags %d, %d and %d noise bins with 1, 2 and 4 blocks" % tuple(counts))
+    record("monitor noise flags", max(counts) <= 2,
+           "THRESHOLD 8.0 flags %d, %d and %d noise bins with 1, 2 and 4 blocks" % tuple(counts))
 
 
 # ----------------------------------------------------------------------------
@@ -231,7 +231,7 @@ def test_headroom():
     result = acq_model.AcqEngine(code_words=code).search(capture, 0, 0, 1, 1)
     amplitude = np.sqrt(result.words[2])
     record("full-scale signal", amplitude < 32767 and result.delay == 100,
-           "peak |y| %.0f of 32,767 with IFFT_SCALE 0x155" % amplitude)
+           "peak |y| %.0f of 32,767 with IFFT_SCALE 0x554" % amplitude)
 
 
 # ----------------------------------------------------------------------------
