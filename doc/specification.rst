@@ -1,0 +1,505 @@
+..
+   ==========================================================================
+   specification.rst : design specification of acq_engine
+   ==========================================================================
+
+=====================================================
+SAPELO-ACQ acquisition engine: design specification
+=====================================================
+
+1. Description
+==============
+
+The ``acq_engine`` block is the FFT acquisition engine of a GNSS receiver for
+timing and industrial positioning, built in IHP SG13G2 between the digital
+front end and the tracking channels. It finds the code delay and carrier
+frequency of a GPS L1 C/A, BeiDou B1I or GLONASS L1 signal in a 4 ms capture
+of 2-bit I/Q samples. Its ports, packets, registers and arithmetic are given
+in "SAPELO-ACQ acquisition engine: interface", cited below as the interface
+specification, and are not repeated here.
+
+1.1 Acquisition method
+----------------------
+
+The codes of the three signals repeat each millisecond, and a 1 ms block of
+2,048 samples holds one whole code period. A circular correlation over the
+block then gives the correlation at all 2,048 delays at once, and the engine
+computes it in the frequency domain. For each Doppler bin a carrier NCO wipes
+the block, a 2,048-point FFT transforms it, the result is multiplied by the
+conjugate code spectrum, and an inverse FFT returns the correlation by delay.
+The squared magnitudes add into a 32-bit grid of 2,048 delays over one to
+four blocks. After the last block of a bin the peak finder records the best
+delay and its ratio to the runner-up, and the search reports the best bin.
+
+The engine does not know which signal it searches. The processor loads the
+code spectrum of one satellite and chooses the frequency word of each bin,
+which holds the whole carrier offset at the sample port. The same hardware
+therefore serves the three systems. Samples cross from the front-end clock
+through a small FIFO into a store of two captures, one filling while the
+other is searched.
+
+1.2 Search and monitor modes
+----------------------------
+
+In search mode the engine runs the correlation over the bins and blocks that
+the SEARCH command names. The peak search reads a finished grid while the
+next bin is transformed, and has until that bin's magnitude phase, more than
+13,000 cycles later, to finish. In monitor mode the engine adds the power of
+each forward result of unwiped blocks into the grid by frequency bin, and
+flags the bins above a programmed multiple of the mean power.
+
+1.3 Sizing and cycle budget
+---------------------------
+
+The size of the datapath is set by the parameter ``NUM_BUTTERFLIES`` of the
+top level. Two butterflies are planned and one is accepted. Cells are counted
+at the first synthesis, and the parameter is then set to come nearest the
+planned cell count of section 6.1.
+
+Each butterfly reads two points a cycle from the FFT banks, and the load
+phase wipes four samples a cycle whatever the number of butterflies. Each
+phase waits for the last write of the one before it, which costs one
+pipeline fill. The fill is counted at the loop limit of section 4.2, and the
+budget holds even if the placed loop needs its tenth cycle. The cycles for
+one Doppler bin of one block are derived in the table below.
+
+============ ================================== ================= =================
+Phase        Work                               Two butterflies   One butterfly
+============ ================================== ================= =================
+Load         2,048 samples wiped, four a cycle  512 + 10          512 + 10
+Forward FFT  11 stages of 1,024 butterflies     11 x (512 + 10)   11 x (1,024 + 10)
+Product      2,048 complex products             1,024 + 10        2,048 + 10
+Inverse FFT  11 stages of 1,024 butterflies     11 x (512 + 10)   11 x (1,024 + 10)
+Magnitude    2,048 squared magnitudes           512 + 10          1,024 + 10
+Total                                           13,562            26,362
+Budget                                          14,336            27,648
+Margin                                          774 (5.4%)        1,286 (4.7%)
+============ ================================== ================= =================
+
+2. Clocks, resets and modes
+===========================
+
+2.1 Clocks
+----------
+
+The timing constraints define the four clocks in the table below. The names
+are fixed because the sign-off limits refer to them. The functional clocks
+are those of interface specification 3.1.
+
+=============== ======== ====== ============ ==================================
+Clock           Port     Mode   Frequency    Registers
+=============== ======== ====== ============ ==================================
+clk_acq         clk_acq  func   116.736 MHz  all but the sample input stage
+clk_fe          clk_fe   func   16.384 MHz   sample input stage, FIFO write side
+clk_shift_acq   clk_acq  shift  20 MHz       scan chains 0 to 6
+clk_shift_fe    clk_fe   shift  20 MHz       scan chain 7
+=============== ======== ====== ============ ==================================
+
+The functional clocks are asynchronous. The only crossings are the sample
+FIFO, whose Gray-coded pointers pass through ``sync_2ff`` synchronizers, and
+the reset handshake of section 2.2. Each FIFO entry holds a sample and its
+32-bit sample count (interface specification 8.2). The count numbers dropped
+and lost samples too, and each search result carries the count of its
+capture's first sample. The processor thus knows when a capture started,
+even after an overrun.
+
+Two shift clocks are defined because each tree has a different insertion
+delay and the registers on a port path are timed against the mean arrival of their
+own clock. One shift clock on both ports would hold the ``clk_fe`` chain's
+port registers to the mean of the much larger ``clk_acq`` tree.
+
+2.2 Resets
+----------
+
+Each domain has an active-low reset, asserted asynchronously and
+released through a two-flop reset synchronizer (``reset_sync``). The effects
+of each reset and the minimum lengths are given in interface specification
+3.2.
+
+A reset of either domain must clear both sides of the sample FIFO. A short
+``rst_acq_n`` pulse can fall between two ``clk_fe`` edges, and clearing one
+side alone would leave the write pointer ahead of a restarted read pointer,
+so the next capture would begin with stale samples. Clearing the other side
+asynchronously would let its clock see a half-cleared pointer pair. Each
+reset therefore sets a request that is synchronized into the other domain
+and answered by an acknowledge. Both pointers and their synchronized copies
+stay clear, and neither side moves, until each side has seen the reset and
+the acknowledge has returned. Because the request outlives the reset, a
+pulse shorter than the other clock's period is not lost.
+
+2.3 Modes and scan
+------------------
+
+The block is timed in the two modes of the table below.
+
+====== =========== ========= ================================
+Mode   test_mode   scan_en   Clocks
+====== =========== ========= ================================
+func   0           0         clk_acq, clk_fe
+shift  1           1         clk_shift_acq, clk_shift_fe
+====== =========== ========= ================================
+
+The design has full scan in eight chains. Chains 0 to 6 hold the ``clk_acq``
+registers and chain 7 the ``clk_fe`` registers. No chain mixes domains.
+Clock gates are ``sg13g2_slgcp_1`` cells behind the ``clock_gate`` wrapper,
+with their test enable on ``scan_en``. In test mode the reset synchronizers
+are bypassed, which gives the tester direct control of the resets.
+The macros are outside the chains and are tested by BIST (section 3.4).
+
+3. Memories
+===========
+
+3.1 Macros
+----------
+
+The sixteen macros are taken from the kit, each behind a wrapper named after its
+shape (``sram_2p_512x32`` and so on). They are listed in the table below.
+
+=============== ================================= =============== ================================ ===============
+Instances       Kit macro                         Size (um)       Contents                         Ports used
+=============== ================================= =============== ================================ ===============
+CAP0 to CAP3    RM_IHPSG13_1P_512x32_c2_bm_bist   416.64 x 191.34 two captures, 8 samples a word   one
+FFT0 to FFT3    RM_IHPSG13_2P_512x32_c2_bm_bist   685.49 x 219.77 2,048 points of 16-bit I and Q   A read, B write
+TW0, TW1        RM_IHPSG13_1P_256x32_c2_bm_bist   416.64 x 118.78 twiddle table, one per butterfly one
+CS0, CS1        RM_IHPSG13_1P_512x64_c2_bm_bist   784.48 x 191.34 conjugate code spectrum          one
+GRID0 to GRID3  RM_IHPSG13_2P_512x32_c2_bm_bist   685.49 x 219.77 2,048 grid values of 32 bits     A read, B write
+=============== ================================= =============== ================================ ===============
+
+3.2 Macro timing and use
+------------------------
+
+Three properties of these macros shape the design.
+
+* The read access at the slow corner is 6.4 to 6.9 ns for the 512-word
+  macros (about 5.4 ns for the twiddle macros). Each data output is
+  registered by flip-flops at the macro's pins with no logic in between, and
+  the macro clocks are taken early by useful skew (section 5.1).
+* The inputs have a negative setup and a hold of up to about 1.05 ns at the
+  slow corner at realistic slews, which leaves about 5 ns of spare setup.
+* A two-port macro has no conflict handling. A read and a write of one
+  address in one cycle must not be scheduled (section 4.4).
+
+The ``*_DLY`` pins are tied to 1. No access is allowed in the cycle before or
+after a change of ``*_BIST_EN``, and the memory enables are held low for two
+cycles around each change. Each ``*_BIST_CLK`` pin is on the clock net of its
+port's ``*_CLK`` pin, so that the Liberty read arcs also cover BIST reads.
+
+3.3 Twiddle table
+-----------------
+
+A 2,048-point transform needs the twiddles for k = 0 to 1,023, and the closed
+first octant holds 257 angles (k = 0 to 256). Each table therefore holds
+k = 1 to 256 in its 256 words, the 45 degree entry included. At k = 0 the
+twiddle is exactly 1, which has no 16-bit code, and the multiplier is
+bypassed. The octant logic maps the other values of k onto the table with swaps
+and sign changes, as interface specification 10.3 gives. Each butterfly
+reads a separate copy in each cycle of a transform stage.
+
+3.4 Memory BIST
+---------------
+
+Memory BIST runs March C- on all sixteen macros through their BIST ports
+(interface specification 11). A central sequencer broadcasts the address,
+the data pattern and the operation, and a comparator at each macro port
+returns one fail bit. The requests refused around BIST are listed in
+interface specification 9.
+
+4. Units and pipeline
+=====================
+
+4.1 Units
+---------
+
+The RTL has one module per file. The units are listed in the table below,
+hardest first, followed by the datapath level and the wrappers.
+
+===================== ==========================================================
+Module                Function
+===================== ==========================================================
+fft_sequencer         phase and stage schedule, in-place addresses, bank map
+butterfly             four 16x16 multipliers shared by butterfly, product and
+                      two squared magnitudes, with pre-adder and post-adder
+bank_crossbar         read and write crossbars between FFT banks and butterflies
+twiddle_table         octant mapping of the eighth-wave table
+grid_accumulator      read-add-write of four grid values a cycle
+carrier_nco           32-bit phase accumulator and wipe of four samples a cycle
+capture_buffer        sample packing, the two captures, dropped-sample count
+code_spectrum         load by packet and read for the product
+peak_finder           best delay, runner-up outside the exclusion window, ratio
+interference_monitor  mean of the power spectrum and flags above a multiple
+packet_rx, packet_tx  framing, error answers and response order
+control               registers, search sequencer, result words
+mbist                 March sequencer, with ``mbist_compare`` at each port
+sample_fifo           clock crossing of samples and counts, reset handshake
+search_core           transform, correlation and grid datapath
+wrappers              ``sram_*``, ``clock_gate``, ``sync_2ff`` and ``reset_sync``
+===================== ==========================================================
+
+4.2 Butterfly loop
+------------------
+
+A decimation-in-frequency butterfly subtracts before it multiplies, and a
+decimation-in-time butterfly multiplies before it adds. The butterfly has a
+pre-adder, which forms and halves a + b and a - b so that the multiplier
+operands stay at 16 bits, and a post-adder with rounding and saturation for
+the inverse. Each adder is bypassed in the phases that do not use it.
+
+The in-place stage schedule limits the loop to 10 cycles from read to write.
+It is planned at 9, with the stages in the table below.
+
+======= ============================================================
+Cycle   Stage
+======= ============================================================
+0       address and enables registered at the bank's pins, read
+1       macro access, data captured at the bank's pins
+2       read crossbar and transport to the butterfly
+3       pre-add and halving (forward transform)
+4, 5    multiplier partial products and sum
+6       post-add, rounding and saturation
+7       write crossbar and transport to the bank
+8       data and address registered at the bank's pins, write
+======= ============================================================
+
+4.3 Grid loop
+-------------
+
+The read-add-write of the grid is limited to 6 cycles and is planned at 4
+(address registered at the pins, access and capture, saturating add, write).
+The first block of a bin writes the power without reading.
+
+4.4 Bank map and bit order
+--------------------------
+
+The bank of a point is a fixed linear function of its 11 address bits over
+GF(2). In each stage the two points of a butterfly differ in one address
+bit, and the sequencer pairs the two butterflies of a cycle on a second bit
+that the bank function maps to another nonzero value. The four points then
+fall in four banks. In the load and magnitude phases the four points of a
+cycle are consecutive and also fall in four banks. Writes repeat the pattern
+nine cycles later on port B, and four reads and four writes a cycle meet no
+bank conflict. Each address is read once and written once in a stage, and a
+stage starts after the last write of the one before. No read and write of
+one address can therefore meet in a cycle.
+
+The grid bank of a value is the exclusive OR of the two low and the two high
+bits of its index. Four consecutive delays therefore fall in four banks, and
+so do the four bins that four consecutive forward results fill in monitor
+mode, whose indexes differ only in the two high bits.
+
+The forward transform is a decimation in frequency, which leaves the spectrum
+in bit-reversed order. The inverse is a decimation in time, which takes
+bit-reversed input and leaves the delays in natural order. The code spectrum
+is therefore stored bit-reversed (interface specification 5.3), the product
+runs in memory order, and no reordering pass is needed.
+
+5. Timing budgets
+=================
+
+5.1 SRAM read path
+------------------
+
+The tightest budget is the read path from a macro's clock pin to the
+flip-flop at its data pin. Its slack at the slow corner, before clock skew,
+is derived in the table below.
+
+============================================ ==========
+Item                                         Time (ns)
+============================================ ==========
+clk_acq period                               8.566
+read access, worst slew and load             - 6.900
+late derate of 5% on the access              - 0.345
+setup uncertainty                            - 0.250
+setup of the scan flip-flop at the pin       - 0.30
+slack before clock skew                      about 0.77
+============================================ ==========
+
+The macro clock is taken early by useful skew, which adds to this slack.
+The same skew shortens the hold requirement of the macro inputs and is paid
+for from their spare setup (section 3.2).
+
+5.2 Port budgets
+----------------
+
+Port budgets count from the mean clock arrival at the registers. The time
+left inside the block after the outside delay and the setup uncertainty is
+given in the table below.
+
+================================ ========== ============== ================
+Ports                            Clock      Outside delay  Left inside
+================================ ========== ============== ================
+cmd_* and rsp_*, inputs          clk_acq    3.7 ns         4.6 ns
+cmd_* and rsp_*, outputs         clk_acq    3.7 ns         4.6 ns
+fe_i, fe_q, fe_valid             clk_fe     30 ns          30.8 ns
+test ports                       own clock  half period    half period
+================================ ========== ============== ================
+
+Link inputs go straight into flip-flops near the west edge, and link outputs
+come straight from flip-flops. The inside part of a port path is thus a
+flip-flop, a buffer and a short wire.
+
+5.3 Clock crossing and resets
+-----------------------------
+
+Each path between the two functional clocks is held to a maximum delay of
+one ``clk_acq`` period, with clock latency ignored and no hold check. The
+bits of a Gray pointer then arrive less than a cycle apart, and a FIFO entry
+settles before the pointer that announces it. Clock groups and false paths
+are not used there, since either would remove this bound. Each reset input is
+bounded to half a period of its own clock, and its removal check is dropped
+because the release passes through a synchronizer.
+
+6. Floorplan
+============
+
+6.1 Outline and core
+--------------------
+
+The outline is a rectangle four times as long as it is tall, set by the
+front end to the south and the tracking channels to the north. It starts at
+52% utilization, counting macros and cells against the core area, and is
+fixed at RTL freeze from the measured placed area. The planned core is
+derived in the table below.
+
+============================================= ======================================
+Item                                          Value
+============================================= ======================================
+Macro area, 16 macros                         1.923 mm2
+Cell area, 31,000 cells at about 16 um2       about 0.50 mm2
+Macro and cell area                           about 2.42 mm2
+Core area at 52% utilization                  about 4.66 mm2
+Core at four to one                           4,320 x 1,080 um
+Height of the two macro rows                  440 um
+Band between the rows                         640 um
+Measured area and utilization                 to be fixed at RTL freeze from the
+                                              first placed area
+============================================= ======================================
+
+6.2 Macro rows and band
+-----------------------
+
+The twelve datapath macros stand in two rows along the long edges, pins
+facing the central band. The kit's macros have their pins on the south edge,
+so the north row is placed as drawn and the south row mirrored. Each row
+holds 3,943 um of macros, which leaves about 377 um for gaps and the east
+end. The capture buffer stands in the band at the west end as a back-to-back
+pair of pairs, CAP0 and CAP1 facing north and CAP2 and CAP3 facing south.
+The planned placement is given in the table below, with x measured from the
+west edge of the core.
+
+=============== ================== ================================================ ==================
+x (um)          North row          Band                                             South row
+=============== ================== ================================================ ==================
+0 to 850        CS0                command and response logic, control, BIST        CS1
+                                   sequencer, CAP0 to CAP3, sample FIFO
+850 to 2,700    FFT0, TW0, FFT1    NCO, crossbars, sequencer, butterfly 0 in the    FFT2, TW1, FFT3
+                                   north half, butterfly 1 in the south half
+2,700 to 4,320  GRID0, GRID1       grid accumulators, peak finder, monitor          GRID2, GRID3
+=============== ================== ================================================ ==================
+
+6.3 Edges and layers
+--------------------
+
+The sample port and its clock and reset (seven pins) are on the south edge,
+in a gap left in the south row between CS1 and FFT2, beside the sample FIFO.
+The packet links, the main clock and reset, and the test ports (93 pins) are
+on the west edge within the height of the band, a pitch of about 6.9 um.
+
+The use of the layers is given in the table below.
+
+=========== ============ ==================================================
+Layer       Direction    Use
+=========== ============ ==================================================
+Metal1      horizontal   signals, cell supply rails
+Metal2      vertical     signals
+Metal3      horizontal   signals
+Metal4      vertical     signals
+Metal5      horizontal   signals, power straps
+TopMetal1   vertical     power straps and supply taps
+TopMetal2                left empty for the chip
+=========== ============ ==================================================
+
+The macros block Metal1 to Metal4, which hold the only vertical signal layers.
+No signal can therefore cross a macro row from north to south, which is why
+the west-edge pins lie within the band and the sample port needs a gap.
+
+6.4 Congestion risk
+-------------------
+
+The channels above and below the capture cluster, about 120 um each, carry
+the pins of the cluster and the traffic between the west edge and the rest of
+the band. They are the first congestion risk. If global routing overflows
+there, the cluster moves to the east end of the band.
+
+7. Power grid and IR drop
+=========================
+
+7.1 Grid
+--------
+
+The grid uses the layers and straps in the table below. The stock grid of the
+platform is not used, because it takes TopMetal2.
+
+=========== ============ ========= ================ ================================================
+Layer       Direction    Width     Pitch per net    Connection
+=========== ============ ========= ================ ================================================
+Metal1      horizontal   rail      cell row         cell supply pins
+Metal5      horizontal   5 um      50 um            TopMetal1 above, macro supply stripes below
+TopMetal1   vertical     10 um     100 um           Metal1 rails by via stacks, Metal5, supply taps
+=========== ============ ========= ================ ================================================
+
+The block is fed at five taps per rail on TopMetal1, on the long centerline
+of the core at 1/10, 3/10, 1/2, 7/10 and 9/10 of its width. On the planned
+core these are x = 432, 1,296, 2,160, 3,024 and 3,888 um at y = 540 um.
+Each tap sits on the TopMetal1 strap of its net nearest that point. These
+taps are the only sources given to the IR analysis.
+
+7.2 Load and limits
+-------------------
+
+The power virus is expected near 80 mW (about 65 mA, or 13 mA a tap per
+rail), since the four FFT banks alone take about 310 pJ a cycle. Static drop
+is linear in the load, and the per-rail limits at 1.25 times the virus power
+scale to the virus power itself as the table below shows.
+
+=================================== ==================== ====================
+Limit                               At 1.25 x virus      At virus power
+=================================== ==================== ====================
+Static drop, anywhere               2% (24 mV)           1.6% (19.2 mV)
+Drop at clock buffers and gates     1.5% (18 mV)         1.2% (14.4 mV)
+=================================== ==================== ====================
+
+A resistive estimate of this grid gives 4 to 7 mV at 1.25 times the virus
+power. The drop depends mainly on the Metal5 width. Straps of 2 um would
+reach about 21 mV in the FFT region, and the straps are therefore not
+narrowed to free crossbar tracks. The hot spot is where the FFT banks meet the butterflies,
+and there any added Metal5 strap takes a track from the crossbar.
+
+7.3 Virus run and ECO
+---------------------
+
+The virus is a testbench run that repeats search passes on full-scale random
+samples while the next capture fills, and accesses each macro in each cycle
+that it can. Its switching activity gives the power map for the static IR
+analysis of the routed design. Hot spots are cleared as an ECO on the routed
+database, by added straps and vias and by spreading clock buffers. The frozen
+RTL and scripts stay unchanged, the ECO has a separate sign-off run under the
+same limits, and setup and hold must still close after it.
+
+8. Flow and sign-off
+====================
+
+Synthesis, placement and routing, simulation and equivalence use the
+installed tools, and ``tools/`` states which tool runs each step. The flow is
+a Tcl library of scripts for each stage, driven by make, which find the
+design's objects by query and save a database after each stage. Scan flip-flops are swapped in after the
+floorplan and stitched by location after the first global placement. The
+clock tree starts at the centre of the band, fed by a trunk from the
+west-edge pin.
+
+The testbench checks the RTL and the netlists against the bit-exact reference
+model, and its virus run also measures the cycles per bin. Sign-off is the
+``signoff`` command with the locked limits of the block. Short scripts of
+the project cover the scan shift simulation, the four-state simulation after
+reset, the drop at clock cells, the utilization, and the floorplan and scan
+rules. The hand-off views are GDS, LEF, Liberty at each corner, the netlist,
+SPEF and SDC.
