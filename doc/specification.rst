@@ -281,10 +281,10 @@ bank conflict. Each address is read once and written once in a stage, and a
 stage starts after the last write of the one before. No read and write of
 one address can therefore meet in a cycle.
 
-The grid bank of a value is the exclusive OR of the two low and the two high
-bits of its index. Four consecutive delays therefore fall in four banks, and
-so do the four bins that four consecutive forward results fill in monitor
-mode, whose indexes differ only in the two high bits.
+The grid banks are interleaved on the two low bits of the index, and the
+magnitude phase writes four consecutive indexes a cycle. In monitor mode it
+reads the forward results in bin order, at bit-reversed addresses, whose four
+points differ in the two high address bits and also fall in four FFT banks.
 
 The forward transform is a decimation in frequency, which leaves the spectrum
 in bit-reversed order. The inverse is a decimation in time, which takes
