@@ -82,16 +82,16 @@ module twiddle_table (
   // Read data and factors
   // ==========================================================================
 
-  logic [1:0] exact_d;
-  logic [1:0] exact_sin_d;
-  logic [1:0] swap_d;
-  logic [1:0] negate_cos_d;
+  logic [2:0] exact_d;
+  logic [2:0] exact_sin_d;
+  logic [2:0] swap_d;
+  logic [2:0] negate_cos_d;
 
   always_ff @(posedge clk) begin
-    exact_d      <= {exact_d[0], exact};
-    exact_sin_d  <= {exact_sin_d[0], exact_sin};
-    swap_d       <= {swap_d[0], swap};
-    negate_cos_d <= {negate_cos_d[0], negate_cos};
+    exact_d      <= {exact_d[1:0], exact};
+    exact_sin_d  <= {exact_sin_d[1:0], exact_sin};
+    swap_d       <= {swap_d[1:0], swap};
+    negate_cos_d <= {negate_cos_d[1:0], negate_cos};
     mem_rdata_q  <= mem_rdata;
   end
 
@@ -102,20 +102,20 @@ module twiddle_table (
   logic signed [15:0] octant_sin;
 
   always_comb begin
-    table_cos = swap_d[1] ? mem_rdata_q[15:0] : mem_rdata_q[31:16];
-    table_sin = swap_d[1] ? mem_rdata_q[31:16] : mem_rdata_q[15:0];
-    if (exact_d[1]) begin
-      table_cos = exact_sin_d[1] ? 16'sd0 : 16'sd1;
-      table_sin = exact_sin_d[1] ? 16'sd1 : 16'sd0;
+    table_cos = swap_d[2] ? mem_rdata_q[15:0] : mem_rdata_q[31:16];
+    table_sin = swap_d[2] ? mem_rdata_q[31:16] : mem_rdata_q[15:0];
+    if (exact_d[2]) begin
+      table_cos = exact_sin_d[2] ? 16'sd0 : 16'sd1;
+      table_sin = exact_sin_d[2] ? 16'sd1 : 16'sd0;
     end
-    octant_cos = negate_cos_d[1] ? -table_cos : table_cos;
+    octant_cos = negate_cos_d[2] ? -table_cos : table_cos;
     octant_sin = mode_forward ? -table_sin : table_sin;
   end
 
   always_ff @(posedge clk) begin
     twiddle_cos  <= octant_cos;
     twiddle_sin  <= octant_sin;
-    twiddle_unit <= exact_d[1];
+    twiddle_unit <= exact_d[2];
   end
 
 endmodule
