@@ -150,6 +150,15 @@ module butterfly (
     unit_q4  <= unit_q3;
   end
 
+  // the inverse rounding term joins a here, so the post-add needs one adder
+  logic signed [16:0] round_real_q5;
+  logic signed [16:0] round_imag_q5;
+
+  always_ff @(posedge data_clk) begin
+    round_real_q5 <= 17'($signed(carry_q4[31:16])) + 17'(scale_stage);
+    round_imag_q5 <= 17'($signed(carry_q4[15:0])) + 17'(scale_stage);
+  end
+
   // ==========================================================================
   // Cycle 5: products with rounding
   // ==========================================================================
@@ -183,6 +192,8 @@ module butterfly (
   logic [31:0]        rotated_q;
   logic [31:0]        square_b_q;
   logic [31:0]        carry_q6;
+  logic signed [16:0] round_real_q6;
+  logic signed [16:0] round_imag_q6;
 
   always_comb begin
     if (mode_magnitude) begin
@@ -199,47 +210,36 @@ module butterfly (
 
   always_ff @(posedge data_clk) begin
     rotated_q  <= mode_magnitude ? combined_real[31:0] : {rotated_real, rotated_imag};
-    square_b_q <= combined_imag[31:0];
-    carry_q6   <= carry_q5;
+    square_b_q    <= combined_imag[31:0];
+    carry_q6      <= carry_q5;
+    round_real_q6 <= round_real_q5;
+    round_imag_q6 <= round_imag_q5;
   end
 
   // ==========================================================================
   // Cycle 7: post-add and scaling
   // ==========================================================================
 
-  logic signed [15:0] carry_real;
-  logic signed [15:0] carry_imag;
   logic signed [15:0] turned_real;
   logic signed [15:0] turned_imag;
   logic signed [17:0] plus_real;
   logic signed [17:0] plus_imag;
   logic signed [17:0] minus_real;
   logic signed [17:0] minus_imag;
-  logic signed [17:0] plus_round_real;
-  logic signed [17:0] plus_round_imag;
-  logic signed [17:0] minus_round_real;
-  logic signed [17:0] minus_round_imag;
   logic [31:0]        inverse_a;
   logic [31:0]        inverse_b;
 
-  assign carry_real  = carry_q6[31:16];
-  assign carry_imag  = carry_q6[15:0];
   assign turned_real = rotated_q[31:16];
   assign turned_imag = rotated_q[15:0];
-  assign plus_real   = 18'(carry_real) + 18'(turned_real);
-  assign plus_imag   = 18'(carry_imag) + 18'(turned_imag);
-  assign minus_real  = 18'(carry_real) - 18'(turned_real);
-  assign minus_imag  = 18'(carry_imag) - 18'(turned_imag);
-
-  assign plus_round_real  = plus_real + 18'sd1;
-  assign plus_round_imag  = plus_imag + 18'sd1;
-  assign minus_round_real = minus_real + 18'sd1;
-  assign minus_round_imag = minus_imag + 18'sd1;
+  assign plus_real   = 18'(round_real_q6) + 18'(turned_real);
+  assign plus_imag   = 18'(round_imag_q6) + 18'(turned_imag);
+  assign minus_real  = 18'(round_real_q6) - 18'(turned_real);
+  assign minus_imag  = 18'(round_imag_q6) - 18'(turned_imag);
 
   always_comb begin
     if (scale_stage) begin
-      inverse_a = {16'(plus_round_real >>> 1), 16'(plus_round_imag >>> 1)};
-      inverse_b = {sat16(34'(minus_round_real >>> 1)), sat16(34'(minus_round_imag >>> 1))};
+      inverse_a = {16'(plus_real >>> 1), 16'(plus_imag >>> 1)};
+      inverse_b = {sat16(34'(minus_real >>> 1)), sat16(34'(minus_imag >>> 1))};
     end else begin
       inverse_a = {sat16(34'(plus_real)), sat16(34'(plus_imag))};
       inverse_b = {sat16(34'(minus_real)), sat16(34'(minus_imag))};

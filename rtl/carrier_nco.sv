@@ -59,6 +59,19 @@ module carrier_nco (
     endcase
   endfunction
 
+  function automatic logic signed [14:0] wipe_cos_triple(input logic [5:0] phase_index);
+    logic [11:0] magnitude;
+    logic [4:0]  offset;
+    logic [13:0] triple;
+    offset    = {1'b0, phase_index[3:0]};
+    magnitude = phase_index[4] ? quarter_cos(5'd16 - offset) : quarter_cos(offset);
+    triple    = 14'(magnitude) + 14'({magnitude, 1'b0});
+    if (phase_index[5] ^ phase_index[4]) begin
+      return -$signed({1'b0, triple});
+    end
+    return $signed({1'b0, triple});
+  endfunction
+
   function automatic logic signed [12:0] wipe_cos(input logic [5:0] phase_index);
     logic [11:0] magnitude;
     logic [4:0]  offset;
@@ -70,11 +83,14 @@ module carrier_nco (
     return $signed({1'b0, magnitude});
   endfunction
 
-  // value times a sample of sign and magnitude code (+1, +3, -1, -3)
-  function automatic logic signed [15:0] sample_times(input logic [1:0] code, input logic signed [12:0] value);
-    logic signed [15:0] scaled;
-    scaled = code[0] ? 16'(value) + (16'(value) <<< 1) : 16'(value);
-    return code[1] ? -scaled : scaled;
+  // table value times a sample of sign and magnitude code (+1, +3, -1, -3)
+  function automatic logic signed [15:0] sample_times(input logic [1:0] code, input logic [5:0] phase_index);
+    logic signed [15:0] value;
+    value = 16'(wipe_cos(phase_index));
+    if (code[0]) begin
+      value = 16'(wipe_cos_triple(phase_index));
+    end
+    return code[1] ? -value : value;
   endfunction
 
   // ==========================================================================
@@ -125,22 +141,31 @@ module carrier_nco (
   end
 
   // ==========================================================================
-  // Table lookup, cycle 6
+  // Table lookup and sample terms, cycle 6
   // ==========================================================================
 
-  logic [15:0]                samples;
-  logic [3:0][3:0]            sample_q;
-  logic signed [3:0][12:0]    cos_q;
-  logic signed [3:0][12:0]    sin_q;
+  // sample bits are {I[1:0], Q[1:0]}, and sin(2 pi t / 64) = cos(2 pi (t - 16) / 64)
+  logic [15:0]             samples;
+  logic [3:0][5:0]         sine_index;
+  logic signed [3:0][15:0] i_cos_q;
+  logic signed [3:0][15:0] q_sin_q;
+  logic signed [3:0][15:0] q_cos_q;
+  logic signed [3:0][15:0] i_sin_q;
 
   assign samples = half_d[6] ? capture_word[31:16] : capture_word[15:0];
 
-  // sin(2 pi t / 64) = cos(2 pi (t - 16) / 64)
+  always_comb begin
+    for (int l = 0; l < 4; l++) begin
+      sine_index[l] = phase_index[l] - 6'd16;
+    end
+  end
+
   always_ff @(posedge data_clk) begin
     for (int l = 0; l < 4; l++) begin
-      sample_q[l] <= samples[4*l +: 4];
-      cos_q[l]    <= wipe_cos(phase_index[l]);
-      sin_q[l]    <= wipe_cos(phase_index[l] - 6'd16);
+      i_cos_q[l] <= sample_times(samples[4*l+2 +: 2], phase_index[l]);
+      q_sin_q[l] <= sample_times(samples[4*l +: 2], sine_index[l]);
+      q_cos_q[l] <= sample_times(samples[4*l +: 2], phase_index[l]);
+      i_sin_q[l] <= sample_times(samples[4*l+2 +: 2], sine_index[l]);
     end
   end
 
@@ -148,11 +173,10 @@ module carrier_nco (
   // Wipe, cycle 7
   // ==========================================================================
 
-  // sample bits are {I[1:0], Q[1:0]}
   always_ff @(posedge data_clk) begin
     for (int l = 0; l < 4; l++) begin
-      points[l][31:16] <= sample_times(sample_q[l][3:2], cos_q[l]) + sample_times(sample_q[l][1:0], sin_q[l]);
-      points[l][15:0]  <= sample_times(sample_q[l][1:0], cos_q[l]) - sample_times(sample_q[l][3:2], sin_q[l]);
+      points[l][31:16] <= i_cos_q[l] + q_sin_q[l];
+      points[l][15:0]  <= q_cos_q[l] - i_sin_q[l];
     end
   end
 

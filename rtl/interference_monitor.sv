@@ -131,7 +131,10 @@ module interference_monitor (
 
   logic [1:0][32:0] pair_sum_q;
   logic [33:0]      row_sum_q;
-  logic [42:0]      total;
+  logic [31:0]      total_low;
+  logic [2:0]       carry_high;
+  logic [10:0]      total_high;
+  logic [32:0]      low_sum;
   logic             valid_a;
   logic             valid_b;
 
@@ -149,14 +152,28 @@ module interference_monitor (
     pair_sum_q[0] <= {1'b0, grid_data[0]} + {1'b0, grid_data[1]};
     pair_sum_q[1] <= {1'b0, grid_data[2]} + {1'b0, grid_data[3]};
     row_sum_q     <= {1'b0, pair_sum_q[0]} + {1'b0, pair_sum_q[1]};
+  end
+
+  // the upper bits take the carries of the lower sum one cycle later
+  assign low_sum = {1'b0, total_low} + {1'b0, row_sum_q[31:0]};
+
+  always_ff @(posedge data_clk) begin
     if (start) begin
-      total <= 43'd0;
-    end else if (valid_b) begin
-      total <= total + {9'd0, row_sum_q};
+      total_low  <= 32'd0;
+      carry_high <= 3'd0;
+      total_high <= 11'd0;
+    end else begin
+      if (valid_b) begin
+        total_low  <= low_sum[31:0];
+        carry_high <= 3'(low_sum[32]) + 3'(row_sum_q[33:32]);
+      end else begin
+        carry_high <= 3'd0;
+      end
+      total_high <= total_high + 11'(carry_high);
     end
   end
 
-  assign mon_mean = total[42:11];
+  assign mon_mean = {total_high, total_low[31:11]};
 
   // ==========================================================================
   // Threshold T M, shift and add over the eight bits of T

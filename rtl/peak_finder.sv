@@ -162,10 +162,16 @@ module peak_finder (
 
   assign distance_limit = 12'd2048 - {1'b0, exclusion};
 
+  // window flags are formed a cycle ahead of the data they mask
   always_comb begin
     for (int l = 0; l < 4; l++) begin
-      distance[l] = {row_d[2], 2'(l)} - peak_delay;
-      outside[l]  = ({1'b0, distance[l]} > {1'b0, exclusion}) && ({1'b0, distance[l]} < distance_limit);
+      distance[l] = {row_d[1], 2'(l)} - peak_delay;
+    end
+  end
+
+  always_ff @(posedge data_clk) begin
+    for (int l = 0; l < 4; l++) begin
+      outside[l] <= ({1'b0, distance[l]} > {1'b0, exclusion}) && ({1'b0, distance[l]} < distance_limit);
     end
   end
 
