@@ -36,61 +36,45 @@ module carrier_nco (
   // Wipe table
   // ==========================================================================
 
-  // quarter wave of round(4095 cos(2 pi t / 64)), rounded half away from zero
-  function automatic logic [11:0] quarter_cos(input logic [4:0] index);
+  // quarter wave of round(4095 cos(2 pi t / 64)), rounded half away from zero,
+  // and three times it
+  function automatic logic [13:0] quarter_cos(input logic [4:0] index, input logic triple);
+    logic [11:0] value;
     case (index)
-      5'd0:    return 12'd4095;
-      5'd1:    return 12'd4075;
-      5'd2:    return 12'd4016;
-      5'd3:    return 12'd3919;
-      5'd4:    return 12'd3783;
-      5'd5:    return 12'd3611;
-      5'd6:    return 12'd3405;
-      5'd7:    return 12'd3165;
-      5'd8:    return 12'd2896;
-      5'd9:    return 12'd2598;
-      5'd10:   return 12'd2275;
-      5'd11:   return 12'd1930;
-      5'd12:   return 12'd1567;
-      5'd13:   return 12'd1189;
-      5'd14:   return 12'd799;
-      5'd15:   return 12'd401;
-      default: return 12'd0;
+      5'd0:  value = 12'd4095;
+      5'd1:  value = 12'd4075;
+      5'd2:  value = 12'd4016;
+      5'd3:  value = 12'd3919;
+      5'd4:  value = 12'd3783;
+      5'd5:  value = 12'd3611;
+      5'd6:  value = 12'd3405;
+      5'd7:  value = 12'd3165;
+      5'd8:  value = 12'd2896;
+      5'd9:  value = 12'd2598;
+      5'd10: value = 12'd2275;
+      5'd11: value = 12'd1930;
+      5'd12: value = 12'd1567;
+      5'd13: value = 12'd1189;
+      5'd14: value = 12'd799;
+      5'd15: value = 12'd401;
+      default: value = 12'd0;
     endcase
+    return triple ? 14'(value) + 14'({value, 1'b0}) : 14'(value);
   endfunction
 
-  function automatic logic signed [14:0] wipe_cos_triple(input logic [5:0] phase_index);
-    logic [11:0] magnitude;
-    logic [4:0]  offset;
-    logic [13:0] triple;
-    offset    = {1'b0, phase_index[3:0]};
-    magnitude = phase_index[4] ? quarter_cos(5'd16 - offset) : quarter_cos(offset);
-    triple    = 14'(magnitude) + 14'({magnitude, 1'b0});
-    if (phase_index[5] ^ phase_index[4]) begin
-      return -$signed({1'b0, triple});
+  // magnitude of the table value times a sample of sign and magnitude
+  // code (+1, +3, -1, -3), and the sign of the product
+  function automatic logic [13:0] term_magnitude(input logic code_magnitude, input logic [4:0] phase_low);
+    logic [4:0] offset;
+    offset = {1'b0, phase_low[3:0]};
+    if (phase_low[4]) begin
+      offset = 5'd16 - offset;
     end
-    return $signed({1'b0, triple});
+    return quarter_cos(offset, code_magnitude);
   endfunction
 
-  function automatic logic signed [12:0] wipe_cos(input logic [5:0] phase_index);
-    logic [11:0] magnitude;
-    logic [4:0]  offset;
-    offset    = {1'b0, phase_index[3:0]};
-    magnitude = phase_index[4] ? quarter_cos(5'd16 - offset) : quarter_cos(offset);
-    if (phase_index[5] ^ phase_index[4]) begin
-      return -$signed({1'b0, magnitude});
-    end
-    return $signed({1'b0, magnitude});
-  endfunction
-
-  // table value times a sample of sign and magnitude code (+1, +3, -1, -3)
-  function automatic logic signed [15:0] sample_times(input logic [1:0] code, input logic [5:0] phase_index);
-    logic signed [15:0] value;
-    value = 16'(wipe_cos(phase_index));
-    if (code[0]) begin
-      value = 16'(wipe_cos_triple(phase_index));
-    end
-    return code[1] ? -value : value;
+  function automatic logic term_negative(input logic code_sign, input logic [1:0] quadrant);
+    return code_sign ^ quadrant[1] ^ quadrant[0];
   endfunction
 
   // ==========================================================================
@@ -145,27 +129,36 @@ module carrier_nco (
   // ==========================================================================
 
   // sample bits are {I[1:0], Q[1:0]}, and sin(2 pi t / 64) = cos(2 pi (t - 16) / 64)
-  logic [15:0]             samples;
-  logic [3:0][5:0]         sine_index;
-  logic signed [3:0][15:0] i_cos_q;
-  logic signed [3:0][15:0] q_sin_q;
-  logic signed [3:0][15:0] q_cos_q;
-  logic signed [3:0][15:0] i_sin_q;
+  logic [15:0]      samples;
+  logic [3:0][5:0]  sine_index;
+  logic [3:0][1:0]  i_code;
+  logic [3:0][1:0]  q_code;
+  logic [3:0][13:0] i_cos_q;
+  logic [3:0][13:0] q_sin_q;
+  logic [3:0][13:0] q_cos_q;
+  logic [3:0][13:0] i_sin_q;
+  logic [3:0][3:0]  negative_q;
 
   assign samples = half_d[6] ? capture_word[31:16] : capture_word[15:0];
 
   always_comb begin
     for (int l = 0; l < 4; l++) begin
       sine_index[l] = phase_index[l] - 6'd16;
+      i_code[l]     = samples[4*l+2 +: 2];
+      q_code[l]     = samples[4*l +: 2];
     end
   end
 
   always_ff @(posedge data_clk) begin
     for (int l = 0; l < 4; l++) begin
-      i_cos_q[l] <= sample_times(samples[4*l+2 +: 2], phase_index[l]);
-      q_sin_q[l] <= sample_times(samples[4*l +: 2], sine_index[l]);
-      q_cos_q[l] <= sample_times(samples[4*l +: 2], phase_index[l]);
-      i_sin_q[l] <= sample_times(samples[4*l+2 +: 2], sine_index[l]);
+      i_cos_q[l]       <= term_magnitude(i_code[l][0], phase_index[l][4:0]);
+      q_sin_q[l]       <= term_magnitude(q_code[l][0], sine_index[l][4:0]);
+      q_cos_q[l]       <= term_magnitude(q_code[l][0], phase_index[l][4:0]);
+      i_sin_q[l]       <= term_magnitude(i_code[l][0], sine_index[l][4:0]);
+      negative_q[l][0] <= term_negative(i_code[l][1], phase_index[l][5:4]);
+      negative_q[l][1] <= term_negative(q_code[l][1], sine_index[l][5:4]);
+      negative_q[l][2] <= term_negative(q_code[l][1], phase_index[l][5:4]);
+      negative_q[l][3] <= !term_negative(i_code[l][1], sine_index[l][5:4]);
     end
   end
 
@@ -173,10 +166,21 @@ module carrier_nco (
   // Wipe, cycle 7
   // ==========================================================================
 
+  // Each term is negated as its inverse plus one, so a sum of two signed
+  // terms takes a single adder with up to two carries in.
+  function automatic logic [15:0] signed_sum(input logic [13:0] first, input logic first_negative,
+                                             input logic [13:0] second, input logic second_negative);
+    logic [15:0] first_bits;
+    logic [15:0] second_bits;
+    first_bits  = {2'b00, first} ^ {16{first_negative}};
+    second_bits = {2'b00, second} ^ {16{second_negative}};
+    return first_bits + second_bits + 16'(first_negative) + 16'(second_negative);
+  endfunction
+
   always_ff @(posedge data_clk) begin
     for (int l = 0; l < 4; l++) begin
-      points[l][31:16] <= i_cos_q[l] + q_sin_q[l];
-      points[l][15:0]  <= q_cos_q[l] - i_sin_q[l];
+      points[l][31:16] <= signed_sum(i_cos_q[l], negative_q[l][0], q_sin_q[l], negative_q[l][1]);
+      points[l][15:0]  <= signed_sum(q_cos_q[l], negative_q[l][2], i_sin_q[l], negative_q[l][3]);
     end
   end
 
