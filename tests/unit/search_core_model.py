@@ -281,7 +281,7 @@ def main():
     chips = np.where(rng.random(POINTS) < 0.5, 1, -1)
     code = code_spectrum(chips.astype(float))
     base = {"monitor": 0, "freq_first": 0, "freq_step": 0, "bins": 1, "blocks": 1,
-            "exclusion": 2, "scale": 0x155, "threshold": 0x40}
+            "exclusion": 2, "scale": 0x554, "threshold": 0x80}
 
     # two bins of two blocks, peak at 2047 and its echo at 2 across the wrap
     settings = dict(base, freq_first=(-0x00400000) % (1 << 32), freq_step=0x00400000, bins=2, blocks=2)

@@ -318,6 +318,17 @@ module tb_search_core #(
       $readmemh({folder, "/grid.hex"}, expected_grid);
       $readmemh({folder, "/result.hex"}, expected_result);
       load_tables();
+      if ($test$plusargs("guard")) begin
+        // a BIST enable change in mid-run must trip the guard assertion
+        start <= 1'b1;
+        @(posedge clk);
+        start <= 1'b0;
+        repeat (100) @(posedge clk);
+        bist_en <= 1'b1;
+        repeat (3) @(posedge clk);
+        $display("FAIL, the guard assertion did not fire");
+        $finish;
+      end
       run_case();
       check_results();
       check_grid();
