@@ -225,8 +225,8 @@ ignored on write and read as 0.
 
 Payload word ``m - 1`` (m = 1 to 256) holds twiddle ``k = m`` of the
 2,048-point transform: ``cos(2 pi m / 2048)`` in bits 31:16 and
-``sin(2 pi m / 2048)`` in bits 15:0, each as a 16-bit unsigned fraction of
-32,768. The table that section 10.3 assumes has
+``sin(2 pi m / 2048)`` in bits 15:0, each as an unsigned fraction of
+32,768 below 32,768 (bit 15 of each half must be 0 and is ignored). The table that section 10.3 assumes has
 ``C[m] = min(32767, floor(32768 cos(2 pi m / 2048) + 0.5))`` and the same
 for ``S[m]`` with sin. Both butterflies' copies are written together.
 
