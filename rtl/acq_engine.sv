@@ -71,6 +71,7 @@ module acq_engine #(
   logic           sample_valid;
   logic [3:0]     sample;
   logic [31:0]    sample_count;
+  logic           sample_follows;
   logic           sample_flush;
 
   // commands
@@ -176,17 +177,18 @@ module acq_engine #(
   // Sample path
   // ==========================================================================
   sample_fifo u_sample_fifo (
-    .clk_fe     (clk_fe),
-    .rst_fe_n   (rst_fe_sync_n),
-    .fe_i       (fe_i),
-    .fe_q       (fe_q),
-    .fe_valid   (fe_valid),
-    .clk_acq    (clk_acq),
-    .rst_acq_n  (rst_acq_sync_n),
-    .out_valid  (sample_valid),
-    .out_sample (sample),
-    .out_count  (sample_count),
-    .out_flush  (sample_flush)
+    .clk_fe      (clk_fe),
+    .rst_fe_n    (rst_fe_sync_n),
+    .fe_i        (fe_i),
+    .fe_q        (fe_q),
+    .fe_valid    (fe_valid),
+    .clk_acq     (clk_acq),
+    .rst_acq_n   (rst_acq_sync_n),
+    .out_valid   (sample_valid),
+    .out_sample  (sample),
+    .out_count   (sample_count),
+    .out_follows (sample_follows),
+    .out_flush   (sample_flush)
   );
 
   capture_buffer u_capture_buffer (
@@ -196,6 +198,7 @@ module acq_engine #(
     .sample_valid   (sample_valid),
     .sample         (sample),
     .sample_count   (sample_count),
+    .sample_follows (sample_follows),
     .sample_flush   (sample_flush),
     .capture_enable (capture_enable),
     .bist_hold      (bist_hold),

@@ -12,6 +12,7 @@ module capture_buffer
   input  logic        sample_valid,
   input  logic [3:0]  sample,
   input  logic [31:0] sample_count,
+  input  logic        sample_follows,
   input  logic        sample_flush,
 
   // control
@@ -68,7 +69,7 @@ module capture_buffer
   logic        drop;
   logic        word_write;
 
-  assign follows = last_valid & (sample_count == last_count + 32'd1);
+  assign follows = last_valid & sample_follows;
   assign accept  = sample_valid & capture_enable & ~sample_flush & ~bist_hold;
 
   always_comb begin
@@ -152,7 +153,6 @@ module capture_buffer
       pack          <= '0;
       last_count    <= '0;
       last_valid    <= 1'b0;
-      dropped_count <= '0;
     end else begin
       state      <= state_next;
       start      <= start_next;
@@ -173,12 +173,16 @@ module capture_buffer
       end else if (sample_flush) begin
         last_valid <= 1'b0;
       end
-
-      if (drop) begin
-        dropped_count <= dropped_count + 32'd1;
-      end
     end
   end
+
+  event_counter u_drop_counter (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .clear     (1'b0),
+    .increment (drop),
+    .count     (dropped_count)
+  );
 
   assign buffer0_state = state[0];
   assign buffer1_state = state[1];

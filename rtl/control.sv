@@ -76,6 +76,9 @@ module control
   } phase_t;
 
   phase_t      phase;
+  logic        count_cycles;
+  logic        clear_cycles;
+  logic        count_error;
   logic        bist_by_command;
   logic [1:0]  bist_start_history;
   logic        bist_start_edge;
@@ -290,7 +293,6 @@ module control
       slot_kind      <= KIND_STATUS;
       slot_word0     <= '0;
       slot_word1     <= '0;
-      error_count    <= '0;
     end else begin
       if (write_register) begin
         case (command_word0[1:0])
@@ -321,14 +323,19 @@ module control
       end else if (slot_done) begin
         slot_valid <= 1'b0;
       end
-
-      if (slot_done && slot_kind == KIND_ERROR) begin
-        error_count <= error_count + 32'd1;
-      end
     end
   end
 
   assign response_busy = slot_valid;
+  assign count_error   = slot_done & (slot_kind == KIND_ERROR);
+
+  event_counter u_error_counter (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .clear     (1'b0),
+    .increment (count_error),
+    .count     (error_count)
+  );
 
   // ==========================================================================
   // Runs
@@ -351,7 +358,6 @@ module control
       result_valid       <= 1'b0;
       result_kind        <= KIND_SEARCH;
       result_start_count <= '0;
-      result_cycles      <= '0;
     end else begin
       take         <= 1'b0;
       take_done    <= take;
@@ -404,15 +410,13 @@ module control
           case (phase)
             PHASE_WAIT: begin
               if (ready_present && !core_busy && !take) begin
-                take               <= 1'b1;
-                core_start         <= 1'b1;
-                result_cycles      <= '0;
-                phase              <= PHASE_RUN;
+                take       <= 1'b1;
+                core_start <= 1'b1;
+                phase      <= PHASE_RUN;
               end
             end
 
             PHASE_RUN: begin
-              result_cycles <= result_cycles + 32'd1;
               if (take_done) begin
                 result_start_count <= busy_start;
               end
@@ -437,5 +441,17 @@ module control
   end
 
   assign idle = (activity == ACT_IDLE);
+
+  // search cycle count
+  assign clear_cycles = core_start;
+  assign count_cycles = (activity == ACT_SEARCH || activity == ACT_MONITOR) && (phase == PHASE_RUN);
+
+  event_counter u_cycle_counter (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .clear     (clear_cycles),
+    .increment (count_cycles),
+    .count     (result_cycles)
+  );
 
 endmodule

@@ -82,6 +82,10 @@ module packet_tx
   logic [4:0]     length;
   logic [1:0]     reset_left;
   logic           output_free;
+  logic           accept;
+  logic [31:0]    skid_data;
+  logic           skid_last;
+  logic           skid_valid;
   logic           word_ready;
   logic [31:0]    word;
   logic           last_word;
@@ -122,7 +126,7 @@ module packet_tx
     end
   end
 
-  assign start_packet = ~sending & ~rsp_tvalid & ~grid_busy &
+  assign start_packet = ~sending & ~rsp_tvalid & ~skid_valid & ~grid_busy &
                         ((reset_left != 2'd0) | slot_valid | result_valid);
 
   function automatic logic [4:0] payload_length(input response_kind_t packet_kind);
@@ -159,7 +163,7 @@ module packet_tx
   assign grid_issue = grid_active & (grid_issued != 5'd16) & ((grid_issued - grid_sent) < 5'd8);
   assign grid_busy  = (reset_left == 2'd0) & slot_valid & (slot_kind == KIND_GRID) &
                       ~(grid_active & (grid_returned >= 5'd8));
-  assign grid_take  = sending & (kind == KIND_GRID) & (index >= 5'd2) & output_free & word_ready;
+  assign grid_take  = accept & (kind == KIND_GRID) & (index >= 5'd2);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -173,7 +177,7 @@ module packet_tx
     end else begin
       grid_rd_en <= grid_issue;
 
-      if (!grid_active && !sending && !rsp_tvalid && reset_left == 2'd0 &&
+      if (!grid_active && !sending && !rsp_tvalid && !skid_valid && reset_left == 2'd0 &&
           slot_valid && slot_kind == KIND_GRID) begin
         grid_active   <= 1'b1;
         grid_first    <= slot_word0[10:0];
@@ -295,6 +299,10 @@ module packet_tx
   // ==========================================================================
   // Output register
   // ==========================================================================
+  // A word is taken from the generator whenever the skid register is empty,
+  // so rsp_tready only steers the output and skid registers and stays off
+  // the word selection.
+  assign accept      = sending & word_ready & ~skid_valid;
   assign output_free = ~rsp_tvalid | rsp_tready;
   assign last_word   = (index == length);
   assign taken_last  = rsp_tvalid & rsp_tready & rsp_tlast;
@@ -303,9 +311,6 @@ module packet_tx
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      rsp_tdata   <= '0;
-      rsp_tvalid  <= 1'b0;
-      rsp_tlast   <= 1'b0;
       sending     <= 1'b0;
       source      <= SOURCE_RESET;
       kind        <= KIND_STATUS;
@@ -326,19 +331,42 @@ module packet_tx
         end
       end
 
-      if (rsp_tvalid && rsp_tready) begin
-        rsp_tvalid <= 1'b0;
-        rsp_tlast  <= 1'b0;
-      end
-
-      if (sending && output_free && word_ready) begin
-        rsp_tdata  <= word;
-        rsp_tvalid <= 1'b1;
-        rsp_tlast  <= last_word;
-        index      <= index + 5'd1;
+      if (accept) begin
+        index <= index + 5'd1;
         if (last_word) begin
           sending <= 1'b0;
         end
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rsp_tdata  <= '0;
+      rsp_tvalid <= 1'b0;
+      rsp_tlast  <= 1'b0;
+      skid_data  <= '0;
+      skid_last  <= 1'b0;
+      skid_valid <= 1'b0;
+    end else begin
+      if (output_free) begin
+        if (skid_valid) begin
+          rsp_tdata  <= skid_data;
+          rsp_tlast  <= skid_last;
+          rsp_tvalid <= 1'b1;
+          skid_valid <= 1'b0;
+        end else if (accept) begin
+          rsp_tdata  <= word;
+          rsp_tlast  <= last_word;
+          rsp_tvalid <= 1'b1;
+        end else begin
+          rsp_tvalid <= 1'b0;
+          rsp_tlast  <= 1'b0;
+        end
+      end else if (accept) begin
+        skid_data  <= word;
+        skid_last  <= last_word;
+        skid_valid <= 1'b1;
       end
     end
   end

@@ -15,6 +15,7 @@ module sample_fifo (
   output logic        out_valid,
   output logic [3:0]  out_sample,
   output logic [31:0] out_count,
+  output logic        out_follows,
   output logic        out_flush
 );
 
@@ -27,7 +28,8 @@ module sample_fifo (
   logic [2:0]  write_binary;
   logic [2:0]  write_gray;
   logic [2:0]  write_binary_next;
-  logic [35:0] storage [4];
+  logic [36:0] storage [4];
+  logic        skipped;
 
   logic        fe_request;
   logic        fe_acknowledge;
@@ -48,7 +50,7 @@ module sample_fifo (
   logic [2:0]  read_binary_next;
   logic        acq_clear;
   logic        acq_empty;
-  logic [35:0] read_entry;
+  logic [36:0] read_entry;
 
   // ==========================================================================
   // Front-end side
@@ -89,15 +91,17 @@ module sample_fifo (
     end
   end
 
-  // sample count and write pointer
+  // sample count, lost samples and write pointer
   always_ff @(posedge clk_fe or negedge rst_fe_n) begin
     if (!rst_fe_n) begin
       sample_count <= '0;
+      skipped      <= 1'b1;
       write_binary <= '0;
       write_gray   <= '0;
     end else begin
       if (held_valid) begin
         sample_count <= sample_count + 32'd1;
+        skipped      <= ~fe_write;
       end
 
       if (fe_clear) begin
@@ -113,7 +117,7 @@ module sample_fifo (
   // entries
   always_ff @(posedge clk_fe) begin
     if (fe_write) begin
-      storage[write_binary[1:0]] <= {held_sample, sample_count};
+      storage[write_binary[1:0]] <= {~skipped, held_sample, sample_count};
     end
   end
 
@@ -154,6 +158,7 @@ module sample_fifo (
       out_valid   <= 1'b0;
       out_sample  <= '0;
       out_count   <= '0;
+      out_follows <= 1'b0;
       out_flush   <= 1'b1;
     end else begin
       out_flush <= acq_clear;
@@ -166,6 +171,7 @@ module sample_fifo (
         read_binary <= read_binary_next;
         read_gray   <= read_binary_next ^ (read_binary_next >> 1);
         out_valid   <= 1'b1;
+        out_follows <= read_entry[36];
         out_sample  <= read_entry[35:32];
         out_count   <= read_entry[31:0];
       end

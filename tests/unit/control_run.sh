@@ -42,7 +42,7 @@ done
 # command, response, capture and BIST control
 build control_tb rtl/acq_pkg.sv rtl/reset_sync.sv rtl/sync_2ff.sv rtl/clock_gate.sv \
   rtl/mbist_compare.sv rtl/sram_1p_512x32.sv rtl/capture_buffer.sv rtl/packet_rx.sv \
-  rtl/control.sv rtl/packet_tx.sv rtl/mbist.sv tests/unit/control_tb.sv $models
+  rtl/control.sv rtl/packet_tx.sv rtl/mbist.sv rtl/event_counter.sv tests/unit/control_tb.sv $models
 for seed in ${SEEDS:-1 2 3}; do
   check control_seed$seed $out/control_tb/sim +verilator+seed+$seed +verilator+rand+reset+2
 done
@@ -50,7 +50,7 @@ done
 # whole block on reference cases
 build acq_engine_tb rtl/acq_pkg.sv -f tests/unit/search_core.f rtl/reset_sync.sv rtl/sync_2ff.sv \
   rtl/sram_1p_512x32.sv rtl/sample_fifo.sv rtl/capture_buffer.sv rtl/packet_rx.sv rtl/control.sv \
-  rtl/packet_tx.sv rtl/mbist.sv rtl/acq_engine.sv tests/unit/acq_engine_tb.sv $models
+  rtl/packet_tx.sv rtl/mbist.sv rtl/event_counter.sv rtl/acq_engine.sv tests/unit/acq_engine_tb.sv $models
 for case in ${CASES:-gps beidou glonass monitor twiddle wrap zero virus}; do
   check acq_engine_$case $out/acq_engine_tb/sim +case=tests/cases/$case
 done

@@ -130,6 +130,7 @@ module control_tb;
   logic           sample_valid = 1'b0;
   logic [3:0]     sample = '0;
   logic [31:0]    sample_count = '0;
+  logic           sample_follows = 1'b1;
   logic           sample_flush = 1'b0;
 
   packet_rx u_packet_rx (
@@ -266,6 +267,7 @@ module control_tb;
     .sample_valid   (sample_valid),
     .sample         (sample),
     .sample_count   (sample_count),
+    .sample_follows (sample_follows),
     .sample_flush   (sample_flush),
     .capture_enable (capture_enable),
     .bist_hold      (bist_hold),
@@ -347,6 +349,8 @@ module control_tb;
   int         sample_gap = 2;
   bit         samples_on = 1'b0;
   longint     next_count = 0;
+  longint     gap_count = -1;
+  bit         break_next = 1'b0;
 
   always @(posedge clk) begin
     static int wait_cycles = 0;
@@ -355,9 +359,14 @@ module control_tb;
       if (wait_cycles == 0) begin
         logic [3:0] value;
         value = 4'($urandom);
-        sample_valid <= 1'b1;
-        sample       <= value;
-        sample_count <= 32'(next_count);
+        if (break_next) begin
+          gap_count  = next_count;
+          break_next = 1'b0;
+        end
+        sample_valid   <= 1'b1;
+        sample         <= value;
+        sample_count   <= 32'(next_count);
+        sample_follows <= (next_count != gap_count);
         sample_log[next_count] = value;
         next_count   = next_count + 1;
         wait_cycles  = sample_gap - 1;
@@ -547,16 +556,21 @@ module control_tb;
     rsp_tready <= ($urandom_range(99, 0) < ready_percent);
   end
 
+  // The simulator gives no falling edge to a reset that starts low, so the
+  // check waits one edge for the flops to take it.
+  logic reset_seen = 1'b0;
+
   always @(posedge clk) begin
+    reset_seen <= !rst_n;
     if (!rst_n) begin
-      if (rsp_tvalid) begin
+      if (reset_seen && rsp_tvalid) begin
         fail("rsp_tvalid high in reset");
       end
-      if (cmd_tready) begin
+      if (reset_seen && cmd_tready) begin
         fail("cmd_tready high in reset");
       end
       current_length = 0;
-      hold_check = 1'b0;
+      hold_check     = 1'b0;
     end else begin
       if (hold_check && (!rsp_tvalid || rsp_tdata !== held_data || rsp_tlast !== held_last)) begin
         fail("response word changed while it waited");
@@ -713,7 +727,8 @@ module control_tb;
   // Searches
   // --------------------------------------------------------------------------
   task automatic check_search_result(input logic [31:0] first, input logic [31:0] step,
-                                     input int bin_total, input string what);
+                                     input int bin_total, input string what,
+                                     input longint expected_start = -1);
     logic [31:0] words[$];
     get_packet(words, 400000);
     if (words.size() == 0) begin
@@ -724,6 +739,10 @@ module control_tb;
     if (words.size() == 9) begin
       check(words[1] == 32'd1234, $sformatf("%s: delay %0d", what, words[1]));
       check(words[2] == 32'(bin_total - 1), $sformatf("%s: bin %0d", what, words[2]));
+      check(expected_start < 0 || longint'(words[6]) == expected_start,
+            $sformatf("%s: capture starts at count %0d, expected %0d", what, words[6], expected_start));
+      check(!(gap_count > longint'(words[6]) && gap_count < longint'(words[6]) + 8192),
+            $sformatf("%s: capture from count %0d spans the break at %0d", what, words[6], gap_count));
       check(words[3] == capture_checksum(longint'(words[6])),
             $sformatf("%s: capture from count %0d does not hold the samples sent (first word %h, expected %h)",
                       what, words[6], words[4], capture_word(longint'(words[6]), 0)));
@@ -895,9 +914,14 @@ module control_tb;
     check_tables(1'b1, 1'b1, "tables during search");
     check_search_result(32'h0000_1000, 32'hFFFF_FF00, 5, "first search");
 
-    // a second search takes the next ready capture
+    // a second search takes the next ready capture, which restarted at a break
+    while (buffer0_state != BUF_FILLING && buffer1_state != BUF_FILLING) begin
+      @(posedge clk);
+    end
+    repeat (3000) @(posedge clk);
+    break_next = 1'b1;
     send_command(OP_SEARCH, {32'h0, 32'h10, 32'h0000_0201});
-    check_search_result(32'h0, 32'h10, 1, "second search");
+    check_search_result(32'h0, 32'h10, 1, "second search", gap_count);
 
     // ---- drops while one capture is searched and the other is ready
     sample_gap  = 1;

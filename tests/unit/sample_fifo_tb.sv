@@ -28,6 +28,7 @@ module sample_fifo_tb;
   logic        out_valid;
   logic [3:0]  out_sample;
   logic [31:0] out_count;
+  logic        out_follows;
   logic        out_flush;
 
   int          acq_offset;
@@ -58,17 +59,18 @@ module sample_fifo_tb;
   );
 
   sample_fifo u_dut (
-    .clk_fe     (clk_fe),
-    .rst_fe_n   (rst_fe_sync_n),
-    .fe_i       (fe_i),
-    .fe_q       (fe_q),
-    .fe_valid   (fe_valid),
-    .clk_acq    (clk_acq),
-    .rst_acq_n  (rst_acq_sync_n),
-    .out_valid  (out_valid),
-    .out_sample (out_sample),
-    .out_count  (out_count),
-    .out_flush  (out_flush)
+    .clk_fe      (clk_fe),
+    .rst_fe_n    (rst_fe_sync_n),
+    .fe_i        (fe_i),
+    .fe_q        (fe_q),
+    .fe_valid    (fe_valid),
+    .clk_acq     (clk_acq),
+    .rst_acq_n   (rst_acq_sync_n),
+    .out_valid   (out_valid),
+    .out_sample  (out_sample),
+    .out_count   (out_count),
+    .out_follows (out_follows),
+    .out_flush   (out_flush)
   );
 
   // --------------------------------------------------------------------------
@@ -171,6 +173,12 @@ module sample_fifo_tb;
 
       if (have_previous && !flush_seen && count != previous_count + 1) begin
         fail($sformatf("count %0d follows %0d without a reset", count, previous_count));
+      end
+      if (have_previous && !flush_seen && !out_follows) begin
+        fail($sformatf("count %0d not marked as following %0d", count, previous_count));
+      end
+      if (have_previous && out_follows && count != previous_count + 1) begin
+        fail($sformatf("count %0d marked as following %0d", count, previous_count));
       end
 
       have_previous  = 1'b1;
