@@ -28,7 +28,7 @@ module capture_buffer
   output logic [31:0] ready_start,
   output logic [31:0] busy_start,
 
-  // read port of the searched capture, data three cycles after the enable
+  // searched capture, data in the third cycle
   input  logic        cap_rd_en,
   input  logic [9:0]  cap_rd_addr,
   output logic [31:0] cap_rd_data,
@@ -130,7 +130,7 @@ module capture_buffer
       end
     end
 
-    // full capture replaces the older ready one
+    // full capture
     if (store && store_position == LAST_POSITION) begin
       state_next[fill_index_next] = BUF_READY;
       if (state_next[~fill_index_next] == BUF_READY) begin
@@ -306,7 +306,7 @@ module capture_buffer
     );
   end
 
-  // read data flops load only in the cycle after a read
+  // read data flops
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       data_load <= 1'b0;

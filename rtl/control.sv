@@ -114,7 +114,7 @@ module control
     endcase
   end
 
-  // outcome of the command
+  // command outcome
   logic           respond;
   response_kind_t respond_kind;
   logic [31:0]    respond_word0;

@@ -146,7 +146,7 @@ module packet_rx
   assign writing       = in_packet & (load_accepted | (first_payload & (load_twiddle | load_code) & idle)) &
                          (word_count < {1'b0, stated_length});
 
-  // framing and the error of the finished packet
+  // packet error
   always_comb begin
     if (in_packet) begin
       framing_bad = (word_count + 17'd1 != {1'b0, stated_length});
@@ -246,7 +246,7 @@ module packet_rx
           word_count <= word_count + 17'd1;
         end
 
-        // the engine state at the first payload word decides a load
+        // load decision
         if (first_payload && (load_twiddle || load_code)) begin
           load_accepted <= idle;
           load_refused  <= ~idle;

@@ -105,8 +105,8 @@ module packet_tx
   // ==========================================================================
   // Packet choice
   // ==========================================================================
-  // The two status packets after a reset go first. A command response is
-  // preferred to a run result, which is free by the order rules.
+  // The two status packets after a reset go first, and a command response
+  // goes ahead of a run result.
   logic           start_packet;
   source_t        next_source;
   response_kind_t next_kind;

@@ -78,7 +78,7 @@ module sample_fifo (
   assign fe_write          = held_valid & ~fe_clear & ~fe_full;
   assign write_binary_next = write_binary + 3'd1;
 
-  // own request held until the other side answers
+  // request and answer
   always_ff @(posedge clk_fe or negedge rst_fe_n) begin
     if (!rst_fe_n) begin
       fe_request     <= 1'b1;
@@ -91,7 +91,7 @@ module sample_fifo (
     end
   end
 
-  // sample count, lost samples and write pointer
+  // count, gap flag and write pointer
   always_ff @(posedge clk_fe or negedge rst_fe_n) begin
     if (!rst_fe_n) begin
       sample_count <= '0;
@@ -137,7 +137,7 @@ module sample_fifo (
   assign read_binary_next = read_binary + 3'd1;
   assign read_entry       = storage[read_binary[1:0]];
 
-  // own request held until the other side answers
+  // request and answer
   always_ff @(posedge clk_acq or negedge rst_acq_n) begin
     if (!rst_acq_n) begin
       acq_request     <= 1'b1;
