@@ -173,10 +173,10 @@ Where several apply, the lowest code is given, except that RESYNC takes
 precedence over all others. A payload word is never taken as a header: the
 parser looks for a header only in the word after a ``tlast``.
 
-``cmd_tready`` is high in every cycle outside reset, except while the
-response of the previous command has not yet been taken by the response
-link (section 6.1). Table loads and all other commands are taken at one
-word a cycle. The parser never waits for a search, a monitor run or BIST.
+``cmd_tready`` is high in every cycle outside reset, except after a
+command has ended while the response to the one before it is still waiting
+(section 6.1). Table loads and all other commands are taken at one word a
+cycle. The parser never waits for a search, a monitor run or BIST.
 
 4.3 After a reset
 -----------------
@@ -275,7 +275,7 @@ ready capture and CAPTURE_CTRL at 0 the command is refused with BUSY.
 
 Payload word 0 holds ``NK`` (1 to 4) in bits 2:0, and bits 31:3 must be 0.
 The twiddle table must be valid, else NO_TABLE. The run takes the ready
-capture as a search does.
+capture as a search does, and is refused with BUSY in the same case.
 
 5.7 READ_GRID
 -------------
@@ -305,9 +305,12 @@ a packet is never interleaved with another. The status packets after a
 reset come before any other response.
 
 The block holds at most one command response waiting for the response
-link. While it waits, ``cmd_tready`` stays low at the ``tlast`` of the next
-command, so the command link stalls only when the far end holds
-``rsp_tready`` low.
+link, and a response counts as sent when its last word has moved. The
+command link has a two-word input buffer. When a command ends while a
+response is still waiting, that command is held in the buffer and
+``cmd_tready`` falls within two words, until the waiting response has been
+sent. This happens when the far end holds ``rsp_tready`` low, or when short
+commands with long answers (STATUS) follow each other closely.
 
 6.2 STATUS (0x81)
 -----------------
@@ -359,7 +362,7 @@ Word   Bits    Field
 4      16      runner-up is zero (the ratio then reads 0xFFFF)
 5      31:0    sample count at the first sample of the capture searched
 6      31:0    frequency word of bin ``J``
-7      31:0    ``clk_acq`` cycles from the search's start to its end
+7      31:0    ``clk_acq`` cycles from the start of the first bin to the end
 ====== ======= ================================================================
 
 6.5 MONITOR_RESULT (0x91), BIST_RESULT (0x92) and GRID_DATA (0x93)
@@ -435,7 +438,8 @@ FIFO is reset, or a sample count does not follow the one before, the
 filling buffer starts again. When a buffer is full it becomes READY, and a
 READY buffer that was already there becomes EMPTY, so the READY capture is
 always the newest. If no buffer is EMPTY the writer drops the sample and
-counts it in status word 3. Clearing CAPTURE_CTRL empties a FILLING buffer.
+counts it in status word 3. Clearing CAPTURE_CTRL empties a FILLING buffer,
+and while CAPTURE_CTRL is 0 samples are discarded without being counted.
 
 A search or monitor run takes the READY buffer and marks it BUSY. With no
 READY buffer it waits until one completes (section 5.5). At the end of the

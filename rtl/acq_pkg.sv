@@ -98,7 +98,7 @@ package acq_pkg;
   localparam logic [15:0] BLOCK_VERSION = 16'h0100;
 
   localparam logic [10:0] EXCLUSION_RESET  = 11'd2;
-  localparam logic [10:0] IFFT_SCALE_RESET = 11'h155;
-  localparam logic [7:0]  THRESHOLD_RESET  = 8'h40;
+  localparam logic [10:0] IFFT_SCALE_RESET = 11'h554;
+  localparam logic [7:0]  THRESHOLD_RESET  = 8'h80;
 
 endpackage

@@ -935,12 +935,14 @@ module search_core #(
   // a two-port bank never reads and writes one address in one cycle, and no
   // functional access is made next to a change of the BIST enable
   always_ff @(posedge clk) begin
-    for (int k = 0; k < 4; k++) begin
-      assert (!(fft_rd_en[k] && fft_wr_en[k] && (fft_rd_addr[k] == fft_wr_addr[k])));
-      assert (!(grid_rd_en_pin[k] && grid_wr_en_pin[k] && (grid_rd_addr_pin == grid_wr_addr_pin)));
+    if (rst_n) begin
+      for (int k = 0; k < 4; k++) begin
+        assert (!(fft_rd_en[k] && fft_wr_en[k] && (fft_rd_addr[k] == fft_wr_addr[k])));
+        assert (!(grid_rd_en_pin[k] && grid_wr_en_pin[k] && (grid_rd_addr_pin == grid_wr_addr_pin)));
+      end
+      assert (!(functional_access && (bist_en != bist_en_q)));
+      assert (!(functional_access && (bist_en_q != bist_en_prev)));
     end
-    assert (!(functional_access && (bist_en != bist_en_q)));
-    assert (!(functional_access && (bist_en_q != bist_en_prev)));
   end
 
 endmodule

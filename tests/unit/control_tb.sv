@@ -773,7 +773,7 @@ module control_tb;
       check(words[2][7:4] == 4'b0000, "captures empty after reset");
       check(words[6] == 32'd1, "one error packet counted after reset");
       check(words[7] == 32'd0, "no BIST after reset");
-      check(words[8] == 32'd0 && words[9] == 32'd2 && words[10] == 32'h155 && words[11] == 32'h40,
+      check(words[8] == 32'd0 && words[9] == 32'd2 && words[10] == 32'h554 && words[11] == 32'h80,
             "register reset values");
     end
 
@@ -987,7 +987,7 @@ module control_tb;
     send_words({header(OP_SET_REG, 2), 32'h3, 32'h41});
     get_status(words, 1'b0, "ordered status");
     get_packet(words);
-    check(words.size() == 3 && words[0][23:16] == RSP_REG_VALUE && words[2] == 32'h155, "ordered get");
+    check(words.size() == 3 && words[0][23:16] == RSP_REG_VALUE && words[2] == 32'h554, "ordered get");
     expect_error(ERR_BAD_MARKER, 32'h0, "ordered error");
     expect_ack(header(OP_SET_REG, 2), "ordered set");
     ready_percent = 100;
