@@ -1,0 +1,113 @@
+# ============================================================================
+# Makefile : acq_engine from RTL to placement
+# ============================================================================
+
+include tools/tools.mk
+
+SHELL     := /bin/bash
+BUILD     := build/flow
+LOGS      := $(BUILD)/logs
+STAMPS    := $(BUILD)/stamps
+OPENROAD  := openroad -no_init -no_splash -exit
+
+export FLOW_RESULTS := $(BUILD)
+
+# RTL file list of design.json where it exists
+ifneq ($(wildcard design.json),)
+RTL_FILES   ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RTL_INCLUDE ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json")).get("inc") or []))')
+else
+RTL_FILES   ?= $(wildcard rtl/*.sv)
+RTL_INCLUDE ?=
+endif
+export RTL_INCLUDE
+
+.PHONY: all synth floorplan grid place check-floorplan check-floorplan-fault picture test clean FORCE
+.DELETE_ON_ERROR:
+
+all: place
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+# A stamp holds the hashes of a stage's inputs and changes only when one of
+# them does, so a stage is redone for content, not for dates.
+settings = awk '/^\# [A-Z][a-z]*( [a-z]*)?$$/ {keep = /^\# ($(1))$$/; next} keep' flow/settings.tcl
+
+define stamp
+	@mkdir -p $(STAMPS)
+	@{ $(2); sha256sum $(1); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $(notdir $@) changed"; fi
+endef
+
+define run_stage
+	@mkdir -p $(LOGS)
+	@echo "$(1): running, log in $(LOGS)/$(1).log"
+	@start=$$(date +%s); \
+	if ! { $(2); } > $(LOGS)/$(1).log 2>&1; then tail -25 $(LOGS)/$(1).log; exit 1; fi; \
+	echo "$(1) $$(( $$(date +%s) - start )) s" >> $(LOGS)/runtimes.txt
+endef
+
+$(STAMPS)/1_synth.sha: FORCE
+	$(call stamp,$(RTL_FILES) constraints/func.sdc $(SYNTH_SCRIPT),$(SYNTH_VERSION); echo $(RTL_FILES) $(RTL_INCLUDE))
+
+$(STAMPS)/2_floorplan.sha: $(BUILD)/1_synth.v FORCE
+	$(call stamp,$< constraints/func.sdc flow/common.tcl flow/floorplan.tcl flow/scan_swap.tcl,$(PNR_VERSION); $(call settings,Setup|Floorplan))
+
+$(STAMPS)/3_grid.sha: $(BUILD)/2_floorplan.odb FORCE
+	$(call stamp,$(BUILD)/2_floorplan.def flow/common.tcl flow/grid.tcl,$(PNR_VERSION); $(call settings,Setup|Floorplan|Power grid))
+
+$(STAMPS)/4_global.sha: $(BUILD)/3_grid.odb FORCE
+	$(call stamp,$(BUILD)/3_grid.def constraints/func.sdc flow/common.tcl flow/global_place.tcl flow/scan_stitch.tcl,$(PNR_VERSION); $(call settings,Setup|Scan|Placement))
+
+$(STAMPS)/5_place.sha: $(BUILD)/4_global.odb FORCE
+	$(call stamp,$(BUILD)/4_global.def constraints/func.sdc flow/common.tcl flow/place.tcl,$(PNR_VERSION); $(call settings,Setup|Placement))
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+$(BUILD)/1_synth.v: $(STAMPS)/1_synth.sha
+	$(call run_stage,1_synth,$(SYNTH_RUN) $(BUILD) $(RTL_FILES))
+
+$(BUILD)/2_floorplan.odb: $(STAMPS)/2_floorplan.sha
+	$(call run_stage,2_floorplan,$(PNR_RUN) flow/floorplan.tcl)
+
+$(BUILD)/3_grid.odb: $(STAMPS)/3_grid.sha
+	$(call run_stage,3_grid,$(PNR_RUN) flow/grid.tcl)
+
+$(BUILD)/4_global.odb: $(STAMPS)/4_global.sha
+	$(call run_stage,4_global,$(PNR_RUN) flow/global_place.tcl)
+
+$(BUILD)/5_place.odb: $(STAMPS)/5_place.sha
+	$(call run_stage,5_place,$(PNR_RUN) flow/place.tcl)
+	@cat $(BUILD)/5_place_timing.rpt
+
+synth:     $(BUILD)/1_synth.v
+floorplan: $(BUILD)/2_floorplan.odb
+grid:      $(BUILD)/3_grid.odb
+place:     $(BUILD)/5_place.odb
+
+# ----------------------------------------------------------------------------
+# Checks and pictures
+# ----------------------------------------------------------------------------
+check-floorplan: $(BUILD)/5_place.odb
+	CHECK_DEF=$(BUILD)/5_place.def $(OPENROAD) flow/check_floorplan.tcl
+
+# The bad floorplan must fail on each rule that it breaks.
+check-floorplan-fault:
+	@mkdir -p $(LOGS)
+	@if CHECK_DEF=tests/cases/bad_floorplan.def $(OPENROAD) flow/check_floorplan.tcl > $(LOGS)/check_floorplan_fault.log 2>&1; then \
+	  echo "check-floorplan-fault: the bad floorplan passed"; exit 1; fi
+	@for rule in utilization aspect orientation keep-out pins layers chains; do \
+	  grep -q "^FAIL $$rule" $(LOGS)/check_floorplan_fault.log || { echo "check-floorplan-fault: rule $$rule not caught"; exit 1; }; done
+	@echo "check-floorplan-fault: every broken rule caught"
+
+picture: doc/layout.png
+
+doc/layout.png: $(BUILD)/5_place.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/5_place.def PICTURE_PNG=$@ $(OPENROAD) flow/picture.tcl
+
+test: place check-floorplan check-floorplan-fault
+
+clean:
+	rm -rf $(BUILD)

@@ -1,0 +1,124 @@
+# ============================================================================
+# common.tcl : kit views, corners and stage databases
+# ============================================================================
+
+source flow/settings.tcl
+
+set ::design   acq_engine
+set ::results  $env(FLOW_RESULTS)
+set ::macros   {
+  RM_IHPSG13_2P_512x32_c2_bm_bist
+  RM_IHPSG13_1P_512x32_c2_bm_bist
+  RM_IHPSG13_1P_256x32_c2_bm_bist
+  RM_IHPSG13_1P_512x64_c2_bm_bist
+}
+
+set_thread_count $::threads
+
+# ----------------------------------------------------------------------------
+# Views
+# ----------------------------------------------------------------------------
+# The technology and cell views are the flow platform's copy of the kit,
+# which sign-off reads too, so that the layout's vias and the timing match
+# it. The SRAM views come from the kit itself, since the platform lacks
+# three of the four.
+set ::cells    $env(FLOW_HOME)/platforms/ihp-sg13g2
+set ::memories $env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+proc read_physical_views {} {
+  read_lef $::cells/lef/sg13g2_tech.lef
+  read_lef $::cells/lef/sg13g2_stdcell.lef
+  foreach macro $::macros {
+    read_lef $::memories/lef/$macro.lef
+  }
+}
+
+# The SRAMs have no 40 C fast view, so their -55 C one stands beside the cells'.
+proc read_timing_views {} {
+  define_corners slow fast
+  read_liberty -corner slow $::cells/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+  read_liberty -corner fast $::cells/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+  foreach macro $::macros {
+    read_liberty -corner slow $::memories/lib/${macro}_slow_1p08V_125C.lib
+    read_liberty -corner fast $::memories/lib/${macro}_fast_1p32V_m55C.lib
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Wire parasitics
+# ----------------------------------------------------------------------------
+# Per-micron figures of the kit's place-and-route settings, in kilohm and pF.
+proc set_wire_values {} {
+  foreach {layer resistance capacitance} {
+    Metal1  8.54576e-03  1.0e-10
+    Metal2  2.53519e-03  1.69121e-04
+    Metal3  1.54329e-03  1.82832e-04
+    Metal4  6.31424e-04  1.66454e-04
+    Metal5  6.84051e-04  8.57431e-05
+  } {
+    set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
+  }
+  foreach {via resistance} {Via1 2.0e-3 Via2 2.0e-3 Via3 2.0e-3 Via4 2.0e-3 TopVia1 0.4e-3} {
+    set_layer_rc -via $via -resistance $resistance
+  }
+  set_wire_rc -signal -resistance 2.07259e-03 -capacitance 1.73072e-04
+  set_wire_rc -clock  -resistance 2.48603e-03 -capacitance 1.44812e-04
+}
+
+# ----------------------------------------------------------------------------
+# Macros by role
+# ----------------------------------------------------------------------------
+# A dictionary from role and number (fft2) to instance. The number is the
+# last one in the instance's name, as in u_search_core.u_fft2.u_macro.
+proc find_macros {} {
+  set found {}
+  foreach {role master pattern count} $::macro_roles {
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[[$inst getMaster] getName] ne $master || ![string match -nocase $pattern [$inst getName]]} continue
+      if {![regexp {(\d+)\D*$} [$inst getName] -> number] || [dict exists $found $role[scan $number %d]]} {
+        error "no number of its own in the $role macro [$inst getName]"
+      }
+      dict set found $role[scan $number %d] $inst
+    }
+    for {set index 0} {$index < $count} {incr index} {
+      if {![dict exists $found $role$index]} {
+        error "$role macro $index not found"
+      }
+    }
+  }
+  return $found
+}
+
+proc um {value} {
+  expr {$value / double([[ord::get_db_block] getDefUnits])}
+}
+
+# ----------------------------------------------------------------------------
+# Stage databases
+# ----------------------------------------------------------------------------
+# Messages of objects that a constraint did not find are kept for the
+# placement checks.
+set ::unmatched_constraints {}
+
+proc read_constraints {file args} {
+  utl::teeStringBegin
+  read_sdc {*}$args $file
+  foreach line [split [utl::teeStringEnd] "\n"] {
+    if {[regexp {STA-0(363|366|367|368|369|471)} $line]} {
+      lappend ::unmatched_constraints "$file: $line"
+    }
+  }
+}
+
+proc load_stage {stage} {
+  read_db $::results/$stage.odb
+  read_timing_views
+  read_constraints constraints/func.sdc
+  set_wire_values
+  set_dont_use $::dont_use_cells
+}
+
+proc save_stage {stage} {
+  write_db  $::results/$stage.odb
+  write_def $::results/$stage.def
+}

@@ -1,0 +1,150 @@
+# ============================================================================
+# floorplan.tcl : outline, macro rows, pins and scan flops
+# ============================================================================
+
+source flow/common.tcl
+
+read_physical_views
+read_timing_views
+read_verilog $::results/1_synth.v
+link_design $::design
+read_constraints constraints/func.sdc
+set_wire_values
+set_dont_use $::dont_use_cells
+
+set block [ord::get_db_block]
+set dbu   [$block getDefUnits]
+
+# Placement rebuilds the buffer trees that synthesis left.
+remove_buffers
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+# synthesized area
+set macro_area 0.0
+set cell_area  0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area   [expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area  [expr {$cell_area + $area}]
+  }
+}
+
+set site_width  0.48
+set row_height  3.78
+
+# core at the set utilization and aspect, on whole sites and rows
+set core_target [expr {($macro_area + $cell_area) / $::utilization}]
+set core_width  [expr {ceil(sqrt($core_target * $::aspect) / $site_width) * $site_width}]
+set core_height [expr {ceil($core_width / $::aspect / $row_height) * $row_height}]
+
+set core_left   $::core_margin_x
+set core_bottom $::core_margin_y
+set core_right  [expr {$core_left + $core_width}]
+set core_top    [expr {$core_bottom + $core_height}]
+
+initialize_floorplan \
+  -die_area  [list 0 0 [expr {$core_right + $::core_margin_x}] [expr {$core_top + $::core_margin_y}]] \
+  -core_area [list $core_left $core_bottom $core_right $core_top] \
+  -site CoreSite
+
+# Metal1 to Metal5 on the cells' grid, top metals as the kit's tracks
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+}
+make_tracks TopMetal1 -x_offset 1.64 -x_pitch 2.28 -y_offset 1.64 -y_pitch 2.28
+make_tracks TopMetal2 -x_offset 2.0  -x_pitch 4.0  -y_offset 2.0  -y_pitch 4.0
+
+set_routing_layers -signal $::signal_layers
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+set macro [find_macros]
+
+proc macro_width  {inst} { um [[$inst getMaster] getWidth] }
+proc macro_height {inst} { um [[$inst getMaster] getHeight] }
+
+proc put_macro {inst x y orientation} {
+  set x [expr {round($x / 0.48) * 0.48}]
+  set y [expr {round($y / 0.005) * 0.005}]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+  $inst setPlacementStatus FIRM
+}
+
+# north row as drawn with pins south, south row mirrored with pins north
+set x $core_left
+foreach north $::north_row south $::south_row {
+  set north_macro [dict get $macro $north]
+  put_macro $north_macro $x [expr {$core_top - [macro_height $north_macro]}] R0
+  put_macro [dict get $macro $south] $x $core_bottom MX
+  set gap [expr {$north eq "code0" ? $::sample_gap : $::row_gap}]
+  set x   [expr {$x + [macro_width $north_macro] + $gap}]
+}
+set row_end [expr {$x - $::row_gap}]
+if {$row_end > $core_right} {
+  error "floorplan: the macro rows need [format %.1f [expr {$row_end - $core_left}]] um, the core is [format %.1f $core_width] um wide"
+}
+
+# capture buffer, back to back in the band: CAP0 and CAP1 face north
+set capture_width  [macro_width  [dict get $macro capture0]]
+set capture_height [macro_height [dict get $macro capture0]]
+set band_middle    [expr {($core_bottom + $core_top) / 2.0}]
+set capture_x      [expr {$core_left + $::capture_inset}]
+set capture_upper  [expr {$band_middle + $::capture_gap / 2.0}]
+set capture_lower  [expr {$band_middle - $::capture_gap / 2.0 - $capture_height}]
+set capture_next   [expr {$capture_x + $capture_width + $::capture_gap}]
+
+put_macro [dict get $macro capture0] $capture_x    $capture_upper MX
+put_macro [dict get $macro capture1] $capture_next $capture_upper MX
+put_macro [dict get $macro capture2] $capture_x    $capture_lower R0
+put_macro [dict get $macro capture3] $capture_next $capture_lower R0
+
+# Row pieces narrower than a pair of TopMetal1 straps would have no supply.
+cut_rows -halo_width_x $::macro_halo -halo_width_y $::macro_halo -row_min_width $::row_min_width
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+# The command link enters along the channel north of the capture buffer and
+# the response link leaves along the one south of it. The sample port comes
+# up through the gap between CS1 and FFT2.
+proc edge {role side} {
+  um [[[dict get $::macro $role] getBBox] $side]
+}
+
+set north_channel [format "left:%.2f-%.2f" \
+  [expr {[edge capture0 yMax] + $::macro_halo}] [expr {[edge code0 yMin] - $::macro_halo}]]
+set south_channel [format "left:%.2f-%.2f" \
+  [expr {[edge code1 yMax] + $::macro_halo}] [expr {[edge capture2 yMin] - $::macro_halo}]]
+set sample_gap [format "bottom:%.2f-%.2f" \
+  [expr {[edge code1 xMax] + $::macro_halo}] [expr {[edge fft2 xMin] - $::macro_halo}]]
+
+set_io_pin_constraint -region $north_channel -pin_names [get_ports {clk_acq rst_acq_n cmd_* test_mode scan_en bist_*}]
+set_io_pin_constraint -region $south_channel -pin_names [get_ports {rsp_* scan_in[*] scan_out[*]}]
+set_io_pin_constraint -region $sample_gap    -pin_names [get_ports {clk_fe rst_fe_n fe_*}]
+
+place_pins -hor_layers $::pin_layer_west -ver_layers $::pin_layer_south
+
+# ----------------------------------------------------------------------------
+# Scan flops
+# ----------------------------------------------------------------------------
+source flow/scan_swap.tcl
+
+# ----------------------------------------------------------------------------
+# Report
+# ----------------------------------------------------------------------------
+set report [open $::results/2_floorplan.rpt w]
+puts $report [format "%-24s %12.1f um2" "macro area"       $macro_area]
+puts $report [format "%-24s %12.1f um2" "cell area"        $cell_area]
+puts $report [format "%-24s %12.1f um"  "core width"       $core_width]
+puts $report [format "%-24s %12.1f um"  "core height"      $core_height]
+puts $report [format "%-24s %12.1f %%"  "utilization"      [expr {100.0 * ($macro_area + $cell_area) / ($core_width * $core_height)}]]
+puts $report [format "%-24s %12.1f um"  "macro row length" [expr {$row_end - $core_left}]]
+close $report
+
+save_stage 2_floorplan

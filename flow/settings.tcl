@@ -1,0 +1,68 @@
+# ============================================================================
+# settings.tcl : layout settings of acq_engine by flow stage
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Setup
+# ----------------------------------------------------------------------------
+set ::threads          8
+set ::signal_layers    Metal2-Metal5
+set ::dont_use_cells   {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfbbp_1 sg13g2_antennanp}
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+set ::utilization      0.52
+set ::utilization_band 0.05
+set ::aspect           4.0
+set ::core_margin_x    10.08
+set ::core_margin_y    11.34
+set ::macro_halo       10.0
+set ::row_min_width    100.0
+set ::row_gap          20.0
+set ::sample_gap       60.0
+set ::capture_inset    30.0
+set ::capture_gap      4.8
+set ::pin_layer_west   Metal3
+set ::pin_layer_south  Metal4
+
+# Each role is found by its kit macro and, where two roles share one, by
+# instance name; the last number in the name numbers it within its role.
+set ::macro_roles {
+  capture  RM_IHPSG13_1P_512x32_c2_bm_bist  *       4
+  fft      RM_IHPSG13_2P_512x32_c2_bm_bist  *fft*   4
+  grid     RM_IHPSG13_2P_512x32_c2_bm_bist  *grid*  4
+  twiddle  RM_IHPSG13_1P_256x32_c2_bm_bist  *       2
+  code     RM_IHPSG13_1P_512x64_c2_bm_bist  *       2
+}
+set ::north_row        {code0 fft0 twiddle0 fft1 grid0 grid1}
+set ::south_row        {code1 fft2 twiddle1 fft3 grid2 grid3}
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+set ::rail_width       0.44
+set ::rail_via_columns 4
+set ::m5_macro_width   5.0
+set ::m5_macro_pitch   50.0
+set ::m5_band_width    2.0
+set ::m5_band_pitch    52.92
+set ::m5_band_offset   13.23
+set ::tm1_width        10.0
+set ::tm1_pitch        100.0
+set ::tap_fractions    {0.1 0.3 0.5 0.7 0.9}
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+set ::scan_chains      8
+set ::scan_fe_chain    7
+set ::scan_row_height  30.24
+set ::sync_first_stage {*.stage1*}
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+set ::place_density    0.60
+set ::place_seed       1
+set ::setup_margin     0.0
