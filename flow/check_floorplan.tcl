@@ -1,0 +1,314 @@
+# ============================================================================
+# check_floorplan.tcl : floorplan and scan rules on a placed design
+# ============================================================================
+
+source flow/common.tcl
+
+read_physical_views
+read_timing_views
+read_def $env(CHECK_DEF)
+
+# only the reach of each clock counts here
+create_clock -name clk_acq -period 10 [get_ports clk_acq]
+create_clock -name clk_fe  -period 10 [get_ports clk_fe]
+
+set block [ord::get_db_block]
+set die   [$block getDieArea]
+set macro [find_macros]
+
+# A DEF gives the core only as its rows, which stop short of the macros.
+set core [odb::Rect]
+$core init [expr {[$die xMin] + round($::core_margin_x * [$block getDefUnits])}] \
+           [expr {[$die yMin] + round($::core_margin_y * [$block getDefUnits])}] \
+           [expr {[$die xMax] - round($::core_margin_x * [$block getDefUnits])}] \
+           [expr {[$die yMax] - round($::core_margin_y * [$block getDefUnits])}]
+
+set passed 0
+set failed 0
+
+proc rule {name faults summary} {
+  if {[llength $faults]} {
+    puts "FAIL $name: [lindex $faults 0]"
+    foreach fault [lrange $faults 1 9] {
+      puts "     $name: $fault"
+    }
+    if {[llength $faults] > 10} {
+      puts "     $name: and [expr {[llength $faults] - 10}] more"
+    }
+    incr ::failed
+  } else {
+    puts "PASS $name: $summary"
+    incr ::passed
+  }
+}
+
+proc box {role} {
+  set bbox [[dict get $::macro $role] getBBox]
+  lmap side {xMin yMin xMax yMax} { um [$bbox $side] }
+}
+
+proc near {a b} {
+  expr {abs($a - $b) < 0.01}
+}
+
+# ----------------------------------------------------------------------------
+# Utilization and aspect
+# ----------------------------------------------------------------------------
+set area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] in {CORE_SPACER CORE_WELLTAP}} continue
+  set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
+}
+set core_width  [um [$core dx]]
+set core_height [um [$core dy]]
+set placed_utilization [expr {$area / ($core_width * $core_height)}]
+
+set faults {}
+if {abs($placed_utilization - $::utilization) > $::utilization_band} {
+  lappend faults [format "%.1f%% of the core, not within %.0f points of %.0f%%" \
+    [expr {100 * $placed_utilization}] [expr {100 * $::utilization_band}] [expr {100 * $::utilization}]]
+}
+rule utilization $faults [format "%.1f%% of a %.1f x %.1f um core" [expr {100 * $placed_utilization}] $core_width $core_height]
+
+set core_aspect [expr {$core_width / $core_height}]
+set faults {}
+if {abs($core_aspect / $::aspect - 1.0) > 0.02} {
+  lappend faults [format "the core is %.2f times as long as tall, not %.1f" $core_aspect $::aspect]
+}
+rule aspect $faults [format "%.2f to 1" $core_aspect]
+
+# ----------------------------------------------------------------------------
+# Macro rows and orientation
+# ----------------------------------------------------------------------------
+set faults {}
+set core_top    [um [$core yMax]]
+set core_bottom [um [$core yMin]]
+foreach row [list $::north_row $::south_row] orientation {R0 MX} edge [list $core_top $core_bottom] side {3 1} {
+  set previous ""
+  foreach role $row {
+    set inst [dict get $macro $role]
+    if {[$inst getOrient] ne $orientation} {
+      lappend faults "$role ([$inst getName]) is [$inst getOrient], not $orientation"
+    }
+    if {![near [lindex [box $role] $side] $edge]} {
+      lappend faults "$role does not stand on the core edge at $edge um"
+    }
+    if {$previous ne "" && [lindex [box $role] 0] < [lindex [box $previous] 2]} {
+      lappend faults "$role is not east of $previous"
+    }
+    set previous $role
+  }
+}
+foreach role {capture0 capture1} {
+  if {[[dict get $macro $role] getOrient] ne "MX"} {
+    lappend faults "$role does not face north"
+  }
+}
+foreach role {capture2 capture3} {
+  if {[[dict get $macro $role] getOrient] ne "R0"} {
+    lappend faults "$role does not face south"
+  }
+}
+if {[lindex [box capture0] 1] < [lindex [box capture2] 3] || [lindex [box capture1] 1] < [lindex [box capture3] 3]} {
+  lappend faults "the capture pairs do not stand back to back"
+}
+foreach role {capture0 capture1 capture2 capture3} {
+  lassign [box $role] x0 y0 x1 y1
+  if {$y0 < [lindex [box code1] 3] || $y1 > [lindex [box code0] 1] || $x0 > [lindex [box fft0] 0]} {
+    lappend faults "$role is not in the band at the west end"
+  }
+}
+rule orientation $faults "north row R0, south row MX, capture buffer back to back in the band"
+
+# ----------------------------------------------------------------------------
+# Keep-outs
+# ----------------------------------------------------------------------------
+set faults {}
+set zones {}
+dict for {role inst} $macro {
+  lassign [box $role] x0 y0 x1 y1
+  lappend zones [list $role [expr {$x0 - $::macro_halo}] [expr {$y0 - $::macro_halo}] [expr {$x1 + $::macro_halo}] [expr {$y1 + $::macro_halo}]]
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  set bbox [$inst getBBox]
+  lassign [lmap side {xMin yMin xMax yMax} { um [$bbox $side] }] x0 y0 x1 y1
+  foreach zone $zones {
+    lassign $zone role zx0 zy0 zx1 zy1
+    if {$x0 < $zx1 - 0.001 && $zx0 < $x1 - 0.001 && $y0 < $zy1 - 0.001 && $zy0 < $y1 - 0.001} {
+      lappend faults "[$inst getName] lies within $::macro_halo um of $role"
+    }
+  }
+}
+rule keep-out $faults "no cell within $::macro_halo um of a macro"
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+set faults {}
+set die_left   [um [$die xMin]]
+set die_bottom [um [$die yMin]]
+set band_low   [lindex [box code1] 3]
+set band_high  [lindex [box code0] 1]
+set gap_left   [lindex [box code1] 2]
+set gap_right  [lindex [box fft2] 0]
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  set pin [lindex [$bterm getBPins] 0]
+  if {$pin eq ""} {
+    lappend faults "$name has no pin"
+    continue
+  }
+  set bbox [$pin getBBox]
+  lassign [lmap side {xMin yMin xMax yMax} { um [$bbox $side] }] x0 y0 x1 y1
+  if {[string match fe_* $name] || $name in {clk_fe rst_fe_n}} {
+    if {![near $y0 $die_bottom] || $x0 < $gap_left || $x1 > $gap_right} {
+      lappend faults "$name is not on the south edge between CS1 and FFT2"
+    }
+  } elseif {![near $x0 $die_left] || $y0 < $band_low || $y1 > $band_high} {
+    lappend faults "$name is not on the west edge within the band"
+  }
+}
+rule pins $faults "sample port on the south edge, all others on the west edge"
+
+# ----------------------------------------------------------------------------
+# Layers
+# ----------------------------------------------------------------------------
+set faults {}
+set top_signal [lindex [split $::signal_layers -] 1]
+if {$top_signal ne "Metal5"} {
+  lappend faults "the flow routes signals up to $top_signal"
+}
+set tech        [ord::get_db_tech]
+set limit_level [[$tech findLayer Metal5] getRoutingLevel]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  foreach pin [$bterm getBPins] {
+    foreach shape [$pin getBoxes] {
+      if {[[$shape getTechLayer] getRoutingLevel] > $limit_level} {
+        lappend faults "pin [$bterm getName] on [[$shape getTechLayer] getName]"
+      }
+    }
+  }
+}
+foreach net [$block getNets] {
+  foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia]} continue
+      if {[[$wire getTechLayer] getName] eq "TopMetal2"} {
+        lappend faults "[$net getName] has a wire on TopMetal2"
+        break
+      }
+    }
+  }
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    foreach layer [lsort -unique [lmap shape [$wire getShapes] { [$shape getTechLayer] getName }]] {
+      if {$layer ne "" && [[$tech findLayer $layer] getRoutingLevel] > $limit_level} {
+        lappend faults "[$net getName] is routed on $layer"
+      }
+    }
+  }
+}
+rule layers $faults "signals on Metal5 and below, TopMetal2 empty"
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+set faults {}
+set fe_flops {}
+foreach cell [all_registers -clock clk_fe -cells] {
+  dict set fe_flops [[sta::sta_to_db_inst $cell] getName] 1
+}
+set scan_flops 0
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+    incr scan_flops
+  }
+}
+
+# Each chain is followed from its input to the next scan input or to its
+# output, through the buffers and inverters that repair may have put in.
+proc next_stop {net port depth} {
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SCD"} {
+      return [list flop [$iterm getInst]]
+    }
+  }
+  if {[lsearch -exact [lmap bterm [$net getBTerms] { $bterm getName }] $port] >= 0} {
+    return [list port $port]
+  }
+  if {$depth == 0} {
+    return {}
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set cell [[$inst getMaster] getName]
+    if {[[$iterm getMTerm] getName] ne "A" || ![regexp {^sg13g2_(buf|inv)_} $cell]} continue
+    set output [$inst findITerm [expr {[string match sg13g2_buf_* $cell] ? "X" : "Y"}]]
+    if {[$output getNet] eq "NULL"} continue
+    set stop [next_stop [$output getNet] $port [expr {$depth - 1}]]
+    if {[llength $stop]} {
+      return $stop
+    }
+  }
+  return {}
+}
+
+set lengths {}
+set stitched 0
+for {set chain 0} {$chain < $::scan_chains} {incr chain} {
+  set net   [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set flops {}
+  set ended 0
+  while {$net ne "NULL" && [llength $flops] <= $scan_flops} {
+    set stop [next_stop $net "scan_out\[$chain\]" 8]
+    if {[lindex $stop 0] ne "flop"} {
+      set ended [expr {[lindex $stop 0] eq "port"}]
+      break
+    }
+    set flop [lindex $stop 1]
+    lappend flops [$flop getName]
+    set net [[$flop findITerm Q] getNet]
+  }
+  if {!$ended} {
+    lappend faults "chain $chain does not reach scan_out\[$chain\]"
+  }
+  if {[llength $flops] && [string match $::sync_first_stage [lindex $flops end]]} {
+    lappend faults "chain $chain ends on the synchronizer stage [lindex $flops end]"
+  }
+  foreach flop $flops {
+    set on_fe [dict exists $fe_flops $flop]
+    if {$chain == $::scan_fe_chain && !$on_fe} {
+      lappend faults "chain $chain holds $flop, which is not on clk_fe"
+    } elseif {$chain != $::scan_fe_chain && $on_fe} {
+      lappend faults "chain $chain holds $flop, which is on clk_fe"
+    }
+  }
+  if {$chain != $::scan_fe_chain} {
+    lappend lengths [llength $flops]
+  }
+  incr stitched [llength $flops]
+}
+if {$stitched != $scan_flops} {
+  lappend faults "$stitched of $scan_flops scan flops are on a chain"
+}
+if {[llength $lengths]} {
+  set shortest [tcl::mathfunc::min {*}$lengths]
+  set longest  [tcl::mathfunc::max {*}$lengths]
+  if {$longest > 1.05 * $shortest + 1} {
+    lappend faults "clk_acq chains run from $shortest to $longest flops"
+  }
+}
+rule chains $faults "$::scan_chains chains, clk_acq ones of [join [lsort -integer -unique $lengths] { to }] flops, clk_fe alone in chain $::scan_fe_chain"
+
+# ----------------------------------------------------------------------------
+# Verdict
+# ----------------------------------------------------------------------------
+puts "check_floorplan: $passed passed, $failed failed"
+if {$failed} {
+  exit 1
+}

@@ -1,0 +1,117 @@
+# ============================================================================
+# place.tcl : repair, detailed placement and placement checks
+# ============================================================================
+
+source flow/common.tcl
+
+load_stage 4_global
+
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+# scan_en keeps its loads here and gets a buffer tree with the clocks.
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
+# setup at the worse of the slow and fast corners, hold once the tree is built
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $::setup_margin
+detailed_placement
+optimize_mirroring
+
+global_connect
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+# Each fault fails the stage: a constraint that matches nothing, an
+# unconstrained endpoint or port, an illegal macro or cell placement, and a
+# supply pin or grid shape that is not connected.
+proc check_constraints {mode} {
+  set report $::results/5_place_check_setup_$mode.rpt
+  check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -no_input_delay -no_output_delay -loops -generated_clocks > $report
+  set file [open $report]
+  set text [read $file]
+  close $file
+  foreach line [split $text "\n"] {
+    if {[string match "Warning*" $line]} {
+      lappend ::faults "$mode constraints: $line"
+    }
+  }
+}
+
+set faults $::unmatched_constraints
+check_constraints func
+
+if {[catch {check_placement -verbose -report_file_name $::results/5_place_check_placement.rpt} message]} {
+  lappend faults "placement: $message"
+}
+
+set core   [$block getCoreArea]
+set macros {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    lappend faults "macro: [$inst getName] lies outside the core"
+  }
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+    lappend faults "macro: [$inst getName] is not fixed"
+  }
+  foreach other $macros {
+    set other_box [$other getBBox]
+    if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+      lappend faults "macro: [$inst getName] overlaps [$other getName]"
+    }
+  }
+  lappend macros $inst
+}
+
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      lappend faults "supply: [$inst getName]/[[$iterm getMTerm] getName] is not connected"
+    }
+  }
+}
+foreach net {VDD VSS} {
+  if {[catch {check_power_grid -net $net -error_file $::results/5_place_grid_$net.rpt} message]} {
+    lappend faults "supply: $net $message"
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+set summary [open $::results/5_place_timing.rpt w]
+puts $summary [format "%-8s %10s %10s %10s %10s" corner "setup WNS" "setup TNS" "hold WNS" "hold TNS"]
+foreach corner {slow fast} {
+  puts $summary [format "%-8s %10.3f %10.3f %10.3f %10.3f" $corner \
+    [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
+    [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
+}
+close $summary
+
+report_checks -path_delay max -corner slow -group_path_count 10 -sort_by_slack -fields {slew capacitance fanout} -digits 3 > $::results/5_place_setup_slow.rpt
+report_checks -path_delay max -corner fast -group_path_count 5  -sort_by_slack -fields {slew capacitance fanout} -digits 3 > $::results/5_place_setup_fast.rpt
+report_checks -path_delay min -corner fast -group_path_count 10 -sort_by_slack -digits 3 > $::results/5_place_hold_fast.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $::results/5_place_electrical.rpt
+report_design_area > $::results/5_place_area.rpt
+
+save_stage 5_place
+
+# The shift constraints replace the functional ones from here on.
+read_constraints constraints/shift.sdc -mode shift
+lappend faults {*}[lsearch -all -inline $::unmatched_constraints constraints/shift.sdc*]
+check_constraints shift
+
+if {[llength $faults]} {
+  set listing [open $::results/5_place_faults.rpt w]
+  puts $listing [join $faults "\n"]
+  close $listing
+  error "placement checks failed:\n[join [lrange $faults 0 19] \n]"
+}
