@@ -119,7 +119,22 @@ foreach role {capture0 capture1 capture2 capture3} {
     lappend faults "$role is not in the band at the west end"
   }
 }
-rule orientation $faults "north row R0, south row MX, capture buffer back to back in the band"
+
+# every signal pin on the macro's edge that faces the band
+foreach row [list $::north_row $::south_row {capture0 capture1} {capture2 capture3}] side {yMin yMax yMax yMin} {
+  foreach role $row {
+    set inst [dict get $macro $role]
+    set edge [[$inst getBBox] $side]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND} || ![$iterm isConnected]} continue
+      if {abs([[$iterm getBBox] $side] - $edge) > [$block getDefUnits]} {
+        lappend faults "$role has pin [[$iterm getMTerm] getName] off its [expr {$side eq "yMin" ? "south" : "north"}] edge"
+        break
+      }
+    }
+  }
+}
+rule orientation $faults "north row R0 and south row MX, capture buffer back to back in the band, pins facing the band"
 
 # ----------------------------------------------------------------------------
 # Keep-outs

@@ -57,6 +57,10 @@ add_pdn_connect -grid macros -layers {Metal5 TopMetal1}
 
 pdngen
 
+foreach net {VDD VSS} {
+  check_power_grid -net $net -floorplanning
+}
+
 # ----------------------------------------------------------------------------
 # Supply taps
 # ----------------------------------------------------------------------------
@@ -81,8 +85,8 @@ foreach net_name {VDD VSS} {
   }
   set sources {}
   foreach fraction $::tap_fractions {
-    set target [expr {$fraction * $die_width}]
-    set nearest [lindex [lsort -real -command {apply {{a b} {expr {$a < $b ? -1 : $a > $b}}}} $straps] 0]
+    set target  [expr {$fraction * $die_width}]
+    set nearest [lindex $straps 0]
     foreach x $straps {
       if {abs($x - $target) < abs($nearest - $target)} {
         set nearest $x
