@@ -51,8 +51,11 @@ endef
 $(STAMPS)/1_synth.sha: FORCE
 	$(call stamp,$(RTL_FILES) constraints/func.sdc $(SYNTH_SCRIPT),$(SYNTH_VERSION); echo $(RTL_FILES) $(RTL_INCLUDE))
 
-$(STAMPS)/2_floorplan.sha: $(BUILD)/1_synth.v FORCE
-	$(call stamp,$< constraints/func.sdc flow/common.tcl flow/floorplan.tcl flow/scan_swap.tcl,$(PNR_VERSION); $(call settings,Setup|Floorplan))
+$(STAMPS)/1_synth_odb.sha: $(BUILD)/1_synth.v FORCE
+	$(call stamp,$< constraints/func.sdc flow/common.tcl flow/handoff.tcl,$(PNR_VERSION); $(call settings,Setup))
+
+$(STAMPS)/2_floorplan.sha: $(BUILD)/1_synth.odb FORCE
+	$(call stamp,$(BUILD)/1_synth.def constraints/func.sdc flow/common.tcl flow/floorplan.tcl flow/scan_swap.tcl,$(PNR_VERSION); $(call settings,Setup|Floorplan))
 
 $(STAMPS)/3_grid.sha: $(BUILD)/2_floorplan.odb FORCE
 	$(call stamp,$(BUILD)/2_floorplan.def flow/common.tcl flow/grid.tcl,$(PNR_VERSION); $(call settings,Setup|Floorplan|Power grid))
@@ -68,6 +71,9 @@ $(STAMPS)/5_place.sha: $(BUILD)/4_global.odb FORCE
 # ----------------------------------------------------------------------------
 $(BUILD)/1_synth.v: $(STAMPS)/1_synth.sha
 	$(call run_stage,1_synth,$(SYNTH_RUN) $(BUILD) $(RTL_FILES))
+
+$(BUILD)/1_synth.odb: $(STAMPS)/1_synth_odb.sha
+	$(call run_stage,1_handoff,$(PNR_RUN) flow/handoff.tcl)
 
 $(BUILD)/2_floorplan.odb: $(STAMPS)/2_floorplan.sha
 	$(call run_stage,2_floorplan,$(PNR_RUN) flow/floorplan.tcl)

@@ -4,24 +4,15 @@
 
 source flow/common.tcl
 
-read_physical_views
-read_timing_views
-read_verilog $::results/1_synth.v
-link_design $::design
-read_constraints constraints/func.sdc
-set_wire_values
-set_dont_use $::dont_use_cells
+load_stage 1_synth
 
 set block [ord::get_db_block]
 set dbu   [$block getDefUnits]
 
-# Placement rebuilds the buffer trees that synthesis left.
-remove_buffers
-
 # ----------------------------------------------------------------------------
 # Outline
 # ----------------------------------------------------------------------------
-# synthesized area
+# synthesized area, without the buffers that synthesis left
 set macro_area 0.0
 set cell_area  0.0
 foreach inst [$block getInsts] {

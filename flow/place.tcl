@@ -103,6 +103,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $::result
 report_design_area > $::results/5_place_area.rpt
 
 save_stage 5_place
+write_verilog $::results/5_place.v
 
 # The shift constraints replace the functional ones from here on.
 read_constraints constraints/shift.sdc -mode shift
