@@ -11,7 +11,8 @@ set block [ord::get_db_block]
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
-# scan_en keeps its loads here and gets a buffer tree with the clocks.
+# Repair buffers scan_en for slew and fanout alone; its balanced tree is
+# built with the clock trees.
 estimate_parasitics -placement
 repair_design
 detailed_placement
