@@ -121,6 +121,13 @@ set_io_pin_constraint -region $sample_gap    -pin_names [get_ports {clk_fe rst_f
 
 place_pins -hor_layers $::pin_layer_west -ver_layers $::pin_layer_south
 
+# the pin plan is part of the outline, which later steps keep
+foreach bterm [$block getBTerms] {
+  foreach pin [$bterm getBPins] {
+    $pin setPlacementStatus FIRM
+  }
+}
+
 # ----------------------------------------------------------------------------
 # Scan flops
 # ----------------------------------------------------------------------------
