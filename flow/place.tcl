@@ -99,6 +99,7 @@ close $summary
 
 report_checks -path_delay max -corner slow -group_path_count 10 -sort_by_slack -fields {slew capacitance fanout} -digits 3 > $::results/5_place_setup_slow.rpt
 report_checks -path_delay max -corner fast -group_path_count 5  -sort_by_slack -fields {slew capacitance fanout} -digits 3 > $::results/5_place_setup_fast.rpt
+report_checks -path_delay min -corner slow -group_path_count 10 -sort_by_slack -digits 3 > $::results/5_place_hold_slow.rpt
 report_checks -path_delay min -corner fast -group_path_count 10 -sort_by_slack -digits 3 > $::results/5_place_hold_fast.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $::results/5_place_electrical.rpt
 report_design_area > $::results/5_place_area.rpt
