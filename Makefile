@@ -3,6 +3,8 @@
 # ============================================================================
 
 include tools/tools.mk
+include checks/netlist_sim.mk
+include checks/layout_checks.mk
 
 SHELL     := /bin/bash
 BUILD     := build/flow
