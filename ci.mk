@@ -1,0 +1,26 @@
+# ============================================================================
+# ci.mk : checks run on every landing
+# ============================================================================
+
+SIGNOFF := signoff run signoff/acq_engine.toml
+
+.PHONY: ci ci-function ci-model ci-layout ci-early
+
+# ----------------------------------------------------------------------------
+# Function
+# ----------------------------------------------------------------------------
+ci-model:
+	python3 model/selftest.py
+
+ci-function:
+	$(SIGNOFF) --only lock,design,bench --out build/signoff/ci-function
+
+# ----------------------------------------------------------------------------
+# Layout through placement
+# ----------------------------------------------------------------------------
+ci-layout: test
+
+ci-early: place
+	$(SIGNOFF) --early build/flow/5_place.def --out build/signoff/ci-early
+
+ci: ci-model ci-function ci-layout ci-early
