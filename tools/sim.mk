@@ -1,0 +1,14 @@
+# ============================================================================
+# sim.mk : simulator options of the netlist simulations
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Four-state runs
+# ----------------------------------------------------------------------------
+# Cells run without their specify blocks, and the SRAM models take their
+# functional view, so every netlist run is zero delay.
+SIM_RUN        = $(SIM) sim --threads 4 --timescale 1ns/1ps
+SIM_CELLS     := -nospecify +define+FUNCTIONAL
+SIM_TOP       := --top
+SIM_SEED      := --seed
+SIM_ARGUMENTS := -f
