@@ -1,5 +1,5 @@
 # ============================================================================
-# Makefile : acq_engine from RTL to placement
+# Makefile : acq_engine from RTL to layout
 # ============================================================================
 
 include tools/tools.mk
@@ -25,7 +25,7 @@ RTL_INCLUDE ?=
 endif
 export RTL_INCLUDE
 
-.PHONY: all synth floorplan grid place check-floorplan check-floorplan-fault picture test clean FORCE
+.PHONY: all synth floorplan grid place cts check-floorplan check-floorplan-fault picture test clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -69,6 +69,9 @@ $(STAMPS)/4_global.sha: $(BUILD)/3_grid.odb FORCE
 $(STAMPS)/5_place.sha: $(BUILD)/4_global.odb FORCE
 	$(call stamp,$(BUILD)/4_global.def constraints/func.sdc flow/common.tcl flow/place.tcl,$(PNR_VERSION); $(call settings,Setup|Placement))
 
+$(STAMPS)/6_cts.sha: $(BUILD)/5_place.odb FORCE
+	$(call stamp,$(BUILD)/5_place.def constraints/func.sdc flow/common.tcl flow/cts.tcl flow/scan_tree.tcl flow/clock_report.tcl,$(PNR_VERSION); $(call settings,Setup|Placement|Clock tree))
+
 # ----------------------------------------------------------------------------
 # Stages
 # ----------------------------------------------------------------------------
@@ -91,10 +94,15 @@ $(BUILD)/5_place.odb: $(STAMPS)/5_place.sha
 	$(call run_stage,5_place,$(PNR_RUN) flow/place.tcl)
 	@cat $(BUILD)/5_place_timing.rpt
 
+$(BUILD)/6_cts.odb: $(STAMPS)/6_cts.sha
+	$(call run_stage,6_cts,$(PNR_RUN) flow/cts.tcl)
+	@cat $(BUILD)/6_cts_timing.rpt
+
 synth:     $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
 grid:      $(BUILD)/3_grid.odb
 place:     $(BUILD)/5_place.odb
+cts:       $(BUILD)/6_cts.odb
 
 # ----------------------------------------------------------------------------
 # Checks and pictures

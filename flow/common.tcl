@@ -113,9 +113,20 @@ proc read_constraints {file args} {
 proc load_stage {stage} {
   read_db $::results/$stage.odb
   read_timing_views
-  read_constraints constraints/func.sdc
   set_wire_values
+  read_constraints constraints/func.sdc
   set_dont_use $::dont_use_cells
+}
+
+proc write_timing_summary {file} {
+  set summary [open $file w]
+  puts $summary [format "%-8s %10s %10s %10s %10s" corner "setup WNS" "setup TNS" "hold WNS" "hold TNS"]
+  foreach corner {slow fast} {
+    puts $summary [format "%-8s %10.3f %10.3f %10.3f %10.3f" $corner \
+      [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
+      [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
+  }
+  close $summary
 }
 
 proc save_stage {stage} {

@@ -88,14 +88,7 @@ foreach net {VDD VSS} {
 # ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
-set summary [open $::results/5_place_timing.rpt w]
-puts $summary [format "%-8s %10s %10s %10s %10s" corner "setup WNS" "setup TNS" "hold WNS" "hold TNS"]
-foreach corner {slow fast} {
-  puts $summary [format "%-8s %10.3f %10.3f %10.3f %10.3f" $corner \
-    [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
-    [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
-}
-close $summary
+write_timing_summary $::results/5_place_timing.rpt
 
 report_checks -path_delay max -corner slow -group_path_count 10 -sort_by_slack -fields {slew capacitance fanout} -digits 3 > $::results/5_place_setup_slow.rpt
 report_checks -path_delay max -corner fast -group_path_count 5  -sort_by_slack -fields {slew capacitance fanout} -digits 3 > $::results/5_place_setup_fast.rpt

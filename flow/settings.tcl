@@ -66,3 +66,17 @@ set ::sync_first_stage {*.stage1*}
 set ::place_density    0.60
 set ::place_seed       1
 set ::setup_margin     0.0
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+set ::trunk_cell       sg13g2_buf_8
+set ::trunk_spacing    400.0
+set ::trunk_clearance  60.0
+set ::macro_clock_tap  2
+set ::tree_fanout      8
+set ::tree_max_skew    0.10
+set ::tree_max_slew    0.12
+set ::hold_margin      0.10
+set ::scan_tree_fanout 8
+set ::scan_tree_cells  {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
