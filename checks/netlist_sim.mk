@@ -40,7 +40,7 @@ define netsim_inputs
 	@mkdir -p $(NETSIM)/fault
 	@for file in $(2) $(NETSIM_MODELS); do \
 	  test -f $$file || { echo "$(1): FAIL, $$file is missing"; exit 1; }; done
-	@command -v $(SIM) > /dev/null || { echo "$(1): FAIL, the simulator $(SIM) is not installed"; exit 1; }
+	@test -n "$(SIM)" && command -v $(SIM) > /dev/null || { echo "$(1): FAIL, the simulator '$(SIM)' is not installed"; exit 1; }
 endef
 
 # $(1) target, $(2) log, $(3) pass line of the bench. It follows the
