@@ -2,6 +2,8 @@
 # ci.mk : checks run on every landing
 # ============================================================================
 
+.DEFAULT_GOAL := all
+
 SIGNOFF := signoff run signoff/acq_engine.toml
 
 .PHONY: ci ci-function ci-model ci-layout ci-early

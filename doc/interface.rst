@@ -59,7 +59,9 @@ bist_fail      out   1      clk_acq       memory BIST found a fault
 
 Scan chain 7 holds the ``clk_fe`` registers and is shifted by ``clk_fe``.
 Chains 0 to 6 are shifted by ``clk_acq``. In functional mode ``test_mode``
-and ``scan_en`` are 0 and ``scan_out`` is not specified.
+and ``scan_en`` are 0 and ``scan_out`` is not specified. While
+``test_mode`` is 1 the reset pins drive the flip-flops directly, bypassing
+the reset synchronizers, so both resets must be held high during a shift.
 
 3. Clocks and resets
 ====================
@@ -589,7 +591,10 @@ adds the power of each forward result ``X[p]`` into the grid at bin
 
 BIST runs March C- on all 16 macros through their BIST ports, both ports
 of the two-port macros. It is started by the BIST command, or by a rising
-edge of ``bist_start`` while ``test_mode`` is 1. It stops the capture
+edge of ``bist_start`` while ``test_mode`` is 1. ``test_mode`` must be
+stable for at least four ``clk_acq`` cycles before that edge, and a
+``bist_start`` that is already high when ``rst_acq_n`` is released is not
+taken as an edge. It stops the capture
 writer, discards both captures, marks both tables invalid and counts the
 samples that arrive meanwhile as dropped. The fail map has one bit a macro,
 1 for a fault, in the order below.
