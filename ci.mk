@@ -20,7 +20,7 @@ ci-function:
 # ----------------------------------------------------------------------------
 # Layout through placement
 # ----------------------------------------------------------------------------
-ci-layout: test
+ci-layout: test netlist-sim
 
 ci-early: place
 	$(SIGNOFF) --early build/flow/5_place.def --out build/signoff/ci-early
