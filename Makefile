@@ -12,6 +12,10 @@ BUILD     := build/flow
 LOGS      := $(BUILD)/logs
 STAMPS    := $(BUILD)/stamps
 OPENROAD  := openroad -no_init -no_splash -exit
+KLAYOUT   := klayout -zz
+
+# The final stage takes the routed database, or the last ECO's.
+export FINISH_FROM := 8_route
 
 export FLOW_RESULTS := $(BUILD)
 
@@ -25,7 +29,7 @@ RTL_INCLUDE ?=
 endif
 export RTL_INCLUDE
 
-.PHONY: all synth floorplan grid place cts check-floorplan check-floorplan-fault picture test clean FORCE
+.PHONY: all synth floorplan grid place cts global-route route final gds signoff signoff-timing check-floorplan check-floorplan-fault picture test clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -72,6 +76,15 @@ $(STAMPS)/5_place.sha: $(BUILD)/4_global.odb FORCE
 $(STAMPS)/6_cts.sha: $(BUILD)/5_place.odb FORCE
 	$(call stamp,$(BUILD)/5_place.def constraints/func.sdc flow/common.tcl flow/cts.tcl flow/scan_tree.tcl flow/clock_report.tcl,$(PNR_VERSION); $(call settings,Setup|Placement|Clock tree))
 
+$(STAMPS)/7_global_route.sha: $(BUILD)/6_cts.odb FORCE
+	$(call stamp,$(BUILD)/6_cts.def constraints/func.sdc flow/common.tcl flow/global_route.tcl,$(PNR_VERSION); $(call settings,Setup|Placement|Clock tree|Routing))
+
+$(STAMPS)/8_route.sha: $(BUILD)/7_global_route.odb FORCE
+	$(call stamp,$(BUILD)/7_global_route.def constraints/func.sdc flow/common.tcl flow/route.tcl,$(PNR_VERSION); $(call settings,Setup|Routing))
+
+$(STAMPS)/9_final.sha: $(BUILD)/$(FINISH_FROM).odb FORCE
+	$(call stamp,$(BUILD)/$(FINISH_FROM).def constraints/func.sdc constraints/shift.sdc flow/common.tcl flow/clock_report.tcl flow/finish.tcl,$(PNR_VERSION); echo $(FINISH_FROM); $(call settings,Setup|Routing))
+
 # ----------------------------------------------------------------------------
 # Stages
 # ----------------------------------------------------------------------------
@@ -98,11 +111,30 @@ $(BUILD)/6_cts.odb: $(STAMPS)/6_cts.sha
 	$(call run_stage,6_cts,$(PNR_RUN) flow/cts.tcl)
 	@cat $(BUILD)/6_cts_timing.rpt
 
+$(BUILD)/7_global_route.odb: $(STAMPS)/7_global_route.sha
+	$(call run_stage,7_global_route,$(PNR_RUN) flow/global_route.tcl)
+	@cat $(BUILD)/7_global_route_timing.rpt
+
+$(BUILD)/8_route.odb: $(STAMPS)/8_route.sha
+	$(call run_stage,8_route,$(PNR_RUN) flow/route.tcl)
+	@cat $(BUILD)/8_route_timing.rpt
+
+$(BUILD)/9_final.odb: $(STAMPS)/9_final.sha
+	$(call run_stage,9_final,$(PNR_RUN) flow/finish.tcl)
+	@cat $(BUILD)/9_final_timing.rpt
+
+$(BUILD)/9_final.gds: $(BUILD)/9_final.odb flow/merge_gds.py
+	$(call run_stage,9_gds,$(KLAYOUT) -r flow/merge_gds.py -rd def_file=$(BUILD)/9_final.def -rd gds_file=$@)
+
 synth:     $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
 grid:      $(BUILD)/3_grid.odb
 place:     $(BUILD)/5_place.odb
 cts:       $(BUILD)/6_cts.odb
+global-route: $(BUILD)/7_global_route.odb
+route:     $(BUILD)/8_route.odb
+final:     $(BUILD)/9_final.odb
+gds:       $(BUILD)/9_final.gds
 
 # ----------------------------------------------------------------------------
 # Checks and pictures
@@ -125,6 +157,26 @@ doc/layout.png: $(BUILD)/5_place.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/5_place.def PICTURE_PNG=$@ $(OPENROAD) flow/picture.tcl
 
 test: place check-floorplan check-floorplan-fault
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+# The project's own checks that join the sign-off run.
+SIGNOFF_CHECKS ?=
+
+# A sign-off run rebuilds the layout from nothing, then runs every check of
+# the sign-off command and the project's own checks, and fails if any fails.
+signoff:
+	rm -rf $(BUILD)
+	$(MAKE) gds
+	status=0; \
+	$(SIGNOFF) || status=1; \
+	for check in $(SIGNOFF_CHECKS); do $(MAKE) $$check || status=1; done; \
+	exit $$status
+
+# timing and clocks alone, between layouts
+signoff-timing: $(BUILD)/9_final.gds
+	$(SIGNOFF) --only slack,electrical,clocks --out build/signoff/timing
 
 clean:
 	rm -rf $(BUILD)

@@ -24,6 +24,7 @@ set_thread_count $::threads
 # three of the four.
 set ::cells    $env(FLOW_HOME)/platforms/ihp-sg13g2
 set ::memories $env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set ::extraction_rules $::cells/IHP_rcx_patterns.rules
 
 proc read_physical_views {} {
   read_lef $::cells/lef/sg13g2_tech.lef

@@ -80,3 +80,14 @@ set ::tree_max_slew    0.12
 set ::hold_margin      0.10
 set ::scan_tree_fanout 8
 set ::scan_tree_cells  {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+set ::route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set ::macro_layers      {Metal2 Metal3 Metal4}
+set ::gap_limit         20.0
+set ::gap_reach         8.0
+set ::antenna_diode     sg13g2_antennanp
+set ::antenna_margin    30
+set ::fill_cells        {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
