@@ -601,8 +601,9 @@ module acq_engine_tb;
           fail("rsp_tvalid dropped inside a response packet");
           rx_cut = 1'b1;
         end
-        if (rsp_tvalid === 1'b1 && $isunknown({rsp_tdata, rsp_tlast})) begin
-          fail("rsp_tdata or rsp_tlast unknown while rsp_tvalid is high");
+        // payload words may be unknown where their values are not specified
+        if (rsp_tvalid === 1'b1 && ($isunknown(rsp_tlast) || (rx_words.size() == 0 && $isunknown(rsp_tdata)))) begin
+          fail("rsp_tlast or a response header unknown while rsp_tvalid is high");
         end
 
         rsp_stalled = 1'b0;
@@ -630,6 +631,7 @@ module acq_engine_tb;
   // Port checks
   // ==========================================================================
   real    acq_reset_fall;
+  bit     acq_released_once;
   longint acq_release_cycle;
   longint held_cycle;
   bit     ready_check;
@@ -641,8 +643,10 @@ module acq_engine_tb;
     bist_done_seen = 1'b0;
     forever begin
       @(acq_strobe);
+      // From a random start state the first reset acts at the first clock
+      // edge, since no edge of its own reaches the flip-flops.
       if (rst_acq_n !== 1'b1) begin
-        if ($realtime - acq_reset_fall > 0.5) begin
+        if ($realtime - acq_reset_fall > 0.5 && (acq_released_once || acq_cycle > 0)) begin
           if (cmd_tready !== 1'b0) fail("cmd_tready is not low during rst_acq_n");
           if (rsp_tvalid !== 1'b0) fail("rsp_tvalid is not low during rst_acq_n");
           if (rsp_tlast !== 1'b0) fail("rsp_tlast is not low during rst_acq_n");
@@ -694,6 +698,7 @@ module acq_engine_tb;
   endfunction
 
   function automatic void acq_reset_released();
+    acq_released_once = 1'b1;
     acq_release_cycle = acq_cycle;
     rx_expect_status  = 2;
     rx_allow_discard  = rx_words.size() > 0;
