@@ -65,7 +65,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=gps"
+      "+test=gps",
+      "+test=beidou",
+      "+test=glonass",
+      "+test=cases",
+      "+test=packets",
+      "+test=contention",
+      "+test=bist",
+      "+test=overrun",
+      "+test=reset_acq",
+      "+test=reset_fe",
+      "+test=reset_both",
+      "+test=virus"
     ]
   },
   "spec": "doc/interface.rst",

@@ -7,7 +7,8 @@ patience = 3
 
 [files]
 synth = "build/flow/1_synth.v"
-def   = "build/flow/5_place.def"
+def   = "build/flow/9_final.def"
+gds   = "build/flow/9_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -47,5 +48,7 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 [power]
 workload    = "test=virus"
 mode        = "func"
+from_ns     = "virus_from_ns"
+to_ns       = "virus_to_ns"
 sources.VDD = [["TopMetal1", 485.080, 568.890], ["TopMetal1", 1385.080, 568.890], ["TopMetal1", 2285.080, 568.890], ["TopMetal1", 3085.080, 568.890], ["TopMetal1", 3985.080, 568.890]]
 sources.VSS = [["TopMetal1", 435.080, 568.890], ["TopMetal1", 1335.080, 568.890], ["TopMetal1", 2235.080, 568.890], ["TopMetal1", 3135.080, 568.890], ["TopMetal1", 4035.080, 568.890]]
