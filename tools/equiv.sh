@@ -57,7 +57,7 @@ folder=$(realpath "$run")
 # scan_out is tied low in the RTL and is the chains' end in the netlist, so
 # it leaves both sides.
 $synth ref --top acq_engine $(printf -- '--lib %s ' "${libraries[@]}") \
-  --remove-port scan_out --findings "$folder/inputs/reference.findings" \
+  --remove-port scan_out --threads 4 --findings "$folder/inputs/reference.findings" \
   -o "$folder/inputs/reference.v" $RTL_FILES > "$folder/reference.log" 2>&1 \
   || { tail -20 "$folder/reference.log"; cannot_run "the reference was not written"; }
 
