@@ -9,7 +9,7 @@ import sys
 STATEMENT = re.compile(r"[^;]*;")
 INSTANCE = re.compile(r"\s*(\w+)\s+(\\\S+|\w+)\s*\((.*)\)\s*;\s*$", re.S)
 PIN = re.compile(r"\.(\w+)\s*\(\s*((?:\\\S+\s*)|[^()]*?)\s*\)")
-REGISTER = re.compile(r"^sg13g2_(s?dfr|dfrbp|dllr|dlh)")
+REGISTER = re.compile(r"^sg13g2_s?df")
 
 
 def fail(message):
