@@ -20,12 +20,8 @@ if {[catch {check_placement -verbose -report_file_name $::results/9_final_check_
 }
 
 drt::check_drc -output_file $::results/9_final_drc.rpt
-set markers 0
-foreach category [$block getMarkerCategories] {
-  incr markers [$category getMarkerCount]
-}
-if {$markers} {
-  lappend faults "routing: $markers design rule markers"
+if {[file size $::results/9_final_drc.rpt] > 0} {
+  lappend faults "routing: design rule markers in 9_final_drc.rpt"
 }
 
 set antennas [check_antennas -report_file $::results/9_final_antennas.rpt]

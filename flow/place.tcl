@@ -11,6 +11,9 @@ set block [ord::get_db_block]
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
+# Sign-off wants a buffer between each switching input and its logic.
+buffer_ports -inputs
+
 # Repair buffers scan_en for slew and fanout alone; its balanced tree is
 # built with the clock trees.
 estimate_parasitics -placement
