@@ -20,7 +20,7 @@ ci-function:
 # ----------------------------------------------------------------------------
 # Layout through placement
 # ----------------------------------------------------------------------------
-ci-layout: test netlist-sim
+ci-layout: test netlist-sim equiv equiv-fault layout-checks-fault
 
 ci-early: place
 	$(SIGNOFF) --early build/flow/5_place.def --out build/signoff/ci-early
