@@ -48,7 +48,6 @@ module acq_engine_tb;
   localparam int          ACT_MONITOR      = 2;
   localparam int          ACT_BIST         = 3;
 
-  localparam int          CAP_EMPTY        = 0;
   localparam int          CAP_FILLING      = 1;
   localparam int          CAP_READY        = 2;
   localparam int          CAP_BUSY         = 3;
@@ -152,10 +151,8 @@ module acq_engine_tb;
   // ==========================================================================
   // Clocks
   // ==========================================================================
-  // Outputs are sampled STROBE_NS ahead of each rising edge. Inputs are
-  // driven a quarter period after it, away from both edges, because the
-  // simulator may not settle the design's logic after an input that changes
-  // on the falling edge, where the clock gate latches open.
+  // Outputs are sampled STROBE_NS ahead of each rising edge, and inputs are
+  // driven a quarter period after it, so both hold for zero-delay netlists.
   real    acq_period_ns;
   real    fe_period_ns;
   real    acq_high_ns;
@@ -165,10 +162,8 @@ module acq_engine_tb;
   real    fe_start_ns;
   bit     clocks_on;
   longint acq_cycle;
-  longint fe_cycle;
   real    acq_next_rise;
   real    acq_last_rise;
-  real    acq_last_drive;
   real    fe_next_rise;
   real    fe_last_rise;
   event   acq_strobe;
@@ -193,7 +188,6 @@ module acq_engine_tb;
   initial begin
     clk_acq       = 1'b0;
     acq_last_rise = -100.0;
-    acq_last_drive = -100.0;
     acq_next_rise = 1.0e9;
     wait (clocks_on);
     forever begin
@@ -206,7 +200,6 @@ module acq_engine_tb;
       acq_cycle++;
       acq_next_rise = $realtime + acq_period_ns;
       #(acq_period_ns / 4.0);
-      acq_last_drive = $realtime;
       -> acq_drive;
       #(acq_high_ns - acq_period_ns / 4.0);
       clk_acq = 1'b0;
@@ -226,7 +219,6 @@ module acq_engine_tb;
       #(STROBE_NS);
       fe_last_rise = $realtime;
       clk_fe       = 1'b1;
-      fe_cycle++;
       fe_next_rise = $realtime + fe_period_ns;
       #(fe_period_ns / 4.0);
       -> fe_drive;
@@ -865,13 +857,9 @@ module acq_engine_tb;
       fe_pushed += samples.size();
     endtask
 
-    static task automatic push_random_samples(input int count, input bit full_scale);
+    static task automatic push_random_samples(input int count);
       for (int i = 0; i < count; i++) begin
-        logic [3:0] value;
-
-        value = 4'($urandom);
-        if (full_scale) value = value | 4'b0101;
-        fe_queue.push_back(value);
+        fe_queue.push_back(4'($urandom));
       end
       fe_pushed += count;
     endtask
@@ -1013,12 +1001,13 @@ module acq_engine_tb;
     endtask
 
     // packet of one header and payload, sent and answered by an error
-    static task automatic command_error(input logic [31:0] words[$], input int code, input string what, input int last_at = -1);
+    static task automatic command_error(input logic [31:0] words[$], input int code, input string what,
+                                       input int last_at = -1);
       send_packet(words, last_at);
       expect_error(code, words[0], what);
     endtask
 
-    static task automatic check_status(input packet status, input bit exact_errors);
+    static function automatic void check_status(input packet status, input bit exact_errors);
       logic [31:0] word;
 
       check_word("status word 0", status.payload(0), BLOCK_ID);
@@ -1034,7 +1023,7 @@ module acq_engine_tb;
       if (exact_errors) begin
         check_word("status word 5 (error packets)", status.payload(5), 32'(rx_error_packets));
       end
-    endtask
+    endfunction
 
     static task automatic get_status(output packet status, input bit exact_errors = 1'b1);
       logic [31:0] words[$];
@@ -1175,7 +1164,8 @@ module acq_engine_tb;
         check_word($sformatf("%s result word %0d", what, w), result.payload(w), expected);
       end
       if (result.payload(7) == 32'h0 || longint'(result.payload(7)) > port_cycles) begin
-        fail($sformatf("%s result word 7 is %0d cycles, %0d passed at the ports", what, result.payload(7), port_cycles));
+        fail($sformatf("%s result word 7 is %0d cycles, %0d passed at the ports", what, result.payload(7),
+                       port_cycles));
       end
     endtask
 
@@ -1314,7 +1304,9 @@ module acq_engine_tb;
     static task automatic finish_bench();
       wait_cycles(200);
       if (responses.size() > 0) fail($sformatf("%0d responses left unread", responses.size()));
-      if (results.size() > 0) fail($sformatf("%0d results left unread, first opcode 0x%02h", results.size(), results[0].opcode()));
+      if (results.size() > 0) begin
+        fail($sformatf("%0d results left unread, first opcode 0x%02h", results.size(), results[0].opcode()));
+      end
       if (reset_statuses.size() > 0) fail("status packets after reset left unread");
       if (outstanding != 0) fail($sformatf("%0d command responses never came", outstanding));
       $display("simulated %0.1f us, %0d clk_acq cycles", $realtime / 1000.0, acq_cycle);
@@ -1378,8 +1370,7 @@ module acq_engine_tb;
 
       // the searched capture is free again
       get_status(status);
-      if (status != null && (capture_state(status, 0) == CAP_READY || capture_state(status, 1) == CAP_READY ||
-                             capture_state(status, 0) == CAP_BUSY || capture_state(status, 1) == CAP_BUSY)) begin
+      if (status != null && (capture_state(status, 0) > CAP_FILLING || capture_state(status, 1) > CAP_FILLING)) begin
         fail($sformatf("capture still READY or BUSY after the run (status word 1 0x%08h)", status.payload(1)));
       end
       if (status != null) begin
@@ -1633,8 +1624,6 @@ module acq_engine_tb;
       rsp_ready_percent = 40;
       cmd_gap_percent   = 30;
       for (int i = 0; i < 12; i++) begin
-        logic [31:0] values[16];
-
         case (i % 4)
           0: get_reg($urandom_range(3), value);
           1: get_status(status, 1'b0);
@@ -1702,7 +1691,9 @@ module acq_engine_tb;
       sent = cmd_last_cycle;
       expect_response(RSP_STATUS, status, "STATUS during a search");
       if (status != null) begin
-        if (status.first_cycle - sent > ANSWER_CYCLES) fail($sformatf("STATUS during a search took %0d cycles", status.first_cycle - sent));
+        if (status.first_cycle - sent > ANSWER_CYCLES) begin
+          fail($sformatf("STATUS during a search took %0d cycles", status.first_cycle - sent));
+        end
         check_word("activity during a search", 32'(activity(status)), ACT_SEARCH);
         if (capture_state(status, 0) != CAP_BUSY && capture_state(status, 1) != CAP_BUSY) begin
           fail($sformatf("no capture BUSY during the search (status word 1 0x%08h)", status.payload(1)));
@@ -1721,7 +1712,9 @@ module acq_engine_tb;
       send_packet(words);
       sent = cmd_last_cycle;
       expect_response(RSP_STATUS, status, "STATUS after a refused load");
-      if (status != null && status.first_cycle - sent > ANSWER_CYCLES) fail("STATUS after a refused load was not answered at once");
+      if (status != null && status.first_cycle - sent > ANSWER_CYCLES) begin
+        fail("STATUS after a refused load was not answered at once");
+      end
       words = '{header(OP_BIST, 0)};
       command_error(words, ERR_BUSY, "BIST during a search");
       words = '{header(OP_SET_REG, 2), 32'(REG_EXCLUSION), 32'h7};
@@ -1860,7 +1853,8 @@ module acq_engine_tb;
       send_packet(words, -1, 1'b0);
       issued = cmd_last_cycle;
       take_result(result, "search after BIST", capture_cycles() + run_timeout(c.run_bins()));
-      check_search_result(c, result, segment_count[position], result == null ? 0 : result.cycle - issued, "search after BIST");
+      check_search_result(c, result, segment_count[position], result == null ? 0 : result.cycle - issued,
+                          "search after BIST");
 
       // bist_start outside test mode is ignored
       falls      = bist_done_falls;
@@ -1973,7 +1967,7 @@ module acq_engine_tb;
       issued = cmd_last_cycle;
       push_samples(second.samples, position_second);
       extra = 200 + $urandom_range(300);
-      push_random_samples(extra, 1'b0);
+      push_random_samples(extra);
       drain_samples();
       get_status(status);
       if (status != null) begin
@@ -2050,7 +2044,7 @@ module acq_engine_tb;
       check_tables(1'b0, 1'b0, {"after reset ", what});
       set_reg(REG_CAPTURE_CTRL, 32'h1);
       fe_random_fill = 1'b0;
-      push_random_samples(24, 1'b0);
+      push_random_samples(24);
       drain_samples();
       get_status(status);
       if (status != null) check_word({"last sample count after ", what}, status.payload(2), fe_last_count);
@@ -2083,7 +2077,6 @@ module acq_engine_tb;
     static task automatic run_reset_acq();
       case_data    c;
       logic [31:0] words[$];
-      logic [31:0] values[16];
       int          discards;
       int          cut_at;
       packet       status;
@@ -2291,7 +2284,7 @@ module acq_engine_tb;
         end
         begin
           assert_fe_reset();
-          push_random_samples(64, 1'b0);
+          push_random_samples(64);
           marker = fe_pushed - 64;
           segment_count[marker] = 32'hFFFF_FFFF;
           #(fe_reset_min_ns);
@@ -2365,7 +2358,9 @@ module acq_engine_tb;
       last_bin.expected[6] = c.command[4] + 32'(case_bins - 1) * c.command[5];
       if (c.expected[1] == 32'(case_bins - 1)) begin
         for (int w = 0; w < 5; w++) begin
-          if (w != 1) check_word($sformatf("virus case word %0d against its grid", w), last_bin.expected[w], c.expected[w]);
+          if (w != 1) begin
+            check_word($sformatf("virus case word %0d against its grid", w), last_bin.expected[w], c.expected[w]);
+          end
         end
       end
 
@@ -2411,7 +2406,8 @@ module acq_engine_tb;
       bin_cycles = (span_case - span_one) / (case_bins - 1);
       $display("FIGURE bin_cycles %0d", bin_cycles);
       if (bin_cycles > BIN_CYCLES_MAX || bin_cycles <= 0) begin
-        fail($sformatf("one Doppler bin of one block takes %0d cycles, at most %0d allowed", bin_cycles, BIN_CYCLES_MAX));
+        fail($sformatf("one Doppler bin of one block takes %0d cycles, at most %0d allowed", bin_cycles,
+                       BIN_CYCLES_MAX));
         return;
       end
 
@@ -2473,8 +2469,21 @@ module acq_engine_tb;
     acq_reset_min_ns = 3.0 * acq_period_ns;
     fe_reset_min_ns  = 3.0 * fe_period_ns;
 
-    // watchdog
-    limit_ns = 8.0e6;
+    // watchdog at about twice a run's simulated time
+    case (test_name)
+      "packets":    limit_ns = 0.5e6;
+      "reset_acq":  limit_ns = 2.0e6;
+      "reset_both": limit_ns = 2.0e6;
+      "beidou":     limit_ns = 2.5e6;
+      "glonass":    limit_ns = 2.5e6;
+      "contention": limit_ns = 2.5e6;
+      "gps":        limit_ns = 3.0e6;
+      "bist":       limit_ns = 3.0e6;
+      "cases":      limit_ns = 5.0e6;
+      "reset_fe":   limit_ns = 5.0e6;
+      "overrun":    limit_ns = 5.5e6;
+      default:      limit_ns = 6.5e6;
+    endcase
     fork
       begin
         #(limit_ns);
