@@ -1329,6 +1329,7 @@ module acq_engine_tb;
       case_data    c;
       logic [31:0] words[$];
       logic [31:0] value;
+      logic [31:0] dropped;
       longint      position;
       longint      issued;
       packet       result;
@@ -1339,6 +1340,17 @@ module acq_engine_tb;
       configure_case(c);
       check_tables(1'b1, 1'b1, "after both loads");
       for (int r = 1; r < 4; r++) get_reg(r, value);
+
+      // with the writer off, samples are discarded and not counted as dropped
+      get_status(status);
+      dropped = status == null ? 32'h0 : status.payload(3);
+      push_random_samples(100 + $urandom_range(100));
+      drain_samples();
+      get_status(status);
+      if (status != null) begin
+        check_word("samples dropped with CAPTURE_CTRL 0", status.payload(3), dropped);
+        if (has_ready_capture(status)) fail("a capture became READY with CAPTURE_CTRL 0");
+      end
 
       set_reg(REG_CAPTURE_CTRL, 32'h1);
       push_samples(c.samples, position);
@@ -1409,6 +1421,15 @@ module acq_engine_tb;
           positions.push_back(position);
         end
         configure_case(cases[i]);
+
+        // bit 15 of each twiddle half is ignored
+        if (cases[i].name == "twiddle") begin
+          logic [31:0] marked[];
+
+          marked = new[TWIDDLE_WORDS];
+          foreach (marked[k]) marked[k] = cases[i].twiddle[k] | 32'h8000_8000;
+          load_table(OP_LOAD_TWIDDLE, marked);
+        end
         run_case_command(cases[i], segment_count[positions[i]], 1'b1);
       end
     endtask
