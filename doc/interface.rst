@@ -117,9 +117,9 @@ to either clock. A reset of one domain alone has the effects below.
 
 * The sample port accepts no sample while the reset is low.
 * The sample count restarts at 0 with the first sample after release.
-* The sample FIFO is cleared on both sides through the same handshake. A
-  capture that is being filled is discarded and filling starts again from
-  the next sample. Complete captures, the tables, the registers and a
+* The sample FIFO is cleared on both sides while the reset is low. A
+  capture that is being filled is discarded, and filling starts again from
+  the first sample after the release, which is sample 0 and is stored. Complete captures, the tables, the registers and a
   search or monitor run in progress are not affected.
 
 No port accepts a transfer while the logic behind it is in reset, and none

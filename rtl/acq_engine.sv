@@ -46,6 +46,7 @@ module acq_engine #(
   // ==========================================================================
   logic rst_acq_sync_n;
   logic rst_fe_sync_n;
+  logic rst_fe_acq_sync_n;
 
   reset_sync u_reset_acq (
     .clk       (clk_acq),
@@ -59,6 +60,14 @@ module acq_engine #(
     .rst_in_n  (rst_fe_n),
     .test_mode (test_mode),
     .rst_out_n (rst_fe_sync_n)
+  );
+
+  // the front-end reset as seen by the acquisition side of the sample FIFO
+  reset_sync u_reset_fe_acq (
+    .clk       (clk_acq),
+    .rst_in_n  (rst_fe_n),
+    .test_mode (test_mode),
+    .rst_out_n (rst_fe_acq_sync_n)
   );
 
   // chains are stitched after synthesis
@@ -177,18 +186,19 @@ module acq_engine #(
   // Sample path
   // ==========================================================================
   sample_fifo u_sample_fifo (
-    .clk_fe      (clk_fe),
-    .rst_fe_n    (rst_fe_sync_n),
-    .fe_i        (fe_i),
-    .fe_q        (fe_q),
-    .fe_valid    (fe_valid),
-    .clk_acq     (clk_acq),
-    .rst_acq_n   (rst_acq_sync_n),
-    .out_valid   (sample_valid),
-    .out_sample  (sample),
-    .out_count   (sample_count),
-    .out_follows (sample_follows),
-    .out_flush   (sample_flush)
+    .clk_fe       (clk_fe),
+    .rst_fe_n     (rst_fe_sync_n),
+    .fe_i         (fe_i),
+    .fe_q         (fe_q),
+    .fe_valid     (fe_valid),
+    .clk_acq      (clk_acq),
+    .rst_acq_n    (rst_acq_sync_n),
+    .rst_fe_acq_n (rst_fe_acq_sync_n),
+    .out_valid    (sample_valid),
+    .out_sample   (sample),
+    .out_count    (sample_count),
+    .out_follows  (sample_follows),
+    .out_flush    (sample_flush)
   );
 
   capture_buffer u_capture_buffer (

@@ -12,6 +12,7 @@ module sample_fifo (
   // acquisition side
   input  logic        clk_acq,
   input  logic        rst_acq_n,
+  input  logic        rst_fe_acq_n,
   output logic        out_valid,
   output logic [3:0]  out_sample,
   output logic [31:0] out_count,
@@ -31,18 +32,14 @@ module sample_fifo (
   logic [36:0] storage [4];
   logic        skipped;
 
-  logic        fe_request;
   logic        fe_acknowledge;
   logic        acq_request_fe;
-  logic        acq_acknowledge_fe;
   logic [2:0]  read_gray_fe;
   logic        fe_clear;
   logic        fe_full;
   logic        fe_write;
 
   logic        acq_request;
-  logic        acq_acknowledge;
-  logic        fe_request_acq;
   logic        fe_acknowledge_acq;
   logic [2:0]  write_gray_acq;
   logic [2:0]  read_binary;
@@ -66,27 +63,23 @@ module sample_fifo (
   end
 
   // reset handshake, crossing
-  sync_2ff #(.WIDTH(5)) u_sync_fe (
+  sync_2ff #(.WIDTH(4)) u_sync_fe (
     .clk   (clk_fe),
     .rst_n (rst_fe_n),
-    .d     ({acq_request, acq_acknowledge, read_gray}),
-    .q     ({acq_request_fe, acq_acknowledge_fe, read_gray_fe})
+    .d     ({acq_request, read_gray}),
+    .q     ({acq_request_fe, read_gray_fe})
   );
 
-  assign fe_clear          = fe_request | fe_acknowledge | acq_request_fe | acq_acknowledge_fe;
+  assign fe_clear          = fe_acknowledge | acq_request_fe;
   assign fe_full           = (write_gray == {~read_gray_fe[2:1], read_gray_fe[0]});
   assign fe_write          = held_valid & ~fe_clear & ~fe_full;
   assign write_binary_next = write_binary + 3'd1;
 
-  // request and answer
+  // answer to a reset of the acquisition side
   always_ff @(posedge clk_fe or negedge rst_fe_n) begin
     if (!rst_fe_n) begin
-      fe_request     <= 1'b1;
       fe_acknowledge <= 1'b0;
     end else begin
-      if (acq_acknowledge_fe) begin
-        fe_request <= 1'b0;
-      end
       fe_acknowledge <= acq_request_fe;
     end
   end
@@ -125,28 +118,29 @@ module sample_fifo (
   // Acquisition side
   // ==========================================================================
   // reset handshake, crossing
-  sync_2ff #(.WIDTH(5)) u_sync_acq (
+  sync_2ff #(.WIDTH(4)) u_sync_acq (
     .clk   (clk_acq),
     .rst_n (rst_acq_n),
-    .d     ({fe_request, fe_acknowledge, write_gray}),
-    .q     ({fe_request_acq, fe_acknowledge_acq, write_gray_acq})
+    .d     ({fe_acknowledge, write_gray}),
+    .q     ({fe_acknowledge_acq, write_gray_acq})
   );
 
-  assign acq_clear        = acq_request | acq_acknowledge | fe_request_acq | fe_acknowledge_acq;
+  // A front-end reset reaches this side through its own reset synchronizer,
+  // which releases two clk_acq edges after rst_fe_n rises, well before the
+  // front-end side is released two clk_fe edges after it. So this side is
+  // clear before the first sample after the reset is written, and that
+  // sample is stored.
+  assign acq_clear        = acq_request | fe_acknowledge_acq | ~rst_fe_acq_n;
   assign acq_empty        = (read_gray == write_gray_acq);
   assign read_binary_next = read_binary + 3'd1;
   assign read_entry       = storage[read_binary[1:0]];
 
-  // request and answer
+  // request on a reset of this side, held until the front end answers
   always_ff @(posedge clk_acq or negedge rst_acq_n) begin
     if (!rst_acq_n) begin
-      acq_request     <= 1'b1;
-      acq_acknowledge <= 1'b0;
-    end else begin
-      if (fe_acknowledge_acq) begin
-        acq_request <= 1'b0;
-      end
-      acq_acknowledge <= fe_request_acq;
+      acq_request <= 1'b1;
+    end else if (fe_acknowledge_acq) begin
+      acq_request <= 1'b0;
     end
   end
 

@@ -75,7 +75,8 @@ module twiddle_table (
 
   always_ff @(posedge clk) begin
     mem_addr  <= load_en ? load_addr : index;
-    mem_wdata <= load_data;
+    // bit 15 of each half is ignored, since table values lie below 32,768
+    mem_wdata <= {1'b0, load_data[30:16], 1'b0, load_data[14:0]};
   end
 
   // ==========================================================================

@@ -25,6 +25,7 @@ module sample_fifo_tb;
 
   logic        rst_acq_sync_n;
   logic        rst_fe_sync_n;
+  logic        rst_fe_acq_sync_n;
   logic        out_valid;
   logic [3:0]  out_sample;
   logic [31:0] out_count;
@@ -58,6 +59,13 @@ module sample_fifo_tb;
     .rst_out_n (rst_fe_sync_n)
   );
 
+  reset_sync u_reset_fe_acq (
+    .clk       (clk_acq),
+    .rst_in_n  (rst_fe_n),
+    .test_mode (1'b0),
+    .rst_out_n (rst_fe_acq_sync_n)
+  );
+
   sample_fifo u_dut (
     .clk_fe      (clk_fe),
     .rst_fe_n    (rst_fe_sync_n),
@@ -65,7 +73,8 @@ module sample_fifo_tb;
     .fe_q        (fe_q),
     .fe_valid    (fe_valid),
     .clk_acq     (clk_acq),
-    .rst_acq_n   (rst_acq_sync_n),
+    .rst_acq_n    (rst_acq_sync_n),
+    .rst_fe_acq_n (rst_fe_acq_sync_n),
     .out_valid   (out_valid),
     .out_sample  (out_sample),
     .out_count   (out_count),
