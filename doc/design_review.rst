@@ -46,10 +46,10 @@ each. A test marked planned has not yet run.
        not fit the 16-bit multiplier.
      - Medium
      - A pre-adder forms and halves a + b and a - b ahead of the
-       multiplier. The loop grows to 9 of the 10 cycles allowed, and the
-       budget per stage is unchanged.
+       multiplier. The plan put the loop at 9 of the 10 cycles allowed. The
+       RTL takes all 10, and the budget per stage is unchanged.
      - Testbench runs gps, beidou and glonass, which check each transform
-       bit for bit (planned). Placed timing run of the 9-cycle loop
+       bit for bit (planned). Placed timing run of the 10-cycle loop
        (planned).
    * - R2
      - The eighth-wave twiddle table was one angle short. The closed octant

@@ -120,12 +120,19 @@ A reset of either domain must clear both sides of the sample FIFO. A short
 ``rst_acq_n`` pulse can fall between two ``clk_fe`` edges, and clearing one
 side alone would leave the write pointer ahead of a restarted read pointer,
 so the next capture would begin with stale samples. Clearing the other side
-asynchronously would let its clock see a half-cleared pointer pair. Each
-reset therefore sets a request that is synchronized into the other domain
-and answered by an acknowledge. Both pointers and their synchronized copies
-stay clear, and neither side moves, until each side has seen the reset and
-the acknowledge has returned. Because the request outlives the reset, a
-pulse shorter than the other clock's period is not lost.
+asynchronously would let its clock see a half-cleared pointer pair. A reset
+of ``clk_acq`` therefore sets a request that is synchronized into the
+front-end domain and answered by an acknowledge. Both pointers and their
+synchronized copies stay clear, and neither side moves, until the front end
+has seen the request and the acknowledge has returned. Because the request
+outlives the reset, a pulse shorter than a ``clk_fe`` period is not lost.
+
+A reset of ``clk_fe`` reaches the acquisition side of the FIFO through a
+reset synchronizer of its own on ``clk_acq``. That side is held clear while
+``rst_fe_n`` is low and is released two ``clk_acq`` edges after it rises,
+well before the front-end side is released two ``clk_fe`` edges after it.
+The first sample after the release is therefore written into an empty FIFO
+and stored, as the interface specification 3.2 requires.
 
 2.3 Modes and scan
 ------------------
@@ -245,7 +252,10 @@ operands stay at 16 bits, and a post-adder with rounding and saturation for
 the inverse. Each adder is bypassed in the phases that do not use it.
 
 The in-place stage schedule limits the loop to 10 cycles from read to write.
-It is planned at 9, with the stages in the table below.
+The plan placed it at 9. The RTL takes the full 10, with the stages in the
+table below, because the product was split into partial products, their
+sums and a separate combine with saturation to fit the slow-corner period.
+A stage still takes 512 + 10 cycles, as the cycle budget assumes.
 
 ======= ============================================================
 Cycle   Stage
@@ -253,11 +263,13 @@ Cycle   Stage
 0       address and enables registered at the bank's pins, read
 1       macro access, data captured at the bank's pins
 2       read crossbar and transport to the butterfly
-3       pre-add and halving (forward transform)
-4, 5    multiplier partial products and sum
-6       post-add, rounding and saturation
-7       write crossbar and transport to the bank
-8       data and address registered at the bank's pins, write
+3       pre-add and halving (forward transform), operand select
+4       multiplier partial products, by byte of the twiddle
+5       partial products summed, rounding term added
+6       product terms combined, shifted and saturated
+7       post-add with rounding and scaling (inverse transform)
+8       write crossbar and transport to the bank
+9       data and address registered at the bank's pins, write
 ======= ============================================================
 
 4.3 Grid loop
