@@ -51,10 +51,10 @@ module capture_buffer
   // ==========================================================================
   // Buffer states and capture writer
   // ==========================================================================
-  logic [1:0]  state      [2];
-  logic [1:0]  state_next [2];
-  logic [31:0] start      [2];
-  logic [31:0] start_next [2];
+  logic [1:0][1:0]  state;
+  logic [1:0][1:0]  state_next;
+  logic [1:0][31:0] start;
+  logic [1:0][31:0] start_next;
   logic        busy_index;
   logic        busy_index_next;
   logic        fill_index;
@@ -163,8 +163,10 @@ module capture_buffer
         position <= store_position + 13'd1;
       end
 
-      if (store && !word_write) begin
-        pack[4 * store_position[2:0] +: 4] <= sample;
+      for (int slot = 0; slot < 7; slot++) begin
+        if (store && store_position[2:0] == 3'(slot)) begin
+          pack[4 * slot +: 4] <= sample;
+        end
       end
 
       if (sample_valid) begin
