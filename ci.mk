@@ -15,7 +15,7 @@ ci-model:
 	python3 model/selftest.py
 
 ci-function:
-	$(SIGNOFF) --only lock,design,bench --out build/signoff/ci-function
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci-function
 
 # ----------------------------------------------------------------------------
 # Layout through placement
