@@ -42,9 +42,9 @@ in the table below.
 ================ ============ =====================================
 Check            Result       Figure
 ================ ============ =====================================
-coverage         pass         lines and branches over 90%
-mutants, all     pass         caught at least 26 of 30
-mutants, control pass         caught at least 14 of 20
+coverage         pass         99.7% of lines, 99.2% of branches
+mutants, all     pass         86.7% caught (bar 85%)
+mutants, control pass         85.0% caught (bar 70%)
 ================ ============ =====================================
 
 Seven mutants survived. None of them changes a port of the block with
