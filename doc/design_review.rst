@@ -27,7 +27,8 @@ architecture are reviewed in the same way.
 ===========
 
 The findings are listed in the table below with the test or run that covers
-each. A test marked planned has not yet run.
+each. The testbench results are those of all twelve runs at commit
+``decabc3``. A test marked planned has not yet run.
 
 .. list-table::
    :header-rows: 1
@@ -49,8 +50,8 @@ each. A test marked planned has not yet run.
        multiplier. The plan put the loop at 9 of the 10 cycles allowed. The
        RTL takes all 10, and the budget per stage is unchanged.
      - Testbench runs gps, beidou and glonass, which check each transform
-       bit for bit (planned). Placed timing run of the 10-cycle loop
-       (planned).
+       bit for bit, passed at commit ``decabc3``. Placed timing run of the 10-cycle
+       loop (planned).
    * - R2
      - The eighth-wave twiddle table was one angle short. The closed octant
        holds 257 angles (k = 0 to 256) and the macro 256 words. k = 256 and
@@ -60,9 +61,9 @@ each. A test marked planned has not yet run.
      - Medium
      - The table holds k = 1 to 256, and k = 0 bypasses the multiplier
        exactly.
-     - Runs gps, beidou and glonass (planned). Run twiddle, with the
-       butterflies at k = 0, 256, 512 and 768 in each stage and a single
-       tone (planned).
+     - Runs gps, beidou and glonass, and the twiddle case of run cases,
+       with the butterflies at k = 0, 256, 512 and 768 in each stage and a
+       single tone, each grid compared bit for bit, passed at commit ``decabc3``.
    * - R3
      - The FIFO reset did not keep both sides in step. A 5-cycle
        ``rst_acq_n`` pulse (42.8 ns) fell between two ``clk_fe`` edges
@@ -74,9 +75,10 @@ each. A test marked planned has not yet run.
      - A reset handshake holds both sides clear until each has seen the
        reset. The interface specification gives minimum reset lengths that
        cover it (section 3.2).
-     - Run resets, with each reset alone at its minimum length, from a
-       random state and in each cycle of a FIFO transfer, and the next
-       capture checked sample by sample (planned).
+     - Runs reset_acq, reset_fe and reset_both, with each reset alone and
+       both together at the minimum length, from a random state and at
+       eight phases of a FIFO transfer, and the next capture checked
+       through its search result and grid, passed at commit ``decabc3``.
    * - R4
      - Packet framing was lost after a reset or a truncated packet. A code
        spectrum load was cut by a 16-cycle ``rst_acq_n`` pulse after word
@@ -92,7 +94,7 @@ each. A test marked planned has not yet run.
        of ``rst_acq_n`` (interface specification 4 and 5.4).
      - Run packets, with a reset in mid-packet on each link and an access
        in the first cycle after it, short, long and bad-header packets, and
-       a response cut by reset (planned).
+       a response cut by reset, in runs packets and reset_acq, passed at commit ``decabc3``.
    * - R5
      - BIST broke the rule on enable changes and left the tables unusable.
        A BIST command accepted in mid-stage changed ``*_BIST_EN`` while the
@@ -108,8 +110,9 @@ each. A test marked planned has not yet run.
        net. A search refuses an invalid table, and a zero runner-up gives a
        flagged result (interface specification 9, 10.6 and 11).
      - Run contention, with BIST commanded during a search and a search
-       after BIST without a reload (planned). Run bist, with an assertion on
-       the guard cycles and a run on the final netlist (planned).
+       after BIST without a reload, and run bist, with RTL assertions on
+       the guard cycles, passed at commit ``decabc3``. BIST on the netlist by the
+       project's own simulation (planned on the final netlist).
    * - R6
      - A table load during a search corrupted it or stalled the link. A
        21-bin search lasts 21 x 4 x 14,336 = 1,204,224 cycles (10.3 ms). A
@@ -121,7 +124,7 @@ each. A test marked planned has not yet run.
        wait for a busy table (interface specification 4.2 and 9).
      - Run contention, with a load in mid-search followed by a STATUS
        command that must be answered at once, and the search result checked
-       unchanged (planned).
+       unchanged, passed at commit ``decabc3``.
    * - R7
      - In shift mode the port registers of the ``clk_fe`` chain were far
        from the shift clock's mean arrival. With one shift clock on both
@@ -146,8 +149,8 @@ each. A test marked planned has not yet run.
        dropped samples included, and travels with the sample through the
        FIFO. Each result carries the count of its capture's first sample
        (interface specification 6.4 word 5, and 8.2).
-     - Run resets, with the sample count checked after each reset and after
-       an overrun (planned).
+     - Runs reset_fe, reset_both and overrun, with the start count checked
+       after each reset and after an overrun, passed at commit ``decabc3``.
    * - R9
      - A table load during BIST was accepted and lost. A LOAD_CODE sent
        after a BIST command wrote its 2,048 words into macros under March
@@ -158,7 +161,7 @@ each. A test marked planned has not yet run.
        BUSY, and ``bist_start`` is ignored while a load or run is active.
        The tables stay invalid after BIST until they are loaded again
        (interface specification 5.4 and 9).
-     - Run contention (planned).
+     - Run contention, passed at commit ``decabc3``.
    * - R10
      - A reset in mid-packet could leave a fragment that read as a valid
        packet, alone or joined to the next one, on either link. On the
@@ -173,7 +176,7 @@ each. A test marked planned has not yet run.
        twice after each release of ``rst_acq_n``. The parser discards the
        first packet after a reset with RESYNC (interface specification 4.3
        and 6.2).
-     - Runs resets and packets (planned).
+     - Runs reset_acq and packets, passed at commit ``decabc3``.
    * - R11
      - The runner-up exclusion window did not wrap between delays 2,047 and
        0. A strong signal whose code phase lies halfway between those
@@ -183,7 +186,9 @@ each. A test marked planned has not yet run.
      - Medium
      - The window uses the circular distance modulo 2,048 (interface
        specification 10.6).
-     - Run wrap, with a peak straddling delays 2,047 and 0 (planned).
+     - The wrap case of run cases, with a peak straddling delays 2,047 and
+       0, passed at commit ``decabc3``.
 
 The sustained workload that measures the cycles per bin and gives the
-activity for the IR analysis is the testbench run virus (planned).
+activity for the IR analysis is the testbench run virus. It measured
+13,565 cycles a bin at commit ``decabc3``.
