@@ -76,9 +76,8 @@ while {[llength $loads] > 1} {
   set next {}
   set index 0
   foreach group [scan_tree_groups $loads] {
-    set name "scan_enable_${level}_$index"
-    set buffer [odb::dbInst_create $block $master $name]
-    set net    [odb::dbNet_create $block $name]
+    set buffer [odb::dbInst_create $block $master "scan_enable_buffer_${level}_$index"]
+    set net    [odb::dbNet_create $block "scan_enable_${level}_$index"]
     [$buffer findITerm X] connect $net
     [$buffer findITerm A] connect $root_net
 
