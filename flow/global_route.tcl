@@ -55,9 +55,19 @@ puts "global route: [llength $closed] slits between macros closed"
 # ----------------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------------
-# Without -allow_congestion the stage stops on any overflow, with the
-# crowded edges in the congestion report.
-global_route -congestion_report_file $::results/7_global_route_congestion.rpt
+# The router ends with overflow left on edges that still have free tracks,
+# and warns only. The stage stops instead, with the crowded edges in the
+# congestion report, which is written only when there are some.
+proc route_without_overflow {args} {
+  set report $::results/7_global_route_congestion.rpt
+  file delete $report
+  global_route {*}$args -congestion_report_file $report
+  if {[file exists $report] && [file size $report] > 0} {
+    error "global route: overflow left, see $report"
+  }
+}
+
+route_without_overflow
 
 # ----------------------------------------------------------------------------
 # Repair on the routes
@@ -70,7 +80,7 @@ repair_design
 repair_timing -setup -setup_margin $::setup_margin
 repair_timing -hold -hold_margin $::hold_margin
 detailed_placement
-global_route -end_incremental -congestion_report_file $::results/7_global_route_congestion.rpt
+route_without_overflow -end_incremental
 
 # ----------------------------------------------------------------------------
 # Antennas

@@ -84,7 +84,7 @@ set ::scan_tree_cells  {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
-set ::route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set ::route_adjustments {Metal2 0.3 Metal3 0.3 Metal4 0.15 Metal5 0.15}
 set ::macro_layers      {Metal2 Metal3 Metal4}
 set ::gap_limit         20.0
 set ::gap_reach         8.0
