@@ -153,8 +153,8 @@ check-floorplan-fault:
 
 picture: doc/layout.png
 
-doc/layout.png: $(BUILD)/5_place.odb flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/5_place.def PICTURE_PNG=$@ $(OPENROAD) flow/picture.tcl
+doc/layout.png: $(BUILD)/9_final.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/9_final.def PICTURE_PNG=$@ $(OPENROAD) flow/picture.tcl
 
 test: place check-floorplan check-floorplan-fault
 

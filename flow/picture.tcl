@@ -1,5 +1,5 @@
 # ============================================================================
-# picture.tcl : layout picture of the placed design
+# picture.tcl : layout picture of the design
 # ============================================================================
 
 source flow/common.tcl
