@@ -7,7 +7,7 @@
 LAYCHECKS          := build/laychecks
 LAYCHECKS_OPENROAD = openroad -no_init -no_splash -exit
 
-.PHONY: equiv equiv-fault util-skew util-skew-fault clock-ir clock-ir-fault layout-checks layout-checks-fault
+.PHONY: equiv equiv-fault util-skew util-skew-fault clock-ir clock-ir-fault layout-checks layout-checks-fault ir-map
 
 layout-checks:       equiv util-skew clock-ir
 layout-checks-fault: equiv-fault util-skew-fault clock-ir-fault
@@ -118,3 +118,15 @@ clock-ir-fault:
 	 && grep -q '^FAIL clock-ir: clkbuf_root ' $(LAYCHECKS)/clock_ir_fault.rpt; then \
 	  echo "PASS clock-ir-fault: the clock buffer over the limit was caught"; \
 	else echo "FAIL clock-ir-fault: the bad voltage file was not caught as such (exit $$status)"; exit 1; fi
+
+# ----------------------------------------------------------------------------
+# IR drop maps
+# ----------------------------------------------------------------------------
+# Each pixel is the worst pin of a 10 um tile, red at the limit of 1.6% at
+# the virus power.
+ir-map:
+	@for rail in VDD VSS; do \
+	  if [ ! -f $(CLOCK_IR_FOLDER)/$$rail.voltage.csv ]; then \
+	    echo "FAIL ir-map: no $(CLOCK_IR_FOLDER)/$$rail.voltage.csv; run sign-off with its IR analysis first"; exit 1; fi; done
+	python3 checks/ir_map.py $(CLOCK_IR_FOLDER)/VDD.voltage.csv doc/ir_map_VDD.png --tile-um 10
+	python3 checks/ir_map.py $(CLOCK_IR_FOLDER)/VSS.voltage.csv doc/ir_map_VSS.png --tile-um 10 --ground
