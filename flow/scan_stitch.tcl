@@ -116,13 +116,17 @@ for {set chain 0} {$chain < $::scan_chains} {incr chain} {
     set previous [net_of $flop Q]
   }
 
-  # the RTL ties each scan output low until it is stitched
+  # The RTL ties each scan output low until it is stitched. A tie that
+  # synthesis shared with other logic stays, under a name of its own, since
+  # a net named as the port would meet the port's own net in a netlist.
   set tie_net [$scan_out getNet]
   $scan_out disconnect
   if {$tie_net ne "NULL" && [llength [$tie_net getBTerms]] == 0 && [llength [$tie_net getITerms]] == 1} {
     set tie [[lindex [$tie_net getITerms] 0] getInst]
     odb::dbInst_destroy $tie
     odb::dbNet_destroy $tie_net
+  } elseif {$tie_net ne "NULL"} {
+    $tie_net rename "scan_out_${chain}_tie"
   }
   $scan_out connect $previous
 
