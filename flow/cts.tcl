@@ -89,8 +89,12 @@ dict for {role inst} $macro {
 # ----------------------------------------------------------------------------
 # Register trees
 # ----------------------------------------------------------------------------
+# A leaf cluster is held to the tree diameter, because one that took in
+# registers north and south of the capture buffer had its wire led round
+# the macros, and its clock pins missed the slew limit after routing.
 estimate_parasitics -placement
-clock_tree_synthesis -sink_clustering_size $::tree_fanout -max_skew $::tree_max_skew -max_slew $::tree_max_slew
+clock_tree_synthesis -sink_clustering_size $::tree_fanout -sink_clustering_max_diameter $::tree_diameter \
+  -max_skew $::tree_max_skew -max_slew $::tree_max_slew
 report_cts -out_file $::results/6_cts_trees.rpt
 
 # ----------------------------------------------------------------------------
