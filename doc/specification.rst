@@ -370,7 +370,7 @@ The outline is a rectangle four times as long as it is tall, set by the
 front end to the south and the tracking channels to the north. It starts at
 52% utilization, counting macros and cells against the core area, and is
 fixed at RTL freeze from the measured placed area. The planned core is
-derived in the table below.
+derived in the table below, with the figures measured at RTL freeze.
 
 ============================================= ======================================
 Item                                          Value
@@ -382,9 +382,19 @@ Core area at 52% utilization                  about 4.66 mm2
 Core at four to one                           4,320 x 1,080 um
 Height of the two macro rows                  440 um
 Band between the rows                         640 um
-Measured area and utilization                 to be fixed at RTL freeze from the
-                                              first placed area
+Synthesized cells, measured                   40,639 cells, 7,373 registers
+Placed cells, measured                        47,927 cells, 0.830 mm2
+Core, fixed at RTL freeze                     4,453.92 x 1,115.10 um (3.99 to 1)
+Die, fixed at RTL freeze                      4,474.08 x 1,137.78 um
+Utilization at the floorplan, measured        51.9%
+Utilization placed, measured                  55.4%
 ============================================= ======================================
+
+The design came out larger than the estimate of 31,000 cells, so the core
+was sized from the synthesized area at 52% rather than from the estimate.
+The figures were measured by the synthesis report and the project's
+utilization check (``make util-skew``) on the placed layout of the RTL at
+commit ``decabc3``, and the outline is fixed from here on.
 
 6.2 Macro rows and band
 -----------------------
@@ -515,3 +525,12 @@ the project cover the scan shift simulation, the four-state simulation after
 reset, the drop at clock cells, the utilization, and the floorplan and scan
 rules. The hand-off views are GDS, LEF, Liberty at each corner, the netlist,
 SPEF and SDC.
+
+8.1 RTL freeze
+--------------
+
+The RTL is frozen at commit ``decabc3``, with ``NUM_BUTTERFLIES`` at 2 and
+the outline of section 6.1. After it the RTL is changed only for a reason
+from a report, a review or a failing test, and a change that is asked for
+as an ECO is made on the routed database by a script, with any RTL change
+as a patch that the ECO stage applies to a copy.
