@@ -1,0 +1,45 @@
+..
+   ==========================================================================
+   runs.rst : layout runs of acq_engine
+   ==========================================================================
+
+=========================
+acq_engine layout runs
+=========================
+
+1. Runs
+=======
+
+Each layout run that decided something is listed in the table below, with
+the record that describes it. Setup WNS and TNS are at the slow corner and
+hold WNS at the worse of the two corners, in ns, from the flow's own timing
+of its last stage or, where the stage is sign-off, from the sign-off run.
+Overflow is that of the last global route, and the DRC count that of the
+router's checker, or of the kit's decks in a full sign-off run. The area is
+that of the cells and macros in um2.
+
+=== ============ ======== ======= ======= ========= =========== ========= ========= =============================
+Run Stage        Setup    Setup   Hold    Overflow  DRC         Area      Commit    Record
+                 WNS      TNS     WNS
+=== ============ ======== ======= ======= ========= =========== ========= ========= =============================
+1   place        0.842    0.000   -0.636  n/a       n/a         2,753,211 cb1318e   first_synthesis_size.rst
+2   cts          1.169    0.000   0.100   n/a       n/a         2,782,562 f70ab0f   sram_clock_tree.rst
+3   global route 1.183    0.000   -0.074  2 to 0    n/a         n/a       f70ab0f   capture_routing.rst
+4   final        1.196    0.000   0.103   0         0           n/a       8daffe4   port_buffers.rst
+5   sign-off     1.056    n/a     0.082   0         not run     n/a       8daffe4   port_buffers.rst
+6   final        1.072    0.000   0.107   2         0           2,785,237 c393303   capture_routing.rst
+7   sign-off     1.049    n/a     0.097   2         0, decks 0  2,785,237 c393303   signoff_1.rst
+8   final        1.026    0.000   0.093   0         0           2,783,168 c9e478f   capture_routing.rst
+9   sign-off     0.653    n/a     0.092   0         0, decks 0  2,783,168 c9e478f   signoff_2.rst
+10  final        1.083    0.000   0.143   0         0           2,784,021 1ed052a   signoff_2.rst
+11  sign-off     0.876    n/a     0.123   0         0           2,784,021 1ed052a   signoff_2.rst
+=== ============ ======== ======= ======= ========= =========== ========= ========= =============================
+
+Run 1 was timed with ideal clocks, so its hold figure is no measure of the
+layout. Run 3 was timed on global routes before any repair there. Runs 5,
+7, 9 and 11 were made with the sign-off command, runs 5 and 11 with a few
+checks alone. The sign-off runs read 12% more wire capacitance at the slow
+corner than the flow's extraction, and their setup slack is the lower. The
+RTL changed upstream between runs 7 and 8. The overflow of runs 6 and 7 was
+left by the router after repair on edges with free tracks, and detailed
+routing cleared it.
