@@ -22,6 +22,45 @@ name = "shift"
 sdc  = ["constraints/shift.sdc"]
 
 # ----------------------------------------------------------------------------
+# Inserted logic
+# ----------------------------------------------------------------------------
+# The RTL declares the scan ports and ties scan_out low. The chains are
+# stitched after the first global placement.
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan chains are stitched by location after the first global placement"
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "reset"
+from   = ["rst_acq_n"]
+to     = ["u_reset_acq.stage1", "u_reset_acq.stage2"]
+modes  = ["func"]
+reason = "the main reset is asserted at once and released by a two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_fe_n"]
+to     = ["u_reset_fe.stage1", "u_reset_fe.stage2", "u_reset_fe_acq.stage1", "u_reset_fe_acq.stage2"]
+modes  = ["func"]
+reason = "the front-end reset has a synchronizer on each clock, since it clears both sides of the sample FIFO"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_sample_fifo.read_gray", "u_sample_fifo.write_gray", "u_sample_fifo.acq_request", "u_sample_fifo.fe_acknowledge"]
+reason = "Gray-coded FIFO pointers and the reset request and acknowledge, each bit into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_sample_fifo.storage"]
+to     = ["u_sample_fifo.out_count", "u_sample_fifo.out_follows", "u_sample_fifo.out_sample"]
+reason = "FIFO entries, read only once the synchronized write pointer shows them written"
+
+# ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
 [[macro]]
