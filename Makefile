@@ -169,8 +169,12 @@ test: place check-floorplan check-floorplan-fault
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
-# The project's own checks that join the sign-off run.
-SIGNOFF_CHECKS ?=
+# The project's own checks that join the sign-off run, on the final layout
+# and netlist.
+SIGNOFF_CHECKS ?= check-floorplan check-floorplan-fault netlist-sim layout-checks layout-checks-fault ir-map
+signoff: export NETSIM_NETLIST = $(BUILD)/9_final.v
+signoff: export EQUIV_NETLIST  = $(BUILD)/9_final.v
+signoff: export UTIL_SKEW_DEF  = $(BUILD)/9_final.def
 
 # A sign-off run rebuilds the layout from nothing, then runs every check of
 # the sign-off command and the project's own checks, and fails if any fails.
@@ -178,7 +182,7 @@ signoff:
 	rm -rf $(BUILD)
 	$(MAKE) gds
 	status=0; \
-	$(SIGNOFF) || status=1; \
+	$(SIGNOFF) --record || status=1; \
 	for check in $(SIGNOFF_CHECKS); do $(MAKE) $$check || status=1; done; \
 	exit $$status
 
