@@ -180,7 +180,7 @@ signoff: export UTIL_SKEW_DEF  = $(BUILD)/9_final.def
 # the sign-off command and the project's own checks, and fails if any fails.
 signoff:
 	rm -rf $(BUILD)
-	$(MAKE) gds
+	$(MAKE) gds views
 	status=0; \
 	$(SIGNOFF) --record || status=1; \
 	for check in $(SIGNOFF_CHECKS); do $(MAKE) $$check || status=1; done; \
@@ -192,3 +192,20 @@ signoff-timing: $(BUILD)/9_final.gds
 
 clean:
 	rm -rf $(BUILD)
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+# GDS, LEF abstract, netlist, SPEF, SDC by mode and a Liberty model at each
+# corner, in build/flow/views.
+VIEW_CORNERS := slow:slow_1p08V_125C typical:typ_1p20V_25C fast:fast_1p32V_m40C
+
+.PHONY: views
+views: $(BUILD)/9_final.gds
+	@for pair in $(VIEW_CORNERS); do \
+	  corner=$${pair%%:*}; library=$${pair#*:}; \
+	  echo "views: $$corner"; \
+	  VIEW_CORNER=$$corner VIEW_LIBRARY=$$library $(PNR_RUN) flow/views.tcl > $(LOGS)/views_$$corner.log 2>&1 \
+	    || { tail -20 $(LOGS)/views_$$corner.log; exit 1; }; \
+	done
+	@ls $(BUILD)/views
