@@ -8,7 +8,6 @@ source flow/clock_report.tcl
 load_stage 5_place
 
 set block [ord::get_db_block]
-set dbu   [$block getDefUnits]
 set macro [find_macros]
 
 # ----------------------------------------------------------------------------

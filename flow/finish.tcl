@@ -8,8 +8,6 @@ source flow/clock_report.tcl
 set ::clock_tree_built 1
 load_stage $env(FINISH_FROM)
 
-set block [ord::get_db_block]
-
 # ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------

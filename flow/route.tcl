@@ -7,8 +7,6 @@ source flow/common.tcl
 set ::clock_tree_built 1
 load_stage 7_global_route
 
-set block [ord::get_db_block]
-
 # ----------------------------------------------------------------------------
 # Fill cells
 # ----------------------------------------------------------------------------
