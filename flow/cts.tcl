@@ -72,8 +72,8 @@ foreach buffer $trunk {
 # The SRAM clock pins leave the register tree, which would balance them
 # with the registers. They get a tree of their own from an early trunk
 # buffer after the register trees are built, which takes the SRAM clocks
-# ahead of the registers. Their reads gain the lead, and their address and
-# data inputs, whose hold reaches 1.05 ns, spend it from their spare setup.
+# ahead of the registers. Their reads gain that time, and their address and
+# data inputs, whose hold reaches 1.05 ns, pay it from their spare setup.
 set macro_net [odb::dbNet_create $block macro_clock]
 $macro_net setSigType CLOCK
 dict for {role inst} $macro {

@@ -71,8 +71,8 @@ early at the slow corner and 0.26 ns at the fast one.
 
 The clock tree stage builds the SRAM tree from the second trunk buffer. The
 remaining hold misses, 62 ps at the slow corner and 105 ps at the fast one,
-are left to hold repair with its margin of 0.1 ns. The SRAM reads gain the
-lead, and the inputs pay it from their spare setup of about 5 ns. After the
+are left to hold repair with its margin of 0.1 ns. The SRAM reads gain that
+time, and the inputs pay it from their spare setup of about 5 ns. After the
 stage (commit ``f70ab0f``) the placed design met setup by 1.169 ns and hold
 by 0.318 ns at the slow corner and 0.100 ns at the fast one.
 
