@@ -25,13 +25,16 @@ foreach inst [$block getInsts] {
   }
 }
 
-set site_width  0.48
-set row_height  3.78
-
-# core at the set utilization and aspect, on whole sites and rows
-set core_target [expr {($macro_area + $cell_area) / $::utilization}]
-set core_width  [expr {ceil(sqrt($core_target * $::aspect) / $site_width) * $site_width}]
-set core_height [expr {ceil($core_width / $::aspect / $row_height) * $row_height}]
+# The outline is fixed, so the synthesized area only gives the utilization,
+# which must stay near the set one.
+set core_width  $::core_width
+set core_height $::core_height
+set floorplan_utilization [expr {($macro_area + $cell_area) / ($core_width * $core_height)}]
+puts [format "floorplan: %.1f%% utilization of a %.2f x %.2f um core" \
+  [expr {100 * $floorplan_utilization}] $core_width $core_height]
+if {abs($floorplan_utilization - $::utilization) > $::utilization_band} {
+  error "the synthesized area fills [format %.1f [expr {100 * $floorplan_utilization}]]% of the fixed core"
+}
 
 set core_left   $::core_margin_x
 set core_bottom $::core_margin_y

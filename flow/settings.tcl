@@ -17,6 +17,11 @@ set ::utilization_band 0.05
 set ::aspect           4.0
 set ::core_margin_x    10.08
 set ::core_margin_y    11.34
+
+# The core was sized from the synthesized area at 52% and four to one, and
+# fixed at RTL freeze.
+set ::core_width       4453.92
+set ::core_height      1115.10
 set ::macro_halo       10.0
 set ::row_min_width    100.0
 set ::row_gap          20.0
