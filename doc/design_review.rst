@@ -28,7 +28,8 @@ architecture are reviewed in the same way.
 
 The findings are listed in the table below with the test or run that covers
 each. The testbench results are those of all twelve runs at commit
-``decabc3``. A test marked planned has not yet run.
+``decabc3``, and the layout results those of the whole sign-off run of
+commit ``429066e``.
 
 .. list-table::
    :header-rows: 1
@@ -50,8 +51,9 @@ each. The testbench results are those of all twelve runs at commit
        multiplier. The plan put the loop at 9 of the 10 cycles allowed. The
        RTL takes all 10, and the budget per stage is unchanged.
      - Testbench runs gps, beidou and glonass, which check each transform
-       bit for bit, passed at commit ``decabc3``. Placed timing run of the 10-cycle
-       loop (planned).
+       bit for bit, passed at commit ``decabc3``. The 10-cycle loop meets timing
+       in the whole sign-off run of commit ``429066e`` (setup slack
+       +0.876 ns at the slow corner).
    * - R2
      - The eighth-wave twiddle table was one angle short. The closed octant
        holds 257 angles (k = 0 to 256) and the macro 256 words. k = 256 and
@@ -111,8 +113,9 @@ each. The testbench results are those of all twelve runs at commit
        flagged result (interface specification 9, 10.6 and 11).
      - Run contention, with BIST commanded during a search and a search
        after BIST without a reload, and run bist, with RTL assertions on
-       the guard cycles, passed at commit ``decabc3``. BIST on the netlist by the
-       project's own simulation (planned on the final netlist).
+       the guard cycles, passed at commit ``decabc3``. BIST on the final netlist by the
+       project's own simulation passed in the sign-off run of commit
+       ``429066e``.
    * - R6
      - A table load during a search corrupted it or stalled the link. A
        21-bin search lasts 21 x 4 x 14,336 = 1,204,224 cycles (10.3 ms). A
@@ -137,7 +140,9 @@ each. The testbench results are those of all twelve runs at commit
      - Shift mode defines ``clk_shift_acq`` and ``clk_shift_fe`` apart, and
        the port registers of each chain are held to the mean of their own
        tree (design specification 2.1).
-     - The sign-off timing run in shift mode, clocks check (planned).
+     - The clocks check of the whole sign-off run of commit ``429066e``
+       passed in both modes, with port registers within 0.135 ns of their
+       clock's mean.
    * - R8
      - A reported delay had no time reference after an overrun. A search of
        41 bins over 4 blocks takes 41 x 4 x 13,562 = 2,224,168 cycles, about

@@ -35,12 +35,14 @@ Run Stage        Setup    Setup   Hold    Overflow  DRC         Area      Commit
 11  sign-off     0.876    n/a     0.123   0         0           2,784,021 1ed052a   signoff_2.rst
 12  sign-off     0.876    n/a     0.123   0         0, decks 0  2,784,021 1ed052a   signoff_3.rst
 13  sign-off     n/a      n/a     n/a     0         not run     2,784,021 1ed052a   signoff_3.rst
+14  sign-off     0.876    n/a     0.123   0         0, decks 0  2,784,021 429066e   signoff_4.rst
 === ============ ======== ======= ======= ========= =========== ========= ========= =============================
 
 Run 1 was timed with ideal clocks, so its hold figure is no measure of the
 layout. Run 3 was timed on global routes before any repair there. Runs 5,
-7, 9, 11, 12 and 13 were made with the sign-off command, runs 5, 11 and 13
-with a few checks alone. Run 13 repeated the logic checks of run 12 on the
+7, 9, 11, 12, 13 and 14 were made with the sign-off command, runs 5, 11 and
+13 with a few checks alone. Run 14 was the first whole run to give SIGNOFF
+PASS, from a clean checkout by ``make signoff``. Run 13 repeated the logic checks of run 12 on the
 same layout after the configuration was completed. The sign-off runs read 12% more wire capacitance at the
 slow corner than the flow's extraction, and their setup slack is the lower.
 The RTL changed upstream between runs 7 and 8. The overflow of runs 6 and 7
