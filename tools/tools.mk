@@ -14,8 +14,10 @@ SYNTH_RUN       = $(SYNTH) $(SYNTH_SCRIPT)
 # Floorplan, placement and routing
 # ----------------------------------------------------------------------------
 PNR            := laypnr
-PNR_VERSION    := $(PNR) --version
-PNR_RUN         = $(PNR) -exit -no_splash -threads 8
+PNR_THREADS    ?= 8
+PNR_VERSION    := $(PNR) --version; echo threads $(PNR_THREADS)
+PNR_RUN         = $(PNR) -exit -no_splash -threads $(PNR_THREADS)
+export PNR_THREADS
 
 # ----------------------------------------------------------------------------
 # Simulation and equivalence
