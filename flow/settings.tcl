@@ -5,7 +5,7 @@
 # ----------------------------------------------------------------------------
 # Setup
 # ----------------------------------------------------------------------------
-set ::threads          8
+set ::threads          [expr {[info exists ::env(PNR_THREADS)] ? $::env(PNR_THREADS) : 8}]
 set ::signal_layers    Metal2-Metal5
 set ::dont_use_cells   {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfbbp_1 sg13g2_antennanp}
 
