@@ -83,3 +83,18 @@ load_ff    = 20
 [[goal]]
 figure = "bench_bin_cycles"
 max    = 14336
+
+# ----------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------
+# Fixed at RTL freeze: sized from the synthesized area at 52% utilization,
+# a rectangle four times as long as it is tall.
+[[goal]]
+figure = "die_area_um2"
+max    = 5091000
+
+[[goal]]
+figure = "die_aspect"
+value  = "die_width_um / die_height_um"
+min    = 3.96
+max    = 4.04
