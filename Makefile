@@ -15,7 +15,7 @@ OPENROAD  := openroad -no_init -no_splash -exit
 KLAYOUT   := klayout -zz
 
 # The final stage takes the routed database, or the last ECO's.
-export FINISH_FROM := 8_eco
+export FINISH_FROM := 8_repair
 
 export FLOW_RESULTS := $(BUILD)
 
@@ -29,7 +29,7 @@ RTL_INCLUDE ?=
 endif
 export RTL_INCLUDE
 
-.PHONY: all synth floorplan grid place cts global-route route eco final gds signoff signoff-timing check-floorplan check-floorplan-fault picture test clean FORCE
+.PHONY: all synth floorplan grid place cts global-route route repair final gds signoff signoff-timing check-floorplan check-floorplan-fault picture test clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -82,8 +82,8 @@ $(STAMPS)/7_global_route.sha: $(BUILD)/6_cts.odb FORCE
 $(STAMPS)/8_route.sha: $(BUILD)/7_global_route.odb FORCE
 	$(call stamp,$(BUILD)/7_global_route.def constraints/func.sdc flow/common.tcl flow/route.tcl,$(PNR_VERSION); $(call settings,Setup|Routing))
 
-$(STAMPS)/8_eco.sha: $(BUILD)/8_route.odb FORCE
-	$(call stamp,$(BUILD)/8_route.def constraints/func.sdc flow/common.tcl flow/eco.tcl,$(PNR_VERSION); $(call settings,Setup|Placement|Clock tree|Routing))
+$(STAMPS)/8_repair.sha: $(BUILD)/8_route.odb FORCE
+	$(call stamp,$(BUILD)/8_route.def constraints/func.sdc flow/common.tcl flow/repair.tcl tools/routed_repair.tcl,$(PNR_VERSION); $(call settings,Setup|Placement|Clock tree|Routing))
 
 $(STAMPS)/9_final.sha: $(BUILD)/$(FINISH_FROM).odb FORCE
 	$(call stamp,$(BUILD)/$(FINISH_FROM).def constraints/func.sdc constraints/shift.sdc flow/common.tcl flow/clock_report.tcl flow/finish.tcl,$(PNR_VERSION); echo $(FINISH_FROM); $(call settings,Setup|Routing))
@@ -122,9 +122,9 @@ $(BUILD)/8_route.odb: $(STAMPS)/8_route.sha
 	$(call run_stage,8_route,$(PNR_RUN) flow/route.tcl)
 	@cat $(BUILD)/8_route_timing.rpt
 
-$(BUILD)/8_eco.odb: $(STAMPS)/8_eco.sha
-	$(call run_stage,8_eco,$(PNR_RUN) flow/eco.tcl)
-	@cat $(BUILD)/8_eco_timing.rpt
+$(BUILD)/8_repair.odb: $(STAMPS)/8_repair.sha
+	$(call run_stage,8_repair,$(PNR_RUN) flow/repair.tcl)
+	@cat $(BUILD)/8_repair_timing.rpt
 
 $(BUILD)/9_final.odb: $(STAMPS)/9_final.sha
 	$(call run_stage,9_final,$(PNR_RUN) flow/finish.tcl)
@@ -140,7 +140,7 @@ place:     $(BUILD)/5_place.odb
 cts:       $(BUILD)/6_cts.odb
 global-route: $(BUILD)/7_global_route.odb
 route:     $(BUILD)/8_route.odb
-eco:       $(BUILD)/8_eco.odb
+repair:    $(BUILD)/8_repair.odb
 final:     $(BUILD)/9_final.odb
 gds:       $(BUILD)/9_final.gds
 

@@ -1,5 +1,5 @@
 # ============================================================================
-# eco.tcl : repair on the extracted routed design
+# repair.tcl : repair on the extracted routed design
 # ============================================================================
 
 source flow/common.tcl
@@ -20,11 +20,7 @@ set_routing_layers -signal $::signal_layers
 # again after the last round.
 remove_fillers
 
-repair_routed_timing \
-  -setup_margin $::setup_margin \
-  -hold_margin  $::hold_margin \
-  -design_args  [list -cap_margin $::cap_margin -slew_margin $::slew_margin] \
-  -extract_args [list -ext_model_file $::extraction_rules]
+source tools/routed_repair.tcl
 
 filler_placement $::fill_cells
 global_connect
@@ -34,7 +30,7 @@ check_placement
 # Reports
 # ----------------------------------------------------------------------------
 extract_parasitics -for_timing -ext_model_file $::extraction_rules
-write_timing_summary $::results/8_eco_timing.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $::results/8_eco_electrical.rpt
+write_timing_summary $::results/8_repair_timing.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $::results/8_repair_electrical.rpt
 
-save_stage 8_eco
+save_stage 8_repair
