@@ -155,7 +155,7 @@ check-floorplan-fault:
 	@mkdir -p $(LOGS)
 	@if CHECK_DEF=tests/cases/bad_floorplan.def $(OPENROAD) flow/check_floorplan.tcl > $(LOGS)/check_floorplan_fault.log 2>&1; then \
 	  echo "check-floorplan-fault: the bad floorplan passed"; exit 1; fi
-	@for rule in utilization aspect orientation keep-out pins layers chains; do \
+	@for rule in utilization aspect orientation keep-out pins layers chains taps; do \
 	  grep -q "^FAIL $$rule" $(LOGS)/check_floorplan_fault.log || { echo "check-floorplan-fault: rule $$rule not caught"; exit 1; }; done
 	@echo "check-floorplan-fault: every broken rule caught"
 

@@ -71,12 +71,17 @@ if {abs($placed_utilization - $::utilization) > $::utilization_band} {
 }
 rule utilization $faults [format "%.1f%% of a %.1f x %.1f um core" [expr {100 * $placed_utilization}] $core_width $core_height]
 
-set core_aspect [expr {$core_width / $core_height}]
+set die_width  [um [$die dx]]
+set die_height [um [$die dy]]
+set die_aspect [expr {$die_width / $die_height}]
 set faults {}
-if {abs($core_aspect / $::aspect - 1.0) > 0.02} {
-  lappend faults [format "the core is %.2f times as long as tall, not %.1f" $core_aspect $::aspect]
+if {abs($die_aspect - $::aspect) > $::aspect_band} {
+  lappend faults [format "the die is %.3f times as long as tall, not within %.2f of %.1f" $die_aspect $::aspect_band $::aspect]
 }
-rule aspect $faults [format "%.2f to 1" $core_aspect]
+if {$die_width * $die_height > $::die_area_limit} {
+  lappend faults [format "the die covers %.0f um2, over %.0f" [expr {$die_width * $die_height}] $::die_area_limit]
+}
+rule aspect $faults [format "%.2f x %.2f um die, %.3f to 1, %.0f um2" $die_width $die_height $die_aspect [expr {$die_width * $die_height}]]
 
 # ----------------------------------------------------------------------------
 # Macro rows and orientation
@@ -319,6 +324,76 @@ if {[llength $lengths]} {
   }
 }
 rule chains $faults "$::scan_chains chains, clk_acq ones of [join [lsort -integer -unique $lengths] { to }] flops, clk_fe alone in chain $::scan_fe_chain"
+
+# ----------------------------------------------------------------------------
+# Supply taps
+# ----------------------------------------------------------------------------
+# Each rail needs a TopMetal1 strap near each tap fraction of the die width,
+# at equal intervals, and the taps of the sign-off configuration must stand
+# on those straps at the centerline.
+set faults {}
+set centerline [expr {([um [$die yMin]] + [um [$die yMax]]) / 2.0}]
+set configured {}
+set configuration [open signoff/acq_engine.toml]
+foreach line [split [read $configuration] "\n"] {
+  if {[regexp {^sources\.(\w+)\s*=\s*(.*)$} $line -> net_name points]} {
+    dict set configured $net_name [regexp -all -inline {[-0-9.]+} [string map {TopMetal1 {}} $points]]
+  }
+}
+close $configuration
+
+foreach net_name {VDD VSS} {
+  set straps {}
+  set net [$block findNet $net_name]
+  if {$net ne "NULL"} {
+    foreach swire [$net getSWires] {
+      foreach wire [$swire getWires] {
+        if {[$wire isVia] || [[$wire getTechLayer] getName] ne "TopMetal1" || [$wire getDY] <= [$wire getDX]} continue
+        lappend straps [expr {([um [$wire xMin]] + [um [$wire xMax]]) / 2.0}]
+      }
+    }
+  }
+  set taps {}
+  foreach fraction $::tap_fractions {
+    set target [expr {$fraction * $die_width}]
+    set nearest ""
+    foreach x $straps {
+      if {$nearest eq "" || abs($x - $target) < abs($nearest - $target)} {
+        set nearest $x
+      }
+    }
+    if {$nearest eq "" || abs($nearest - $target) > $::tm1_pitch} {
+      lappend faults "$net_name has no TopMetal1 strap within $::tm1_pitch um of [format %.1f $target] um"
+    } else {
+      lappend taps $nearest
+    }
+  }
+  set intervals {}
+  foreach left [lrange $taps 0 end-1] right [lrange $taps 1 end] {
+    lappend intervals [format %.3f [expr {$right - $left}]]
+  }
+  if {[llength [lsort -unique -real $intervals]] > 1} {
+    lappend faults "$net_name taps at [join $taps {, }] um lie at unequal intervals ([join $intervals {, }] um)"
+  }
+  set points [expr {[dict exists $configured $net_name] ? [dict get $configured $net_name] : {}}]
+  set listed {}
+  foreach {x y} $points {
+    lappend listed $x
+    if {abs($y - $centerline) > 0.005} {
+      lappend faults "$net_name tap at x = $x um of the sign-off configuration is off the centerline"
+    }
+  }
+  if {[llength $listed] != [llength $taps]} {
+    lappend faults "the sign-off configuration lists [llength $listed] $net_name taps, the straps give [llength $taps]"
+  } else {
+    foreach x $listed tap $taps {
+      if {abs($x - $tap) > 0.005} {
+        lappend faults "$net_name tap at x = $x um of the sign-off configuration is not on the strap at $tap um"
+      }
+    }
+  }
+}
+rule taps $faults "five taps a rail at equal intervals on the TopMetal1 straps, as the sign-off configuration lists"
 
 # ----------------------------------------------------------------------------
 # Verdict

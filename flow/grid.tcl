@@ -35,7 +35,16 @@ define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 
 add_pdn_stripe -grid core -layer Metal1    -width $::rail_width -followpins
 add_pdn_stripe -grid core -layer Metal5    -width $::m5_band_width -pitch $::m5_band_pitch -offset $::m5_band_offset
-add_pdn_stripe -grid core -layer TopMetal1 -width $::tm1_width     -pitch $::tm1_pitch     -offset [expr {$::tm1_pitch / 4.0}]
+
+# The generator puts VSS at the offset from the core edge and VDD half a
+# pitch further. The offset puts a VDD strap on the first tap fraction of
+# the die width, and so on each tap, since every fifth of the width is a
+# whole number of pitches.
+set die       [$block getDieArea]
+set die_width [expr {([$die xMax] - [$die xMin]) / double($dbu)}]
+set first_tap [expr {[lindex $::tap_fractions 0] * $die_width}]
+set tm1_offset [expr {fmod($first_tap - $::core_margin_x - $::tm1_pitch / 2.0, $::tm1_pitch)}]
+add_pdn_stripe -grid core -layer TopMetal1 -width $::tm1_width     -pitch $::tm1_pitch     -offset $tm1_offset
 
 # The rails run parallel to Metal5, so they rise straight to TopMetal1. The
 # stack is held to a few cuts across, because a full-width one would cut
@@ -64,16 +73,14 @@ foreach net {VDD VSS} {
 # ----------------------------------------------------------------------------
 # Supply taps
 # ----------------------------------------------------------------------------
-# Five taps per rail on the long centerline, each on the TopMetal1 strap of
-# its net nearest to one tenth, three tenths, half, seven tenths and nine
-# tenths of the width.
-set die        [$block getDieArea]
-set die_width  [expr {([$die xMax] - [$die xMin]) / double($dbu)}]
+# Five taps per rail on the long centerline. A VDD tap stands on the VDD
+# strap at each tap fraction of the die width, and a VSS tap on the VSS
+# strap half a pitch east of it, so both rails have equal intervals.
 set centerline [expr {([$die yMin] + [$die yMax]) / 2.0 / $dbu}]
 
 set taps [open $::results/supply_taps.toml w]
 puts $taps "\[power\]"
-foreach net_name {VDD VSS} {
+foreach net_name {VDD VSS} shift [list 0.0 [expr {$::tm1_pitch / 2.0}]] {
   set straps {}
   foreach swire [[$block findNet $net_name] getSWires] {
     foreach wire [$swire getWires] {
@@ -85,14 +92,17 @@ foreach net_name {VDD VSS} {
   }
   set sources {}
   foreach fraction $::tap_fractions {
-    set target  [expr {$fraction * $die_width}]
-    set nearest [lindex $straps 0]
+    set target [expr {$fraction * $die_width + $shift}]
+    set strap  [lindex $straps 0]
     foreach x $straps {
-      if {abs($x - $target) < abs($nearest - $target)} {
-        set nearest $x
+      if {abs($x - $target) < abs($strap - $target)} {
+        set strap $x
       }
     }
-    lappend sources [format {["TopMetal1", %.3f, %.3f]} $nearest $centerline]
+    if {$strap eq "" || abs($strap - $target) > 0.005} {
+      error "no $net_name strap on TopMetal1 at x = [format %.3f $target] um"
+    }
+    lappend sources [format {["TopMetal1", %.3f, %.3f]} $strap $centerline]
   }
   puts $taps "sources.$net_name = \[[join $sources {, }]\]"
 }

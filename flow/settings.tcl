@@ -15,13 +15,16 @@ set ::dont_use_cells   {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp
 set ::utilization      0.52
 set ::utilization_band 0.05
 set ::aspect           4.0
+set ::aspect_band      0.04
+set ::die_area_limit   5091000.0
 set ::core_margin_x    10.08
 set ::core_margin_y    11.34
 
-# The core was sized from the synthesized area at 52% and four to one, and
-# fixed at RTL freeze.
-set ::core_width       4453.92
-set ::core_height      1115.10
+# The die was sized from the synthesized area at 52% and four to one, and
+# fixed at RTL freeze. A die width of 4,500 um puts each tenth of it on a
+# multiple of the TopMetal1 strap pitch.
+set ::core_width       4479.84
+set ::core_height      1103.76
 set ::macro_halo       10.0
 set ::row_min_width    100.0
 set ::row_gap          20.0

@@ -89,5 +89,5 @@ workload    = "test=virus"
 mode        = "func"
 from_ns     = "virus_from_ns"
 to_ns       = "virus_to_ns"
-sources.VDD = [["TopMetal1", 485.080, 568.890], ["TopMetal1", 1385.080, 568.890], ["TopMetal1", 2285.080, 568.890], ["TopMetal1", 3085.080, 568.890], ["TopMetal1", 3985.080, 568.890]]
-sources.VSS = [["TopMetal1", 435.080, 568.890], ["TopMetal1", 1335.080, 568.890], ["TopMetal1", 2235.080, 568.890], ["TopMetal1", 3135.080, 568.890], ["TopMetal1", 4035.080, 568.890]]
+sources.VDD = [["TopMetal1", 450.000, 563.220], ["TopMetal1", 1350.000, 563.220], ["TopMetal1", 2250.000, 563.220], ["TopMetal1", 3150.000, 563.220], ["TopMetal1", 4050.000, 563.220]]
+sources.VSS = [["TopMetal1", 500.000, 563.220], ["TopMetal1", 1400.000, 563.220], ["TopMetal1", 2300.000, 563.220], ["TopMetal1", 3200.000, 563.220], ["TopMetal1", 4100.000, 563.220]]

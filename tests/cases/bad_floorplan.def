@@ -73,7 +73,12 @@ END PINS
 
 SPECIALNETS 1 ;
     - VDD + USE POWER
-      + ROUTED TopMetal2 2000 ( 100000 750000 ) ( 4300000 * ) ;
+      + ROUTED TopMetal2 2000 ( 100000 750000 ) ( 4300000 * )
+      NEW TopMetal1 10000 ( 440000 100000 ) ( * 1400000 )
+      NEW TopMetal1 10000 ( 1340000 100000 ) ( * 1400000 )
+      NEW TopMetal1 10000 ( 2240000 100000 ) ( * 1400000 )
+      NEW TopMetal1 10000 ( 3040000 100000 ) ( * 1400000 )
+      NEW TopMetal1 10000 ( 3940000 100000 ) ( * 1400000 ) ;
 END SPECIALNETS
 
 NETS 9 ;
