@@ -24,3 +24,13 @@ export PNR_THREADS
 # ----------------------------------------------------------------------------
 SIM            := poppy
 EQUIV          := eqcheck
+
+# ----------------------------------------------------------------------------
+# Installed tools
+# ----------------------------------------------------------------------------
+.PHONY: tools-check
+tools-check:
+	@for command in $(SYNTH) $(PNR) $(SIM) $(EQUIV); do \
+	  command -v $$command > /dev/null || { echo "tools: $$command is not installed"; exit 1; }; \
+	done
+	@echo "tools: $(SYNTH), $(PNR), $(SIM) and $(EQUIV) are installed"
