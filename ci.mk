@@ -25,4 +25,4 @@ ci-layout: test netlist-sim equiv equiv-fault layout-checks-fault
 ci-early: place
 	$(SIGNOFF) --early build/flow/5_place.def --out build/signoff/ci-early
 
-ci: ci-model ci-function ci-layout ci-early
+ci: tools-check ci-model ci-function ci-layout ci-early
