@@ -83,7 +83,7 @@ $(STAMPS)/8_route.sha: $(BUILD)/7_global_route.odb FORCE
 	$(call stamp,$(BUILD)/7_global_route.def constraints/func.sdc flow/common.tcl flow/route.tcl,$(PNR_VERSION); $(call settings,Setup|Routing))
 
 $(STAMPS)/8_repair.sha: $(BUILD)/8_route.odb FORCE
-	$(call stamp,$(BUILD)/8_route.def constraints/func.sdc flow/common.tcl flow/repair.tcl tools/routed_repair.tcl,$(PNR_VERSION); $(call settings,Setup|Placement|Clock tree|Routing))
+	$(call stamp,$(BUILD)/8_route.def constraints/func.sdc flow/common.tcl flow/repair.tcl,$(PNR_VERSION); $(call settings,Setup|Placement|Clock tree|Routing))
 
 $(STAMPS)/9_final.sha: $(BUILD)/$(FINISH_FROM).odb FORCE
 	$(call stamp,$(BUILD)/$(FINISH_FROM).def constraints/func.sdc constraints/shift.sdc flow/common.tcl flow/clock_report.tcl flow/finish.tcl,$(PNR_VERSION); echo $(FINISH_FROM); $(call settings,Setup|Routing))
@@ -197,15 +197,26 @@ clean:
 # Hand-off views
 # ----------------------------------------------------------------------------
 # GDS, LEF abstract, netlist, SPEF, SDC by mode and a Liberty model at each
-# corner, in build/flow/views.
+# corner, from the final stage, in build/flow/views.
 VIEW_CORNERS := slow:slow_1p08V_125C typical:typ_1p20V_25C fast:fast_1p32V_m40C
+VIEWS_FROM   ?= 9_final
+VIEWS_INPUT  ?= $(BUILD)
+VIEWS_OUTPUT ?= $(BUILD)/views
+VIEWS_LOGS   ?= $(LOGS)
+VIEWS_ENV     = VIEWS_FROM=$(VIEWS_FROM) VIEWS_INPUT=$(VIEWS_INPUT) VIEWS_OUTPUT=$(VIEWS_OUTPUT) \
+                VIEWS_EXTRACTED=$(VIEWS_OUTPUT)/extracted.spef
 
 .PHONY: views
-views: $(BUILD)/9_final.gds
+views: $(VIEWS_INPUT)/$(VIEWS_FROM).odb $(VIEWS_INPUT)/$(VIEWS_FROM).gds
+	@mkdir -p $(VIEWS_LOGS) $(VIEWS_OUTPUT)
+	@echo "views: parasitics of $(VIEWS_INPUT)/$(VIEWS_FROM)"
+	@$(VIEWS_ENV) $(OPENROAD) flow/views_parasitics.tcl > $(VIEWS_LOGS)/views_parasitics.log 2>&1 \
+	  || { tail -20 $(VIEWS_LOGS)/views_parasitics.log; exit 1; }
 	@for pair in $(VIEW_CORNERS); do \
 	  corner=$${pair%%:*}; library=$${pair#*:}; \
 	  echo "views: $$corner"; \
-	  VIEW_CORNER=$$corner VIEW_LIBRARY=$$library $(PNR_RUN) flow/views.tcl > $(LOGS)/views_$$corner.log 2>&1 \
-	    || { tail -20 $(LOGS)/views_$$corner.log; exit 1; }; \
+	  VIEW_CORNER=$$corner VIEW_LIBRARY=$$library $(VIEWS_ENV) $(PNR_RUN) flow/views.tcl > $(VIEWS_LOGS)/views_$$corner.log 2>&1 \
+	    || { tail -20 $(VIEWS_LOGS)/views_$$corner.log; exit 1; }; \
 	done
-	@ls $(BUILD)/views
+	@rm -f $(VIEWS_OUTPUT)/extracted.spef
+	@ls $(VIEWS_OUTPUT)

@@ -48,22 +48,50 @@ proc read_timing_views {} {
 # ----------------------------------------------------------------------------
 # Wire parasitics
 # ----------------------------------------------------------------------------
+# Sign-off extracts with the kit's rules and scales all capacitance by 1.12
+# at the slow corner and 0.88 at the fast one, so estimates and extractions
+# here take the same scale at each corner. Cut resistance comes from the
+# technology LEF, as in sign-off's extraction.
+set ::capacitance_scale {slow 1.12 fast 0.88}
+
 # Per-micron figures of the kit's place-and-route settings, in kilohm and pF.
 proc set_wire_values {} {
-  foreach {layer resistance capacitance} {
-    Metal1  8.54576e-03  1.0e-10
-    Metal2  2.53519e-03  1.69121e-04
-    Metal3  1.54329e-03  1.82832e-04
-    Metal4  6.31424e-04  1.66454e-04
-    Metal5  6.84051e-04  8.57431e-05
-  } {
-    set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
+  set tech [ord::get_db_tech]
+  dict for {corner scale} $::capacitance_scale {
+    foreach {layer resistance capacitance} {
+      Metal1  8.54576e-03  1.0e-10
+      Metal2  2.53519e-03  1.69121e-04
+      Metal3  1.54329e-03  1.82832e-04
+      Metal4  6.31424e-04  1.66454e-04
+      Metal5  6.84051e-04  8.57431e-05
+    } {
+      set_layer_rc -corner $corner -layer $layer -resistance $resistance -capacitance [expr {$capacitance * $scale}]
+    }
+    foreach via {Via1 Via2 Via3 Via4 TopVia1} {
+      set_layer_rc -corner $corner -via $via -resistance [expr {[[$tech findLayer $via] getResistance] / 1000.0}]
+    }
+    set_wire_rc -corner $corner -signal -resistance 2.07259e-03 -capacitance [expr {1.73072e-04 * $scale}]
+    set_wire_rc -corner $corner -clock  -resistance 2.48603e-03 -capacitance [expr {1.44812e-04 * $scale}]
   }
-  foreach {via resistance} {Via1 2.0e-3 Via2 2.0e-3 Via3 2.0e-3 Via4 2.0e-3 TopVia1 0.4e-3} {
-    set_layer_rc -via $via -resistance $resistance
+}
+
+# Extracts the routed design once, writes the nominal SPEF, and gives each
+# corner a copy with sign-off's capacitance unit.
+proc extract_corners {spef} {
+  extract_parasitics -ext_model_file $::extraction_rules
+  write_spef $spef
+  set file    [open $spef]
+  set nominal [read $file]
+  close $file
+  dict for {corner scale} $::capacitance_scale {
+    if {![regsub {\*C_UNIT 1 PF} $nominal "*C_UNIT $scale PF" scaled]} {
+      error "$spef has no capacitance unit of 1 PF"
+    }
+    set file [open [file rootname $spef].$corner.spef w]
+    puts -nonewline $file $scaled
+    close $file
+    read_spef -corner $corner [file rootname $spef].$corner.spef
   }
-  set_wire_rc -signal -resistance 2.07259e-03 -capacitance 1.73072e-04
-  set_wire_rc -clock  -resistance 2.48603e-03 -capacitance 1.44812e-04
 }
 
 # ----------------------------------------------------------------------------
@@ -119,13 +147,24 @@ proc load_stage {stage} {
   set_dont_use $::dont_use_cells
 }
 
+proc worst_slew_slack {corner} {
+  utl::teeStringBegin
+  report_check_types -max_slew -corner $corner -digits 3
+  set report [utl::teeStringEnd]
+  if {![regexp {\n\S+\s+[-0-9.]+\s+[-0-9.]+\s+([-0-9.]+) \((MET|VIOLATED)\)} $report -> slack]} {
+    error "no max slew check in the report for the $corner corner"
+  }
+  return $slack
+}
+
 proc write_timing_summary {file} {
   set summary [open $file w]
-  puts $summary [format "%-8s %10s %10s %10s %10s" corner "setup WNS" "setup TNS" "hold WNS" "hold TNS"]
+  puts $summary [format "%-8s %10s %10s %10s %10s %10s" corner "setup WNS" "setup TNS" "hold WNS" "hold TNS" "slew slack"]
   foreach corner {slow fast} {
-    puts $summary [format "%-8s %10.3f %10.3f %10.3f %10.3f" $corner \
+    puts $summary [format "%-8s %10.3f %10.3f %10.3f %10.3f %10.3f" $corner \
       [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
-      [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
+      [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner] \
+      [worst_slew_slack $corner]]
   }
   close $summary
 }

@@ -45,13 +45,11 @@ foreach net {VDD VSS} {
 save_stage 9_final
 write_verilog -remove_cells $::fill_cells $::results/9_final.v
 
-extract_parasitics -ext_model_file $::extraction_rules
-write_spef $::results/9_final.spef
+extract_corners $::results/9_final.spef
 
 # ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
-read_spef $::results/9_final.spef
 write_timing_summary $::results/9_final_timing.rpt
 write_clock_report   $::results/9_final_clocks.rpt {clk_acq clk_fe} {slow fast}
 

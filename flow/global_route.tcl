@@ -75,10 +75,8 @@ route_without_overflow
 estimate_parasitics -global_routing
 read_constraints constraints/func.sdc
 
-# Sign-off's slow corner takes 12% more wire capacitance than the
-# extraction rules give, so the limits keep a margin.
 global_route -start_incremental
-repair_design -cap_margin $::cap_margin -slew_margin $::slew_margin
+repair_design
 repair_timing -setup -setup_margin $::setup_margin
 repair_timing -hold -hold_margin $::hold_margin
 detailed_placement

@@ -28,7 +28,7 @@ puts "route: $antennas antenna violations"
 # ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
-extract_parasitics -for_timing -ext_model_file $::extraction_rules
+extract_corners $::results/8_route.spef
 write_timing_summary $::results/8_route_timing.rpt
 
 report_checks -path_delay max -corner slow -group_path_count 10 -sort_by_slack -fields {slew capacitance fanout} -digits 3 > $::results/8_route_setup_slow.rpt

@@ -86,7 +86,7 @@ set ::tree_fanout      8
 set ::tree_max_skew    0.10
 set ::tree_max_slew    0.12
 set ::tree_diameter    100.0
-set ::hold_margin      0.10
+set ::hold_margin      0.03
 set ::scan_tree_fanout 8
 set ::scan_tree_cells  {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 
@@ -100,6 +100,5 @@ set ::gap_reach         8.0
 set ::antenna_diode     sg13g2_antennanp
 set ::antenna_margin    30
 set ::fill_cells        {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-set ::cap_margin        15
-set ::slew_margin       15
+set ::repair_rounds     3
 
