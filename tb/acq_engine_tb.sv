@@ -53,6 +53,7 @@ module acq_engine_tb;
   localparam int          CAP_BUSY         = 3;
 
   localparam int          CAPTURE_SAMPLES  = 8192;
+  localparam int          BLOCK_SAMPLES    = 2048;
   localparam int          GRID_POINTS      = 2048;
   localparam int          TWIDDLE_WORDS    = 256;
   localparam int          CODE_WORDS       = 2048;
@@ -831,6 +832,55 @@ module acq_engine_tb;
   endfunction
 
   // ==========================================================================
+  // One block of a case four times over
+  // ==========================================================================
+  // At F0 = dF = 0 every block is wiped alike, so a four-block search of four
+  // copies of one block adds four equal grids. Its blocks 2 and 3 are read
+  // from the second macro of the capture buffer, which no case of one or two
+  // blocks reaches.
+  function automatic case_data four_block_case(input case_data c);
+    case_data    repeated;
+    logic [31:0] peak;
+    logic [31:0] runner_up;
+    int          delay;
+
+    if (c.opcode() != OP_SEARCH || c.command[4] != 32'h0 || c.command[5] != 32'h0 || c.command[6] != 32'h101) begin
+      fail($sformatf("case %s is not a search of one block in one bin at 0 Hz", c.name));
+      return null;
+    end
+
+    repeated            = new();
+    repeated.name       = {c.name, " over four blocks"};
+    repeated.twiddle    = c.twiddle;
+    repeated.code       = c.code;
+    repeated.command    = c.command;
+    repeated.command[6] = 32'h401;
+    repeated.samples    = new[CAPTURE_SAMPLES];
+    repeated.grid       = new[GRID_POINTS];
+    repeated.expected   = new[18];
+    foreach (repeated.samples[i]) repeated.samples[i] = c.samples[i % BLOCK_SAMPLES];
+    foreach (repeated.grid[d]) begin
+      if (c.grid[d] > 32'h3FFF_FFFF) begin
+        fail($sformatf("case %s: grid[%0d] would saturate over four blocks", c.name, d));
+        return null;
+      end
+      repeated.grid[d] = 32'h4 * c.grid[d];
+    end
+
+    find_peak(repeated.grid, int'(c.command[0][10:0]), delay, peak, runner_up);
+    repeated.expected[0] = 32'(delay);
+    repeated.expected[1] = 32'h0;
+    repeated.expected[2] = peak;
+    repeated.expected[3] = runner_up;
+    repeated.expected[4] = peak_ratio(peak, runner_up);
+    repeated.expected[5] = 32'h0;
+    repeated.expected[6] = 32'h0;
+    check_word({repeated.name, " delay against the case"}, repeated.expected[0], c.expected[0]);
+    check_word({repeated.name, " ratio against the case"}, repeated.expected[4], c.expected[4]);
+    return repeated;
+  endfunction
+
+  // ==========================================================================
   // Bench procedures
   // ==========================================================================
   // Static methods of a class are compiled once, where tasks of the module
@@ -1396,8 +1446,12 @@ module acq_engine_tb;
     // ------------------------------------------------------------------------
     static task automatic run_case_sequence(input string names[$]);
       case_data cases[$];
+      case_data repeated;
       longint   positions[$];
       longint   position;
+      packet    status;
+      int       four_block_runs;
+      bit [1:0] four_block_buffers;
 
       foreach (names[i]) begin
         case_data c;
@@ -1410,6 +1464,18 @@ module acq_engine_tb;
         if (c != null) cases.push_back(c);
       end
       if (cases.size() == 0) return;
+
+      // the wrap case over four blocks, once in each capture buffer
+      repeated = null;
+      foreach (cases[i]) begin
+        if (cases[i].name == "wrap") repeated = four_block_case(cases[i]);
+      end
+      if (repeated != null) begin
+        cases.push_back(repeated);
+        cases.push_back(repeated);
+      end
+      four_block_runs    = 0;
+      four_block_buffers = 2'b00;
 
       set_reg(REG_CAPTURE_CTRL, 32'h1);
       push_samples(cases[0].samples, position);
@@ -1430,7 +1496,21 @@ module acq_engine_tb;
           foreach (marked[k]) marked[k] = cases[i].twiddle[k] | 32'h8000_8000;
           load_table(OP_LOAD_TWIDDLE, marked);
         end
+
+        if (cases[i] == repeated) begin
+          get_status(status, 1'b0);
+          if (status != null) begin
+            for (int b = 0; b < 2; b++) begin
+              if (capture_state(status, b) == CAP_READY) four_block_buffers[b] = 1'b1;
+            end
+          end
+          four_block_runs++;
+        end
         run_case_command(cases[i], segment_count[positions[i]], 1'b1);
+      end
+
+      if (four_block_runs > 0 && four_block_buffers != 2'b11) begin
+        fail($sformatf("the four-block searches found READY captures in buffers %b, expected both", four_block_buffers));
       end
     endtask
 
@@ -2492,18 +2572,18 @@ module acq_engine_tb;
 
     // watchdog at about twice a run's simulated time
     case (test_name)
-      "packets":    limit_ns = 0.5e6;
-      "reset_acq":  limit_ns = 2.0e6;
-      "reset_both": limit_ns = 2.0e6;
-      "beidou":     limit_ns = 2.5e6;
-      "glonass":    limit_ns = 2.5e6;
-      "contention": limit_ns = 2.5e6;
-      "gps":        limit_ns = 3.0e6;
-      "bist":       limit_ns = 3.0e6;
-      "cases":      limit_ns = 5.0e6;
-      "reset_fe":   limit_ns = 5.0e6;
-      "overrun":    limit_ns = 5.5e6;
-      default:      limit_ns = 6.5e6;
+      "packets":      limit_ns = 0.5e6;
+      "reset_acq":    limit_ns = 2.0e6;
+      "reset_both":   limit_ns = 2.0e6;
+      "beidou":       limit_ns = 2.5e6;
+      "glonass":      limit_ns = 2.5e6;
+      "contention":   limit_ns = 2.5e6;
+      "gps":          limit_ns = 3.0e6;
+      "bist":         limit_ns = 3.0e6;
+      "reset_fe":     limit_ns = 5.0e6;
+      "overrun":      limit_ns = 5.5e6;
+      "cases":        limit_ns = 7.0e6;
+      default:        limit_ns = 6.5e6;
     endcase
     fork
       begin
@@ -2520,22 +2600,22 @@ module acq_engine_tb;
 
     known = 1'b1;
     case (test_name)
-      "gps":         bench_tasks::run_single_case("gps");
-      "beidou":      bench_tasks::run_single_case("beidou");
-      "glonass":     bench_tasks::run_single_case("glonass");
+      "gps":          bench_tasks::run_single_case("gps");
+      "beidou":       bench_tasks::run_single_case("beidou");
+      "glonass":      bench_tasks::run_single_case("glonass");
       "cases": begin
         names = {"monitor", "twiddle", "wrap", "zero"};
         bench_tasks::run_case_sequence(names);
       end
-      "packets":     bench_tasks::run_packets();
-      "contention":  bench_tasks::run_contention();
-      "bist":        bench_tasks::run_bist();
-      "overrun":     bench_tasks::run_overrun();
-      "reset_acq":   bench_tasks::run_reset_acq();
-      "reset_fe":    bench_tasks::run_reset_fe();
-      "reset_both":  bench_tasks::run_reset_both();
-      "virus":       bench_tasks::run_virus();
-      default:       known = 1'b0;
+      "packets":      bench_tasks::run_packets();
+      "contention":   bench_tasks::run_contention();
+      "bist":         bench_tasks::run_bist();
+      "overrun":      bench_tasks::run_overrun();
+      "reset_acq":    bench_tasks::run_reset_acq();
+      "reset_fe":     bench_tasks::run_reset_fe();
+      "reset_both":   bench_tasks::run_reset_both();
+      "virus":        bench_tasks::run_virus();
+      default:        known = 1'b0;
     endcase
     if (!known) fail($sformatf("unknown test %s", test_name));
     bench_tasks::finish_bench();
