@@ -750,6 +750,23 @@ module acq_engine_tb;
   end
 
   // ==========================================================================
+  // Stuck macro bits
+  // ==========================================================================
+  // The macro_faults run selects one stuck read data bit here. The sites
+  // that force it are bound into the macro models by
+  // tests/bench/macro_stuck_bit.sv and register below, so the other runs
+  // build and run without that file.
+  localparam int MACROS = 16;
+
+  int   stuck_sites [MACROS];
+  int   stuck_strays;
+  int   stuck_macro;
+  int   stuck_port;
+  int   stuck_bit;
+  logic stuck_value;
+  event stuck_update;
+
+  // ==========================================================================
   // Cases
   // ==========================================================================
   logic [3:0]  file_samples  [CAPTURE_SAMPLES];
@@ -2023,6 +2040,143 @@ module acq_engine_tb;
     endtask
 
     // ------------------------------------------------------------------------
+    // Memory BIST with a stuck read data bit in each macro in turn
+    // ------------------------------------------------------------------------
+    // One BIST run, by packet or by pin, checks the fail map in BIST_RESULT
+    // (when sent) and in status word 6, and bist_done and bist_fail.
+    static task automatic check_bist_run(input bit by_pin, input logic [15:0] expected, input string what);
+      logic [31:0] words[$];
+      logic [31:0] result_map;
+      logic [31:0] status_map;
+      longint      issued;
+      longint      waited;
+      int          falls;
+      int          rises;
+      bit          was_done;
+      bit          done_ok;
+      bit          fail_ok;
+      bit          result_seen;
+      packet       result;
+      packet       status;
+
+      result_map  = 32'hxxxx_xxxx;
+      status_map  = 32'hxxxx_xxxx;
+      result_seen = 1'b0;
+      was_done    = bist_done === 1'b1;
+      rises       = bist_done_rises;
+      falls       = bist_done_falls;
+      if (by_pin) begin
+        test_mode_next = 1'b1;
+        wait_cycles(10);
+        bist_start_next = 1'b1;
+        issued          = acq_cycle;
+        waited          = 0;
+        while (bist_done_falls == falls && waited < 100) begin
+          @(posedge clk_acq);
+          waited++;
+        end
+        while (bist_done !== 1'b1 && waited < BIST_CYCLES_MAX + 2000) begin
+          @(posedge clk_acq);
+          waited++;
+        end
+        if (acq_cycle - issued > BIST_CYCLES_MAX) fail($sformatf("%s took %0d cycles", what, acq_cycle - issued));
+        wait_cycles(2);
+        done_ok = bist_done === 1'b1 && bist_done_falls == falls + int'(was_done) && bist_done_rises == rises + 1;
+        fail_ok = bist_fail === (expected != 16'h0);
+        wait_cycles(8);
+        bist_start_next = 1'b0;
+        wait_cycles(10);
+        test_mode_next = 1'b0;
+        wait_cycles(10);
+
+        // whether a pin-started run also sends BIST_RESULT is not specified
+        if (results.size() > 0) begin
+          result = results.pop_front();
+          result_seen = 1'b1;
+          result_map  = result.payload(0);
+          if (result.opcode() != RSP_BIST) fail($sformatf("%s: result 0x%02h", what, result.opcode()));
+        end
+      end else begin
+        words = '{header(OP_BIST, 0)};
+        send_packet(words, -1, 1'b0);
+        issued = cmd_last_cycle;
+        take_result(result, what, BIST_CYCLES_MAX + 2000);
+        if (result != null) begin
+          result_seen = 1'b1;
+          result_map  = result.payload(0);
+          if (result.opcode() != RSP_BIST) fail($sformatf("%s: result 0x%02h", what, result.opcode()));
+          if (result.cycle - issued > BIST_CYCLES_MAX) fail($sformatf("%s took %0d cycles", what, result.cycle - issued));
+        end
+        done_ok = bist_done === 1'b1 && bist_done_falls == falls + int'(was_done) && bist_done_rises == rises + 1;
+        fail_ok = bist_fail === (expected != 16'h0);
+      end
+
+      get_status(status);
+      if (status != null) begin
+        status_map = status.payload(6);
+        check_word({what, ", activity"}, 32'(activity(status)), ACT_IDLE);
+      end
+
+      if (!done_ok) fail($sformatf("%s: bist_done %b after %0d falls and %0d rises", what, bist_done,
+                                   bist_done_falls - falls, bist_done_rises - rises));
+      if (!fail_ok) fail($sformatf("%s: bist_fail %b, expected %b", what, bist_fail, expected != 16'h0));
+      if (!by_pin && !result_seen) fail({what, ": no BIST_RESULT"});
+      if (result_seen && result_map !== {16'h0, expected}) begin
+        fail($sformatf("%s: fail map 0x%08h in BIST_RESULT, expected 0x%04h", what, result_map, expected));
+      end
+      if (status_map !== {15'h0, 1'b1, expected}) begin
+        fail($sformatf("%s: status word 6 0x%08h, expected 0x%04h with the run flag", what, status_map, expected));
+      end
+      note($sformatf("%s: fail map 0x%04h, bist_done %b, bist_fail %b", what, status_map[15:0], bist_done, bist_fail));
+    endtask
+
+    // Each macro in turn gets one stuck bit, of a seeded position, polarity
+    // and port, and BIST must name that macro alone. The start alternates
+    // between the command and the pin. +fault_offset=N expects the map bit N
+    // places along instead, which must fail every faulty run.
+    static task automatic run_macro_faults();
+      string names [MACROS];
+      string start;
+      string fault;
+      int    offset;
+      int    width;
+      bit    by_pin;
+
+      names = '{"CAP0", "CAP1", "CAP2", "CAP3", "FFT0", "FFT1", "FFT2", "FFT3",
+                "TW0", "TW1", "CS0", "CS1", "GRID0", "GRID1", "GRID2", "GRID3"};
+      for (int m = 0; m < MACROS; m++) begin
+        if (stuck_sites[m] != 1) fail($sformatf("macro %s has %0d stuck-bit sites, expected 1", names[m], stuck_sites[m]));
+      end
+      if (stuck_strays != 0) fail($sformatf("%0d stuck-bit sites match no macro", stuck_strays));
+      if (errors > 0) return;
+
+      offset = 0;
+      if ($value$plusargs("fault_offset=%d", offset)) note($sformatf("fail map expected %0d macros along", offset));
+
+      stuck_macro = -1;
+      -> stuck_update;
+      check_bist_run(1'b0, 16'h0, "BIST by packet without a fault");
+
+      for (int m = 0; m < MACROS; m++) begin
+        width       = (names[m].substr(0, 1) == "CS") ? 64 : 32;
+        stuck_macro = m;
+        stuck_bit   = $urandom_range(width - 1);
+        stuck_value = 1'($urandom_range(1));
+        stuck_port  = (names[m].substr(0, 2) == "FFT" || names[m].substr(0, 1) == "GR") ? $urandom_range(1) : 0;
+        by_pin      = 1'((m + seed) % 2);
+        start       = by_pin ? "pin" : "packet";
+        fault       = $sformatf("%s bit %0d of port %0s stuck at %0d", names[m], stuck_bit, stuck_port ? "B" : "A",
+                                stuck_value);
+        -> stuck_update;
+        check_bist_run(by_pin, 16'h1 << ((m + offset) % MACROS), {"BIST by ", start, ", ", fault});
+        stuck_macro = -1;
+        -> stuck_update;
+      end
+
+      check_bist_run(1'b1, 16'h0, "BIST by pin without a fault");
+    endtask
+
+    // ------------------------------------------------------------------------
     // Capture overrun
     // ------------------------------------------------------------------------
     static task automatic run_overrun();
@@ -2580,6 +2734,7 @@ module acq_engine_tb;
       "contention":   limit_ns = 2.5e6;
       "gps":          limit_ns = 3.0e6;
       "bist":         limit_ns = 3.0e6;
+      "macro_faults": limit_ns = 3.5e6;
       "reset_fe":     limit_ns = 5.0e6;
       "overrun":      limit_ns = 5.5e6;
       "cases":        limit_ns = 7.0e6;
@@ -2610,6 +2765,7 @@ module acq_engine_tb;
       "packets":      bench_tasks::run_packets();
       "contention":   bench_tasks::run_contention();
       "bist":         bench_tasks::run_bist();
+      "macro_faults": bench_tasks::run_macro_faults();
       "overrun":      bench_tasks::run_overrun();
       "reset_acq":    bench_tasks::run_reset_acq();
       "reset_fe":     bench_tasks::run_reset_fe();

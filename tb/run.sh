@@ -22,15 +22,19 @@ models="$sram/RM_IHPSG13_1P_512x32_c2_bm_bist.v $sram/RM_IHPSG13_2P_512x32_c2_bm
 
 runs="$*"
 if [ -z "$runs" ]; then
-  runs="gps beidou glonass cases packets contention bist overrun reset_acq reset_fe reset_both virus"
+  runs="gps beidou glonass cases packets contention bist macro_faults overrun reset_acq reset_fe reset_both virus"
 fi
+
+# The stuck-bit sites are bound into every build and stay released unless
+# the macro_faults run selects one.
+bench="tb/acq_engine_tb.sv tests/bench/macro_stuck_bit.sv"
 
 # build
 mkdir -p $out
 verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
   --timescale 1ns/1ps -j ${JOBS:-3} +define+FUNCTIONAL \
   --top acq_engine_tb -Mdir $out/obj -o sim \
-  $RTL tb/acq_engine_tb.sv $models > $out/build.log 2>&1 || { tail -30 $out/build.log; exit 1; }
+  $RTL $bench $models > $out/build.log 2>&1 || { tail -30 $out/build.log; exit 1; }
 
 # run
 status=0
