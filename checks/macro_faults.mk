@@ -9,7 +9,7 @@ macro_faults_default_goal := $(.DEFAULT_GOAL)
 
 MACRO_FAULTS        := build/verif/macro_faults
 MACRO_FAULTS_SEED   ?= 1
-MACRO_FAULTS_BENCH  := tb/acq_engine_tb.sv tests/bench/macro_stuck_bit.sv
+MACRO_FAULTS_BENCH  := tb/acq_engine_tb.sv tests/bench/macro_sites.sv
 MACRO_FAULTS_RTL     = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 MACRO_FAULTS_ARGS    = +test=macro_faults +seed=$(MACRO_FAULTS_SEED) +period_ns=8.566
 

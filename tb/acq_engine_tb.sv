@@ -753,9 +753,9 @@ module acq_engine_tb;
   // Stuck macro bits
   // ==========================================================================
   // The macro_faults run selects one stuck read data bit here. The sites
-  // that force it are bound into the macro models by
-  // tests/bench/macro_stuck_bit.sv and register below, so the other runs
-  // build and run without that file.
+  // that force it, and check the BIST enable guard of each macro, are bound
+  // into the macro models by tests/bench/macro_sites.sv and register below,
+  // so the other runs build and run without that file.
   localparam int MACROS = 16;
 
   int   stuck_sites [MACROS];

@@ -25,9 +25,10 @@ if [ -z "$runs" ]; then
   runs="gps beidou glonass cases packets contention bist macro_faults overrun reset_acq reset_fe reset_both virus"
 fi
 
-# The stuck-bit sites are bound into every build and stay released unless
-# the macro_faults run selects one.
-bench="tb/acq_engine_tb.sv tests/bench/macro_stuck_bit.sv"
+# The macro sites are bound into every build, so every run checks the BIST
+# enable guard. Their stuck bits stay released unless the macro_faults run
+# selects one.
+bench="tb/acq_engine_tb.sv tests/bench/macro_sites.sv"
 
 # build
 mkdir -p $out

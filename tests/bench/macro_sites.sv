@@ -1,5 +1,5 @@
 // ============================================================================
-// macro_stuck_bit.sv : stuck read data bit in any macro
+// macro_sites.sv : stuck read data bits and BIST enable guard
 // ============================================================================
 
 // ----------------------------------------------------------------------------
@@ -7,7 +7,7 @@
 // ----------------------------------------------------------------------------
 // The sites are bound by macro type and find their macro by name, since a
 // flattened netlist keeps the instance names only as escaped identifiers.
-package macro_stuck_pkg;
+package macro_site_pkg;
 
   localparam int MACROS = 16;
 
@@ -40,17 +40,55 @@ package macro_stuck_pkg;
 endpackage
 
 // ----------------------------------------------------------------------------
+// BIST enable guard
+// ----------------------------------------------------------------------------
+// The enables of a macro must stay low for two cycles on each side of a
+// change of its BIST_EN pins. Windows that a reset of clk_acq touches are
+// left out, since the reset abandons BIST at once.
+module macro_guard (
+  input logic clk,
+  input logic bist_en,
+  input logic access
+);
+
+  logic [2:0] enable_history;
+  logic [2:0] access_history;
+  logic [2:0] reset_history;
+  logic [3:0] window_access;
+  logic [3:0] window_reset;
+
+  always @(posedge clk) begin
+    window_access = {access_history, access};
+    window_reset  = {reset_history, acq_engine_tb.rst_acq_n === 1'b1};
+    if (window_reset == 4'b1111 && !$isunknown({enable_history[1:0], window_access}) &&
+        enable_history[1] != enable_history[0] && window_access != 4'b0000) begin
+      acq_engine_tb.fail($sformatf("%m: access %b around a change of BIST_EN", window_access));
+    end
+    enable_history <= {enable_history[1:0], bist_en};
+    access_history <= {access_history[1:0], access};
+    reset_history  <= {reset_history[1:0], acq_engine_tb.rst_acq_n === 1'b1};
+  end
+
+endmodule
+
+// ----------------------------------------------------------------------------
 // Sites, one module a macro type
 // ----------------------------------------------------------------------------
-// Each bit is forced and released from an initial block, because the
+// The stuck bits are forced and released from initial blocks, because the
 // four-state simulator can miss an input change of a level-sensitive block
 // that releases.
-module stuck_site_1p_512x32;
+module macro_site_1p_512x32;
 
   int site;
 
+  macro_guard u_guard (
+    .clk     (RM_IHPSG13_1P_512x32_c2_bm_bist.A_CLK),
+    .bist_en (RM_IHPSG13_1P_512x32_c2_bm_bist.A_BIST_EN),
+    .access  (RM_IHPSG13_1P_512x32_c2_bm_bist.A_MEN | RM_IHPSG13_1P_512x32_c2_bm_bist.A_BIST_MEN)
+  );
+
   initial begin
-    site = macro_stuck_pkg::map_bit($sformatf("%m"));
+    site = macro_site_pkg::map_bit($sformatf("%m"));
     if (site < 0) acq_engine_tb.stuck_strays++;
     else acq_engine_tb.stuck_sites[site]++;
   end
@@ -68,12 +106,18 @@ module stuck_site_1p_512x32;
 
 endmodule
 
-module stuck_site_1p_256x32;
+module macro_site_1p_256x32;
 
   int site;
 
+  macro_guard u_guard (
+    .clk     (RM_IHPSG13_1P_256x32_c2_bm_bist.A_CLK),
+    .bist_en (RM_IHPSG13_1P_256x32_c2_bm_bist.A_BIST_EN),
+    .access  (RM_IHPSG13_1P_256x32_c2_bm_bist.A_MEN | RM_IHPSG13_1P_256x32_c2_bm_bist.A_BIST_MEN)
+  );
+
   initial begin
-    site = macro_stuck_pkg::map_bit($sformatf("%m"));
+    site = macro_site_pkg::map_bit($sformatf("%m"));
     if (site < 0) acq_engine_tb.stuck_strays++;
     else acq_engine_tb.stuck_sites[site]++;
   end
@@ -91,12 +135,18 @@ module stuck_site_1p_256x32;
 
 endmodule
 
-module stuck_site_1p_512x64;
+module macro_site_1p_512x64;
 
   int site;
 
+  macro_guard u_guard (
+    .clk     (RM_IHPSG13_1P_512x64_c2_bm_bist.A_CLK),
+    .bist_en (RM_IHPSG13_1P_512x64_c2_bm_bist.A_BIST_EN),
+    .access  (RM_IHPSG13_1P_512x64_c2_bm_bist.A_MEN | RM_IHPSG13_1P_512x64_c2_bm_bist.A_BIST_MEN)
+  );
+
   initial begin
-    site = macro_stuck_pkg::map_bit($sformatf("%m"));
+    site = macro_site_pkg::map_bit($sformatf("%m"));
     if (site < 0) acq_engine_tb.stuck_strays++;
     else acq_engine_tb.stuck_sites[site]++;
   end
@@ -115,12 +165,18 @@ module stuck_site_1p_512x64;
 endmodule
 
 // port A reads in function and in BIST, port B only in BIST
-module stuck_site_2p_512x32;
+module macro_site_2p_512x32;
 
   int site;
 
+  macro_guard u_guard (
+    .clk     (RM_IHPSG13_2P_512x32_c2_bm_bist.A_CLK),
+    .bist_en (RM_IHPSG13_2P_512x32_c2_bm_bist.A_BIST_EN),
+    .access  (RM_IHPSG13_2P_512x32_c2_bm_bist.A_MEN | RM_IHPSG13_2P_512x32_c2_bm_bist.A_BIST_MEN | RM_IHPSG13_2P_512x32_c2_bm_bist.B_MEN | RM_IHPSG13_2P_512x32_c2_bm_bist.B_BIST_MEN)
+  );
+
   initial begin
-    site = macro_stuck_pkg::map_bit($sformatf("%m"));
+    site = macro_site_pkg::map_bit($sformatf("%m"));
     if (site < 0) acq_engine_tb.stuck_strays++;
     else acq_engine_tb.stuck_sites[site]++;
   end
@@ -147,7 +203,7 @@ module stuck_site_2p_512x32;
 
 endmodule
 
-bind RM_IHPSG13_1P_512x32_c2_bm_bist stuck_site_1p_512x32 u_stuck ();
-bind RM_IHPSG13_1P_256x32_c2_bm_bist stuck_site_1p_256x32 u_stuck ();
-bind RM_IHPSG13_1P_512x64_c2_bm_bist stuck_site_1p_512x64 u_stuck ();
-bind RM_IHPSG13_2P_512x32_c2_bm_bist stuck_site_2p_512x32 u_stuck ();
+bind RM_IHPSG13_1P_512x32_c2_bm_bist macro_site_1p_512x32 u_site ();
+bind RM_IHPSG13_1P_256x32_c2_bm_bist macro_site_1p_256x32 u_site ();
+bind RM_IHPSG13_1P_512x64_c2_bm_bist macro_site_1p_512x64 u_site ();
+bind RM_IHPSG13_2P_512x32_c2_bm_bist macro_site_2p_512x32 u_site ();
