@@ -464,16 +464,31 @@ platform is not used, because it takes TopMetal2.
 =========== ============ ========= ================ ================================================
 Layer       Direction    Width     Pitch per net    Connection
 =========== ============ ========= ================ ================================================
-Metal1      horizontal   rail      cell row         cell supply pins
-Metal5      horizontal   5 um      50 um            TopMetal1 above, macro supply stripes below
-TopMetal1   vertical     10 um     100 um           Metal1 rails by via stacks, Metal5, supply taps
+Metal1      horizontal   0.44 um   cell row         cell supply pins, TopMetal1 by via stacks of
+                                                    four cuts across
+Metal5      horizontal   2 um      52.92 um         straps across the band, TopMetal1 above
+Metal5      horizontal   5 um      50 um            straps over the macro rows, macro supply
+                                                    stripes on Metal4 below
+TopMetal1   vertical     10 um     100 um           Metal1 rails, Metal5 straps, supply taps
 =========== ============ ========= ================ ================================================
 
+A band strap of 2 um takes 6 of the 126 Metal5 tracks in each 52.92 um, so
+the crossbar keeps about nine tenths of that layer. The band straps repeat
+every 14 rows and sit in the middle of a row, clear of the rails.
+
 The block is fed at five taps per rail on TopMetal1, on the long centerline
-of the core at 1/10, 3/10, 1/2, 7/10 and 9/10 of its width. On the planned
-core these are x = 432, 1,296, 2,160, 3,024 and 3,888 um at y = 540 um.
-Each tap sits on the TopMetal1 strap of its net nearest that point. These
-taps are the only sources given to the IR analysis.
+of the die at y = 563.22 um. The VDD straps are placed so that one stands at
+each of 1/10, 3/10, 1/2, 7/10 and 9/10 of the die width of 4,500 um, and each
+VSS tap is on the VSS strap half a pitch east of a VDD tap. The taps are
+given in the table below, 900 um apart on each rail. They are the only
+sources given to the IR analysis.
+
+====== ============================================================
+Rail   Tap x (um)
+====== ============================================================
+VDD    450, 1,350, 2,250, 3,150, 4,050
+VSS    500, 1,400, 2,300, 3,200, 4,100
+====== ============================================================
 
 7.2 Load and limits
 -------------------
@@ -490,11 +505,15 @@ Static drop, anywhere               2% (24 mV)           1.6% (19.2 mV)
 Drop at clock buffers and gates     1.5% (18 mV)         1.2% (14.4 mV)
 =================================== ==================== ====================
 
-A resistive estimate of this grid gives 4 to 7 mV at 1.25 times the virus
-power. The drop depends mainly on the Metal5 width. Straps of 2 um would
-reach about 21 mV in the FFT region, and the straps are therefore not
-narrowed to free crossbar tracks. The hot spot is where the FFT banks meet the butterflies,
-and there any added Metal5 strap takes a track from the crossbar.
+Sign-off's drop analysis of the routed layout on the virus run, with the
+taps above as the only sources, gave 78.4 mW and a worst static drop of
+6.97 mV on VDD and 7.43 mV on VSS (0.62%), about 40% of the limit at the
+virus power (``runs/outline_taps.rst``). The wide Metal5 straps over the
+macro rows and the TopMetal1 mesh carry most of the current, so the narrow
+band straps cost little drop. The drop is highest on both rails at about
+x = 1,780 to 1,960 um and y = 960 um, in the band beside the north row's FFT
+banks, where they meet the butterflies. There any added Metal5 strap takes a
+track from the crossbar.
 
 7.3 Virus run and ECO
 ---------------------
