@@ -7,7 +7,9 @@ source flow/common.tcl
 set ::clock_tree_built 1
 set corner  $env(VIEW_CORNER)
 set library $env(VIEW_LIBRARY)
-set views   $::results/views
+set stage   $env(VIEWS_FROM)
+set input   $env(VIEWS_INPUT)
+set views   $env(VIEWS_OUTPUT)
 file mkdir $views
 
 # ----------------------------------------------------------------------------
@@ -16,14 +18,30 @@ file mkdir $views
 # With several corners loaded the fast model takes the slow clock-to-output
 # times, which would hide hold misses at the chip, so each corner's model is
 # written in a session of its own.
-read_db $::results/9_final.odb
+read_db $input/$stage.odb
 define_corners $corner
 read_liberty $::cells/lib/sg13g2_stdcell_${library}.lib
+set sram_library [string map {fast_1p32V_m40C fast_1p32V_m55C} $library]
 foreach macro $::macros {
-  set sram_library [string map {fast_1p32V_m40C fast_1p32V_m55C} $library]
   read_liberty $::memories/lib/${macro}_${sram_library}.lib
 }
-set_wire_values
+
+# only this corner's views loaded
+set corners [sta::corners]
+if {[llength $corners] != 1 || [[lindex $corners 0] name] ne $corner} {
+  error "views: corners [lmap each $corners {$each name}] loaded, only $corner expected"
+}
+set libraries [sta::liberty_library_iterator]
+set library_count 0
+while {[$libraries has_next]} {
+  set file [[$libraries next] filename]
+  if {![string match *_${library}.lib $file] && ![string match *_${sram_library}.lib $file]} {
+    error "views: $file is of another corner than $corner"
+  }
+  incr library_count
+}
+$libraries finish
+puts "views: $corner is the only corner, with $library_count libraries of it"
 
 # The port driver would otherwise be counted into every arc of the model.
 set sdc_lines [split [read [open constraints/func.sdc]] "\n"]
@@ -34,11 +52,41 @@ foreach line $sdc_lines {
   }
 }
 close $model_sdc
-read_constraints $views/model.sdc
 
-extract_parasitics -ext_model_file $::extraction_rules
-write_spef $views/$::design.$corner.spef
-read_spef $views/$::design.$corner.spef
+# ----------------------------------------------------------------------------
+# Parasitics of the corner
+# ----------------------------------------------------------------------------
+# One extraction serves every corner, as at sign-off: its capacitance is
+# scaled in the SPEF header, its resistance is not.
+set capacitance_scales {
+  slow     1.12
+  typical  1
+  fast     0.88
+}
+
+set spef_file $views/$::design.$corner.spef
+set extracted [open $env(VIEWS_EXTRACTED) r]
+set scaled    [open $spef_file w]
+set unit_line ""
+while {[gets $extracted line] >= 0} {
+  if {[string match "\\*C_UNIT *" $line]} {
+    set unit_line $line
+    puts $scaled "*C_UNIT [dict get $capacitance_scales $corner] PF"
+    break
+  }
+  puts $scaled $line
+}
+if {$unit_line ne "*C_UNIT 1 PF"} {
+  error "views: the extraction's capacitance unit is '$unit_line', not '*C_UNIT 1 PF'"
+}
+fcopy $extracted $scaled
+close $extracted
+close $scaled
+
+# The constraints follow the parasitics, since the port budgets count from
+# a register that the SDC picks by its extracted clock arrival.
+read_spef $spef_file
+read_constraints $views/model.sdc
 
 # ----------------------------------------------------------------------------
 # Views
@@ -49,6 +97,6 @@ if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/$::design.lef
   file copy -force constraints/func.sdc $views/$::design.func.sdc
   file copy -force constraints/shift.sdc $views/$::design.shift.sdc
-  file copy -force $::results/9_final.v $views/$::design.v
-  file copy -force $::results/9_final.gds $views/$::design.gds
+  file copy -force $input/$stage.v $views/$::design.v
+  file copy -force $input/$stage.gds $views/$::design.gds
 }
