@@ -1,0 +1,421 @@
+..
+   ==========================================================================
+   integration.rst : integration notes of acq_engine for the chip team
+   ==========================================================================
+
+===================================================
+SAPELO-ACQ acquisition engine: integration notes
+===================================================
+
+1. Description
+==============
+
+The ``acq_engine`` block is the FFT acquisition engine of the receiver. It
+is delivered as a hard block in IHP SG13G2, laid out flat with its 16 SRAM
+macros, and placed by the chip between the digital front end to the south
+and the tracking channels to the north. Its function, ports, packets and
+registers are given in "SAPELO-ACQ acquisition engine: interface", cited
+below as the interface specification, and its floorplan and clocking in
+"SAPELO-ACQ acquisition engine: design specification", cited as the design
+specification. These notes give what the chip needs to place the block,
+feed it, clock it, time its ports, reset it and test it.
+
+1.1 Sources of the figures
+--------------------------
+
+The figures of the layout (outline, pins, layers, supply taps, IR drop,
+clock insertion delay and scan chains) are generated from the final layout
+and its sign-off runs by
+
+.. code-block:: sh
+
+   python3 doc/integration_tables.py --def LAYOUT.def --timing RUN --power RUN
+
+and are read from that layout and those runs alone. The generator stops
+without writing anything when a file is missing, a line is not understood,
+or a run read another layout. All other figures (clocks, port budgets,
+resets and test) come from the timing constraints of the block and from the
+two specifications.
+
+.. include:: integration_tables.rst
+   :start-after: .. begin sources
+   :end-before: .. end sources
+
+2. Outline, orientation and pins
+================================
+
+2.1 Outline
+-----------
+
+The block is a rectangle about four times as long as it is tall, with the
+long edges facing north and south. Its origin is the south-west corner of
+the die, and every coordinate in these notes counts from it.
+
+.. include:: integration_tables.rst
+   :start-after: .. begin outline
+   :end-before: .. end outline
+
+2.2 Orientation
+---------------
+
+The block must be placed as drawn (orientation N). The sample port then
+faces the front end on the south edge, and the packet links and test ports
+face the processor on the west edge. The abstract declares no symmetry, and
+no other orientation has been timed or checked. A rotation by 90 degrees
+would also turn the TopMetal1 straps against the kit's vertical direction
+for that layer.
+
+2.3 Pins
+--------
+
+The sample port, with its clock and reset, lies on the south edge in a gap
+of the south macro row. The packet links, the main clock and reset and the
+test ports lie on the west edge within the band between the macro rows,
+because the macros block Metal1 to Metal4 and no signal can cross a macro
+row (design specification, section 6.3). The west pins are on Metal3 and the
+south pins on Metal4, so each is reached in the preferred direction of its
+layer.
+
+.. include:: integration_tables.rst
+   :start-after: .. begin pins
+   :end-before: .. end pins
+
+3. Layers and blockages
+=======================
+
+The block routes its signals on Metal2 to Metal5 and builds its supply grid
+on Metal1, Metal5 and TopMetal1. TopMetal2 is left to the chip. The use of
+each layer is given in the table below.
+
+=========== ============ ====================================== ================
+Layer       Direction    Use in the block                       Free to the chip
+=========== ============ ====================================== ================
+Metal1      horizontal   cell supply rails                      no
+Metal2      vertical     signals                                no
+Metal3      horizontal   signals, west pins                     no
+Metal4      vertical     signals, south pins, SRAM supply       no
+Metal5      horizontal   signals, supply straps                 no
+TopMetal1   vertical     supply straps, supply pins             no
+TopMetal2   horizontal   none                                   yes
+=========== ============ ====================================== ================
+
+The LEF abstract obstructs Metal1 to TopMetal1 over the whole outline, apart
+from the pin shapes, so the chip can route across the block on TopMetal2
+alone. The layout itself holds the wiring given below.
+
+.. include:: integration_tables.rst
+   :start-after: .. begin layers
+   :end-before: .. end layers
+
+4. Supply
+=========
+
+4.1 Taps and currents
+---------------------
+
+The block has one supply, VDD at 1.2 V, and its ground VSS. The SRAMs'
+array and periphery supplies join VDD inside the block. Each rail is fed at
+five taps on TopMetal1, evenly spaced along the long centerline of the block
+near 1/10, 3/10, 1/2, 7/10 and 9/10 of the die width. The sign-off IR
+analysis feeds the block at these ten points alone, with ideal supplies, and
+the chip must connect its grid to every one of them by TopVia2 arrays over
+the tap squares. The currents below are those of the power virus, a
+testbench run that keeps every macro busy in each cycle it can while the
+next capture fills.
+
+.. include:: integration_tables.rst
+   :start-after: .. begin taps
+   :end-before: .. end taps
+
+Because the taps of both rails lie on one line, a TopMetal2 strap of one
+rail along the centerline would cross the taps of the other. The chip can
+reach the taps with short TopMetal2 branches from straps north and south of
+the centerline, or with any other plan that feeds all ten squares.
+
+4.2 Sharing of the drop limit
+-----------------------------
+
+The design specification (section 7.2) allows a static drop of 2% (24 mV) per rail at 1.25 times
+the virus power, and 1.5% (18 mV) at the clock buffers and clock gates. The
+drop is linear in the load, so at the virus power the limits are 1.6%
+(19.2 mV) and 1.2% (14.4 mV). The drop of the chip's grid up to a tap and
+the drop inside the block from that tap add at every cell, so the limit is
+shared between the two levels. The chip's share reaches every cell of the
+block, clock cells included, and is therefore the same in both limits. The
+shares at the virus power are given in the table below, with the values at
+1.25 times that power in parentheses.
+
+=========================== ================== ================= =================
+Limit, per rail             Whole              Chip grid to taps Block from taps
+=========================== ================== ================= =================
+Any cell                    1.6% (2%, 24 mV)   0.4% (0.5%, 6 mV) 1.2% (1.5%, 18 mV)
+Clock buffers and gates     1.2% (1.5%, 18 mV) 0.4% (0.5%, 6 mV) 0.8% (1%, 12 mV)
+=========================== ================== ================= =================
+
+The chip's grid must thus hold the drop from its supply to each tap within
+4.8 mV on each rail at the virus currents of section 4.1 (6 mV at 1.25
+times), with its own other loads on the same grid. The block's share of the
+clock-cell limit is the tighter one, and the measured drop inside the block
+is set against both shares in the table below.
+
+.. include:: integration_tables.rst
+   :start-after: .. begin drop
+   :end-before: .. end drop
+
+4.3 IR map
+----------
+
+The design specification expects the highest drop where the FFT banks meet
+the butterflies (section 7.2). The map below gives the worst pin of each
+tile.
+
+.. include:: integration_tables.rst
+   :start-after: .. begin map
+   :end-before: .. end map
+
+Pictures of both rails in 10 um tiles are drawn from the same voltage files
+by ``make ir-map CLOCK_IR_FOLDER=RUN/ir``.
+
+5. Clocks
+=========
+
+The block has two functional clocks, which are asynchronous to each other,
+and two shift clocks that the tester drives on the same ports. They are
+given in the table below.
+
+=============== ======== ====== ============================ ==========================
+Clock           Port     Mode   Period                       Driven by
+=============== ======== ====== ============================ ==========================
+clk_acq         clk_acq  func   8.566 ns (116.736 MHz)       chip clock
+clk_fe          clk_fe   func   61.035 ns (16.384 MHz)       front end, never faster
+clk_shift_acq   clk_acq  shift  50 ns (20 MHz)               tester
+clk_shift_fe    clk_fe   shift  50 ns (20 MHz)               tester
+=============== ======== ====== ============================ ==========================
+
+Each clock port feeds one tree. The ``clk_acq`` tree is fed by a trunk from
+the west pin to the centre of the band, and the SRAM clocks are taken early
+inside the block. The only paths between the two functional clocks are the
+sample FIFO and its reset handshake, which the block synchronizes and bounds
+to one ``clk_acq`` period itself, so the chip needs no phase relation between
+them.
+
+.. include:: integration_tables.rst
+   :start-after: .. begin clocks
+   :end-before: .. end clocks
+
+The port budgets of section 6 count from the mean arrival at the block's
+registers. For a link to see the full budget, the chip's clock must reach
+the ``clk_acq`` pin earlier than the registers at the far end of the link
+by the mean insertion delay, at each corner. Any difference is clock skew
+between the two ends of the link, which the chip counts into the outside
+delay of 3.7 ns for setup and against the minimum of 0 ns for hold.
+
+6. Port budgets
+===============
+
+6.1 Functional mode
+-------------------
+
+The functional mode constraints give the outside delays in the table below.
+Each delay counts from the mean arrival of its clock at the block's
+registers (section 5). The minimum outside delay is 0 ns on every port, so
+the block holds its own hold checks at its pins with no outside delay.
+
+====================================================== ====== ======== ===================
+Ports                                                  Dir    Clock    Outside delay (ns)
+====================================================== ====== ======== ===================
+cmd_tdata, cmd_tvalid, cmd_tlast, rsp_tready           in     clk_acq  3.7
+cmd_tready, rsp_tdata, rsp_tvalid, rsp_tlast           out    clk_acq  3.7
+fe_i, fe_q, fe_valid                                   in     clk_fe   30.0
+bist_start, scan_in[0] to scan_in[6]                   in     clk_acq  4.283
+bist_done, bist_fail, scan_out[0] to scan_out[6]       out    clk_acq  4.283
+scan_in[7]                                             in     clk_fe   30.518
+scan_out[7]                                            out    clk_fe   30.518
+rst_acq_n                                              in     clk_acq  4.283
+rst_fe_n                                               in     clk_fe   30.518
+test_mode, scan_en                                     in     none     constant in a mode
+====================================================== ====== ======== ===================
+
+The test ports and resets take half the period of their clock outside.
+Each reset is bounded to one period of its own clock, half of it outside,
+with clock latency ignored and no removal check, because its release passes
+through a reset synchronizer. The chip may therefore drive the resets from
+any source.
+
+6.2 Shift mode
+--------------
+
+In the shift mode every input and output of the ``clk_acq`` domain has 25 ns
+outside against ``clk_shift_acq``, and every port of the ``clk_fe`` domain
+25 ns against ``clk_shift_fe``, half the shift period in each case.
+
+6.3 Environment
+---------------
+
+The electrical environment and margins that both modes assume are given in
+the table below.
+
+=============================== ===============================================
+Item                            Value
+=============================== ===============================================
+Input driver                    sg13g2_buf_2, output X, on every input
+Output load                     20 fF on every output
+Setup uncertainty               0.25 ns on every clock
+Hold uncertainty                0.05 ns on every clock
+On-chip variation               5% early and late on cells and nets
+=============================== ===============================================
+
+The chip must drive each input at least as strongly as the buffer above and
+load each output with no more than 20 fF, or time the ports again with its
+own driver and load. The timing models of section 9 are written without the
+input driver, so the chip's own drivers apply when it reads them.
+
+7. Resets
+=========
+
+Each domain has an active-low reset, asserted asynchronously and released
+through a two-flop synchronizer in its own clock domain. The minimum low
+times of the interface specification (section 3.2) are given in the table
+below in ns at the nominal periods.
+
+=========== ========================== ============ ============================
+Reset       Minimum low time           At nominal   Clocks running
+=========== ========================== ============ ============================
+rst_acq_n   3 ``clk_acq`` periods      25.7 ns      ``clk_acq`` and ``clk_fe``
+rst_fe_n    3 ``clk_fe`` periods       183.1 ns     ``clk_fe`` and ``clk_acq``
+=========== ========================== ============ ============================
+
+Both clocks must run during each reset and after it, because a reset of
+either domain clears both sides of the sample FIFO through a handshake
+between the two clocks. The resets may be asserted together, alone, in any
+order and at any time. At power-up the chip should proceed as follows.
+
+1. Hold both resets low and start both clocks.
+2. Keep each reset low for at least its minimum time above, counted in
+   periods of its own clock once that clock runs.
+3. Release the resets in either order.
+4. Wait for the status packet on the response link. It is sent twice after
+   each release of ``rst_acq_n``.
+5. Send one short packet (a STATUS command serves). The block discards the
+   first packet after each release of ``rst_acq_n`` and answers it with the
+   error RESYNC, and it acts on every packet from the next one on.
+
+A reset of one domain alone has the effects that the interface
+specification gives in section 3.2. No port accepts a transfer while the
+logic behind it is in reset, nor before the first rising edge of its clock
+after the release.
+
+While ``test_mode`` is 1 the reset pins drive the flip-flops directly and
+the synchronizers are bypassed. Both resets must then be held high for the
+whole of a shift.
+
+8. Test
+=======
+
+8.1 Scan
+--------
+
+The block has full scan in eight chains. Chains 0 to 6 hold the
+``clk_acq`` registers and are shifted through the ``clk_acq`` port, and
+chain 7 holds the ``clk_fe`` registers and is shifted through ``clk_fe``.
+No chain mixes the two domains. Chain ``n`` runs from ``scan_in[n]`` to
+``scan_out[n]``. The SRAM macros are outside the chains and are tested by
+the memory BIST of section 8.2.
+
+.. include:: integration_tables.rst
+   :start-after: .. begin scan
+   :end-before: .. end scan
+
+The test ports are used as given in the table below.
+
+============ ============================================================
+Port         Use
+============ ============================================================
+test_mode    1 for scan shift and capture and for BIST by pin
+scan_en      1 to shift, 0 to capture
+scan_in      chain inputs, on the shift clock of each chain
+scan_out     chain outputs, not specified while ``test_mode`` is 0
+clk_acq      shift clock of chains 0 to 6, 20 MHz
+clk_fe       shift clock of chain 7, 20 MHz
+============ ============================================================
+
+``scan_en`` is buffered inside the block by a tree of its own, and the
+clock gates take it as their test enable, so every flip-flop is clocked
+during a shift. The constraints time the shift mode at 20 MHz on both
+clocks. A capture runs the functional paths, which are timed in the
+functional mode at 116.736 MHz, and the reset pins, which reach the
+flip-flops directly in test mode and are timed in the shift mode. The order
+of the flip-flops in each chain is that of the netlist of section 9.
+
+8.2 Memory BIST
+---------------
+
+The BIST runs March C- on all 16 macros through their BIST ports and gives
+one fail bit a macro, in the order of interface specification section 11.
+A run takes fewer than 25,000 ``clk_acq`` cycles. It can be started by
+packet in normal operation or by pin in test mode.
+
+By packet, the processor sends the BIST command (opcode 0x30, no payload)
+while the engine is idle. The block answers with BIST_RESULT (0x92), whose
+one payload word holds the fail map in bits 15:0.
+
+By pin, the tester proceeds as follows.
+
+1. Release both resets with both clocks running, and set ``test_mode`` to 1
+   and ``scan_en`` to 0.
+2. Hold ``test_mode`` stable for at least four ``clk_acq`` cycles.
+3. Raise ``bist_start``. A level that is already high when ``rst_acq_n`` is
+   released is not taken as a start.
+4. Wait for ``bist_done`` to rise. It falls when the run starts.
+5. Read ``bist_fail``, which is 1 when any macro failed. The fail map
+   itself is in word 6 of the status packet.
+
+A BIST run stops the capture writer, discards both captures and leaves the
+twiddle table and the code spectrum invalid, so the processor loads both
+tables again before the next search.
+
+9. Hand-off views
+=================
+
+``make views`` writes the views in the table below from the final stage of
+the flow into ``build/flow/views``.
+
+================= ================================ =============================================
+View              File                             Corner
+================= ================================ =============================================
+GDS               acq_engine.gds                   all
+LEF abstract      acq_engine.lef                   all
+Netlist           acq_engine.v                     all
+Liberty, slow     acq_engine.slow.lib              slow_1p08V_125C
+Liberty, typical  acq_engine.typical.lib           typ_1p20V_25C
+Liberty, fast     acq_engine.fast.lib              fast_1p32V_m40C, SRAMs at fast_1p32V_m55C
+SPEF, slow        acq_engine.slow.spef             slow_1p08V_125C
+SPEF, typical     acq_engine.typical.spef          typ_1p20V_25C
+SPEF, fast        acq_engine.fast.spef             fast_1p32V_m40C
+SDC, functional   acq_engine.func.sdc              all
+SDC, shift        acq_engine.shift.sdc             all
+================= ================================ =============================================
+
+The GDS holds the layouts of the kit's cells and SRAMs merged in, and the
+netlist holds the stitched scan chains. The timing models are written one
+corner a session, with the parasitics of that corner, from the functional
+mode constraints without their input driver. The kit gives no SRAM timing
+at -40 C, so the fast model takes the SRAMs' fast view at -55 C. The views
+must be made from the same final stage as the generated tables of these
+notes, which name the layout that they read.
+
+10. Open items
+==============
+
+The points below are not settled by any run or check of the block.
+
+* The block's shares of the drop limit in section 4.2 are held by the
+  table of these notes alone. Sign-off judges the block against the whole
+  limit of 1.6%.
+* Current density at the taps and in the block's grid is not judged.
+* Only orientation N has been timed and checked.
+* The timing models cover the functional mode alone. The shift mode is
+  timed in the block only.
+* Both SDC files source the mean clock arrival helper of the sign-off
+  command, so they can be read only where that command is installed.
+* No test patterns are delivered with the netlist.
