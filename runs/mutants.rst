@@ -68,3 +68,166 @@ No.  Mutant                                        Why no port shows it
 106  capture read address loaded in idle cycles    the datapath reads one word in two cycles
                                                    and holds the address beforehand
 ==== ============================================= ===========================================
+
+3. Survivors of the second run
+==============================
+
+The reasons given in section 2 held for four of the seven survivors. The
+other three were weaknesses of the bench.
+
+Mutant 106 keeps the read address of CAP3 from loading when the datapath
+asks for a read, so each read of blocks 2 and 3 of capture buffer 1 takes
+the address of the cycle before, one word behind. Blocks 2 and 3 are the
+only ones held in CAP1 and CAP3, and every case searched one or two blocks,
+so no search ever read those two macros. The ``cases`` run now adds the
+first block of the wrap case repeated four times, searched with ``NK = 4``
+once in each capture buffer. At a frequency word of 0 every block is wiped
+alike, so the grid must be four times the case's grid, and the delay and
+ratio must be the case's. In run A of section 4 the second of these
+searches failed under mutant 106:
+
+.. code-block:: text
+
+   ERROR 3534260.164 ns: wrap over four blocks result word 0 is 0x00000008, expected 0x00000000
+
+Mutant 6 keeps the CAP1 comparator from ever checking, which only a faulty
+CAP1 can show. The new ``macro_faults`` run binds a site into every macro
+model, gives each macro in turn one stuck read data bit, and requires BIST
+to name that macro alone by packet, in the status packet and on
+``bist_fail``. In run B of section 4 it failed under mutant 6:
+
+.. code-block:: text
+
+   ERROR 265606.984 ns: BIST by packet, CAP1 bit 3 of port A stuck at 0: bist_fail 0, expected 1
+
+Mutant 97 drops ``BIST_EN`` one cycle after the last BIST access instead of
+after six drain cycles. The functional SRAM model has no timing at that
+pin, so BIST still passes, but the design specification (section 3.2)
+requires the memory enables to stay low for two cycles on each side of a
+change of ``BIST_EN``. The same sites now check that rule at the pins of
+every macro, and in run B the FFT and grid banks broke it under mutant 97:
+
+.. code-block:: text
+
+   ERROR 88604.197 ns: acq_engine_tb.dut.u_search_core.u_fft0.u_macro.u_site.u_guard:
+         access 1100 around a change of BIST_EN
+
+The four mutants below change no output of the block under any stimulus,
+with fault-free memories or with faulty ones. In run B each of them passed
+every run, ``macro_faults`` included.
+
+==== ==================================================================
+No.  Why no stimulus at the ports tells it from the design
+==== ==================================================================
+4    ``bist_tw_ren`` loses its ``!bist_addr_q[8]`` term, so the twiddle
+     macros are also read while the March addresses run from 256 to
+     511. Their BIST address pins take ``bist_addr_q[7:0]``, so these
+     are reads of words 0 to 255, which change no memory word.
+     ``bist_tw_check`` still holds the term, so none of these reads is
+     compared, and each compared read reaches the read data flops on
+     the edge before its own compare. The last twiddle read of a BIST
+     run, at address 511, reads word 255, which the design also reads
+     last, so every register holds the same value when BIST ends. A
+     faulty word gives the same fail map, because the compared reads
+     are unchanged.
+16   The grid banks are also read during the magnitude phase of the
+     first block, whose sum ignores ``grid_data``. The address mux is
+     unchanged, so these are the reads that every later block makes, on
+     the same schedule, which keeps a read and a write of one row
+     apart. ``grid_data`` is reloaded, but no other user is active
+     then: the peak search of the previous bin ends before the
+     magnitude phase starts (interface specification section 9), the
+     monitor sums and flags only after its transforms, READ_GRID is
+     refused during a run, and the BIST compares only under
+     ``bist_check``. Reads change no memory word.
+24   ``A_BIST_REN`` of TW0 is stuck at 1. The kit's model acts on it
+     only with ``A_BIST_EN`` and ``A_BIST_MEN`` high, where a BIST
+     write also puts the written word into the output register
+     (write-through). The read data flops take that word on the edge of the
+     compare of the read before it, which still sees the word read, and
+     no compare is aligned with a write, so the fail map is unchanged.
+     The last TW0 access of a BIST run is a read, so every register
+     holds the same value when BIST ends.
+92   ``result_start_count`` is loaded from ``busy_start`` in every
+     cycle of a search or monitor run except the one after ``take``,
+     instead of in that cycle alone. In the first cycle the buffer
+     index still points at the capture searched before, but the load
+     two cycles later replaces that value. A BUSY buffer keeps its
+     start count until ``release_busy``, since the capture buffer
+     writes a start count only into an EMPTY or FILLING buffer, and
+     BIST, which empties both, is refused during a run. The register is
+     read only as word 5 of the search result, after the run ends, and
+     a run lasts at least one bin.
+==== ==================================================================
+
+4. Third run
+============
+
+At commit ``f08c22b`` the run ``signoff run signoff/acq_engine.toml --only
+bench,coverage,mutants --out build/verif/mutants -j 4`` (run A) passes
+bench, coverage and mutants. Run A takes the bench runs of
+``design.json``, which now catch mutant 106. The bench list holds twelve
+runs, the most that sign-off takes for one bench, and ``macro_faults``
+needs the sites file besides. Run B, to ``build/verif/mutants_macro_faults``,
+used the same configuration with the second bench below added:
+
+.. code-block:: toml
+
+   [[extra_bench]]
+   top      = "acq_engine_tb"
+   files    = ["tb/acq_engine_tb.sv", "tests/bench/macro_sites.sv"]
+   plusargs = ["+test=macro_faults"]
+
+Run B reported the lines below.
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 297 s
+         note: all: 86.7% by the design's own bench alone, which is what binds at a release
+         note: control: 90.0% by the design's own bench alone, which is what binds at a release
+   mutants all: 90 % (at least 85), 27 of 30 caught (2 others proved equivalent)
+   mutants control: 95 % (at least 70), 19 of 20 caught (0 others proved equivalent)
+
+The figures of the three runs are compared in the table below.
+
+================ ====================== ====================== ======================
+Check            Second run (decabc3)   Run A (f08c22b)        Run B (f08c22b)
+================ ====================== ====================== ======================
+bench            not run                12 runs pass           12 runs pass
+coverage, lines  99.7%                  99.7%                  99.8%
+coverage, branch 99.2%                  99.2%                  99.4%
+mutants, all     86.7% (26 of 30)       86.7% (26 of 30)       90.0% (27 of 30)
+mutants, control 85.0% (17 of 20)       90.0% (18 of 20)       95.0% (19 of 20)
+survivors        4, 6, 16, 24, 92, 97,  4, 6, 16, 24, 92, 97   4, 16, 24, 92
+                 106
+================ ====================== ====================== ======================
+
+The survivors after run B are listed in the table below. Section 3 gives
+the reason for each.
+
+==== =============================================== ==========================
+No.  Mutant                                          Status
+==== =============================================== ==========================
+4    twiddle BIST read enable kept on above address  no effect at the ports
+     255
+16   grid read enable kept on in the first block     no effect at the ports
+24   TW0 BIST read enable stuck at 1                 no effect at the ports
+92   capture start count loaded in every cycle of a  no effect at the ports
+     run
+==== =============================================== ==========================
+
+``make macro-faults`` passed in Verilator and in the four-state simulator
+with 18 BIST runs each, and ``make macro-faults-fault``, which expects every
+fault one macro further along, failed each of the 16 faulty BIST runs on
+its fail map and nothing else:
+
+.. code-block:: text
+
+   macro_faults BENCH PASS                 simulated   1592.5 us  wall   1.5 s
+   macro-faults: PASS, 18 BIST runs in the simulator, 3 s
+   macro-faults-fault: PASS, each of the 16 faulty BIST runs failed on its fail map, and nothing else failed
+
+Mutants 6 and 97 are caught only by the
+second bench, which a release does not count. The gate-level check was
+not run, so the longer ``cases`` run is untried on the netlists, and the
+macro fault run was not simulated on a netlist.
