@@ -5,6 +5,7 @@
 include tools/tools.mk
 include checks/netlist_sim.mk
 include checks/layout_checks.mk
+include checks/macro_faults.mk
 include ci.mk
 
 SHELL     := /bin/bash

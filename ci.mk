@@ -20,7 +20,7 @@ ci-function:
 # ----------------------------------------------------------------------------
 # Layout through placement
 # ----------------------------------------------------------------------------
-ci-layout: test netlist-sim equiv equiv-fault layout-checks-fault
+ci-layout: test netlist-sim equiv equiv-fault layout-checks-fault macro-faults macro-faults-fault
 
 ci-early: place
 	$(SIGNOFF) --early build/flow/5_place.def --out build/signoff/ci-early

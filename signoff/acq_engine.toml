@@ -26,6 +26,13 @@ sdc  = ["constraints/shift.sdc"]
 # ----------------------------------------------------------------------------
 # The RTL declares the scan ports and ties scan_out low. The chains are
 # stitched after the first global placement.
+# Memory BIST against a stuck data bit in each macro in turn; the bench's
+# own memory sites also hold each macro's enables off around BIST_EN changes.
+[[extra_bench]]
+top      = "acq_engine_tb"
+files    = ["tb/acq_engine_tb.sv", "tests/bench/macro_sites.sv"]
+plusargs = ["+test=macro_faults"]
+
 [[inserted]]
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
