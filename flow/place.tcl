@@ -11,8 +11,24 @@ set block [ord::get_db_block]
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
-# Sign-off wants a buffer between each switching input and its logic.
+# Sign-off wants a buffer between each switching input and its logic. Each
+# port's buffer is moved to its pin and held there, because a buffer that
+# timing-driven placement left far inside the band gives a long port net,
+# which the block's timing models can only show as a pin load.
 buffer_ports -inputs
+set core [$block getCoreArea]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL"} continue
+  set loads [[$bterm getNet] getITerms]
+  if {[llength $loads] != 1} continue
+  set inst [[lindex $loads 0] getInst]
+  if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+  set pin [$bterm getBBox]
+  set x [expr {max([$core xMin], min([$pin xMin], [$core xMax] - [[$inst getMaster] getWidth]))}]
+  set y [expr {max([$core yMin], min([$pin yMin], [$core yMax] - [[$inst getMaster] getHeight]))}]
+  $inst setLocation $x $y
+  set_dont_touch [$inst getName]
+}
 
 # Repair buffers scan_en for slew and fanout alone; its balanced tree is
 # built with the clock trees.
