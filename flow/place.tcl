@@ -9,6 +9,15 @@ load_stage 4_global
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------
+# Reset trees
+# ----------------------------------------------------------------------------
+source flow/net_tree.tcl
+
+foreach {name net} [reset_root_nets] {
+  build_net_tree $net $name
+}
+
+# ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
 # Sign-off wants a buffer between each switching input and its logic.

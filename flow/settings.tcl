@@ -71,6 +71,7 @@ set ::sync_first_stage {*.stage1*}
 set ::place_density    0.60
 set ::place_seed       1
 set ::setup_margin     0.0
+set ::net_tree_cells   {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 
 # ----------------------------------------------------------------------------
 # Clock tree
@@ -84,8 +85,6 @@ set ::tree_max_skew    0.10
 set ::tree_max_slew    0.12
 set ::tree_diameter    100.0
 set ::hold_margin      0.10
-set ::scan_tree_fanout 8
-set ::scan_tree_cells  {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 
 # ----------------------------------------------------------------------------
 # Routing
