@@ -71,7 +71,7 @@ $(STAMPS)/4_global.sha: $(BUILD)/3_grid.odb FORCE
 	$(call stamp,$(BUILD)/3_grid.def constraints/func.sdc flow/common.tcl flow/global_place.tcl flow/scan_stitch.tcl,$(PNR_VERSION); $(call settings,Setup|Scan|Placement))
 
 $(STAMPS)/5_place.sha: $(BUILD)/4_global.odb FORCE
-	$(call stamp,$(BUILD)/4_global.def constraints/func.sdc flow/common.tcl flow/place.tcl flow/net_tree.tcl,$(PNR_VERSION); $(call settings,Setup|Placement))
+	$(call stamp,$(BUILD)/4_global.def constraints/func.sdc flow/common.tcl flow/place.tcl flow/net_tree.tcl flow/tie_cells.tcl,$(PNR_VERSION); $(call settings,Setup|Placement))
 
 $(STAMPS)/6_cts.sha: $(BUILD)/5_place.odb FORCE
 	$(call stamp,$(BUILD)/5_place.def constraints/func.sdc flow/common.tcl flow/cts.tcl flow/net_tree.tcl flow/clock_report.tcl,$(PNR_VERSION); $(call settings,Setup|Placement|Clock tree))

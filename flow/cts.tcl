@@ -13,8 +13,8 @@ set macro [find_macros]
 # ----------------------------------------------------------------------------
 # Scan enable
 # ----------------------------------------------------------------------------
-# Placement buffered scan_en for slew and fanout alone, into chains up to
-# over 20 cells deep, which the tree replaces.
+# Placement buffered scan_en for slew and fanout alone, into chains over
+# 20 cells deep, which the tree replaces.
 source flow/net_tree.tcl
 build_net_tree [[$block findBTerm scan_en] getNet] scan_enable
 

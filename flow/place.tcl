@@ -9,9 +9,10 @@ load_stage 4_global
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------
-# Reset trees
+# Tie cells and reset trees
 # ----------------------------------------------------------------------------
 source flow/net_tree.tcl
+source flow/tie_cells.tcl
 
 foreach {name net} [reset_root_nets] {
   build_net_tree $net $name

@@ -72,6 +72,8 @@ set ::place_density    0.60
 set ::place_seed       1
 set ::setup_margin     0.0
 set ::net_tree_cells   {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+# One tie cell's loads lie in a square of this side, in microns.
+set ::tie_reach        50.0
 
 # ----------------------------------------------------------------------------
 # Clock tree
