@@ -86,7 +86,7 @@ $(STAMPS)/8_repair.sha: $(BUILD)/8_route.odb FORCE
 	$(call stamp,$(BUILD)/8_route.def constraints/func.sdc flow/common.tcl flow/repair.tcl tools/routed_repair.tcl,$(PNR_VERSION); $(call settings,Setup|Placement|Clock tree|Routing))
 
 $(STAMPS)/9_final.sha: $(BUILD)/$(FINISH_FROM).odb FORCE
-	$(call stamp,$(BUILD)/$(FINISH_FROM).def constraints/func.sdc constraints/shift.sdc flow/common.tcl flow/clock_report.tcl flow/finish.tcl,$(PNR_VERSION); echo $(FINISH_FROM); $(call settings,Setup|Routing))
+	$(call stamp,$(BUILD)/$(FINISH_FROM).def constraints/func.sdc constraints/shift.sdc flow/common.tcl flow/clock_report.tcl flow/finish.tcl flow/net_tree.tcl flow/cell_report.tcl,$(PNR_VERSION); echo $(FINISH_FROM); $(call settings,Setup|Routing))
 
 # ----------------------------------------------------------------------------
 # Stages

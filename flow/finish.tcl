@@ -61,6 +61,7 @@ report_checks -path_delay min -corner fast -group_path_count 10 -sort_by_slack -
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $::results/9_final_electrical.rpt
 report_design_area > $::results/9_final_area.rpt
 report_wire_length -summary > $::results/9_final_wire_length.rpt
+source flow/cell_report.tcl
 
 read_constraints constraints/shift.sdc -mode shift
 write_timing_summary $::results/9_final_timing_shift.rpt
