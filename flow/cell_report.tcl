@@ -138,7 +138,7 @@ proc classify_cells {} {
       set class "clock gates"
     } elseif {[regexp {^(_\d+_|u_)} $name]} {
       set class "logic"
-    } elseif {[repeater $inst] && [llength [[[input_iterm $inst] getNet] getBTerms]] + [llength [[[output_iterm $inst] getNet] getBTerms]]} {
+    } elseif {[repeater $inst] && ([regexp {^(input|output)\d+$} $name] || [llength [[[input_iterm $inst] getNet] getBTerms]] + [llength [[[output_iterm $inst] getNet] getBTerms]])} {
       set class "port buffers"
     } elseif {[string match hold* $name] || [string match sg13g2_dlygate* [$master getName]]} {
       set class "hold buffers"
