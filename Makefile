@@ -73,10 +73,10 @@ $(STAMPS)/4_global.sha: $(BUILD)/3_grid.odb FORCE
 	$(call stamp,$(BUILD)/3_grid.def constraints/func.sdc flow/common.tcl flow/global_place.tcl flow/scan_stitch.tcl,$(PNR_VERSION); $(call settings,Setup|Scan|Placement))
 
 $(STAMPS)/5_place.sha: $(BUILD)/4_global.odb FORCE
-	$(call stamp,$(BUILD)/4_global.def constraints/func.sdc flow/common.tcl flow/place.tcl,$(PNR_VERSION); $(call settings,Setup|Placement))
+	$(call stamp,$(BUILD)/4_global.def constraints/func.sdc flow/common.tcl flow/place.tcl flow/net_tree.tcl flow/tie_cells.tcl,$(PNR_VERSION); $(call settings,Setup|Placement))
 
 $(STAMPS)/6_cts.sha: $(BUILD)/5_place.odb FORCE
-	$(call stamp,$(BUILD)/5_place.def constraints/func.sdc flow/common.tcl flow/cts.tcl flow/scan_tree.tcl flow/clock_report.tcl,$(PNR_VERSION); $(call settings,Setup|Placement|Clock tree))
+	$(call stamp,$(BUILD)/5_place.def constraints/func.sdc flow/common.tcl flow/cts.tcl flow/net_tree.tcl flow/clock_report.tcl,$(PNR_VERSION); $(call settings,Setup|Placement|Clock tree))
 
 $(STAMPS)/7_global_route.sha: $(BUILD)/6_cts.odb FORCE
 	$(call stamp,$(BUILD)/6_cts.def constraints/func.sdc flow/common.tcl flow/global_route.tcl,$(PNR_VERSION); $(call settings,Setup|Placement|Clock tree|Routing))
@@ -88,7 +88,7 @@ $(STAMPS)/8_repair.sha: $(BUILD)/8_route.odb FORCE
 	$(call stamp,$(BUILD)/8_route.def constraints/func.sdc flow/common.tcl flow/repair.tcl,$(PNR_VERSION); $(call settings,Setup|Placement|Clock tree|Routing))
 
 $(STAMPS)/9_final.sha: $(BUILD)/$(FINISH_FROM).odb FORCE
-	$(call stamp,$(BUILD)/$(FINISH_FROM).def constraints/func.sdc constraints/shift.sdc flow/common.tcl flow/clock_report.tcl flow/finish.tcl,$(PNR_VERSION); echo $(FINISH_FROM); $(call settings,Setup|Routing))
+	$(call stamp,$(BUILD)/$(FINISH_FROM).def constraints/func.sdc constraints/shift.sdc flow/common.tcl flow/clock_report.tcl flow/finish.tcl flow/net_tree.tcl flow/cell_report.tcl,$(PNR_VERSION); echo $(FINISH_FROM); $(call settings,Setup|Routing))
 
 # ----------------------------------------------------------------------------
 # Stages

@@ -9,6 +9,16 @@ load_stage 4_global
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------
+# Tie cells and reset trees
+# ----------------------------------------------------------------------------
+source flow/net_tree.tcl
+source flow/tie_cells.tcl
+
+foreach {name net} [reset_root_nets] {
+  build_net_tree $net $name
+}
+
+# ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
 # Sign-off wants a buffer between each switching input and its logic. Each

@@ -74,6 +74,9 @@ set ::sync_first_stage {*.stage1*}
 set ::place_density    0.60
 set ::place_seed       1
 set ::setup_margin     0.0
+set ::net_tree_cells   {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+# One tie cell's loads lie in a square of this side, in microns.
+set ::tie_reach        50.0
 
 # ----------------------------------------------------------------------------
 # Clock tree
@@ -87,8 +90,6 @@ set ::tree_max_skew    0.10
 set ::tree_max_slew    0.12
 set ::tree_diameter    100.0
 set ::hold_margin      0.03
-set ::scan_tree_fanout 8
-set ::scan_tree_cells  {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 
 # ----------------------------------------------------------------------------
 # Routing
