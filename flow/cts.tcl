@@ -86,6 +86,26 @@ dict for {role inst} $macro {
 }
 
 # ----------------------------------------------------------------------------
+# Macro blockages
+# ----------------------------------------------------------------------------
+# Routes cannot cross a macro on the vertical layers, so a clock net between
+# the north and south sides of the capture buffer is led round its ends.
+# Placement estimates run straight over the macros unless those layers are
+# blocked there. They are blocked over each macro and its halo, which also
+# closes the slits between the capture macros, while the trees are built and
+# repaired, and the blockages are removed before the database is saved.
+set blockages {}
+set reach     [expr {int($::macro_halo * [$block getDefUnits])}]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  foreach layer $::blocked_layers {
+    lappend blockages [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
+      [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Register trees
 # ----------------------------------------------------------------------------
 # A leaf cluster is held to the tree diameter, because one that took in
@@ -149,6 +169,9 @@ report_checks -path_delay min -corner fast -group_path_count 10 -sort_by_slack -
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $::results/6_cts_electrical.rpt
 report_design_area > $::results/6_cts_area.rpt
 
+foreach blockage $blockages {
+  odb::dbObstruction_destroy $blockage
+}
 save_stage 6_cts
 
 # shift mode, whose constraints replace the functional ones

@@ -83,6 +83,7 @@ set ::tree_fanout      8
 set ::tree_max_skew    0.10
 set ::tree_max_slew    0.12
 set ::tree_diameter    100.0
+set ::blocked_layers   {Metal2 Metal4}
 set ::hold_margin      0.10
 set ::scan_tree_fanout 8
 set ::scan_tree_cells  {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
