@@ -80,7 +80,9 @@ set ::trunk_spacing    400.0
 set ::trunk_clearance  60.0
 set ::macro_clock_tap  2
 set ::tree_fanout      8
-set ::tree_max_skew    0.10
+# The tree builder spends skew up to this limit on data paths. At 0.05 it
+# builds the register tree as even as it can on estimates, about 45 ps.
+set ::tree_max_skew    0.05
 set ::tree_max_slew    0.12
 set ::tree_diameter    100.0
 set ::blocked_layers   {Metal2 Metal4}
