@@ -53,12 +53,22 @@ proc write_clock_report {file clocks corners} {
     foreach corner $corners {
       set arrival {}
       set values  {}
+      set first   {}
+      set last    {}
       foreach pin $pins {
         set time [clock_pin_arrival $pin $clock $corner]
         if {$time eq ""} continue
         set kind [clock_sink_kind $pin]
-        dict set arrival [get_full_name $pin] $time
+        set name [get_full_name $pin]
+        dict set arrival $name $time
         dict lappend values $kind $time
+        if {$kind ne "register"} continue
+        if {$first eq "" || $time < [lindex $first 0]} {
+          set first [list $time $name]
+        }
+        if {$last eq "" || $time > [lindex $last 0]} {
+          set last [list $time $name]
+        }
       }
       if {![dict exists $values register]} continue
 
@@ -66,6 +76,8 @@ proc write_clock_report {file clocks corners} {
       set ::clock_mean($clock,$corner) $mean
       puts $report [format "%-8s %-6s registers %5d  mean %6.3f  min %6.3f  max %6.3f  skew %6.3f ns" \
         $clock $corner $count $mean $earliest $latest [expr {$latest - $earliest}]]
+      puts $report [format "%-8s %-6s earliest register %s" $clock $corner [lindex $first 1]]
+      puts $report [format "%-8s %-6s latest register   %s" $clock $corner [lindex $last 1]]
       foreach kind {gate macro} {
         if {![dict exists $values $kind]} continue
         lassign [clock_statistics [dict get $values $kind]] count kind_mean earliest latest
