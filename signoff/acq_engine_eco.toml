@@ -1,0 +1,124 @@
+# ============================================================================
+# acq_engine_eco.toml : sign-off configuration of the IR ECO layout
+# ============================================================================
+include  = "signoff/acq_engine.limits.toml"
+name     = "acq_engine_eco"
+design   = "design.json"
+patience = 3
+
+# The ECO reads and writes the flow's databases. A trial on another copy of
+# the layout names its folder, as in -D flow=build/eco-work/flow, and
+# -D stage=9_final measures the layout before the ECO.
+[vars]
+flow  = "build/flow"
+stage = "10_eco"
+
+[files]
+synth = "$flow/1_synth.v"
+def   = "$flow/$stage.def"
+gds   = "$flow/$stage.gds"
+
+# ----------------------------------------------------------------------------
+# Frozen
+# ----------------------------------------------------------------------------
+# The ECO adds supply straps and vias, moves the clock buffers, inverters
+# and gates that stand in hot tiles by up to 25 um to cooler tiles, and
+# routes again the nets of the moved cells and those that crossed the new
+# supply shapes. The logic, ports, pins and outline stay those of the
+# routed layout before it, and every other cell keeps its place.
+[frozen]
+start  = "$flow/9_final.def"
+keep   = ["logic", "ports", "pins", "outline", "placement", "clock_tree"]
+except = ["clkbuf_*", "*gate.u_cell"]
+reason = "clock buffers, inverters and gates in the hot tiles of the virus run are moved to cooler tiles nearby, which lowers their supply drop"
+
+# ----------------------------------------------------------------------------
+# Goals
+# ----------------------------------------------------------------------------
+# After the ECO no tile of either rail may drop more than 80% of that
+# rail's worst drop before it. The bound is that of VDD, the lower one,
+# from the layout before the ECO (7.12 mV on VDD, 7.44 mV on VSS), and
+# follows that layout's own run. The clock cells are judged by the ECO's
+# own check.
+[[goal]]
+figure = "ir_drop_mv"
+max    = 5.70
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Inserted logic
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan chains are stitched by location after the first global placement"
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "reset"
+from   = ["rst_acq_n"]
+to     = ["u_reset_acq.stage1", "u_reset_acq.stage2"]
+modes  = ["func"]
+reason = "the main reset is asserted at once and released by a two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_fe_n"]
+to     = ["u_reset_fe.stage1", "u_reset_fe.stage2", "u_reset_fe_acq.stage1", "u_reset_fe_acq.stage2"]
+modes  = ["func"]
+reason = "the front-end reset has a synchronizer on each clock, since it clears both sides of the sample FIFO"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_sample_fifo.read_gray", "u_sample_fifo.write_gray", "u_sample_fifo.acq_request", "u_sample_fifo.fe_acknowledge"]
+reason = "Gray-coded FIFO pointers and the reset request and acknowledge, each bit into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_sample_fifo.storage"]
+to     = ["u_sample_fifo.out_count", "u_sample_fifo.out_follows", "u_sample_fifo.out_sample"]
+reason = "FIFO entries, read only once the synchronized write pointer shows them written"
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+# The platform's Liberty of this macro states its output load limit in the
+# wrong unit, so the kit's own views are named here.
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+lib  = { slow    = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib", fast    = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib" }
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+# The same workload and supply taps as the layout before the ECO, whose
+# configuration gives them.
+[power]
+workload    = "test=virus"
+mode        = "func"
+from_ns     = "virus_from_ns"
+to_ns       = "virus_to_ns"
+sources.VDD = [["TopMetal1", 485.080, 568.890], ["TopMetal1", 1385.080, 568.890], ["TopMetal1", 2285.080, 568.890], ["TopMetal1", 3085.080, 568.890], ["TopMetal1", 3985.080, 568.890]]
+sources.VSS = [["TopMetal1", 435.080, 568.890], ["TopMetal1", 1335.080, 568.890], ["TopMetal1", 2235.080, 568.890], ["TopMetal1", 3135.080, 568.890], ["TopMetal1", 4035.080, 568.890]]
