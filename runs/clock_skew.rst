@@ -11,12 +11,15 @@ Run record: register clock skew after routing
 =======
 
 The layout of commit ``f663cbc`` was rebuilt from the clock tree stage to
-GDS at four threads, then once for each change below. Each layout was
-judged by ``signoff run signoff/acq_engine.toml --only clocks,slack``, and
-the last one with ``electrical`` too. Skew is the spread of the registers'
-clock arrivals (the mean of early and late at each register clock pin), as
-the sign-off clocks check counts it. The arrivals of single pins and nets
-were read with the flow's clock report and timer on the sign-off run's own
+GDS at four threads, then once for each change below. The fix was then
+confirmed on the branch merged with main at commits ``bda92d4`` and
+``7829cf8``, whose flow takes sign-off's parasitics at each corner, with a
+new outline and a hold margin of 0.03 ns. Each layout was judged by
+``signoff run signoff/acq_engine.toml --only clocks,slack``, and the last
+ones with ``electrical`` too. Skew is the spread of the registers' clock
+arrivals (the mean of early and late at each register clock pin), as the
+sign-off clocks check counts it. The arrivals of single pins and nets were
+read with the flow's clock report and timer on the sign-off run's own
 parasitics, which give the same skew and latency as its report. Figures are
 at the slow corner and in ns unless a column says otherwise.
 
@@ -121,36 +124,43 @@ hold slack of -69 ps before they were undone. It is not used.
 4. Results
 ==========
 
-The figures before and after are given in the table below, from the sign-off
-runs of trials 0 and 4 and the flow's clock report on their parasitics. The
+The figures before and after are given in the table below, for the layout
+of ``f663cbc`` and for the branch merged with main at ``7829cf8``, each from
+its sign-off run and the flow's clock report on that run's parasitics. The
 SRAM offset is that of the SRAM clock pins from the register mean.
 
-======================================= ================ ================
-Figure                                  Before           After
-======================================= ================ ================
-``clk_acq`` skew, slow                  0.304            0.121
-``clk_acq`` skew, fast                  0.157            0.079
-``clk_acq`` latency, slow               2.819            2.746
-``clk_acq`` latency, fast               1.175            1.135
-``clk_fe`` skew, slow and fast          0.022, 0.017     0.016, 0.012
-``clk_fe`` latency, slow and fast       1.089, 0.462     1.165, 0.511
-SRAM offset, slow                       -1.022 to -0.895 -1.213 to -1.164
-Port register offset, slow              0.135            0.075
-Clock slew, typical                     78.9 ps          78.0 ps
-Clock slew, largest at a register, slow 0.125            0.124
-Setup slack, slow                       0.876            0.980
-Hold slack, slow and fast               0.386, 0.123     0.276, 0.081
-Hold buffers                            841              121
-Hold buffers into SRAM inputs           433              21
-Tree buffers, registers and SRAMs       1,507 and 29     1,576 and 19
-Detailed routing time, four threads     78 s             111 s
-======================================= ================ ================
+======================================= ============== ============== ============== ==============
+Figure                                  f663cbc        f663cbc        7829cf8        7829cf8
+                                        before         after          before         after
+======================================= ============== ============== ============== ==============
+``clk_acq`` skew, slow                  0.304          0.121          0.235          0.129
+``clk_acq`` skew, fast                  0.157          0.079          0.159          0.083
+``clk_acq`` latency, slow               2.819          2.746          2.630          2.601
+``clk_acq`` latency, fast               1.175          1.135          1.057          1.066
+``clk_fe`` skew, slow                   0.022          0.016          0.021          0.011
+``clk_fe`` skew, fast                   0.017          0.012          0.011          0.009
+``clk_fe`` latency, slow                1.089          1.165          1.096          1.168
+``clk_fe`` latency, fast                0.462          0.511          0.461          0.468
+SRAM offset, slow                       -1.02 to -0.90 -1.21 to -1.16 -1.06 to -0.99 -1.03 to -0.96
+Port register offset, slow              0.135          0.075          0.054          0.063
+Clock slew, typical (ps)                78.9           78.0           75.2           73.5
+Clock slew at a register, slow          0.125          0.124          0.117          0.114
+Setup slack, slow                       0.876          0.980          1.133          1.169
+Hold slack, slow                        0.386          0.276          0.275          0.176
+Hold slack, fast                        0.123          0.081          0.062          0.071
+Hold buffers                            841            121            999            402
+Hold buffers into SRAM inputs           433            21             697            131
+Tree buffers, registers                 1,507          1,576          1,478          1,545
+Tree buffers, SRAMs                     29             19             40             24
+Detailed routing time (s)               78             111            88             77
+======================================= ============== ============== ============== ==============
 
-The electrical check passed on the final layout, with a largest fanout of 8
-and no slew or capacitance over its limit, and the flow's final stage found
-no router or antenna violation. The flow's own report on its nominal
-extraction reads a skew of 0.154 ns at the slow corner. The sign-off lines
-for the final layout were these.
+At ``bda92d4`` the same fix took the skew from 0.280 to 0.162 ns, with
+setup slack 1.089 and 1.082 ns, fast-corner hold slack 0.089 and 0.064 ns
+and 747 and 470 hold buffers. The electrical check passed on the final
+layout of ``f663cbc``, with a largest fanout of 8 and no slew or
+capacitance over its limit, and the flow's final stage found no router or
+antenna violation. The sign-off lines for that layout were these.
 
 ::
 
@@ -158,20 +168,22 @@ for the final layout were these.
    PASS  clocks       16 of 16 items passed, 159 s
    figures: period_ns=8.566 setup_slack_ns=0.98041 hold_slack_ns=0.080574
 
-The hold buffers fell mostly because the routed repair added none. It adds
-600 to 760 whenever the routed fast-corner hold falls under the margin of
-0.10 ns, as in trials 0, 1 and 3 at 0.088 to 0.096 ns. Trial 4 reads
-0.101 ns in the flow, so the count sits on that edge. The SRAMs are now
-clocked about 0.2 ns earlier against the registers at the slow corner,
-which their reads gain and their inputs pay from spare setup.
+On ``f663cbc`` the hold buffers fell mostly because the routed repair added
+none. That repair added 600 to 760 whenever the routed fast-corner hold
+fell under its margin of 0.10 ns, as in trials 0, 1 and 3 at 0.088 to
+0.096 ns, and trial 4 read 0.101 ns, on that edge. With main's margin of
+0.03 ns most hold buffers come from the repair at global route, and the fix
+more than halved them there (773 to 306). Tree nets held to Metal4 and
+Metal5 were tried again at ``7829cf8``. They gave a skew of 0.139 ns against
+0.129 and a setup slack of 0.914 ns against 1.169, so they are not used.
 
 5. Not checked
 ==============
 
 The runs used four threads, and the build at eight may differ slightly.
-Only the clocks, slack and electrical checks of sign-off were run. DRC,
-LVS, antennas, IR drop, the clock-cell drop, equivalence and the scan shift
-simulation were not run on the new tree. When the flow takes sign-off's
-parasitics, its routed repair will read fast-corner hold near sign-off's
-0.081 ns, under the margin, and will likely add hold buffers again. That was
-not tried. Each trial rests on one placement.
+Each result rests on one placement. A second placement at ``7829cf8`` with
+the placement seed set to 2 stopped in the placement stage, before the
+clock trees, so no second draw was judged. Only the clocks, slack and
+electrical checks of sign-off were run, electrical on the ``f663cbc``
+layout alone. DRC, LVS, antennas, IR drop, the clock-cell drop, equivalence
+and the scan shift simulation were not run on the new tree.
