@@ -369,8 +369,8 @@ because the release passes through a synchronizer.
 The outline is a rectangle four times as long as it is tall, set by the
 front end to the south and the tracking channels to the north. It starts at
 52% utilization, counting macros and cells against the core area, and is
-fixed at RTL freeze from the measured placed area. The planned core is
-derived in the table below, with the figures measured at RTL freeze.
+fixed at RTL freeze from the measured synthesized area. The planned core is
+derived in the table below, with the figures measured on the fixed outline.
 
 ============================================= ======================================
 Item                                          Value
@@ -383,18 +383,43 @@ Core at four to one                           4,320 x 1,080 um
 Height of the two macro rows                  440 um
 Band between the rows                         640 um
 Synthesized cells, measured                   40,639 cells, 7,373 registers
-Placed cells, measured                        47,927 cells, 0.830 mm2
-Core, fixed at RTL freeze                     4,453.92 x 1,115.10 um (3.99 to 1)
-Die, fixed at RTL freeze                      4,474.08 x 1,137.78 um
-Utilization at the floorplan, measured        51.9%
-Utilization placed, measured                  55.4%
+Die, fixed                                    4,500.00 x 1,126.44 um (3.995 to 1,
+                                              5.069 mm2)
+Core, fixed                                   4,479.84 x 1,103.76 um (292 rows)
+Utilization at the floorplan, measured        52.2%
+Utilization placed, measured                  55.5%
 ============================================= ======================================
 
 The design came out larger than the estimate of 31,000 cells, so the core
 was sized from the synthesized area at 52% rather than from the estimate.
-The figures were measured by the synthesis report and the project's
-utilization check (``make util-skew``) on the placed layout of the RTL at
-commit ``decabc3``, and the outline is fixed from here on.
+The die is 4,500 um wide so that each tenth of it falls on a TopMetal1
+strap (section 7.1), and 292 rows tall, which makes it 3.995 times as long
+as tall. The floorplan check (``make check-floorplan``) fails on a die
+aspect outside 3.96 to 4.04 or a die over 5,091,000 um2.
+
+Placement, the clock trees and repair add cells to the synthesized netlist.
+The placed and routed cells are given by class in the table below, from
+the final report of the flow (``9_final_cells.rpt``) at commit ``0d635c0``.
+Fill cells are not counted.
+
+======================= ========= ============ ===============================================
+Class                   Cells     Area (um2)   Source
+======================= ========= ============ ===============================================
+Logic                   30,879    293,349      synthesis, resized by repair
+Registers               7,373     468,774      synthesis, swapped to scan flip-flops
+Clock gates             13        401          RTL wrappers
+Tie cells               1,084     7,867        one for up to 8 constant inputs within 50 um
+Clock trunk             6         142          trunk from the clk_acq pin
+Clock trees             1,614     26,989       register trees and the SRAM tree
+Scan enable tree        1,058     10,491       five levels of fanout 8
+Reset trees             239       2,388        rst_acq_n and rst_fe_n after the synchronizers
+Port buffers            97        860          one at each switching input
+Hold buffers            409       3,638        hold repair at 0.03 ns
+Repair buffers          5,396     39,236       slew, load and setup repair
+Antenna diodes          1         5            antenna repair
+Macros                  16        1,923,263    SRAMs
+Total                   48,185    2,777,402
+======================= ========= ============ ===============================================
 
 6.2 Macro rows and band
 -----------------------
