@@ -7,6 +7,7 @@ include checks/netlist_sim.mk
 include checks/layout_checks.mk
 include checks/macro_faults.mk
 include checks/views.mk
+include eco/eco.mk
 include ci.mk
 
 SHELL     := /bin/bash
@@ -172,20 +173,30 @@ test: place check-floorplan check-floorplan-fault
 # Sign-off
 # ----------------------------------------------------------------------------
 # The project's own checks that join the sign-off run, on the final layout
-# and netlist.
-SIGNOFF_CHECKS ?= check-floorplan check-floorplan-fault netlist-sim layout-checks layout-checks-fault ir-map
-signoff: export NETSIM_NETLIST = $(BUILD)/9_final.v
-signoff: export EQUIV_NETLIST  = $(BUILD)/9_final.v
-signoff: export UTIL_SKEW_DEF  = $(BUILD)/9_final.def
+# and netlist of each configuration.
+SIGNOFF_CHECKS ?= check-floorplan check-floorplan-fault netlist-sim layout-checks layout-checks-fault
+LAYOUT_CHECKS   = NETSIM_NETLIST=$(BUILD)/$(1).v EQUIV_NETLIST=$(BUILD)/$(1).v UTIL_SKEW_DEF=$(BUILD)/$(1).def \
+                  CLOCK_IR_FOLDER=build/signoff/$(2)/ir CLOCK_IR_DEF=build/signoff/$(2)/layout/final.def
 
-# A sign-off run rebuilds the layout from nothing, then runs every check of
-# the sign-off command and the project's own checks, and fails if any fails.
+# A sign-off run rebuilds the layout from nothing, the IR ECO on it and the
+# views of the ECO layout, then runs both sign-off configurations side by
+# side and the project's own checks on each, and fails if any fails.
 signoff:
-	rm -rf $(BUILD)
-	$(MAKE) gds views
+	rm -rf $(BUILD) $(ECO_WORK)
+	$(MAKE) gds
+	$(MAKE) eco
+	$(MAKE) views VIEWS_FROM=$(ECO_STAGE)
 	status=0; \
-	$(SIGNOFF) --record || status=1; \
-	for check in $(SIGNOFF_CHECKS); do $(MAKE) $$check || status=1; done; \
+	$(SIGNOFF) --record > build/signoff_main.log 2>&1 & main=$$!; \
+	sleep 60; \
+	$(ECO_SIGNOFF) --record > build/signoff_eco.log 2>&1 & eco=$$!; \
+	wait $$main || status=1; wait $$eco || status=1; \
+	cat build/signoff_main.log build/signoff_eco.log; \
+	for check in $(SIGNOFF_CHECKS); do $(MAKE) $$check $(call LAYOUT_CHECKS,9_final,acq_engine) || status=1; done; \
+	for check in netlist-sim layout-checks; do $(MAKE) $$check $(call LAYOUT_CHECKS,$(ECO_STAGE),acq_engine_eco) || status=1; done; \
+	$(MAKE) eco-check eco-goal-fault views-check VIEWS_FROM=$(ECO_STAGE) || status=1; \
+	$(MAKE) views-check-fault VIEWS_FROM=$(ECO_STAGE) || status=1; \
+	$(MAKE) ir-map CLOCK_IR_FOLDER=build/signoff/acq_engine_eco/ir || status=1; \
 	exit $$status
 
 # timing and clocks alone, between layouts

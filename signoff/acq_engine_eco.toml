@@ -37,12 +37,12 @@ reason = "clock buffers, inverters and gates in the hot tiles of the virus run a
 # ----------------------------------------------------------------------------
 # After the ECO no tile of either rail may drop more than 80% of that
 # rail's worst drop before it. The bound is that of VDD, the lower one,
-# from the layout before the ECO (7.12 mV on VDD, 7.44 mV on VSS), and
+# from the layout before the ECO (6.97 mV on VDD, 7.43 mV on VSS), and
 # follows that layout's own run. The clock cells are judged by the ECO's
 # own check.
 [[goal]]
 figure = "ir_drop_mv"
-max    = 5.70
+max    = 5.57
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -54,6 +54,12 @@ sdc  = ["constraints/func.sdc"]
 [[mode]]
 name = "shift"
 sdc  = ["constraints/shift.sdc"]
+
+# Memory BIST against a stuck data bit in each macro in turn
+[[extra_bench]]
+top      = "acq_engine_tb"
+files    = ["tb/acq_engine_tb.sv", "tests/bench/macro_sites.sv"]
+plusargs = ["+test=macro_faults"]
 
 # ----------------------------------------------------------------------------
 # Inserted logic
@@ -120,5 +126,5 @@ workload    = "test=virus"
 mode        = "func"
 from_ns     = "virus_from_ns"
 to_ns       = "virus_to_ns"
-sources.VDD = [["TopMetal1", 485.080, 568.890], ["TopMetal1", 1385.080, 568.890], ["TopMetal1", 2285.080, 568.890], ["TopMetal1", 3085.080, 568.890], ["TopMetal1", 3985.080, 568.890]]
-sources.VSS = [["TopMetal1", 435.080, 568.890], ["TopMetal1", 1335.080, 568.890], ["TopMetal1", 2235.080, 568.890], ["TopMetal1", 3135.080, 568.890], ["TopMetal1", 4035.080, 568.890]]
+sources.VDD = [["TopMetal1", 450.000, 563.220], ["TopMetal1", 1350.000, 563.220], ["TopMetal1", 2250.000, 563.220], ["TopMetal1", 3150.000, 563.220], ["TopMetal1", 4050.000, 563.220]]
+sources.VSS = [["TopMetal1", 500.000, 563.220], ["TopMetal1", 1400.000, 563.220], ["TopMetal1", 2300.000, 563.220], ["TopMetal1", 3200.000, 563.220], ["TopMetal1", 4100.000, 563.220]]
