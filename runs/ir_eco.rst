@@ -1,0 +1,182 @@
+..
+   ==========================================================================
+   ir_eco.rst : IR drop ECO on the routed database
+   ==========================================================================
+
+=================================================
+Run record: IR drop ECO on the routed database
+=================================================
+
+1. Run
+======
+
+The ECO stage (``make eco``, scripts in ``eco/``) was run on a copy of the
+routed layout of commit ``f663cbc``, whose DEF is the one that sign-off
+read in run 14. The static IR analysis of the sign-off command, on the
+virus run at 79.2 mW with five taps a rail, gave the drops below before the
+ECO.
+
+::
+
+   drop/VDD  0.5935 % (at most 1.6), 7.12 mV at clkbuf_leaf_189_clock_trunk13394 (1907.11, 975.517)
+   drop/VSS  0.62025 % (at most 1.6), 7.44 mV at clkbuf_leaf_206_clock_trunk13394 (1574.58, 237.834)
+
+Both limits are met with a wide margin. The ECO clears the hot spots as the
+specification asks, and its own goal is that no 10 um tile of either rail
+stays above 80% of that rail's worst drop before it (5.70 mV on VDD, 5.95 mV
+on VSS), and that the worst clock-cell drop falls by at least 20%.
+
+2. Diagnosis
+============
+
+The hot tiles are 4,600 on VDD and 3,954 on VSS, and they fill the whole
+height of the block from x = 1,480 to 2,210 um, where the FFT banks meet
+the butterflies and the twiddle macro. That is halfway between the taps at
+x = 1,385 and 2,285 um. The drop is nearly flat across the height there,
+so the current comes sideways from the taps' straps, and TopMetal1 runs
+the other way. Sign-off's per-segment currents show two parts. About
+2.7 mV is lost next to each of the two taps, where every rail stack under
+the tap's strap carries up to 180 uA through its four cuts a level
+(21 ohm a stack). The rest is lost sideways on the Metal5 straps and the
+Metal1 rails, while the stacks in the hot region itself carry only about
+10 uA each.
+
+3. Fix
+======
+
+The stage reads the hot tiles from sign-off's voltages and works over their
+span and one and a half strap pitches of one net on each side, which takes
+in the straps of the two taps. It finds every strap, rail and via of the
+frozen grid by query. Within that region it:
+
+* adds a TopMetal1 strap midway between each pair of neighbouring straps,
+  of the western strap's net (20 straps);
+* adds Metal5 straps of the band's width in the middle of cell rows,
+  segment by segment between crossings with same-net straps, where the
+  global route's guides leave the tracks free in every gcell (29 straps in
+  133 segments, 6,655 um);
+* gives each rail crossing of a strap of its net three stacks across the
+  strap, where the frozen grid has one (9,992 stacks), with the side stacks
+  ending on Metal5 and joined to the middle stack by a bar;
+* moves each clock buffer, inverter and gate of a hot tile to the coolest
+  free tile within 25 um (384 cells; the trunk buffers, held by
+  set_dont_touch, stay).
+
+The nets that crossed an added shape or reach a moved cell lose their
+wiring and are routed again by an incremental global route and the
+detailed router, and the fill is laid again.
+
+The first three grid variants in the table below were measured by
+sign-off's ``ir`` check alone, on the grid before rerouting. The last is
+the stage as it stands, measured on the routed ECO layout.
+
+=========================================================== ========= =========
+Variant                                                     VDD (mV)  VSS (mV)
+=========================================================== ========= =========
+none (before the ECO)                                       7.12      7.44
+straps, Metal5 straps, one stack a crossing                 5.82      6.05
+as above, three stacks with the frozen top via              4.97      5.22
+as above, side stacks with a narrow top via of their own    6.29      5.80
+side stacks ending on Metal5, joined by a bar (routed)      5.18      5.43
+=========================================================== ========= =========
+
+One stack a crossing misses the goal on both rails, because the stacks at
+the taps' straps stay the bottleneck. The frozen top via spans the whole
+strap, so beside the middle it stands out of the strap and breaks the
+TopMetal1 width rule (8,044 markers at detailed routing). A narrow top via
+of the side stacks is clean, but the sign-off analysis then splits the strap
+into narrow strips between the vias and reads it as more resistive, so that
+variant did worse than one stack a crossing. A side top via whose upper
+metal was shifted back to cover the strap exactly read the same, 6.29 and
+5.80 mV. Ending the side stacks on
+Metal5 keeps every via to the strap on its middle line.
+
+4. Results
+==========
+
+The figures before and after the ECO are given in the table below. Drops,
+hot tiles and clock cells are from sign-off's ``ir`` check and the ECO's
+own check (``make eco-check``); timing is from sign-off's ``slack`` check,
+before from run 14 and after from a run with ``--only
+frozen,slack,electrical,clocks`` on the ECO layout.
+
+=========================================== ============== ==============
+Figure                                      Before         After
+=========================================== ============== ==============
+Worst drop VDD                              7.12 mV        5.18 mV
+Worst drop VSS                              7.44 mV        5.43 mV
+Hot tiles VDD (over 5.70 mV)                4,600          0
+Hot tiles VSS (over 5.95 mV)                3,954          0
+Worst clock-cell drop VDD                   7.12 mV        5.18 mV
+Worst clock-cell drop VSS                   7.44 mV        5.43 mV
+Metal5 track length taken in the region     n/a            1.46%
+Global route overflow                       0              1 edge, 1 track
+Wire length                                 3,765,063 um   3,775,701 um
+Power, virus run                            79.17 mW       79.42 mW
+Setup func, slow / typical / fast           0.876 / 2.157  0.848 / 2.137
+                                            / 2.878 ns     / 2.867 ns
+Hold func, slow / typical / fast            0.386 / 0.241  0.390 / 0.232
+                                            / 0.123 ns     / 0.111 ns
+Setup shift, slow / typical / fast          7.038 / 7.663  7.049 / 7.668
+                                            / 8.007 ns     / 8.010 ns
+Hold shift, slow / typical / fast           0.386 / 0.241  0.390 / 0.232
+                                            / 0.123 ns     / 0.111 ns
+Cells moved                                 n/a            384
+Nets rerouted                               n/a            7,173
+=========================================== ============== ==============
+
+The worst clock cell drops 27% less, and the worst drop on each rail falls
+by 27%. The own check reads:
+
+::
+
+   VDD worst tile (mV)               7.12      5.18      5.70
+   VSS worst tile (mV)               7.44      5.43      5.95
+   worst clock cell (mV)             7.44      5.43      5.95
+   PASS ir-goal: every tile within 80% of its rail's worst drop before, and the worst clock cell 27.0% lower
+
+The Metal5 straps take six tracks each where they run, and 1.46% of the
+region's Metal5 track length. The incremental global route left one gcell
+edge one track over its adjusted capacity, with free tracks on it, and the
+detailed router ended with no violation. It inserted 67 layer jumpers for
+antennas on the rerouted nets, and check_antennas then found none. Sign-off
+counts 7,173 rerouted nets, the stage 7,105 whose wiring it removed; the
+difference is the router's own rip-up around them. The ECO stage itself
+ran in 34 s, the GDS merge in 7 s and each sign-off ``ir`` run in 330 to
+420 s.
+
+The IR maps of both rails before and after are ``doc/ir_map_VDD_before.png``,
+``doc/ir_map_VSS_before.png``, ``doc/ir_map_VDD_after.png`` and
+``doc/ir_map_VSS_after.png``, drawn by the project's map script from the
+same sign-off runs.
+
+5. Checked and not checked
+==========================
+
+On the ECO layout, sign-off's ``frozen``, ``ir``, ``power``, ``grid``,
+``routing`` and ``antenna`` checks passed in one run, ``slack``,
+``electrical`` and ``clocks`` in another, and ``drc`` and ``lvs`` (the
+kit's decks, 2,410 s and 505 s) in a third. The project's ``clock-ir``
+check passed on the ECO layout, as did the ECO's goal check and its fault
+target (``make eco-goal-fault``, which must fail the layout before the
+ECO). The ``frozen`` check keeps logic, ports, pins, outline, placement and
+the clock tree, and lets the 384 moved clock cells change.
+
+::
+
+   PASS  frozen       7 of 7 items passed, 76 s
+         note: placement: frozen.except allows 384 changes
+         note: clock_tree: frozen.except allows 384 changes
+   PASS  drc          3 of 3 items passed, 2410 s
+
+The ``goals`` check needs the figures of the whole run. Run with
+``--only``, its item on the worst drop passed (5.43 mV against 5.70 mV) and
+its other three items had no figure, so it stopped in error. Equivalence,
+the netlist simulations and the other logic checks were not run on the ECO
+netlist, which holds the same cells and connections, and neither was the
+whole sign-off run of the ECO configuration. The stage was run on the
+baseline layout only, twice from the same input with identical DEF and
+netlist (740 s for ``make eco eco-check eco-goal-fault`` from an empty work
+folder). The outline, taps and trees that follow will move the hot region,
+which the stage finds again from that layout's own sign-off voltages, and
+the goal's bound of 5.70 mV then follows that layout's worst drop.
