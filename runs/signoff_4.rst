@@ -60,7 +60,42 @@ cell drop comes from ``make clock-ir`` on the same run's per-pin voltages,
 and the maps of both rails are ``doc/ir_map_VDD.png`` and
 ``doc/ir_map_VSS.png``.
 
-3. Own checks
+3. Worst paths
+==============
+
+The worst setup path at the slow corner and the worst hold path at the fast
+corner, in the functional mode, are quoted below. The reports were kept
+from run 12, on the same layout, whose slack equals that of this run.
+
+.. code-block:: text
+
+   Startpoint: u_search_core.gen_butterfly[1].u_butterfly.product_q[96]$_DFF_P_
+   Endpoint: u_search_core.gen_butterfly[1].u_butterfly.rotated_q[11]$_DFF_P_
+   Path Type: max
+                       0.0911    0.0022    2.9584 ^ u_search_core.gen_butterfly[1].u_butterfly.product_q[96]$_DFF_P_/CLK (sg13g2_sdfrbpq_1)
+                                          10.0182   data arrival time
+                       0.0913    0.0012   11.2422 ^ u_search_core.gen_butterfly[1].u_butterfly.rotated_q[11]$_DFF_P_/CLK (sg13g2_sdfrbpq_1)
+                                 0.2325   11.2247   clock reconvergence pessimism
+                                -0.3305   10.8942   library setup time
+                                          10.8942   data required time
+                                         -10.0182   data arrival time
+                                           0.8760   slack (MET)
+
+.. code-block:: text
+
+   Startpoint: u_search_core.u_accumulator.wr_data[7]$_DFF_P_
+   Endpoint: u_search_core.u_accumulator.grid_data[6]$_DFF_P_
+   Path Type: min
+                       0.0474    0.0004    1.1132 ^ u_search_core.u_accumulator.wr_data[7]$_DFF_P_/CLK (sg13g2_sdfrbpq_1)
+                                           1.2663   data arrival time
+                       0.0258    0.0023    1.2668 ^ u_search_core.u_accumulator.grid_data[6]$_DFF_P_/CLK (sg13g2_sdfrbpq_1)
+                                -0.0771    1.2397   clock reconvergence pessimism
+                                -0.0964    1.1433   library hold time
+                                           1.1433   data required time
+                                          -1.2663   data arrival time
+                                           0.1230   slack (MET)
+
+4. Own checks
 =============
 
 Every own check passed on the final layout and netlist: the floorplan and
@@ -69,7 +104,7 @@ four-state reset on the netlist and the RTL, memory BIST by packet and by
 pin, the equivalence of the final netlist with the RTL, utilization and
 skew, the clock-cell drop and the IR maps. Each bad input was caught.
 
-4. Not checked
+5. Not checked
 ==============
 
 The drop at 1.25 times the virus power was not simulated. It follows from
