@@ -20,7 +20,7 @@ set ::eco_stack_columns   3
 # A new Metal5 strap takes a row only where the global route leaves its
 # tracks free in every gcell along it, and the new straps take at most this
 # share of the band's Metal5 tracks.
-set ::eco_band_share      0.15
+set ::eco_band_share      0.3
 
 # ----------------------------------------------------------------------------
 # Clock cells

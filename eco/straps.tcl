@@ -18,21 +18,16 @@ set ::eco_added_counts [dict create straps 0 band_straps 0 band_segments 0 stack
 # ----------------------------------------------------------------------------
 # Hot region
 # ----------------------------------------------------------------------------
-set hot_x0 {}
+# The x spans of the hot tiles of both rails, in um.
+set hot_spans {}
 set stream [open $::eco_hot_tiles]
 foreach line [split [read $stream] "\n"] {
   if {[string match "#*" $line] || [llength $line] != 6} continue
   lassign $line rail x0 y0 x1 y1
-  if {$hot_x0 eq ""} {
-    lassign [list $x0 $y0 $x1 $y1] hot_x0 hot_y0 hot_x1 hot_y1
-  }
-  set hot_x0 [expr {min($hot_x0, $x0)}]
-  set hot_y0 [expr {min($hot_y0, $y0)}]
-  set hot_x1 [expr {max($hot_x1, $x1)}]
-  set hot_y1 [expr {max($hot_y1, $y1)}]
+  lappend hot_spans [list $x0 $x1]
 }
 close $stream
-if {$hot_x0 eq ""} {
+if {![llength $hot_spans]} {
   error "no hot tile in $::eco_hot_tiles"
 }
 
@@ -246,11 +241,40 @@ foreach left [lrange $centres 0 end-1] right [lrange $centres 1 end] {
 set strap_pitch [lindex [lsort -integer $steps] [expr {[llength $steps] / 2}]]
 set strap_width [expr {[lindex $straps 0 4] - [lindex $straps 0 2]}]
 
-set reach     [expr {round($::eco_reach_pitches * $strap_pitch)}]
-set region_x0 [expr {round($hot_x0 * $dbu) - $reach}]
-set region_x1 [expr {round($hot_x1 * $dbu) + $reach}]
-puts [format "straps: hot tiles within x %.1f to %.1f um, y %.1f to %.1f um; region x %.1f to %.1f um; strap pitch %.1f um" \
-  $hot_x0 $hot_x1 $hot_y0 $hot_y1 [um $region_x0] [um $region_x1] [um $strap_pitch]]
+# Each hot tile, grown by the setting's strap pitches on each side, belongs
+# to a region, and regions that meet are joined.
+set reach   [expr {round($::eco_reach_pitches * $strap_pitch)}]
+set regions {}
+foreach span [lsort -real -index 0 $hot_spans] {
+  set x0 [expr {round([lindex $span 0] * $dbu) - $reach}]
+  set x1 [expr {round([lindex $span 1] * $dbu) + $reach}]
+  if {[llength $regions] && $x0 <= [lindex $regions end 1]} {
+    lset regions end 1 [expr {max([lindex $regions end 1], $x1)}]
+  } else {
+    lappend regions [list $x0 $x1]
+  }
+}
+set region_x0 [lindex $regions 0 0]
+set region_x1 [lindex $regions end 1]
+
+# the region that holds all the given x, or none
+proc region_of {args} {
+  foreach region $::regions {
+    lassign $region x0 x1
+    set inside 1
+    foreach x $args {
+      if {$x < $x0 || $x > $x1} {
+        set inside 0
+      }
+    }
+    if {$inside} {
+      return $region
+    }
+  }
+  return ""
+}
+
+puts "straps: strap pitch [um $strap_pitch] um, regions [join [lmap region $regions {format "x %.1f to %.1f um" [um [lindex $region 0]] [um [lindex $region 1]]}] {, }]"
 
 # ----------------------------------------------------------------------------
 # Straps between the frozen ones
@@ -262,7 +286,7 @@ set new_straps {}
 foreach west [lrange $straps 0 end-1] east [lrange $straps 1 end] {
   lassign $west west_x net_name _ west_y0 _ west_y1
   lassign $east east_x _ _ east_y0 _ east_y1
-  if {$west_x < $region_x0 || $east_x > $region_x1} continue
+  if {[region_of $west_x $east_x] eq ""} continue
   if {($east_x - $west_x) / 2 - $strap_width < $spacing} continue
   set x [expr {($west_x + $east_x) / 20 * 10}]
   set y0 [expr {max($west_y0, $east_y0)}]
@@ -344,29 +368,33 @@ proc overlaps {box x0 y0 x1 y1} {
   expr {$bx0 < $x1 && $bx1 > $x0 && $by0 < $y1 && $by1 > $y0}
 }
 
-# A band strap spans the same-net straps of the region, frozen and new.
-proc band_span {net_name} {
-  set span {}
+# The crossings of a band strap: the same-net straps of a region, frozen
+# and new.
+proc band_crossings {net_name region} {
+  set crossings {}
   foreach strap [concat $::straps $::new_straps] {
     lassign $strap x strap_net
-    if {$strap_net ne $net_name || $x < $::region_x0 || $x > $::region_x1} continue
-    lappend span $x
+    if {$strap_net eq $net_name && [region_of $x] eq $region} {
+      lappend crossings $x
+    }
   }
-  list [tcl::mathfunc::min {*}$span] [tcl::mathfunc::max {*}$span] $span
+  lsort -integer $crossings
 }
 
 set strap_tracks [expr {int(ceil(($band_height + 2.0 * [$band_layer getSpacing]) / $track_pitch))}]
 set gcell_tracks [expr {$gcell_y / $track_pitch}]
 set least_gap    [expr {round($strap_tracks * $track_pitch / $::eco_band_share)}]
-set spacing      [$band_layer getSpacing]
 set last_y       {}
 set band_length  0
-set net_name     VDD
 set band_rows    {}
 foreach row [$block getRows] {
   set box [$row getBBox]
   lappend band_rows [expr {([$box yMin] + [$box yMax]) / 2}]
 }
+
+# Each row goes to the net with the shorter new band straps so far, or to
+# the other where the first finds no free segment.
+set net_length [dict create VDD 0 VSS 0]
 foreach y [lsort -integer -unique $band_rows] {
   set y0 [expr {$y - $band_height / 2}]
   set y1 [expr {$y + $band_height / 2}]
@@ -374,28 +402,40 @@ foreach y [lsort -integer -unique $band_rows] {
   set row_index [gcell_of $y [lindex $rows 0] $gcell_y]
   set supply [expr {$gcell_tracks * (1.0 - $adjustment) - ([dict exists $taken $row_index] ? [dict get $taken $row_index] : 0)}]
 
-  # one segment from each crossing of a same-net strap to the next
-  set crossings [lsort -integer [lindex [band_span $net_name] 2]]
-  set segments 0
-  set last_via {}
-  foreach west [lrange $crossings 0 end-1] east [lrange $crossings 1 end] {
-    set x0 [expr {$west - $strap_width / 2}]
-    set x1 [expr {$east + $strap_width / 2}]
-    set clear 1
-    foreach box [concat $macro_boxes $band_boxes] {
-      if {[overlaps $box $x0 [expr {$y0 - $least_gap / 2}] $x1 [expr {$y1 + $least_gap / 2}]]} {
-        set clear 0
-        break
+  set nets [expr {[dict get $net_length VDD] <= [dict get $net_length VSS] ? {VDD VSS} : {VSS VDD}}]
+  foreach net_name $nets {
+    # free segments from each crossing of a same-net strap to the next
+    set segments {}
+    foreach region $regions {
+      set crossings [band_crossings $net_name $region]
+      foreach west [lrange $crossings 0 end-1] east [lrange $crossings 1 end] {
+        set x0 [expr {$west - $strap_width / 2}]
+        set x1 [expr {$east + $strap_width / 2}]
+        set clear 1
+        foreach box [concat $macro_boxes $band_boxes] {
+          if {[overlaps $box $x0 [expr {$y0 - $least_gap / 2}] $x1 [expr {$y1 + $least_gap / 2}]]} {
+            set clear 0
+            break
+          }
+        }
+        for {set column [gcell_of $x0 [lindex $columns 0] $gcell_x]} {$clear && $column <= [gcell_of [expr {$x1 - 1}] [lindex $columns 0] $gcell_x]} {incr column} {
+          set used [expr {[dict exists $demand "$column,$row_index"] ? [dict get $demand "$column,$row_index"] : 0}]
+          if {$used + $strap_tracks > $supply} {
+            set clear 0
+          }
+        }
+        if {$clear} {
+          lappend segments [list $west $east $x0 $x1]
+        }
       }
     }
-    for {set column [gcell_of $x0 [lindex $columns 0] $gcell_x]} {$clear && $column <= [gcell_of [expr {$x1 - 1}] [lindex $columns 0] $gcell_x]} {incr column} {
-      set used [expr {[dict exists $demand "$column,$row_index"] ? [dict get $demand "$column,$row_index"] : 0}]
-      if {$used + $strap_tracks > $supply} {
-        set clear 0
-      }
-    }
-    if {!$clear} continue
+    if {[llength $segments]} break
+  }
+  if {![llength $segments]} continue
 
+  set last_via {}
+  foreach segment $segments {
+    lassign $segment west east x0 x1
     add_box $net_name $band_layer $x0 $y0 $x1 $y1
     foreach x [list $west $east] {
       if {$x ne $last_via} {
@@ -404,16 +444,13 @@ foreach y [lsort -integer -unique $band_rows] {
       }
     }
     set last_via $east
-    incr segments
+    lappend band_boxes [list $x0 $y0 $x1 $y1]
     dict incr ::eco_added_counts band_segments
+    dict incr net_length $net_name [expr {$x1 - $x0}]
     set band_length [expr {$band_length + $x1 - $x0}]
   }
-  if {$segments == 0} continue
-
-  lappend band_boxes [list [lindex $crossings 0] $y0 [lindex $crossings end] $y1]
   dict incr ::eco_added_counts band_straps
-  set last_y   $y
-  set net_name [expr {$net_name eq "VDD" ? "VSS" : "VDD"}]
+  set last_y $y
 }
 
 # ----------------------------------------------------------------------------
@@ -469,7 +506,7 @@ foreach net_name {VDD VSS} {
   set rails [supply_boxes $net_name $rail_layer FOLLOWPIN]
   foreach strap [concat $straps $new_straps] {
     lassign $strap x strap_net _ strap_y0 _ strap_y1
-    if {$strap_net ne $net_name || $x < $region_x0 || $x > $region_x1} continue
+    if {$strap_net ne $net_name || [region_of $x] eq ""} continue
     foreach rail $rails {
       lassign $rail x0 y0 x1 y1
       set y [expr {($y0 + $y1) / 2}]
@@ -498,7 +535,11 @@ foreach net_name {VDD VSS} {
 # Share of the region's track length on the band layer that the new straps
 # take, where each takes its width and spacing in tracks.
 set core [$block getCoreArea]
-set region_tracks [expr {double($region_x1 - $region_x0) * [$core dy] / $track_pitch}]
+set region_width 0
+foreach region $regions {
+  incr region_width [expr {[lindex $region 1] - [lindex $region 0]}]
+}
+set region_tracks [expr {double($region_width) * [$core dy] / $track_pitch}]
 dict set ::eco_added_counts band_tracks $strap_tracks
 dict set ::eco_added_counts band_length_um [format %.0f [um $band_length]]
 dict set ::eco_added_counts band_share_pct [format %.2f [expr {100.0 * $band_length * $strap_tracks / $region_tracks}]]
