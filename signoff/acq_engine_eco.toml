@@ -36,13 +36,13 @@ reason = "clock buffers, inverters and gates in the hot tiles of the virus run a
 # Goals
 # ----------------------------------------------------------------------------
 # After the ECO no tile of either rail may drop more than 80% of that
-# rail's worst drop before it. The bound is that of VDD, the lower one,
-# from the layout before the ECO (6.97 mV on VDD, 7.43 mV on VSS), and
-# follows that layout's own run. The clock cells are judged by the ECO's
-# own check.
+# rail's worst drop before it, which the ECO's own check judges rail by
+# rail. The figure here is the worse rail's drop, so its bound is 80% of
+# the worse rail before the ECO (7.30 mV on VDD and 7.61 mV on VSS on the
+# layout of the evenly spaced taps), and follows that layout's own run.
 [[goal]]
 figure = "ir_drop_mv"
-max    = 5.57
+max    = 6.09
 
 # ----------------------------------------------------------------------------
 # Modes
