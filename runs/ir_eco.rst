@@ -50,14 +50,15 @@ in the straps of the two taps. It finds every strap, rail and via of the
 frozen grid by query. Within that region it:
 
 * adds a TopMetal1 strap midway between each pair of neighbouring straps,
-  of the western strap's net (20 straps);
+  of the western strap's net (20 straps),
 * adds Metal5 straps of the band's width in the middle of cell rows,
   segment by segment between crossings with same-net straps, where the
-  global route's guides leave the tracks free in every gcell (29 straps in
-  133 segments, 6,655 um);
+  global route's guides leave the tracks free in every gcell, held in this
+  run to 15% of the band's tracks and given to the nets in turn (29 straps
+  in 133 segments, 6,655 um),
 * gives each rail crossing of a strap of its net three stacks across the
   strap, where the frozen grid has one (9,992 stacks), with the side stacks
-  ending on Metal5 and joined to the middle stack by a bar;
+  ending on Metal5 and joined to the middle stack by a bar,
 * moves each clock buffer, inverter and gate of a hot tile to the coolest
   free tile within 25 um (384 cells; the trunk buffers, held by
   set_dont_touch, stay).
@@ -145,38 +146,105 @@ difference is the router's own rip-up around them. The ECO stage itself
 ran in 34 s, the GDS merge in 7 s and each sign-off ``ir`` run in 330 to
 420 s.
 
-The IR maps of both rails before and after are ``doc/ir_map_VDD_before.png``,
-``doc/ir_map_VSS_before.png``, ``doc/ir_map_VDD_after.png`` and
-``doc/ir_map_VSS_after.png``, drawn by the project's map script from the
-same sign-off runs.
+5. Layout with evenly spaced taps
+=================================
 
-5. Checked and not checked
+The stage was then run on a copy of the layout of commit ``428d355``, with
+the die of 4,500.00 x 1,126.44 um and the taps evenly spaced along the
+centreline. Its hot tiles are 4,337 on VDD and 4,769 on VSS. Beside the
+main region between the taps at x = 1,350 and 2,250 um, the VSS tiles of
+one row reach from the west edge to x = 640 um, so the stage now groups
+the hot tiles into regions along the block (here x = -140 to 1,050 um and
+1,320 to 2,430 um) and works in each. With the band straps held to 15% of
+the Metal5 tracks, VDD met its bound but VSS did not, as the table below
+shows. The whole sign-off run of commit ``428d355``, whose stage still took
+the hot tiles as one region, read 6.575 mV.
+VSS gains most from the Metal5 straps, since its drop was limited by the
+sideways path and not by the stacks, and each row now goes to the net
+with less new strap so far.
+
+=========================================== ========= ========= =========
+Band straps                                 VDD (mV)  VSS (mV)  Routed
+=========================================== ========= ========= =========
+none (before the ECO)                       7.30      7.61      yes
+15% of the tracks, rows in turn             5.26      6.64      yes
+15% of the tracks, rows to the shorter net  5.37      6.66      no
+30% of the tracks, rows to the shorter net  5.22      5.78      yes
+=========================================== ========= ========= =========
+
+The stage now takes 30%. The bounds are 5.84 mV on VDD and 6.09 mV on VSS,
+and the figures of the routed run are given in the table below, before from
+the whole sign-off run of the layout before the ECO and after from runs
+with ``--only`` on the ECO layout.
+
+=========================================== ============== ==============
+Figure                                      Before         After
+=========================================== ============== ==============
+Worst drop VDD                              7.30 mV        5.22 mV
+Worst drop VSS                              7.61 mV        5.78 mV
+Hot tiles VDD (over 5.84 mV)                4,337          0
+Hot tiles VSS (over 6.09 mV)                4,769          0
+Worst clock-cell drop VDD                   7.30 mV        5.22 mV
+Worst clock-cell drop VSS                   7.61 mV        5.78 mV
+Metal5 track length taken in the regions    n/a            2.44%
+Global route overflow                       0              0
+Wire length                                 3,721,718 um   3,726,929 um
+Power, virus run                            80.61 mW       80.91 mW
+Setup func, slow / typical / fast           1.169 / 2.347  1.138 / 2.328
+                                            / 3.011 ns     / 2.998 ns
+Hold func, slow / typical / fast            0.176 / 0.119  0.129 / 0.079
+                                            / 0.071 ns     / 0.037 ns
+Setup shift, slow / typical / fast          7.056 / 7.670  7.084 / 7.685
+                                            / 8.007 ns     / 8.016 ns
+Hold shift, slow / typical / fast           0.176 / 0.119  0.129 / 0.079
+                                            / 0.071 ns     / 0.037 ns
+Cells moved                                 n/a            381
+Nets rerouted                               n/a            8,875
+=========================================== ============== ==============
+
+The stage added 40 TopMetal1 straps, 47 Metal5 straps in 454 segments
+(24,590 um), 14,826 rail stacks and 1,415 vias where the new straps cross,
+in 42 s. The incremental global route left an overflow of 174 after its
+first pass and none after its own passes, and the detailed router ended
+with no violation after 116 layer jumpers for antennas. The worst clock
+cell drops 24% less. Hold at the fast corner fell from 0.071 to 0.037 ns,
+mostly because the moved clock cells change the leaves' arrival, and is
+the figure to watch on later layouts.
+
+6. Checked and not checked
 ==========================
 
-On the ECO layout, sign-off's ``frozen``, ``ir``, ``power``, ``grid``,
+On both ECO layouts, sign-off's ``frozen``, ``ir``, ``power``, ``grid``,
 ``routing`` and ``antenna`` checks passed in one run, ``slack``,
 ``electrical`` and ``clocks`` in another, and ``drc`` and ``lvs`` (the
-kit's decks, 2,410 s and 505 s) in a third. The project's ``clock-ir``
-check passed on the ECO layout, as did the ECO's goal check and its fault
-target (``make eco-goal-fault``, which must fail the layout before the
-ECO). The ``frozen`` check keeps logic, ports, pins, outline, placement and
-the clock tree, and lets the 384 moved clock cells change.
+kit's decks) in a third. The project's ``clock-ir`` check passed on both,
+as did the ECO's goal check and its fault target (``make eco-goal-fault``,
+which must fail the layout before the ECO). The ``frozen`` check keeps
+logic, ports, pins, outline, placement and the clock tree, and lets the
+moved clock cells change. On the layout of evenly spaced taps it read:
 
 ::
 
-   PASS  frozen       7 of 7 items passed, 76 s
-         note: placement: frozen.except allows 384 changes
-         note: clock_tree: frozen.except allows 384 changes
-   PASS  drc          3 of 3 items passed, 2410 s
+   PASS  frozen       7 of 7 items passed, 81 s
+         note: placement: frozen.except allows 381 changes
+         note: clock_tree: frozen.except allows 381 changes
+   PASS  drc          3 of 3 items passed, 2588 s
+   PASS  lvs          13 of 13 items passed, 508 s
 
-The ``goals`` check needs the figures of the whole run. Run with
-``--only``, its item on the worst drop passed (5.43 mV against 5.70 mV) and
-its other three items had no figure, so it stopped in error. Equivalence,
-the netlist simulations and the other logic checks were not run on the ECO
-netlist, which holds the same cells and connections, and neither was the
-whole sign-off run of the ECO configuration. The stage was run on the
-baseline layout only, twice from the same input with identical DEF and
-netlist (740 s for ``make eco eco-check eco-goal-fault`` from an empty work
-folder). The outline, taps and trees that follow will move the hot region,
-which the stage finds again from that layout's own sign-off voltages, and
-the goal's bound of 5.70 mV then follows that layout's worst drop.
+The ``goals`` check needs the figures of the whole run. Run with ``--only``
+on the baseline ECO, its item on the worst drop passed and its other items
+had no figure, so it stopped in error. The whole sign-off run of the ECO
+configuration was not made with the 30% setting, and equivalence, the
+netlist simulations and the other logic checks were not run on either ECO
+netlist, which holds the same cells and connections. On the baseline, the
+stage gave the same DEF and netlist twice from the same input (740 s for
+``make eco eco-check eco-goal-fault`` from an empty work folder). The
+baseline figures of sections 1 to 4 were made with the 15% setting and the
+baseline's own taps, which the configuration no longer holds, so they were
+not measured again with 30%.
+
+The IR maps of both rails before and after, ``doc/ir_map_VDD_before.png``,
+``doc/ir_map_VSS_before.png``, ``doc/ir_map_VDD_after.png`` and
+``doc/ir_map_VSS_after.png``, are drawn by the project's map script from
+the sign-off runs of the layout with evenly spaced taps, with the 30%
+setting.
