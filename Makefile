@@ -194,7 +194,7 @@ signoff:
 	cat build/signoff_main.log build/signoff_eco.log; \
 	for check in $(SIGNOFF_CHECKS); do $(MAKE) $$check $(call LAYOUT_CHECKS,9_final,acq_engine) || status=1; done; \
 	for check in netlist-sim layout-checks; do $(MAKE) $$check $(call LAYOUT_CHECKS,$(ECO_STAGE),acq_engine_eco) || status=1; done; \
-	$(MAKE) eco-check eco-goal-fault views-check VIEWS_FROM=$(ECO_STAGE) || status=1; \
+	for check in eco-check eco-goal-fault views-check; do $(MAKE) $$check VIEWS_FROM=$(ECO_STAGE) || status=1; done; \
 	$(MAKE) views-check-fault VIEWS_FROM=$(ECO_STAGE) || status=1; \
 	$(MAKE) ir-map CLOCK_IR_FOLDER=build/signoff/acq_engine_eco/ir || status=1; \
 	exit $$status
