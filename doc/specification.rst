@@ -551,6 +551,36 @@ database, by added straps and vias and by spreading clock buffers. The frozen
 RTL and scripts stay unchanged, the ECO has a separate sign-off run under the
 same limits, and setup and hold must still close after it.
 
+The ECO stage (``make eco``, scripts in ``eco/``) starts from the routed
+database of the final stage and the per-pin voltages of sign-off's drop
+analysis on the virus run. Its hot spots are the 10 um tiles of each rail
+whose drop is above 80% of that rail's worst, and the clock buffers,
+inverters and gates in them. The tiles are grouped into regions along the
+block, and in each region the stage:
+
+* adds TopMetal1 straps of both nets between the existing ones, over the
+  region and one and a half pitches of a net beyond it, so that they reach
+  the straps that carry the nearest taps;
+* adds Metal5 straps in the band rows only where the global route leaves
+  the tracks free in every gcell along the row, up to 30% of the band's
+  Metal5 tracks, each row going to the net with less new strap so far;
+* adds via stacks from the Metal1 rails to TopMetal1, three columns where a
+  rail crosses a strap, where the frozen grid has one;
+* moves each clock cell of a hot tile to the tile of least drop within
+  25 um, one cell a tile, and legalizes the cells.
+
+Wires within spacing of an added shape and the nets of moved cells lose
+their routing and are routed again incrementally, with antenna diodes where
+the new routes need them. The stage then extracts each corner again, repairs
+setup and hold if needed, lays the fill, and checks DRC and antennas. It
+changes no logic, port, pin or outline. Its goal is that no tile of either
+rail stays above 80% of that rail's worst drop before it, and that the worst
+drop at a clock cell falls by at least 20% (``make eco-check``); sign-off's
+goal in the ECO configuration bounds the worst drop of both rails by 80% of
+the worse rail's before it. The ECO layout has its own
+sign-off configuration with the same locked limits and a frozen table that
+starts from the routed database before the ECO (``runs/ir_eco.rst``).
+
 8. Flow and sign-off
 ====================
 
