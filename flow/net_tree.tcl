@@ -264,7 +264,13 @@ proc reset_root_nets {} {
     set name {}
     foreach iterm [$driver getITerms] {
       if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+      # placement's repair can leave buffers between the synchronizer and
+      # the cell; look through them
       set source [[$iterm getNet] getFirstOutput]
+      while {$source ne "NULL" && [cell_function [[$source getInst] getMaster]] in {buffer inverter}} {
+        set through [[input_iterm [$source getInst]] getNet]
+        set source [expr {$through eq "NULL" ? "NULL" : [$through getFirstOutput]}]
+      }
       if {$source ne "NULL" && [llength [reset_pins [[$source getInst] getMaster]]]} {
         regsub {^u_} [lindex [split [[$source getInst] getName] .] 0] {} name
         break
