@@ -183,7 +183,13 @@ Metal5 were tried again at ``7829cf8``. They gave a skew of 0.139 ns against
 The runs used four threads, and the build at eight may differ slightly.
 Each result rests on one placement. A second placement at ``7829cf8`` with
 the placement seed set to 2 stopped in the placement stage, before the
-clock trees, so no second draw was judged. Only the clocks, slack and
+clock trees, so no second draw was judged. That stop came from the reset
+tree script, which did not look through a buffer that placement's repair
+had put between a synchronizer and its root cell. With the script fixed
+(commit ``fd78a50``, which gives the same final DEF and netlist at seed 1),
+seed 2 ran to the GDS at four threads, with the flow's own final timing of
+setup +0.711 ns at the slow corner and hold +0.057 ns at the fast corner,
+against +1.165 and +0.071 ns at seed 1. Sign-off was not run on it. Only the clocks, slack and
 electrical checks of sign-off were run, electrical on the ``f663cbc``
 layout alone. DRC, LVS, antennas, IR drop, the clock-cell drop, equivalence
 and the scan shift simulation were not run on the new tree.
