@@ -97,7 +97,7 @@ def figures(before, after):
 # ----------------------------------------------------------------------------
 KEEP = re.compile(r"(^Startpoint|^Endpoint|^Path Group|^Path Type|/CLK |/[A-Z_]*CLK |"
                   r"data arrival time|data required time|clock uncertainty|"
-                  r"clock reconvergence pessimism|library (setup|hold|recovery|removal) time|"
+                  r"clock reconvergence pessimism|external delay|max_delay|library (setup|hold|recovery|removal) time|"
                   r"slack \()")
 
 
