@@ -164,8 +164,10 @@ check-floorplan-fault:
 
 picture: doc/layout.png
 
-doc/layout.png: $(BUILD)/9_final.odb flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/9_final.def PICTURE_PNG=$@ $(OPENROAD) flow/picture.tcl
+# the picture shows the layout after the IR ECO, the one delivered
+PICTURE_FROM ?= $(ECO_STAGE)
+doc/layout.png: $(BUILD)/$(PICTURE_FROM).odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/$(PICTURE_FROM).def PICTURE_PNG=$@ $(OPENROAD) flow/picture.tcl
 
 test: place check-floorplan check-floorplan-fault
 
