@@ -25,11 +25,11 @@ acq_engine_eco,die_area_um2,5.06898e+06
 acq_engine_eco,die_aspect,3.99489
 acq_engine_eco,excepted_endpoints,3634
 acq_engine_eco,exceptions,17
-acq_engine_eco,hold_slack_ns,0.051779
+acq_engine_eco,hold_slack_ns,0.037245
 acq_engine_eco,max_delays_ns,119.601
 acq_engine_eco,period_ns,8.566
-acq_engine_eco,power_mw,80.9065
-acq_engine_eco,setup_slack_ns,1.1363
+acq_engine_eco,power_mw,80.9098
+acq_engine_eco,setup_slack_ns,1.1379
 acq_engine_eco,synth_cells,40623
 acq_engine_eco,timed_endpoints,36847
-acq_engine_eco,wire_length_um,3.72718e+06
+acq_engine_eco,wire_length_um,3.72693e+06
