@@ -176,8 +176,11 @@ test: place check-floorplan check-floorplan-fault
 # ----------------------------------------------------------------------------
 # The project's own checks that join the sign-off run, on the final layout
 # and netlist of each configuration.
-# make signoff applies the release bars: nothing may be open, and the
-# coverage and mutant bars count the design's own bench alone
+# make signoff applies the release bars: nothing may be open, the coverage
+# and mutant bars count the design's own bench alone, and the main figures
+# must lie near those of runs/signoff.csv. The command can't write that
+# record in a release run: after a change that moves the figures, run
+# make signoff SIGNOFF_BARS=--record and commit the file.
 SIGNOFF_BARS   ?= --release
 SIGNOFF_CHECKS ?= check-floorplan check-floorplan-fault netlist-sim layout-checks layout-checks-fault
 LAYOUT_CHECKS   = NETSIM_NETLIST=$(BUILD)/$(1).v EQUIV_NETLIST=$(BUILD)/$(1).v UTIL_SKEW_DEF=$(BUILD)/$(1).def \
@@ -192,9 +195,9 @@ signoff:
 	$(MAKE) eco
 	$(MAKE) views VIEWS_FROM=$(ECO_STAGE)
 	status=0; \
-	$(SIGNOFF) --record $(SIGNOFF_BARS) > build/signoff_main.log 2>&1 & main=$$!; \
+	$(SIGNOFF) $(SIGNOFF_BARS) > build/signoff_main.log 2>&1 & main=$$!; \
 	sleep 60; \
-	$(ECO_SIGNOFF) --record $(SIGNOFF_BARS) > build/signoff_eco.log 2>&1 & eco=$$!; \
+	$(ECO_SIGNOFF) $(SIGNOFF_BARS) > build/signoff_eco.log 2>&1 & eco=$$!; \
 	wait $$main || status=1; wait $$eco || status=1; \
 	cat build/signoff_main.log build/signoff_eco.log; \
 	for check in $(SIGNOFF_CHECKS); do $(MAKE) $$check $(call LAYOUT_CHECKS,9_final,acq_engine) || status=1; done; \
