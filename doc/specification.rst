@@ -531,14 +531,16 @@ Drop at clock buffers and gates     1.5% (18 mV)         1.2% (14.4 mV)
 =================================== ==================== ====================
 
 Sign-off's drop analysis of the routed layout on the virus run, with the
-taps above as the only sources, gave 78.4 mW and a worst static drop of
-6.97 mV on VDD and 7.43 mV on VSS (0.62%), about 40% of the limit at the
-virus power (``runs/outline_taps.rst``). The wide Metal5 straps over the
+taps above as the only sources, gave 80.6 mW and a worst static drop of
+7.30 mV on VDD and 7.61 mV on VSS (0.63%), about 40% of the limit at the
+virus power, and after the ECO of section 7.3 5.22 mV and 5.78 mV (0.48%)
+at 80.9 mW (``runs/signoff_6.rst``). The wide Metal5 straps over the
 macro rows and the TopMetal1 mesh carry most of the current, so the narrow
-band straps cost little drop. The drop is highest on both rails at about
-x = 1,780 to 1,960 um and y = 960 um, in the band beside the north row's FFT
-banks, where they meet the butterflies. There any added Metal5 strap takes a
-track from the crossbar.
+band straps cost little drop. Before the ECO the drop is highest at about
+x = 1,800 to 1,950 um, midway between the taps at 1,350 and 2,250 um, on
+VDD at y = 310 um beside the south row's FFT banks and on VSS at y = 957 um
+beside the north row's, where the banks meet the butterflies. There any
+added Metal5 strap takes a track from the crossbar.
 
 7.3 Virus run and ECO
 ---------------------

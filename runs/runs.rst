@@ -36,6 +36,12 @@ Run Stage        Setup    Setup   Hold    Overflow  DRC         Area      Commit
 12  sign-off     0.876    n/a     0.123   0         0, decks 0  2,784,021 1ed052a   signoff_3.rst
 13  sign-off     n/a      n/a     n/a     0         not run     2,784,021 1ed052a   signoff_3.rst
 14  sign-off     0.876    n/a     0.123   0         0, decks 0  2,784,021 429066e   signoff_4.rst
+15  sign-off     1.089    n/a     0.089   0         0           n/a       db5a069   parasitics_correlation.rst
+16  sign-off     1.169    n/a     0.071   0         0, decks 0  2,777,402 428d355   signoff_5.rst
+17  ECO sign-off 1.136    n/a     0.052   0         0, decks 0  2,777,402 428d355   signoff_5.rst
+18  ECO sign-off 1.138    n/a     0.037   0         0, decks 0  2,777,402 b823f83   ir_eco.rst
+19  sign-off     1.169    n/a     0.071   0         0, decks 0  2,777,402 51bfa19   signoff_6.rst
+20  ECO sign-off 1.138    n/a     0.037   0         0, decks 0  2,777,402 51bfa19   signoff_6.rst
 === ============ ======== ======= ======= ========= =========== ========= ========= =============================
 
 Run 1 was timed with ideal clocks, so its hold figure is no measure of the
@@ -45,6 +51,11 @@ layout. Run 3 was timed on global routes before any repair there. Runs 5,
 PASS, from a clean checkout by ``make signoff``. Run 13 repeated the logic checks of run 12 on the
 same layout after the configuration was completed. The sign-off runs read 12% more wire capacitance at the
 slow corner than the flow's extraction, and their setup slack is the lower.
-The RTL changed upstream between runs 7 and 8. The overflow of runs 6 and 7
+Runs 15 to 20 are of the outline of 4,500.00 x 1,126.44 um with evenly
+spaced taps; run 15 timed the layout with slack, electrical and clocks
+alone. Runs 17, 18 and 20 are of the ECO layout, with its own configuration
+(``signoff/acq_engine_eco.toml``); run 18 was made of several runs with
+``--only`` on one layout. Runs 16 and 17, and 19 and 20, are the two
+configurations of one ``make signoff`` from a clean checkout each. The RTL changed upstream between runs 7 and 8. The overflow of runs 6 and 7
 was left by the router after repair on edges with free tracks, and detailed
 routing cleared it.
