@@ -35,7 +35,9 @@ and are read from that layout and those runs alone. The generator stops
 without writing anything when a file is missing, a line is not understood,
 or a run read another layout. All other figures (clocks, port budgets,
 resets and test) come from the timing constraints of the block and from the
-two specifications.
+two specifications. The tables below were generated from the ECO layout
+and sign-off run 23 of release 1.0, commit ``faf94c6``
+(``runs/signoff_6.rst``).
 
 .. include:: integration_tables.rst
    :start-after: .. begin sources
