@@ -233,8 +233,11 @@ moved clock cells change. On the layout of evenly spaced taps it read:
 
 The ``goals`` check needs the figures of the whole run. Run with ``--only``
 on the baseline ECO, its item on the worst drop passed and its other items
-had no figure, so it stopped in error. The whole sign-off run of the ECO
-configuration was not made with the 30% setting, and equivalence, the
+had no figure, so it stopped in error. When this section was written the
+whole sign-off run of the ECO configuration had not been made with the 30%
+setting; it was made later and passed (runs 20 to 23,
+``runs/signoff_6.rst``), with equivalence and the netlist simulations of
+the ECO netlist. Before those runs equivalence, the
 netlist simulations and the other logic checks were not run on either ECO
 netlist, which holds the same cells and connections. On the baseline, the
 stage gave the same DEF and netlist twice from the same input (740 s for
