@@ -57,39 +57,86 @@ netsim_verdict = status=$$?; \
 # ----------------------------------------------------------------------------
 # Scan shift
 # ----------------------------------------------------------------------------
+# The simulation takes the order and length of every chain from a scan chain
+# view, the one given in NETSIM_SCAN_VIEW or else the netlist's own. The
+# netlist is traced in both cases, so that a scan flop off the chains fails.
+NETSIM_SCAN_VIEW ?=
+netsim_scan_view  = $(or $(NETSIM_SCAN_VIEW),$(NETSIM)/acq_engine.scan.txt)
+
+# chain and two positions that the faulty view exchanges, in a copy of the
+# given view or else of the netlist's own
+NETSIM_SWAP_CHAIN     := 5
+NETSIM_SWAP_POSITIONS := 300 701
+netsim_swap_view       = $(or $(NETSIM_SCAN_VIEW),$(NETSIM)/fault/scan_whole.txt)
+
+# $(1) target, $(2) netlist, $(3) view, $(4) log
+define netsim_scan_trace
+	@python3 checks/scan_netlist.py view $(2) --models $(NETSIM_PINS) --output $(3) > $(4) 2>&1; status=$$?; \
+	  cat $(4); \
+	  [ $$status -eq 0 ] && [ -s $(3) ] || { echo "$(1): FAIL, the chains of $(2) are not whole or could not be traced"; exit 1; }
+endef
+
+# $(1) target, $(2) view, $(3) testbench source to write
+define netsim_scan_bench
+	@python3 checks/scan_netlist.py bench $(2) --output $(3) > $(3).log 2>&1 || \
+	  { cat $(3).log; echo "$(1): FAIL, the view $(2) could not be read"; exit 1; }
+endef
+
+# $(1) testbench source of the view, $(2) netlist, $(3) log
+netsim_scan_sim = $(NETSIM_SIM) $(SIM_TOP) scan_shift_tb $(1) checks/scan_shift_tb.sv $(2) $(NETSIM_MODELS) > $(3) 2>&1
+
 scan-shift:
-	$(call netsim_inputs,$@,$(NETSIM_NETLIST))
-	@python3 checks/scan_netlist.py trace $(NETSIM_NETLIST) --models $(NETSIM_PINS) \
-	  --plusargs $(NETSIM)/scan_lengths.f > $(NETSIM)/scan_trace.log 2>&1; status=$$?; \
-	  cat $(NETSIM)/scan_trace.log; \
-	  [ $$status -eq 0 ] || { echo "$@: FAIL, the chains of $(NETSIM_NETLIST) are not whole or could not be traced"; exit 1; }
+	$(call netsim_inputs,$@,$(NETSIM_NETLIST) $(NETSIM_SCAN_VIEW))
+	$(call netsim_scan_trace,$@,$(NETSIM_NETLIST),$(NETSIM)/acq_engine.scan.txt,$(NETSIM)/scan_trace.log)
+	@echo "$@: chains from $(netsim_scan_view)"
+	$(call netsim_scan_bench,$@,$(netsim_scan_view),$(NETSIM)/scan_view.sv)
 	@start=$$(date +%s); \
-	$(NETSIM_SIM) $(SIM_TOP) scan_shift_tb $(SIM_ARGUMENTS) $(NETSIM)/scan_lengths.f \
-	  checks/scan_shift_tb.sv $(NETSIM_NETLIST) $(NETSIM_MODELS) > $(NETSIM)/scan_shift.log 2>&1; \
+	$(call netsim_scan_sim,$(NETSIM)/scan_view.sv,$(NETSIM_NETLIST),$(NETSIM)/scan_shift.log); \
 	$(call netsim_verdict,$@,$(NETSIM)/scan_shift.log,SCAN SHIFT PASS)
 
-# The netlist is cut in the middle of chain 3. The trace must find the cut,
-# and the simulation with the lengths of the whole netlist must fail chain 3
-# alone.
+# Two faults, each of which must fail one chain alone. The netlist is cut in
+# the middle of chain 3: the trace must find the cut and write no view, and
+# the simulation with the view of the whole netlist must fail chain 3. Then
+# two flops of chain 5 exchange places in a copy of the view: the simulation
+# of the whole netlist must fail chain 5 on those two flops alone, with every
+# scan_out bit right.
 scan-shift-fault:
-	$(call netsim_inputs,$@,$(NETSIM_NETLIST))
-	@python3 checks/scan_netlist.py trace $(NETSIM_NETLIST) --models $(NETSIM_PINS) \
-	  --plusargs $(NETSIM)/fault/scan_lengths.f > $(NETSIM)/fault/scan_trace_whole.log 2>&1 || \
+	$(call netsim_inputs,$@,$(NETSIM_NETLIST) $(NETSIM_SCAN_VIEW))
+	@rm -f $(NETSIM)/fault/scan_*
+	@python3 checks/scan_netlist.py view $(NETSIM_NETLIST) --models $(NETSIM_PINS) \
+	  --output $(NETSIM)/fault/scan_whole.txt > $(NETSIM)/fault/scan_trace_whole.log 2>&1 || \
 	  { echo "$@: FAIL, chains of $(NETSIM_NETLIST) not whole before the cut"; exit 1; }
+	$(call netsim_scan_bench,$@,$(NETSIM)/fault/scan_whole.txt,$(NETSIM)/fault/scan_whole.sv)
+
 	@python3 checks/scan_netlist.py cut $(NETSIM_NETLIST) --chain 3 --models $(NETSIM_PINS) \
 	  --output $(NETSIM)/fault/scan_cut.v
-	@if python3 checks/scan_netlist.py trace $(NETSIM)/fault/scan_cut.v --models $(NETSIM_PINS) \
-	  --plusargs $(NETSIM)/fault/scan_lengths_cut.f > $(NETSIM)/fault/scan_trace_cut.log 2>&1; then \
+	@if python3 checks/scan_netlist.py view $(NETSIM)/fault/scan_cut.v --models $(NETSIM_PINS) \
+	  --output $(NETSIM)/fault/scan_cut.txt > $(NETSIM)/fault/scan_trace_cut.log 2>&1; then \
 	  echo "$@: FAIL, the trace passed the cut chain"; exit 1; fi
-	@grep -A1 '^chain 3 ' $(NETSIM)/fault/scan_trace_cut.log | grep -q 'FAIL cut' || \
-	  { echo "$@: FAIL, the trace did not report the cut in chain 3"; exit 1; }
-	@if $(NETSIM_SIM) $(SIM_TOP) scan_shift_tb $(SIM_ARGUMENTS) $(NETSIM)/fault/scan_lengths.f \
-	  checks/scan_shift_tb.sv $(NETSIM)/fault/scan_cut.v $(NETSIM_MODELS) > $(NETSIM)/fault/scan_shift_cut.log 2>&1; then \
+	@grep -A1 '^chain 3 ' $(NETSIM)/fault/scan_trace_cut.log | grep -q 'FAIL cut' && \
+	  [ $$(grep -c 'FAIL cut' $(NETSIM)/fault/scan_trace_cut.log) -eq 1 ] && \
+	  grep -q '^FAIL no view written' $(NETSIM)/fault/scan_trace_cut.log && [ ! -e $(NETSIM)/fault/scan_cut.txt ] || \
+	  { echo "$@: FAIL, the trace did not report the cut in chain 3 alone, or wrote a view"; exit 1; }
+	@if $(call netsim_scan_sim,$(NETSIM)/fault/scan_whole.sv,$(NETSIM)/fault/scan_cut.v,$(NETSIM)/fault/scan_shift_cut.log); then \
 	  echo "$@: FAIL, the simulation passed the cut chain"; exit 1; fi
 	@grep -q '^chain 3 .*FAIL' $(NETSIM)/fault/scan_shift_cut.log && \
 	  [ $$(grep -c '^chain [0-7] .*PASS$$' $(NETSIM)/fault/scan_shift_cut.log) -eq 7 ] || \
 	  { echo "$@: FAIL, the simulation did not fail chain 3 alone, log in $(NETSIM)/fault/scan_shift_cut.log"; exit 1; }
-	@echo "$@: PASS, the cut in chain 3 failed the trace and the simulation, and the other chains passed"
+	@echo "$@: the cut in chain 3 failed the trace and the simulation, and the other chains passed"
+
+	@python3 checks/scan_netlist.py swap $(netsim_swap_view) --chain $(NETSIM_SWAP_CHAIN) \
+	  --positions $(NETSIM_SWAP_POSITIONS) --output $(NETSIM)/fault/scan_swapped.txt
+	$(call netsim_scan_bench,$@,$(NETSIM)/fault/scan_swapped.txt,$(NETSIM)/fault/scan_swapped.sv)
+	@if $(call netsim_scan_sim,$(NETSIM)/fault/scan_swapped.sv,$(NETSIM_NETLIST),$(NETSIM)/fault/scan_shift_swapped.log); then \
+	  echo "$@: FAIL, the simulation passed the swapped view"; exit 1; fi
+	@log=$(NETSIM)/fault/scan_shift_swapped.log; chain=$(NETSIM_SWAP_CHAIN); \
+	  flops=$$(grep '^chain [0-7]: ' $$log | sed -n 's/^chain \([0-7]\): after [0-9]* shifts flop \([0-9]*\) .*/\1 \2/p' | sort -n -k2 | tr '\n' ' '); \
+	  grep -q "^chain $$chain .*FAIL, 0 scan_out errors, [1-9][0-9]* flop errors in 2 flops$$" $$log && \
+	  [ $$(grep -c '^chain [0-7] .*PASS$$' $$log) -eq 7 ] && \
+	  [ $$(grep -c '^chain [0-7]: ' $$log) -eq 2 ] && \
+	  [ "$$flops" = "$$(for position in $(NETSIM_SWAP_POSITIONS); do printf '%s %s ' $$chain $$position; done)" ] || \
+	  { echo "$@: FAIL, the simulation did not fail flops $(NETSIM_SWAP_POSITIONS) of chain $$chain alone, log in $$log"; exit 1; }
+	@echo "$@: PASS, the cut in chain 3 and flops $(NETSIM_SWAP_POSITIONS) of chain $(NETSIM_SWAP_CHAIN) swapped in the view each failed that chain alone"
 
 # ----------------------------------------------------------------------------
 # Four-state reset

@@ -1,18 +1,23 @@
 #!/usr/bin/env python3
 # ============================================================================
-# scan_netlist.py : scan chains of a flat netlist, traced from the ports
+# scan_netlist.py : scan chains of a flat netlist and their view
 # ============================================================================
 import argparse
+import hashlib
+import os
 import re
 import sys
 
 CHAINS   = 8
 FE_CHAIN = 7
+CLOCKS   = ("clk_acq", "clk_fe")
 
 SCAN_FLOP    = re.compile(r"sg13g2_sdfrbp(q)?_\d+$")
 BUFFER       = re.compile(r"sg13g2_(buf_\d+|dlygate\w+|dlyb\w+)$")
 INVERTER     = re.compile(r"sg13g2_inv_\d+$")
 CLOCK_GATE   = re.compile(r"sg13g2_(s)?lgcp_\d+$")
+
+PLAIN_NAME   = re.compile(r"[A-Za-z_][A-Za-z0-9_$]*")
 
 TOKEN = re.compile(r"""
     (?P<space>\s+|//[^\n]*|/\*.*?\*/)
@@ -299,19 +304,33 @@ class Netlist:
 # ----------------------------------------------------------------------------
 # Chains
 # ----------------------------------------------------------------------------
-# flops of one chain, walked from scan_out back to scan_in
-def trace_chain(netlist, chain):
-    flops    = []
-    faults   = []
-    net      = f"scan_out[{chain}]"
-    inverted = 0
-    seen     = set()
+class Chain:
+    def __init__(self, number):
+        self.number   = number
+        self.scan_in  = f"scan_in[{number}]"
+        self.scan_out = f"scan_out[{number}]"
+        self.clock    = "clk_fe" if number == FE_CHAIN else "clk_acq"
+        self.flops    = []
+        self.inverted = 0
+        self.faults   = []
+
+
+# Flops of one chain, walked from scan_out back to scan_in. Each flop gets the
+# output pin that drives the chain on and the polarity of its Q against the
+# scan_in port.
+def trace_chain(netlist, number):
+    chain      = Chain(number)
+    faults     = chain.faults
+    flops      = []
+    inversions = []
+    net        = chain.scan_out
+    seen       = set()
     while True:
-        found, inversions = netlist.source(net)
-        inverted += inversions
+        found, count = netlist.source(net)
+        inversions.append(count)
         if found[0] == "port":
-            if found[1] != f"scan_in[{chain}]":
-                faults.append(f"reaches port {found[1]} instead of scan_in[{chain}]")
+            if found[1] != chain.scan_in:
+                faults.append(f"reaches port {found[1]} instead of {chain.scan_in}")
             break
         if found == ("constant", "1'bz"):
             faults.append(f"cut: open scan input after {len(flops)} flops from scan_out")
@@ -327,25 +346,30 @@ def trace_chain(netlist, chain):
             faults.append(f"loop at {instance.name}")
             break
         seen.add(instance.name)
-        if pin == "Q_N":
-            inverted += 1
-        elif pin != "Q":
+        if pin not in ("Q", "Q_N"):
             faults.append(f"flop {instance.name} drives the chain from pin {pin}")
             break
-        flops.append(instance)
+        flops.append((instance, pin))
         net = netlist.single(instance, "SCD")
 
+    # polarity from scan_in forward
     flops.reverse()
-    clock = "clk_fe" if chain == FE_CHAIN else "clk_acq"
-    for flop in flops:
-        root = netlist.clock_root(flop)
-        if root != clock:
-            faults.append(f"flop {flop.name} clocked by {root}, not {clock}")
-        enable, inversions = netlist.source(netlist.single(flop, "SCE"))
-        if enable != ("port", "scan_en") or inversions % 2:
+    inversions.reverse()
+    level = inversions[0]
+    for (instance, pin), count in zip(flops, inversions[1:]):
+        chain.flops.append((instance, pin, level % 2))
+        level += count + (pin == "Q_N")
+    chain.inverted = level % 2
+
+    for instance, _, _ in chain.flops:
+        root = netlist.clock_root(instance)
+        if root != chain.clock:
+            faults.append(f"flop {instance.name} clocked by {root}, not {chain.clock}")
+        enable, count = netlist.source(netlist.single(instance, "SCE"))
+        if enable != ("port", "scan_en") or count % 2:
             origin = enable[0].cell if isinstance(enable[0], Instance) else enable[1]
-            faults.append(f"flop {flop.name} takes its scan enable from {origin}, not scan_en")
-    return flops, inverted % 2, faults
+            faults.append(f"flop {instance.name} takes its scan enable from {origin}, not scan_en")
+    return chain
 
 
 def load(arguments):
@@ -356,75 +380,290 @@ def load(arguments):
 
 
 # ----------------------------------------------------------------------------
+# Scan chain view
+# ----------------------------------------------------------------------------
+POLARITY = ("true", "inverted")
+
+VIEW_FORMAT = """\
+#
+# A line that starts with # is a comment. Each chain is a section of lines:
+#   chain <number> <scan-in port> <scan-out port> <clock> <length> <polarity at scan-out>
+#   <position> <instance> <output pin> <polarity>     (one line for each flop)
+#   end
+# Flops are listed in shift order, position 1 next to the scan-in port. The
+# output pin is the one that drives the chain on. The polarity is true where
+# the flop's Q holds the bit driven on the scan-in port, and inverted where it
+# holds the complement. Instance names are those of the netlist, without the
+# escape character of Verilog. A chain shifts one bit on each rising edge of
+# its clock port while test_mode and scan_en are held at 1.
+"""
+
+
+class ViewError(Exception):
+    pass
+
+
+def write_view(path, netlist, chains):
+    with open(netlist.path, "rb") as source:
+        digest = hashlib.sha256(source.read()).hexdigest()
+    width = max(len(instance.name.lstrip("\\")) for chain in chains for instance, _, _ in chain.flops)
+    lines  = [f"# Scan chains of {netlist.top} in shift order",
+              f"# Netlist: {netlist.path}",
+              f"# Netlist SHA-256: {digest}",
+              "# Written by checks/scan_netlist.py view"]
+    lines += VIEW_FORMAT.rstrip("\n").split("\n")
+    for chain in chains:
+        lines.append("")
+        lines.append(f"chain {chain.number} {chain.scan_in} {chain.scan_out} {chain.clock} "
+                     f"{len(chain.flops)} {POLARITY[chain.inverted]}")
+        for position, (instance, pin, polarity) in enumerate(chain.flops, 1):
+            name = instance.name.lstrip("\\")
+            lines.append(f"{position:5} {name:{width}} {pin:3} {POLARITY[polarity]}")
+        lines.append("end")
+
+    # a failed write must not leave a view behind
+    partial = path + ".partial"
+    with open(partial, "w") as output:
+        output.write("\n".join(lines) + "\n")
+    os.replace(partial, path)
+
+
+# Sections of a view as dictionaries. Every line must be read, or the view
+# is refused.
+def read_view(path):
+    chains    = []
+    chain     = None
+    instances = {}
+    with open(path) as view:
+        lines = view.read().split("\n")
+    for number, line in enumerate(lines, 1):
+        fields = line.split()
+        where  = f"{path}:{number}"
+        if not fields or fields[0].startswith("#"):
+            continue
+
+        if fields[0] == "chain":
+            if chain is not None:
+                raise ViewError(f"{where}: chain {chain['number']} has no end")
+            if len(fields) != 7 or not fields[1].isdigit() or not fields[5].isdigit():
+                raise ViewError(f"{where}: chain line not read: {line.strip()}")
+            chain = {"number": int(fields[1]), "scan_in": fields[2], "scan_out": fields[3],
+                     "clock": fields[4], "length": int(fields[5]), "flops": []}
+            if fields[6] not in POLARITY:
+                raise ViewError(f"{where}: polarity {fields[6]!r} is neither true nor inverted")
+            chain["inverted"] = POLARITY.index(fields[6])
+            if chain["number"] != len(chains):
+                raise ViewError(f"{where}: chain {chain['number']} where chain {len(chains)} was due")
+            continue
+
+        if chain is None:
+            raise ViewError(f"{where}: line outside a chain: {line.strip()}")
+
+        if fields == ["end"]:
+            if len(chain["flops"]) != chain["length"] or not chain["flops"]:
+                raise ViewError(f"{where}: chain {chain['number']} has length {chain['length']} "
+                                f"but lists {len(chain['flops'])} flops")
+            chains.append(chain)
+            chain = None
+            continue
+
+        if len(fields) != 4 or not fields[0].isdigit():
+            raise ViewError(f"{where}: flop line not read: {line.strip()}")
+        position, instance, pin, polarity = fields
+        if int(position) != len(chain["flops"]) + 1:
+            raise ViewError(f"{where}: position {position} where {len(chain['flops']) + 1} was due")
+        if pin not in ("Q", "Q_N"):
+            raise ViewError(f"{where}: output pin {pin!r} is neither Q nor Q_N")
+        if polarity not in POLARITY:
+            raise ViewError(f"{where}: polarity {polarity!r} is neither true nor inverted")
+        if instance in instances:
+            raise ViewError(f"{where}: {instance} is listed already at {instances[instance]}")
+        instances[instance] = where
+        chain["flops"].append({"instance": instance, "pin": pin, "polarity": POLARITY.index(polarity),
+                               "line": number - 1})
+
+    if chain is not None:
+        raise ViewError(f"{path}: chain {chain['number']} has no end")
+    if not chains:
+        raise ViewError(f"{path}: no chain")
+    return chains, lines
+
+
+# ----------------------------------------------------------------------------
 # Commands
 # ----------------------------------------------------------------------------
-def command_trace(arguments):
-    netlist  = load(arguments)
-    plusargs = []
-    failed   = False
-    total    = 0
-    for chain in range(CHAINS):
-        flops, inverted, faults = trace_chain(netlist, chain)
-        clock = "clk_fe" if chain == FE_CHAIN else "clk_acq"
-        total += len(flops)
-        print(f"chain {chain}  {clock:8} {len(flops):5} flops  {'inverting' if inverted else 'true'}")
-        for fault in faults[:10]:
+def command_view(arguments):
+    if os.path.exists(arguments.output):
+        os.remove(arguments.output)
+    netlist = load(arguments)
+    chains  = []
+    failed  = False
+    for number in range(CHAINS):
+        chain = trace_chain(netlist, number)
+        chains.append(chain)
+        print(f"chain {number}  {chain.clock:8} {len(chain.flops):5} flops  {POLARITY[chain.inverted]}")
+        for fault in chain.faults[:10]:
             print(f"  FAIL {fault}")
-        if len(faults) > 10:
-            print(f"  FAIL {len(faults) - 10} more faults")
-        if faults or not flops:
+        if len(chain.faults) > 10:
+            print(f"  FAIL {len(chain.faults) - 10} more faults")
+        if chain.faults or not chain.flops:
             failed = True
-        plusargs.append(f"+scan_length{chain}={len(flops)}")
-        plusargs.append(f"+scan_invert{chain}={inverted}")
 
     # every scan flop must be on a chain
+    total      = sum(len(chain.flops) for chain in chains)
     flop_count = sum(1 for instance in netlist.instances if SCAN_FLOP.match(instance.cell))
     if flop_count != total:
         print(f"FAIL {flop_count} scan flops in the netlist, {total} on chains")
         failed = True
 
-    with open(arguments.plusargs, "w") as output:
-        output.write("\n".join(plusargs) + "\n")
-    return 1 if failed else 0
+    if failed:
+        print(f"FAIL no view written, the chains of {netlist.path} are not whole")
+        return 1
+    write_view(arguments.output, netlist, chains)
+    print(f"view of {len(chains)} chains and {total} flops in {arguments.output}")
+    return 0
 
 
 def command_cut(arguments):
     netlist = load(arguments)
-    flops, _, faults = trace_chain(netlist, arguments.chain)
-    if faults or len(flops) < 3:
+    chain   = trace_chain(netlist, arguments.chain)
+    if chain.faults or len(chain.flops) < 3:
         raise NetlistError(f"chain {arguments.chain} is not whole before the cut")
 
     # the scan input of the middle flop is left open
-    flop       = flops[len(flops) // 2]
+    flop       = chain.flops[len(chain.flops) // 2][0]
     text       = netlist.text[flop.start:flop.end]
     cut, count = re.subn(r"\.SCD\s*\((?:[^()]*)\)", ".SCD()", text)
     if count != 1:
         raise NetlistError(f"scan input of {flop.name} not found")
     with open(arguments.output, "w") as output:
         output.write(netlist.text[:flop.start] + cut + netlist.text[flop.end:])
-    print(f"chain {arguments.chain} cut at flop {len(flops) // 2} of {len(flops)}: {flop.name}")
+    print(f"chain {arguments.chain} cut at flop {len(chain.flops) // 2} of {len(chain.flops)}: {flop.name}")
+    return 0
+
+
+def port_bit(port, name, where):
+    match = re.fullmatch(rf"{name}\[(\d+)\]", port)
+    if not match:
+        raise ViewError(f"{where}: port {port} is not a bit of {name}")
+    return int(match.group(1))
+
+
+def hierarchical(instance):
+    if PLAIN_NAME.fullmatch(instance):
+        return f"scan_shift_tb.dut.{instance}.Q"
+    return f"scan_shift_tb.dut.\\{instance} .Q"
+
+
+def sv_list(values):
+    return "'{" + ", ".join(str(value) for value in values) + "}"
+
+
+# Source of the scan shift testbench: a package with the chains' ports,
+# clocks, lengths and polarities, and a module with the Q of every listed flop
+# by hierarchical reference, position p of a chain in bit p - 1.
+def command_bench(arguments):
+    chains, _ = read_view(arguments.view)
+    width     = max(chain["length"] for chain in chains)
+    for chain in chains:
+        where = f"{arguments.view}: chain {chain['number']}"
+        chain["in_bit"]  = port_bit(chain["scan_in"], "scan_in", where)
+        chain["out_bit"] = port_bit(chain["scan_out"], "scan_out", where)
+        if chain["clock"] not in CLOCKS:
+            raise ViewError(f"{where}: clock {chain['clock']} is not a shift clock of the block")
+
+    polarities = []
+    for chain in chains:
+        value = sum(flop["polarity"] << index for index, flop in enumerate(chain["flops"]))
+        polarities.append(f"{width}'h{value:x}")
+
+    lines = [f"// Scan chains of the view {arguments.view}",
+             "package scan_view;",
+             f"  localparam int SCAN_CHAINS = {len(chains)};",
+             f"  localparam int SCAN_WIDTH  = {width};",
+             "",
+             f"  localparam int scan_length   [SCAN_CHAINS] = {sv_list(c['length'] for c in chains)};",
+             f"  localparam int scan_in_bit   [SCAN_CHAINS] = {sv_list(c['in_bit'] for c in chains)};",
+             f"  localparam int scan_out_bit  [SCAN_CHAINS] = {sv_list(c['out_bit'] for c in chains)};",
+             f"  localparam bit scan_on_fe    [SCAN_CHAINS] = {sv_list(int(c['clock'] == 'clk_fe') for c in chains)};",
+             f"  localparam bit scan_inverted [SCAN_CHAINS] = {sv_list(c['inverted'] for c in chains)};",
+             f"  localparam logic [SCAN_WIDTH-1:0] scan_polarity [SCAN_CHAINS] = {sv_list(polarities)};",
+             "endpackage",
+             "",
+             "module scan_view_flops;",
+             "  import scan_view::*;",
+             "",
+             "  wire   [SCAN_WIDTH-1:0] state [SCAN_CHAINS];",
+             "  string                  name  [SCAN_CHAINS][SCAN_WIDTH];",
+             ""]
+    for chain in chains:
+        for index, flop in enumerate(chain["flops"]):
+            lines.append(f"  assign state[{chain['number']}][{index}] = {hierarchical(flop['instance'])};")
+    lines += ["", "  initial begin"]
+    for chain in chains:
+        for index, flop in enumerate(chain["flops"]):
+            text = flop["instance"].replace("\\", "\\\\").replace('"', '\\"')
+            lines.append(f"    name[{chain['number']}][{index}] = \"{text}\";")
+    lines += ["  end", "endmodule"]
+
+    with open(arguments.output, "w") as output:
+        output.write("\n".join(lines) + "\n")
+    print(f"{len(chains)} chains of {arguments.view} in {arguments.output}")
+    return 0
+
+
+# Copy of a view with two flops of one chain exchanged, positions kept
+def command_swap(arguments):
+    chains, lines = read_view(arguments.view)
+    if not 0 <= arguments.chain < len(chains):
+        raise ViewError(f"{arguments.view} has no chain {arguments.chain}")
+    flops         = chains[arguments.chain]["flops"]
+    first, second = arguments.positions
+    if first == second or not (1 <= first <= len(flops) and 1 <= second <= len(flops)):
+        raise ViewError(f"positions {first} and {second} are not two flops of chain {arguments.chain}")
+
+    lines = list(lines)
+    one   = flops[first - 1]
+    other = flops[second - 1]
+    for flop, into in ((one, other), (other, one)):
+        position = lines[into["line"]].split()[0]
+        lines[into["line"]] = f"{position:>5} {flop['instance']} {flop['pin']} {POLARITY[flop['polarity']]}"
+    with open(arguments.output, "w") as output:
+        output.write("\n".join(lines))
+    print(f"chain {arguments.chain}: flops {first} {one['instance']} and {second} {other['instance']} swapped")
     return 0
 
 
 def main():
-    parser = argparse.ArgumentParser(description="scan chains of a flat netlist")
-    parser.add_argument("command", choices=["trace", "cut"])
-    parser.add_argument("netlist")
-    parser.add_argument("--models", nargs="+", required=True)
-    parser.add_argument("--plusargs")
-    parser.add_argument("--chain", type=int, default=3)
-    parser.add_argument("--output")
-    arguments = parser.parse_args()
+    parser   = argparse.ArgumentParser(description="scan chains of a flat netlist and their view")
+    commands = parser.add_subparsers(dest="command", required=True)
 
+    view = commands.add_parser("view", help="write the scan chain view of a netlist")
+    view.add_argument("netlist")
+    view.add_argument("--models", nargs="+", required=True)
+    view.add_argument("--output", required=True)
+
+    cut = commands.add_parser("cut", help="copy of a netlist with one chain cut")
+    cut.add_argument("netlist")
+    cut.add_argument("--models", nargs="+", required=True)
+    cut.add_argument("--chain", type=int, default=3)
+    cut.add_argument("--output", required=True)
+
+    bench = commands.add_parser("bench", help="testbench source of a view")
+    bench.add_argument("view")
+    bench.add_argument("--output", required=True)
+
+    swap = commands.add_parser("swap", help="copy of a view with two flops swapped")
+    swap.add_argument("view")
+    swap.add_argument("--chain", type=int, required=True)
+    swap.add_argument("--positions", type=int, nargs=2, required=True)
+    swap.add_argument("--output", required=True)
+
+    arguments = parser.parse_args()
+    handlers  = {"view": command_view, "cut": command_cut, "bench": command_bench, "swap": command_swap}
     try:
-        if arguments.command == "trace":
-            if not arguments.plusargs:
-                parser.error("trace needs --plusargs")
-            return command_trace(arguments)
-        if not arguments.output:
-            parser.error("cut needs --output")
-        return command_cut(arguments)
-    except (NetlistError, OSError, ValueError) as error:
+        return handlers[arguments.command](arguments)
+    except (NetlistError, ViewError, OSError, ValueError) as error:
         print(f"FAIL {error}")
         return 1
 
