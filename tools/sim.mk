@@ -11,4 +11,3 @@ SIM_RUN        = $(SIM) sim --threads 4 --timescale 1ns/1ps
 SIM_CELLS     := -nospecify +define+FUNCTIONAL
 SIM_TOP       := --top
 SIM_SEED      := --seed
-SIM_ARGUMENTS := -f
