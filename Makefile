@@ -7,6 +7,7 @@ include checks/netlist_sim.mk
 include checks/layout_checks.mk
 include checks/macro_faults.mk
 include checks/views.mk
+include checks/views_sdc.mk
 include eco/eco.mk
 include ci.mk
 
@@ -201,9 +202,10 @@ signoff:
 	wait $$main || status=1; wait $$eco || status=1; \
 	cat build/signoff_main.log build/signoff_eco.log; \
 	for check in $(SIGNOFF_CHECKS); do $(MAKE) $$check $(call LAYOUT_CHECKS,9_final,acq_engine) || status=1; done; \
-	for check in netlist-sim layout-checks; do $(MAKE) $$check $(call LAYOUT_CHECKS,$(ECO_STAGE),acq_engine_eco) || status=1; done; \
-	for check in eco-check eco-goal-fault views-check; do $(MAKE) $$check VIEWS_FROM=$(ECO_STAGE) || status=1; done; \
-	$(MAKE) views-check-fault VIEWS_FROM=$(ECO_STAGE) || status=1; \
+	for check in netlist-sim layout-checks; do $(MAKE) $$check $(call LAYOUT_CHECKS,$(ECO_STAGE),acq_engine_eco) \
+	  NETSIM_SCAN_VIEW=$(BUILD)/views/acq_engine.scan.txt || status=1; done; \
+	for check in eco-check eco-goal-fault views-check views-check-fault views-sdc-check views-sdc-check-fault; do \
+	  $(MAKE) $$check VIEWS_FROM=$(ECO_STAGE) || status=1; done; \
 	$(MAKE) ir-map CLOCK_IR_FOLDER=build/signoff/acq_engine_eco/ir || status=1; \
 	exit $$status
 
@@ -217,9 +219,11 @@ clean:
 # ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
-# GDS, LEF abstract, netlist, SPEF, SDC by mode and a Liberty model at each
-# corner, from the final stage, in build/flow/views.
+# GDS, LEF abstract, netlist, scan chains, SPEF at each corner, and an SDC
+# and a Liberty model of each mode at each corner, from the final stage, in
+# build/flow/views.
 VIEW_CORNERS := slow:slow_1p08V_125C typical:typ_1p20V_25C fast:fast_1p32V_m40C
+VIEW_MODES   := func shift
 VIEWS_FROM   ?= 9_final
 VIEWS_INPUT  ?= $(BUILD)
 VIEWS_OUTPUT ?= $(BUILD)/views
@@ -227,17 +231,38 @@ VIEWS_LOGS   ?= $(LOGS)
 VIEWS_ENV     = VIEWS_FROM=$(VIEWS_FROM) VIEWS_INPUT=$(VIEWS_INPUT) VIEWS_OUTPUT=$(VIEWS_OUTPUT) \
                 VIEWS_EXTRACTED=$(VIEWS_OUTPUT)/extracted.spef
 
+# Each mode and corner is written in a session of its own, the functional
+# mode first, since its session writes the corner's SPEF. The models of an
+# earlier run are removed first, so that none under an older name is
+# handed off with the new ones.
 .PHONY: views
 views: $(VIEWS_INPUT)/$(VIEWS_FROM).odb $(VIEWS_INPUT)/$(VIEWS_FROM).gds
 	@mkdir -p $(VIEWS_LOGS) $(VIEWS_OUTPUT)
+	@rm -f $(VIEWS_OUTPUT)/acq_engine.*.lib $(VIEWS_OUTPUT)/acq_engine.*.sdc $(VIEWS_OUTPUT)/model.sdc
 	@echo "views: parasitics of $(VIEWS_INPUT)/$(VIEWS_FROM)"
 	@$(VIEWS_ENV) $(OPENROAD) flow/views_parasitics.tcl > $(VIEWS_LOGS)/views_parasitics.log 2>&1 \
 	  || { tail -20 $(VIEWS_LOGS)/views_parasitics.log; exit 1; }
 	@for pair in $(VIEW_CORNERS); do \
 	  corner=$${pair%%:*}; library=$${pair#*:}; \
-	  echo "views: $$corner"; \
-	  VIEW_CORNER=$$corner VIEW_LIBRARY=$$library $(VIEWS_ENV) $(PNR_RUN) flow/views.tcl > $(VIEWS_LOGS)/views_$$corner.log 2>&1 \
-	    || { tail -20 $(VIEWS_LOGS)/views_$$corner.log; exit 1; }; \
+	  for mode in $(VIEW_MODES); do \
+	    echo "views: $$mode $$corner"; \
+	    log=$(VIEWS_LOGS)/views_$${mode}_$$corner.log; \
+	    VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEW_LIBRARY=$$library VIEW_MODEL_SDC=$(VIEWS_LOGS)/model_$$mode.sdc \
+	    $(VIEWS_ENV) $(PNR_RUN) flow/views.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+	  done; \
 	done
+	@for pair in $(VIEW_CORNERS); do \
+	  corner=$${pair%%:*}; library=$${pair#*:}; \
+	  for mode in $(VIEW_MODES); do \
+	    echo "views: $$mode $$corner SDC"; \
+	    log=$(VIEWS_LOGS)/views_sdc_$${mode}_$$corner.log; \
+	    VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEW_LIBRARY=$$library $(VIEWS_ENV) $(OPENROAD) flow/views_sdc.tcl > $$log 2>&1 \
+	      || { tail -20 $$log; exit 1; }; \
+	  done; \
+	done
+	@echo "views: scan chains"
+	@python3 checks/scan_netlist.py view $(VIEWS_INPUT)/$(VIEWS_FROM).v --models $(NETSIM_PINS) \
+	  --output $(VIEWS_OUTPUT)/acq_engine.scan.txt > $(VIEWS_LOGS)/views_scan.log 2>&1 \
+	  || { cat $(VIEWS_LOGS)/views_scan.log; exit 1; }
 	@rm -f $(VIEWS_OUTPUT)/extracted.spef
 	@ls $(VIEWS_OUTPUT)

@@ -9,6 +9,7 @@ VIEWS_CHECK_VIEWS    ?= build/flow/views
 VIEWS_CHECK_LAYOUT   ?= build/flow
 VIEWS_CHECK_STAGE    ?= $(or $(VIEWS_FROM),9_final)
 VIEWS_CHECK_CORNERS  ?= $(VIEW_CORNERS)
+VIEWS_CHECK_MODES    ?= $(VIEW_MODES)
 VIEWS_CHECK_OPENROAD  = openroad -no_init -no_splash -exit
 
 # The model shares the layout's netlist, parasitics and libraries, and
@@ -19,39 +20,40 @@ VIEWS_CHECK_OPENROAD  = openroad -no_init -no_splash -exit
 # twice.
 VIEWS_TOLERANCE_PS   := 25
 
-# The broken views
+# The broken views. A later arc is given as mode:corner:pin.
 VIEWS_FAULT_MOVE     := cmd_tvalid 0.84
 VIEWS_FAULT_RENAME   := rsp_tlast rsp_last
-VIEWS_FAULT_ARC      := rsp_tvalid
-VIEWS_FAULT_CORNER   := slow
+VIEWS_FAULT_LATER    := func:slow:rsp_tvalid shift:slow:scan_out[0]
 VIEWS_FAULT_ADD_NS   := 0.1
 VIEWS_FAULT_MISSING  := acq_engine.fast.spef
+VIEWS_FAULT_SWAPPED  := acq_engine.shift.slow.lib acq_engine.func.slow.lib
 
 .PHONY: views-check views-check-fault
 
 # ----------------------------------------------------------------------------
-# Timing of one corner
+# Timing of one mode and corner
 # ----------------------------------------------------------------------------
-# views_timing folder corner library model views: the flat routed design
-# and the model in its wrapper, each timed with the functional SDC, then
-# compared. A session that stops fails the corner.
+# views_timing folder mode corner library model views: the flat routed
+# design and the model in its wrapper, each timed with the mode's SDC, then
+# compared. A session that stops fails the mode and corner.
 views_timing = mkdir -p $(1); \
-	python3 checks/views_timing.py wrapper $(4) $(1)/wrapper.v > $(1)/wrapper.log 2>&1 \
-	  || { cat $(1)/wrapper.log; touch $(1)/$(2).failed; }; \
-	VIEWS_TIMING_DESIGN=flat VIEWS_TIMING_LIBRARY=$(3) VIEWS_TIMING_SDC=constraints/func.sdc \
-	VIEWS_TIMING_DEF=$(VIEWS_CHECK_LAYOUT)/$(VIEWS_CHECK_STAGE).def VIEWS_TIMING_SPEF=$(5)/acq_engine.$(2).spef \
-	VIEWS_TIMING_REPORT=$(1)/layout_$(2).tsv \
-	  $(VIEWS_CHECK_OPENROAD) checks/views_timing.tcl > $(1)/layout_$(2).log 2>&1 \
-	  || { tail -3 $(1)/layout_$(2).log; echo "FAIL timing $(2): the layout was not timed, log in $(1)/layout_$(2).log"; touch $(1)/$(2).failed; }; \
-	VIEWS_TIMING_DESIGN=model VIEWS_TIMING_LIBRARY=$(3) VIEWS_TIMING_SDC=constraints/func.sdc \
-	VIEWS_TIMING_LEF=$(5)/acq_engine.lef VIEWS_TIMING_MODEL=$(4) VIEWS_TIMING_WRAPPER=$(1)/wrapper.v \
-	VIEWS_TIMING_REPORT=$(1)/model_$(2).tsv \
-	  $(VIEWS_CHECK_OPENROAD) checks/views_timing.tcl > $(1)/model_$(2).log 2>&1 \
-	  || { tail -3 $(1)/model_$(2).log; echo "FAIL timing $(2): the model was not timed, log in $(1)/model_$(2).log"; touch $(1)/$(2).failed; }; \
-	if [ ! -e $(1)/$(2).failed ]; then \
-	  python3 checks/views_timing.py compare --corner $(2) --layout $(1)/layout_$(2).tsv --model $(1)/model_$(2).tsv \
-	    --tolerance-ps $(VIEWS_TOLERANCE_PS) > $(1)/timing_$(2).rpt 2>&1 || touch $(1)/$(2).failed; \
-	  cat $(1)/timing_$(2).rpt; \
+	python3 checks/views_timing.py wrapper $(5) $(1)/wrapper_$(2)_$(3).v > $(1)/wrapper_$(2)_$(3).log 2>&1 \
+	  || { cat $(1)/wrapper_$(2)_$(3).log; touch $(1)/$(2)_$(3).failed; }; \
+	VIEWS_TIMING_DESIGN=flat VIEWS_TIMING_LIBRARY=$(4) VIEWS_TIMING_SDC=constraints/$(2).sdc \
+	VIEWS_TIMING_DEF=$(VIEWS_CHECK_LAYOUT)/$(VIEWS_CHECK_STAGE).def VIEWS_TIMING_SPEF=$(6)/acq_engine.$(3).spef \
+	VIEWS_TIMING_REPORT=$(1)/layout_$(2)_$(3).tsv \
+	  $(VIEWS_CHECK_OPENROAD) checks/views_timing.tcl > $(1)/layout_$(2)_$(3).log 2>&1 \
+	  || { tail -3 $(1)/layout_$(2)_$(3).log; echo "FAIL timing $(2) $(3): the layout was not timed, log in $(1)/layout_$(2)_$(3).log"; touch $(1)/$(2)_$(3).failed; }; \
+	VIEWS_TIMING_DESIGN=model VIEWS_TIMING_LIBRARY=$(4) VIEWS_TIMING_SDC=constraints/$(2).sdc \
+	VIEWS_TIMING_LEF=$(6)/acq_engine.lef VIEWS_TIMING_MODEL=$(5) VIEWS_TIMING_WRAPPER=$(1)/wrapper_$(2)_$(3).v \
+	VIEWS_TIMING_REPORT=$(1)/model_$(2)_$(3).tsv \
+	  $(VIEWS_CHECK_OPENROAD) checks/views_timing.tcl > $(1)/model_$(2)_$(3).log 2>&1 \
+	  || { tail -3 $(1)/model_$(2)_$(3).log; echo "FAIL timing $(2) $(3): the model was not timed, log in $(1)/model_$(2)_$(3).log"; touch $(1)/$(2)_$(3).failed; }; \
+	if [ ! -e $(1)/$(2)_$(3).failed ]; then \
+	  python3 checks/views_timing.py compare --mode $(2) --corner $(3) --layout $(1)/layout_$(2)_$(3).tsv \
+	    --model $(1)/model_$(2)_$(3).tsv --tolerance-ps $(VIEWS_TOLERANCE_PS) > $(1)/timing_$(2)_$(3).rpt 2>&1 \
+	    || touch $(1)/$(2)_$(3).failed; \
+	  cat $(1)/timing_$(2)_$(3).rpt; \
 	fi
 
 # ----------------------------------------------------------------------------
@@ -63,12 +65,14 @@ views-check:
 	@echo "views-check: $(VIEWS_CHECK_VIEWS) against $(VIEWS_CHECK_LAYOUT)/$(VIEWS_CHECK_STAGE)"
 	@python3 checks/views_layout.py check --files --views $(VIEWS_CHECK_VIEWS) \
 	  --layout $(VIEWS_CHECK_LAYOUT) --stage $(VIEWS_CHECK_STAGE) --lef $(VIEWS_CHECK_VIEWS)/acq_engine.lef \
-	  $(foreach pair,$(VIEWS_CHECK_CORNERS),--liberty $(VIEWS_CHECK_VIEWS)/acq_engine.$(firstword $(subst :, ,$(pair))).lib) \
+	  $(foreach mode,$(VIEWS_CHECK_MODES),$(foreach pair,$(VIEWS_CHECK_CORNERS),--liberty $(VIEWS_CHECK_VIEWS)/acq_engine.$(mode).$(firstword $(subst :, ,$(pair))).lib)) \
 	  > $(VIEWS_CHECK)/run/layout.rpt 2>&1 || touch $(VIEWS_CHECK)/run/layout.failed; \
 	cat $(VIEWS_CHECK)/run/layout.rpt
-	@for pair in $(VIEWS_CHECK_CORNERS); do \
-	  corner=$${pair%%:*}; library=$${pair#*:}; \
-	  $(call views_timing,$(VIEWS_CHECK)/run,$$corner,$$library,$(VIEWS_CHECK_VIEWS)/acq_engine.$$corner.lib,$(VIEWS_CHECK_VIEWS)); \
+	@for mode in $(VIEWS_CHECK_MODES); do \
+	  for pair in $(VIEWS_CHECK_CORNERS); do \
+	    corner=$${pair%%:*}; library=$${pair#*:}; \
+	    $(call views_timing,$(VIEWS_CHECK)/run,$${mode},$${corner},$$library,$(VIEWS_CHECK_VIEWS)/acq_engine.$$mode.$$corner.lib,$(VIEWS_CHECK_VIEWS)); \
+	  done; \
 	done
 	@if ls $(VIEWS_CHECK)/run/*.failed > /dev/null 2>&1; then \
 	  echo "FAIL views-check: $$(ls $(VIEWS_CHECK)/run/*.failed | xargs -n1 basename | sed 's/.failed//' | tr '\n' ' ')failed, reports in $(VIEWS_CHECK)/run"; exit 1; fi
@@ -79,11 +83,12 @@ views-check:
 # ----------------------------------------------------------------------------
 # Each break is made from the good views and must be caught by its own
 # fault line: a view left out, a pin moved along its edge, a pin renamed,
-# and one clock-to-output arc of the slow model made later. The good model
-# is timed against the same layout report, and must pass that arc.
+# a shift model under the functional model's name, and in each mode one
+# clock-to-output arc made later. The good model of that mode is timed
+# against the same layout report, and must pass that arc.
 views-check-fault:
 	@rm -rf $(VIEWS_CHECK)/fault
-	@mkdir -p $(VIEWS_CHECK)/fault/missing
+	@mkdir -p $(VIEWS_CHECK)/fault/missing $(VIEWS_CHECK)/fault/swapped
 	@for view in $(VIEWS_CHECK_VIEWS)/acq_engine.*; do \
 	  [ "$$(basename $$view)" = $(VIEWS_FAULT_MISSING) ] || ln -s $$(realpath $$view) $(VIEWS_CHECK)/fault/missing/; done
 	@if python3 checks/views_layout.py check --files --views $(VIEWS_CHECK)/fault/missing --layout $(VIEWS_CHECK_LAYOUT) \
@@ -107,24 +112,35 @@ views-check-fault:
 	  && grep -q "^FAIL lef pin $(lastword $(VIEWS_FAULT_RENAME)): in the LEF, not in the DEF" $(VIEWS_CHECK)/fault/renamed.rpt \
 	  || { cat $(VIEWS_CHECK)/fault/renamed.rpt; echo "FAIL views-check-fault: the renamed pin was not reported"; exit 1; }
 	@echo "views-check-fault: caught, $$(grep '^FAIL' $(VIEWS_CHECK)/fault/renamed.rpt | tr '\n' ' ')"
-	@python3 checks/views_timing.py break $(VIEWS_CHECK_VIEWS)/acq_engine.$(VIEWS_FAULT_CORNER).lib $(VIEWS_CHECK)/fault/later.lib \
-	  --pin $(VIEWS_FAULT_ARC) --add-ns $(VIEWS_FAULT_ADD_NS)
-	@$(call views_timing,$(VIEWS_CHECK)/fault,$(VIEWS_FAULT_CORNER),$(patsubst $(VIEWS_FAULT_CORNER):%,%,$(filter $(VIEWS_FAULT_CORNER):%,$(VIEWS_CHECK_CORNERS))),$(VIEWS_CHECK)/fault/later.lib,$(VIEWS_CHECK_VIEWS)) \
-	  > $(VIEWS_CHECK)/fault/later.rpt 2>&1
-	@[ -e $(VIEWS_CHECK)/fault/$(VIEWS_FAULT_CORNER).failed ] \
-	  && grep -q "^FAIL timing $(VIEWS_FAULT_CORNER) $(VIEWS_FAULT_ARC) setup: " $(VIEWS_CHECK)/fault/later.rpt \
-	  || { cat $(VIEWS_CHECK)/fault/later.rpt; echo "FAIL views-check-fault: the later $(VIEWS_FAULT_ARC) arc was not reported"; exit 1; }
-	@echo "views-check-fault: caught, $$(grep '^FAIL timing $(VIEWS_FAULT_CORNER) $(VIEWS_FAULT_ARC) ' $(VIEWS_CHECK)/fault/later.rpt)"
-	@VIEWS_TIMING_DESIGN=model VIEWS_TIMING_SDC=constraints/func.sdc \
-	VIEWS_TIMING_LIBRARY=$(patsubst $(VIEWS_FAULT_CORNER):%,%,$(filter $(VIEWS_FAULT_CORNER):%,$(VIEWS_CHECK_CORNERS))) \
-	VIEWS_TIMING_LEF=$(VIEWS_CHECK_VIEWS)/acq_engine.lef VIEWS_TIMING_MODEL=$(VIEWS_CHECK_VIEWS)/acq_engine.$(VIEWS_FAULT_CORNER).lib \
-	VIEWS_TIMING_WRAPPER=$(VIEWS_CHECK)/fault/wrapper.v VIEWS_TIMING_REPORT=$(VIEWS_CHECK)/fault/good_model.tsv \
-	  $(VIEWS_CHECK_OPENROAD) checks/views_timing.tcl > $(VIEWS_CHECK)/fault/good_model.log 2>&1 \
-	  || { tail -3 $(VIEWS_CHECK)/fault/good_model.log; echo "FAIL views-check-fault: the good model was not timed"; exit 1; }
-	@python3 checks/views_timing.py compare --corner $(VIEWS_FAULT_CORNER) --layout $(VIEWS_CHECK)/fault/layout_$(VIEWS_FAULT_CORNER).tsv \
-	  --model $(VIEWS_CHECK)/fault/good_model.tsv --tolerance-ps $(VIEWS_TOLERANCE_PS) > $(VIEWS_CHECK)/fault/good.rpt 2>&1; \
-	if grep -q "^FAIL timing $(VIEWS_FAULT_CORNER) $(VIEWS_FAULT_ARC) setup: " $(VIEWS_CHECK)/fault/good.rpt \
-	  || ! grep -q "^views-check timing $(VIEWS_FAULT_CORNER): " $(VIEWS_CHECK)/fault/good.rpt; then \
-	  echo "FAIL views-check-fault: the good model fails $(VIEWS_FAULT_ARC) setup too, or was not compared"; exit 1; fi
-	@echo "views-check-fault: the good model passes $(VIEWS_FAULT_ARC) setup"
+	@ln -s $$(realpath $(VIEWS_CHECK_VIEWS)/$(firstword $(VIEWS_FAULT_SWAPPED))) $(VIEWS_CHECK)/fault/swapped/$(lastword $(VIEWS_FAULT_SWAPPED))
+	@if python3 checks/views_layout.py check --views $(VIEWS_CHECK_VIEWS) --layout $(VIEWS_CHECK_LAYOUT) --stage $(VIEWS_CHECK_STAGE) \
+	  --lef $(VIEWS_CHECK_VIEWS)/acq_engine.lef --liberty $(VIEWS_CHECK)/fault/swapped/$(lastword $(VIEWS_FAULT_SWAPPED)) \
+	  > $(VIEWS_CHECK)/fault/swapped.rpt 2>&1; then \
+	  echo "FAIL views-check-fault: $(firstword $(VIEWS_FAULT_SWAPPED)) passed as $(lastword $(VIEWS_FAULT_SWAPPED))"; exit 1; fi
+	@grep -q "^FAIL liberty $(lastword $(VIEWS_FAULT_SWAPPED)): library " $(VIEWS_CHECK)/fault/swapped.rpt \
+	  || { cat $(VIEWS_CHECK)/fault/swapped.rpt; echo "FAIL views-check-fault: the swapped model was not reported"; exit 1; }
+	@echo "views-check-fault: caught, $$(grep '^FAIL' $(VIEWS_CHECK)/fault/swapped.rpt)"
+	@for fault in $(patsubst %,'%',$(VIEWS_FAULT_LATER)); do \
+	  mode=$${fault%%:*}; pin=$${fault##*:}; corner=$${fault#*:}; corner=$${corner%%:*}; \
+	  library=$$(for pair in $(VIEWS_CHECK_CORNERS); do [ $${pair%%:*} = $$corner ] && echo $${pair#*:}; done); \
+	  [ -n "$$library" ] || { echo "FAIL views-check-fault: no library of the $$corner corner"; exit 1; }; \
+	  folder=$(VIEWS_CHECK)/fault/later_$${mode}_$$corner; mkdir -p $$folder; \
+	  line="FAIL timing $$mode $$corner $$pin setup: "; pattern="^$$(printf '%s' "$$line" | sed 's/[][]/\\&/g')"; \
+	  python3 checks/views_timing.py break $(VIEWS_CHECK_VIEWS)/acq_engine.$$mode.$$corner.lib $$folder/later.lib \
+	    --pin "$$pin" --add-ns $(VIEWS_FAULT_ADD_NS) || exit 1; \
+	  { $(call views_timing,$$folder,$${mode},$${corner},$$library,$$folder/later.lib,$(VIEWS_CHECK_VIEWS)); } > $$folder/later.rpt 2>&1; \
+	  [ -e $$folder/$${mode}_$$corner.failed ] && grep -q "$$pattern" $$folder/later.rpt \
+	    || { cat $$folder/later.rpt; echo "FAIL views-check-fault: the later $$pin arc of $$mode $$corner was not reported"; exit 1; }; \
+	  echo "views-check-fault: caught, $$(grep "$$pattern" $$folder/later.rpt)"; \
+	  VIEWS_TIMING_DESIGN=model VIEWS_TIMING_SDC=constraints/$$mode.sdc VIEWS_TIMING_LIBRARY=$$library \
+	  VIEWS_TIMING_LEF=$(VIEWS_CHECK_VIEWS)/acq_engine.lef VIEWS_TIMING_MODEL=$(VIEWS_CHECK_VIEWS)/acq_engine.$$mode.$$corner.lib \
+	  VIEWS_TIMING_WRAPPER=$$folder/wrapper_$${mode}_$$corner.v VIEWS_TIMING_REPORT=$$folder/good_model.tsv \
+	    $(VIEWS_CHECK_OPENROAD) checks/views_timing.tcl > $$folder/good_model.log 2>&1 \
+	    || { tail -3 $$folder/good_model.log; echo "FAIL views-check-fault: the good $$mode $$corner model was not timed"; exit 1; }; \
+	  python3 checks/views_timing.py compare --mode $$mode --corner $$corner --layout $$folder/layout_$${mode}_$$corner.tsv \
+	    --model $$folder/good_model.tsv --tolerance-ps $(VIEWS_TOLERANCE_PS) > $$folder/good.rpt 2>&1; \
+	  if grep -q "$$pattern" $$folder/good.rpt || ! grep -q "^views-check timing $$mode $$corner: " $$folder/good.rpt; then \
+	    echo "FAIL views-check-fault: the good $$mode $$corner model fails $$pin setup too, or was not compared"; exit 1; fi; \
+	  echo "views-check-fault: the good $$mode $$corner model passes $$pin setup"; \
+	done
 	@echo "PASS views-check-fault: every broken view was caught"

@@ -12,6 +12,7 @@ import views_liberty
 
 DESIGN = "acq_engine"
 CORNERS = ("slow", "typical", "fast")
+MODES = ("func", "shift")
 
 # DEF pin orientations as (x, y) -> (x', y') before the placement offset
 ORIENTATIONS = {
@@ -299,11 +300,19 @@ def compare_lef(lef_path, def_path, faults):
     return def_pins
 
 
+# The library is named after the mode and corner of its file, so that a
+# model written in the wrong session is caught.
 def compare_liberty(liberty_path, def_pins, faults):
-    cell = views_liberty.model_cell(views_liberty.read(liberty_path))
+    library = views_liberty.read(liberty_path)
+    cell = views_liberty.model_cell(library)
     pins = views_liberty.pin_directions(cell)
     signals = {name: pin.direction.lower() for name, pin in def_pins.items() if pin.use not in ("POWER", "GROUND")}
     label = os.path.basename(liberty_path)
+    match = re.fullmatch(rf"{DESIGN}\.({'|'.join(MODES)})\.({'|'.join(CORNERS)})\.lib", label)
+    if not match:
+        faults.append(f"liberty {label}: not named {DESIGN}.MODE.CORNER.lib")
+    elif library.arguments != [f"{DESIGN}_{match.group(1)}_{match.group(2)}"]:
+        faults.append(f"liberty {label}: library {' '.join(library.arguments)}, not {DESIGN}_{match.group(1)}_{match.group(2)}")
     for name in sorted(set(signals) - set(pins)):
         faults.append(f"liberty {label} pin {name}: in the DEF, missing from the model")
     for name in sorted(set(pins) - set(signals)):
@@ -315,8 +324,10 @@ def compare_liberty(liberty_path, def_pins, faults):
 
 
 def expected_views():
-    names = [f"{DESIGN}.{kind}" for kind in ("lef", "gds", "v", "func.sdc", "shift.sdc")]
-    names += [f"{DESIGN}.{corner}.{kind}" for corner in CORNERS for kind in ("lib", "spef")]
+    names = [f"{DESIGN}.{kind}" for kind in ("lef", "gds", "v")]
+    names += [f"{DESIGN}.{corner}.spef" for corner in CORNERS]
+    names += [f"{DESIGN}.{mode}.{corner}.{kind}" for kind in ("lib", "sdc") for mode in MODES for corner in CORNERS]
+    names += [f"{DESIGN}.scan.txt"]
     return names
 
 
@@ -328,8 +339,6 @@ def check_files(views, layout, stage, faults):
     copies = {
         f"{DESIGN}.v": os.path.join(layout, f"{stage}.v"),
         f"{DESIGN}.gds": os.path.join(layout, f"{stage}.gds"),
-        f"{DESIGN}.func.sdc": "constraints/func.sdc",
-        f"{DESIGN}.shift.sdc": "constraints/shift.sdc",
     }
     for name, source in copies.items():
         view = os.path.join(views, name)

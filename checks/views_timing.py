@@ -91,7 +91,7 @@ def from_edge(slack, references, clock, check, start, finish):
     return slack - (early if start == "port" else 0.0) + (early if finish == "port" else 0.0)
 
 
-def compare(corner, flat_path, model_path, tolerance_ps, worst):
+def compare(mode, corner, flat_path, model_path, tolerance_ps, worst):
     flat_references, flat, flat_clocks = read_report(flat_path)
     model_references, model, model_clocks = read_report(model_path)
     faults = []
@@ -126,7 +126,8 @@ def compare(corner, flat_path, model_path, tolerance_ps, worst):
     if not rows:
         faults.append("no port path was compared")
 
-    print(f"views-check timing {corner}: {len(rows)} port paths compared within {tolerance_ps:g} ps")
+    label = f"{mode} {corner}"
+    print(f"views-check timing {label}: {len(rows)} port paths compared within {tolerance_ps:g} ps")
     for clock, (early, late) in sorted(flat_references.items()):
         print(f"  {clock} budgets count from a register reached at {early:.3f} ns early, {late:.3f} ns late")
     print(f"  {'port':<16} {'check':<6} {'layout ns':>10} {'model ns':>10} {'difference ps':>14}")
@@ -138,10 +139,12 @@ def compare(corner, flat_path, model_path, tolerance_ps, worst):
     if idle:
         print(f"  no path in either: {', '.join(idle)}")
     for fault in faults:
-        print(f"FAIL timing {corner} {fault}")
+        print(f"FAIL timing {label} {fault}")
     if faults:
         return 1
-    print(f"PASS timing {corner}: every port path within {tolerance_ps:g} ps of the layout")
+    _, port, check, _, _, difference = max(rows)
+    print(f"PASS timing {label}: every port path within {tolerance_ps:g} ps of the layout, "
+          f"the farthest {port} {check} at {difference * 1000:+.1f} ps")
     return 0
 
 
@@ -187,6 +190,7 @@ def main():
     wrapper.add_argument("liberty")
     wrapper.add_argument("output")
     check = commands.add_parser("compare")
+    check.add_argument("--mode", required=True)
     check.add_argument("--corner", required=True)
     check.add_argument("--layout", required=True)
     check.add_argument("--model", required=True)
@@ -204,7 +208,7 @@ def main():
         elif arguments.command == "break":
             break_liberty(arguments.liberty, arguments.output, arguments.pin, arguments.add_ns)
         else:
-            return compare(arguments.corner, arguments.layout, arguments.model, arguments.tolerance_ps, arguments.worst)
+            return compare(arguments.mode, arguments.corner, arguments.layout, arguments.model, arguments.tolerance_ps, arguments.worst)
     except (OSError, ReportError, views_liberty.LibertyError) as error:
         print(f"FAIL views-check {arguments.command}: {error}")
         return 2
