@@ -347,7 +347,8 @@ during a shift. The constraints time the shift mode at 20 MHz on both
 clocks. A capture runs the functional paths, which are timed in the
 functional mode at 116.736 MHz, and the reset pins, which reach the
 flip-flops directly in test mode and are timed in the shift mode. The order
-of the flip-flops in each chain is that of the netlist of section 9.
+of the flip-flops in each chain is given by the scan chain view of section
+9.5.
 
 8.2 Memory BIST
 ---------------
@@ -379,32 +380,137 @@ tables again before the next search.
 9. Hand-off views
 =================
 
-``make views`` writes the views in the table below from the final stage of
-the flow into ``build/flow/views``.
+9.1 Files
+---------
 
-================= ================================ =============================================
-View              File                             Corner
-================= ================================ =============================================
-GDS               acq_engine.gds                   all
-LEF abstract      acq_engine.lef                   all
-Netlist           acq_engine.v                     all
-Liberty, slow     acq_engine.slow.lib              slow_1p08V_125C
-Liberty, typical  acq_engine.typical.lib           typ_1p20V_25C
-Liberty, fast     acq_engine.fast.lib              fast_1p32V_m40C, SRAMs at fast_1p32V_m55C
-SPEF, slow        acq_engine.slow.spef             slow_1p08V_125C
-SPEF, typical     acq_engine.typical.spef          typ_1p20V_25C
-SPEF, fast        acq_engine.fast.spef             fast_1p32V_m40C
-SDC, functional   acq_engine.func.sdc              all
-SDC, shift        acq_engine.shift.sdc             all
-================= ================================ =============================================
+``make signoff`` writes the views of the delivered layout, the one after
+the IR-drop ECO (stage ``10_eco``), into ``build/flow/views``. The same
+views come from ``make views VIEWS_FROM=10_eco`` alone. Without the
+variable, ``make views`` takes stage ``9_final``, the layout before the
+ECO. The views are given in the table below, where MODE is ``func`` or
+``shift`` and CORNER is one of the corners of the second table.
 
-The GDS holds the layouts of the kit's cells and SRAMs merged in, and the
-netlist holds the stitched scan chains. The timing models are written one
-corner a session, with the parasitics of that corner, from the functional
-mode constraints without their input driver. The kit gives no SRAM timing
-at -40 C, so the fast model takes the SRAMs' fast view at -55 C. The views
-must be made from the same final stage as the generated tables of these
-notes, which name the layout that they read.
+=================== ================================ ========= =========
+View                File                             Mode      Corner
+=================== ================================ ========= =========
+GDS                 acq_engine.gds                   all       all
+LEF abstract        acq_engine.lef                   all       all
+Netlist             acq_engine.v                     all       all
+Scan chains         acq_engine.scan.txt              shift     all
+SPEF                acq_engine.CORNER.spef           all       CORNER
+SDC                 acq_engine.MODE.CORNER.sdc       MODE      CORNER
+Liberty model       acq_engine.MODE.CORNER.lib       MODE      CORNER
+=================== ================================ ========= =========
+
+The corners name the kit's libraries in the table below.
+
+========= ===================== =========================
+Corner    Cells                 SRAMs
+========= ===================== =========================
+slow      slow_1p08V_125C       slow_1p08V_125C
+typical   typ_1p20V_25C         typ_1p20V_25C
+fast      fast_1p32V_m40C       fast_1p32V_m55C
+========= ===================== =========================
+
+The kit gives no SRAM timing at -40 C, so the fast corner takes the SRAMs'
+fast view at -55 C. The GDS holds the layouts of the kit's cells and SRAMs
+merged in, and the netlist holds the stitched scan chains. Each Liberty
+model has the library name ``acq_engine_MODE_CORNER`` and the cell
+``acq_engine``.
+
+9.2 What the chip loads
+-----------------------
+
+The chip loads the files in the table below for each mode and corner that
+it times. In the functional mode ``test_mode`` and ``scan_en`` must be held
+at 0, and in the shift mode both at 1, since each SDC sets them by case
+analysis.
+
+=========================== =================================================
+Timing of the chip          Files of the block
+=========================== =================================================
+Flat, with the netlist      acq_engine.v, acq_engine.CORNER.spef, and
+                            acq_engine.MODE.CORNER.sdc for the block's own
+                            constraints
+With the block as a model   acq_engine.lef and acq_engine.MODE.CORNER.lib
+Chip-level test             acq_engine.scan.txt, with the shift mode files
+=========================== =================================================
+
+9.3 Constraint views
+--------------------
+
+Each SDC view is written from an OpenROAD timing session of the delivered
+layout at its corner, with that corner's SPEF, by reading the mode's
+constraints of ``constraints/`` and writing them back. Clocks are
+propagated, the port budgets of section 6 stand as numbers, the driving
+cell, load, case analysis, derates and exceptions are plain SDC commands,
+and no file is sourced. A budget counts from the clock arrival at one
+named register clock pin, the one nearest the mean arrival of its clock at
+that corner. That register differs between corners, so each corner has
+its own file. In the release run of 1.1 the named pins were those that
+sign-off picked in each mode and corner.
+
+``make views-sdc-check`` reads each view in a session that has not loaded
+the clock arrival helper, and stops on any ``source`` command and on any
+object query that matches nothing in the netlist. It then times the
+delivered netlist with the view and, in another session, with the
+project's constraints, and requires the same worst setup and hold slack,
+the same count of unconstrained endpoints and the same worst slack at every
+port, within 1 ps. ``make views-sdc-check-fault`` shows it failing on a
+view that sources the helper, a view whose reference pin is not in the
+netlist, and a view with the late input delay of ``cmd_tvalid`` 0.1 ns
+larger.
+
+9.4 Timing models
+-----------------
+
+The models are written by the place-and-route tool, one mode and corner a
+session, from the mode's constraints without their input driver, which the
+model would otherwise count into every arc. ``make views-check`` times the
+flat routed design and each model in a wrapper with the same constraints,
+and requires every port path to agree within 25 ps. Its fault target makes
+one clock-to-output arc 0.1 ns later in the slow model of each mode, and
+hands off a shift model under the functional name. Two limits of the
+models are given below.
+
+* A reset is bounded by ``set_max_delay -ignore_clock_latency`` (section
+  6.1), which a Liberty setup arc can't express, because the arc counts
+  from the clock pin and contains the capture clock latency. The models'
+  reset arcs are therefore not compared, and at the slow corner they are
+  2.3 to 5.1 ns more lenient than the bound. The chip must take the reset
+  bounds from the SDC views, or time the resets flat.
+* The kit's scan flop checks its data pin whatever the scan enable, so the
+  shift models keep the functional data paths to the flops. These checks
+  pass by about 22 ns in the 50 ns shift period and are pessimistic only.
+
+9.5 Scan chain view
+-------------------
+
+``acq_engine.scan.txt`` is written by ``checks/scan_netlist.py`` from the
+delivered netlist, whose SHA-256 it records. Each chain is one section with
+its scan-in and scan-out ports, its clock port, its length and its
+polarity, followed by its flops in shift order from the scan-in port, each
+with the output pin that drives the chain on and its polarity. A chain
+shifts one bit on each rising edge of its clock port while ``test_mode``
+and ``scan_en`` are held at 1. The scan shift simulation of the netlist
+takes every chain's order and length from this file and compares each
+listed flop on every shift, so a wrong view fails it.
+
+9.6 DRC and fill
+----------------
+
+Sign-off ran the kit's KLayout rule decks on the block's GDS in every run,
+without waivers, with the SRAMs as black boxes: the main front-end and
+back-end rules and the well rules. A release run of over 10,000 cells
+leaves out the kit's extra rules, as the release runs of 1.0 and 1.1 did.
+Those rules ran in runs 19 and 20, on layouts with the same DEFs as the
+release, and raised no marker. The density rules were run in no run,
+because the block's GDS carries no fill. It holds the kit's filler cells
+in the rows and no shape on any fill layer. The chip must place its metal,
+poly and active fill over the block's area and run the kit's density rules
+on the whole die. The block's SPEF contains no fill, so the chip must
+extract its fill over the block, or allow for it, when it times the
+block's nets.
 
 10. Open items
 ==============
@@ -416,8 +522,7 @@ The points below are not settled by any run or check of the block.
   limit of 1.6%.
 * Current density at the taps and in the block's grid is not judged.
 * Only orientation N has been timed and checked.
-* The timing models cover the functional mode alone. The shift mode is
-  timed in the block only.
-* Both SDC files source the mean clock arrival helper of the sign-off
-  command, so they can be read only where that command is installed.
+* The reset bounds are not in the timing models (section 9.4).
+* The kit's extra DRC rules were not run in the release runs, and the
+  density rules in no run (section 9.6).
 * No test patterns are delivered with the netlist.
