@@ -599,8 +599,8 @@ model, and its virus run also measures the cycles per bin. Sign-off is the
 ``signoff`` command with the locked limits of the block. Short scripts of
 the project cover the scan shift simulation, the four-state simulation after
 reset, the drop at clock cells, the utilization, and the floorplan and scan
-rules. The hand-off views are GDS, LEF, Liberty at each corner, the netlist,
-SPEF and SDC.
+rules. The hand-off views are GDS, LEF, the netlist, the scan chains, and
+SPEF, SDC and Liberty of each mode at each corner.
 
 8.1 RTL freeze
 --------------
