@@ -8,6 +8,7 @@ include checks/layout_checks.mk
 include checks/macro_faults.mk
 include checks/views.mk
 include checks/views_sdc.mk
+include checks/grid_current.mk
 include eco/eco.mk
 include ci.mk
 
@@ -189,7 +190,8 @@ LAYOUT_CHECKS   = NETSIM_NETLIST=$(BUILD)/$(1).v EQUIV_NETLIST=$(BUILD)/$(1).v U
 
 # A sign-off run rebuilds the layout from nothing, the IR ECO on it and the
 # views of the ECO layout, then runs both sign-off configurations side by
-# side and the project's own checks on each, and fails if any fails.
+# side and the project's own checks on each, and fails if any fails. The
+# current density checks take their load from sign-off's power analysis.
 signoff:
 	rm -rf $(BUILD) $(ECO_WORK)
 	$(MAKE) gds
@@ -204,7 +206,8 @@ signoff:
 	for check in $(SIGNOFF_CHECKS); do $(MAKE) $$check $(call LAYOUT_CHECKS,9_final,acq_engine) || status=1; done; \
 	for check in netlist-sim layout-checks; do $(MAKE) $$check $(call LAYOUT_CHECKS,$(ECO_STAGE),acq_engine_eco) \
 	  NETSIM_SCAN_VIEW=$(BUILD)/views/acq_engine.scan.txt || status=1; done; \
-	for check in eco-check eco-goal-fault views-check views-check-fault views-sdc-check views-sdc-check-fault; do \
+	for check in eco-check eco-goal-fault views-check views-check-fault views-sdc-check views-sdc-check-fault \
+	  grid-current grid-current-fault grid-current-before-eco; do \
 	  $(MAKE) $$check VIEWS_FROM=$(ECO_STAGE) || status=1; done; \
 	$(MAKE) ir-map CLOCK_IR_FOLDER=build/signoff/acq_engine_eco/ir || status=1; \
 	exit $$status
