@@ -9,6 +9,7 @@ include checks/macro_faults.mk
 include checks/views.mk
 include checks/views_sdc.mk
 include checks/grid_current.mk
+include checks/clock_current.mk
 include eco/eco.mk
 include ci.mk
 
@@ -207,7 +208,7 @@ signoff:
 	for check in netlist-sim layout-checks; do $(MAKE) $$check $(call LAYOUT_CHECKS,$(ECO_STAGE),acq_engine_eco) \
 	  NETSIM_SCAN_VIEW=$(BUILD)/views/acq_engine.scan.txt || status=1; done; \
 	for check in eco-check eco-goal-fault views-check views-check-fault views-sdc-check views-sdc-check-fault \
-	  grid-current grid-current-fault grid-current-before-eco; do \
+	  grid-current grid-current-fault grid-current-before-eco clock-current clock-current-fault; do \
 	  $(MAKE) $$check VIEWS_FROM=$(ECO_STAGE) || status=1; done; \
 	$(MAKE) ir-map CLOCK_IR_FOLDER=build/signoff/acq_engine_eco/ir || status=1; \
 	exit $$status
