@@ -224,11 +224,12 @@ clean:
 # Hand-off views
 # ----------------------------------------------------------------------------
 # GDS, LEF abstract, netlist, scan chains, SPEF at each corner, and an SDC
-# and a Liberty model of each mode at each corner, from the final stage, in
-# build/flow/views.
+# and a Liberty model of each mode at each corner, of the delivered layout
+# after the IR ECO, in build/flow/views. make views-before-eco writes those
+# of the routed layout before the ECO into a folder of their own.
 VIEW_CORNERS := slow:slow_1p08V_125C typical:typ_1p20V_25C fast:fast_1p32V_m40C
 VIEW_MODES   := func shift
-VIEWS_FROM   ?= 9_final
+VIEWS_FROM   ?= $(ECO_STAGE)
 VIEWS_INPUT  ?= $(BUILD)
 VIEWS_OUTPUT ?= $(BUILD)/views
 VIEWS_LOGS   ?= $(LOGS)
@@ -270,3 +271,7 @@ views: $(VIEWS_INPUT)/$(VIEWS_FROM).odb $(VIEWS_INPUT)/$(VIEWS_FROM).gds
 	  || { cat $(VIEWS_LOGS)/views_scan.log; exit 1; }
 	@rm -f $(VIEWS_OUTPUT)/extracted.spef
 	@ls $(VIEWS_OUTPUT)
+
+.PHONY: views-before-eco
+views-before-eco:
+	$(MAKE) views VIEWS_FROM=$(ECO_FROM) VIEWS_OUTPUT=$(BUILD)/views-before-eco VIEWS_LOGS=$(LOGS)/views-before-eco

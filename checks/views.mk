@@ -7,7 +7,7 @@
 VIEWS_CHECK          ?= build/views-work/check
 VIEWS_CHECK_VIEWS    ?= build/flow/views
 VIEWS_CHECK_LAYOUT   ?= build/flow
-VIEWS_CHECK_STAGE    ?= $(or $(VIEWS_FROM),9_final)
+VIEWS_CHECK_STAGE    ?= $(or $(VIEWS_FROM),10_eco)
 VIEWS_CHECK_CORNERS  ?= $(VIEW_CORNERS)
 VIEWS_CHECK_MODES    ?= $(VIEW_MODES)
 VIEWS_CHECK_OPENROAD  = openroad -no_init -no_splash -exit
