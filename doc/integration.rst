@@ -37,7 +37,10 @@ or a run read another layout. All other figures (clocks, port budgets,
 resets and test) come from the timing constraints of the block and from the
 two specifications. The tables below were generated from the ECO layout
 and sign-off run 23 of release 1.0, commit ``faf94c6``
-(``runs/signoff_6.rst``).
+(``runs/signoff_6.rst``), whose DEF and sign-off figures the release 1.2
+runs 26 and 27 repeat exactly. The tap connections of section 4.1 and the
+current densities of section 4.4 come from ``make grid-current`` and
+``make clock-current`` in the release 1.2 run (``runs/signoff_8.rst``).
 
 .. include:: integration_tables.rst
    :start-after: .. begin sources
@@ -134,6 +137,33 @@ rail along the centerline would cross the taps of the other. The chip can
 reach the taps with short TopMetal2 branches from straps north and south of
 the centerline, or with any other plan that feeds all ten squares.
 
+The project's own solve of the grid (section 4.4) splits the load between
+the taps somewhat differently from sign-off's analysis, because the two
+model the rails differently. The chip's connection to each tap must carry
+the larger of the two figures at 1.25 times the virus power, which the
+table below gives with the TopVia2 cuts and the TopMetal2 width that carry
+it at the kit's limits at 125 C (5 mA a cut and 8 mA per um). A tap square
+of 10 um holds 25 TopVia2 cuts at the kit's spacing and enclosure.
+
+====== ======== =========== ============= ============ ========== ==============
+Rail   Tap x    Own solve   Sign-off      Design       TopVia2    TopMetal2
+       (um)     (mA)        (mA)          (mA)         cuts, min  width, min (um)
+====== ======== =========== ============= ============ ========== ==============
+VDD    450      6.51        10.11         10.11        3          1.3
+VDD    1,350    26.52       23.47         26.52        6          3.4
+VDD    2,250    32.90       30.51         32.90        7          4.2
+VDD    3,150    14.96       14.58         14.96        3          1.9
+VDD    4,050    3.40        5.61          5.61         2          0.8
+VSS    500      7.25        10.12         10.12        3          1.3
+VSS    1,400    27.22       24.34         27.22        6          3.5
+VSS    2,300    32.37       29.60         32.37        7          4.1
+VSS    3,200    14.55       15.77         15.77        4          2.0
+VSS    4,100    2.89        4.45          4.45         1          0.6
+====== ======== =========== ============= ============ ========== ==============
+
+The kit's minimum TopMetal2 width of 2 um exceeds the smaller figures of
+the last column.
+
 4.2 Sharing of the drop limit
 -----------------------------
 
@@ -177,6 +207,35 @@ tile.
 
 Pictures of both rails in 10 um tiles are drawn from the same voltage files
 by ``make ir-map CLOCK_IR_FOLDER=RUN/ir``.
+
+4.4 Current density
+-------------------
+
+The current of every wire piece and via array of both rails was solved at
+1.25 times the virus power, fed at the ten taps alone, and held to the kit's
+DC limits moved to 125 C (``make grid-current``). The clock-tree nets were
+held to the limits of their weakest wire and via at their average current
+(``make clock-current``). Every piece passes, and the worst ratio of each
+layer is given in the table below. The method and its limits are in
+``runs/current_density.rst``.
+
+=========== ============= ================================================
+Layer       Worst ratio   Piece
+=========== ============= ================================================
+Metal1      0.822         VSS rail beside the tap at x = 1,400 um
+Metal4      0.032         SRAM supply pin
+Metal5      0.839         VSS band strap beside the tap at x = 1,400 um
+TopMetal1   0.224         VSS tap strap at x = 2,300 um
+Via1-4      0.134         VDD rail stack at (3,150.00, 544.32) um
+TopVia1     0.351         VSS band strap to tap strap at x = 2,300 um
+Clock nets  0.439         clknet_5_2_0__00863_ (Metal2 to Metal5, single
+                          cuts)
+=========== ============= ================================================
+
+The limits assume a current exponent of 2 in Black's equation, since the
+kit gives no temperature model. With an exponent of 1 they halve, and the
+worst Metal5 and Metal1 pieces of the grid would stand at 1.68 and 1.64
+times their limits.
 
 5. Clocks
 =========
@@ -383,11 +442,11 @@ tables again before the next search.
 9.1 Files
 ---------
 
-``make signoff`` writes the views of the delivered layout, the one after
-the IR-drop ECO (stage ``10_eco``), into ``build/flow/views``. The same
-views come from ``make views VIEWS_FROM=10_eco`` alone. Without the
-variable, ``make views`` takes stage ``9_final``, the layout before the
-ECO. The views are given in the table below, where MODE is ``func`` or
+``make views`` writes the views of the delivered layout, the one after the
+IR-drop ECO (stage ``10_eco``), into ``build/flow/views``, and ``make
+signoff`` writes the same views. ``make views-before-eco`` writes those of
+stage ``9_final``, the layout before the ECO, into
+``build/flow/views-before-eco``. The views are given in the table below, where MODE is ``func`` or
 ``shift`` and CORNER is one of the corners of the second table.
 
 =================== ================================ ========= =========
@@ -520,7 +579,10 @@ The points below are not settled by any run or check of the block.
 * The block's shares of the drop limit in section 4.2 are held by the
   table of these notes alone. Sign-off judges the block against the whole
   limit of 1.6%.
-* Current density at the taps and in the block's grid is not judged.
+* Current density is judged at the average current alone, on the grid and
+  the clock nets. Peak and RMS currents, self-heating and the other signal
+  nets are not judged, and the limits at 125 C rest on an assumed
+  temperature model (section 4.4).
 * Only orientation N has been timed and checked.
 * The reset bounds are not in the timing models (section 9.4).
 * The kit's extra DRC rules were not run in the release runs, and the

@@ -583,6 +583,34 @@ the worse rail's before it. The ECO layout has its own
 sign-off configuration with the same locked limits and a frozen table that
 starts from the routed database before the ECO (``runs/ir_eco.rst``).
 
+7.4 Current density
+-------------------
+
+Every wire piece and via array of both rails must carry at most its DC
+limit at 1.25 times the virus power, fed at the ten taps alone, and every
+clock-tree net at most the limit of its weakest wire and via at its average
+current. The limits are those of the kit's process specification (section
+2.15), for 11 years at 105 C, moved to the 125 C of the slow corner by a
+factor of 0.500, as the table below gives. The figures for wires are per
+um of drawn width at every width, and those for vias per cut.
+
+=========== ============= ============= ============================================
+Layer       At 125 C      Worst ratio   Piece
+=========== ============= ============= ============================================
+Metal1      0.5 mA/um     0.822         VSS rail beside the tap at x = 1,400 um
+Metal4      1.0 mA/um     0.032         SRAM supply pin
+Metal5      1.0 mA/um     0.839         VSS band strap beside the tap at x = 1,400 um
+TopMetal1   7.5 mA/um     0.224         VSS tap strap at x = 2,300 um
+Via1-4      0.2 mA a cut  0.134         VDD rail stack
+TopVia1     0.7 mA a cut  0.351         VSS band strap to tap strap at x = 2,300 um
+Clock nets  as above      0.439         clknet_5_2_0__00863_, 285 fF at 116.7 MHz
+=========== ============= ============= ============================================
+
+The ratios are those of the delivered layout in the release 1.2 run
+(``runs/current_density.rst``). The grid's load reaches the taps mainly
+through the second and third tap of each rail, which carry 27.2 and
+32.9 mA at most.
+
 8. Flow and sign-off
 ====================
 
@@ -598,8 +626,8 @@ The testbench checks the RTL and the netlists against the bit-exact reference
 model, and its virus run also measures the cycles per bin. Sign-off is the
 ``signoff`` command with the locked limits of the block. Short scripts of
 the project cover the scan shift simulation, the four-state simulation after
-reset, the drop at clock cells, the utilization, and the floorplan and scan
-rules. The hand-off views are GDS, LEF, the netlist, the scan chains, and
+reset, the drop at clock cells, the current density of the grid and the
+clock nets, the utilization, and the floorplan and scan rules. The hand-off views are GDS, LEF, the netlist, the scan chains, and
 SPEF, SDC and Liberty of each mode at each corner.
 
 8.1 RTL freeze
