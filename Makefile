@@ -11,6 +11,7 @@ include checks/views_sdc.mk
 include checks/grid_current.mk
 include checks/clock_current.mk
 include eco/eco.mk
+include dft/patterns.mk
 include ci.mk
 
 SHELL     := /bin/bash

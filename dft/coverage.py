@@ -1,0 +1,155 @@
+#!/usr/bin/env python3
+# ============================================================================
+# coverage.py : fault list and coverage report of the test set
+# ============================================================================
+import argparse
+import os
+import sys
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "checks"))
+from scan_netlist import read_view, ViewError  # noqa: E402
+
+CLASSES = ["DT", "RE", "TI", "MB", "UD"]
+TITLES  = {"DT": "detected", "RE": "redundant", "TI": "tied", "MB": "blocked by a macro", "UD": "undetected"}
+PERIOD_NS = 50
+
+
+class CoverageError(Exception):
+    pass
+
+
+def coverage(counts):
+    total = sum(counts.values())
+    testable = total - counts["RE"] - counts["TI"]
+    test = 100.0 * counts["DT"] / testable if testable else 0.0
+    fault = 100.0 * counts["DT"] / total if total else 0.0
+    return test, fault
+
+
+def main():
+    parser = argparse.ArgumentParser(description="fault list and coverage of the stuck-at test set")
+    parser.add_argument("--names", required=True)
+    parser.add_argument("--results", required=True)
+    parser.add_argument("--summary", required=True)
+    parser.add_argument("--patterns", required=True)
+    parser.add_argument("--view", required=True)
+    parser.add_argument("--faults", required=True)
+    parser.add_argument("--report", required=True)
+    parser.add_argument("--target", type=float, default=95.0)
+    arguments = parser.parse_args()
+
+    try:
+        names = [line.split() for line in open(arguments.names) if line.strip()]
+        results = [line.split(None, 4) for line in open(arguments.results) if line.strip()]
+        summary = dict(line.split(None, 1) for line in open(arguments.summary) if line.strip())
+        macros = {int(line.split()[1]): line.split()[2] for line in open(arguments.summary) if line.startswith("macro ")}
+        pattern_count = None
+        capture_count = 0
+        for line in open(arguments.patterns):
+            if line.startswith("patterns "):
+                pattern_count = int(line.split()[1])
+            elif line.startswith("pattern ") and line.split()[2] != "chain":
+                capture_count += 1
+        chains, _ = read_view(arguments.view)
+    except (OSError, ValueError, ViewError) as error:
+        print(f"coverage: FAIL, {error}")
+        return 1
+    if len(names) != len(results) or not names:
+        print(f"coverage: FAIL, {len(names)} fault names against {len(results)} results")
+        return 1
+    if pattern_count is None or pattern_count < 1:
+        print("coverage: FAIL, no pattern count")
+        return 1
+
+    counts = {name: 0 for name in CLASSES}
+    uncollapsed = {name: 0 for name in CLASSES}
+    units, macro_loss, reasons = {}, {}, {}
+    lines = []
+    for name_fields, result in zip(names, results):
+        number, instance, pin, value, cell, members = name_fields[:6]
+        unit_name = " ".join(name_fields[6:])
+        if result[0] != number or result[1] not in CLASSES:
+            print(f"coverage: FAIL, result line {' '.join(result)} not read")
+            return 1
+        klass, pattern, macro = result[1], int(result[2]), int(result[3])
+        reason = result[4].strip() if len(result) > 4 else "-"
+        if klass == "DT" and not 0 <= pattern < pattern_count:
+            print(f"coverage: FAIL, fault {number} detected by pattern {pattern}, which does not exist")
+            return 1
+        counts[klass] += 1
+        uncollapsed[klass] += int(members)
+        unit = units.setdefault(unit_name, {name: 0 for name in CLASSES})
+        unit[klass] += 1
+        if klass == "MB":
+            key = macros.get(macro, "no single macro")
+            macro_loss[key] = macro_loss.get(key, 0) + 1
+        if klass in ("UD", "RE", "TI"):
+            reasons[(klass, reason)] = reasons.get((klass, reason), 0) + 1
+        lines.append(f"{klass} {pattern if klass == 'DT' else '-'} {instance} {pin} {value} {cell}\n")
+    total = sum(counts.values())
+    if total != len(names) or total != int(summary["faults_collapsed"]):
+        print("coverage: FAIL, the class counts do not add up to the fault total")
+        return 1
+
+    with open(arguments.faults, "w") as out:
+        out.write("# Stuck-at faults of acq_engine, collapsed by equivalence, one line each\n")
+        out.write("# Written by dft/coverage.py from the pattern generator's results\n")
+        out.write("# class pattern instance pin stuck-value cell\n")
+        out.write("# DT detected (pattern that detects it), RE redundant, TI tied, MB blocked by a macro, UD undetected\n")
+        out.writelines(lines)
+
+    test, fault = coverage(counts)
+    shifts = max(len(chain["flops"]) for chain in chains)
+    cycles = 1 + pattern_count * (shifts + 1) + (shifts + 1) + 2 * capture_count
+    time_ms = cycles * PERIOD_NS * 1e-6
+    report = []
+    report.append("Stuck-at test coverage of acq_engine")
+    report.append(f"netlist        {summary['netlist'].strip()}")
+    report.append(f"netlist sha256 {summary['netlist_sha256'].strip()}")
+    report.append("")
+    report.append(f"faults, uncollapsed   {int(summary['faults_uncollapsed']):>8}")
+    report.append(f"faults, collapsed     {total:>8}")
+    report.append("")
+    report.append(f"{'class':<22} {'collapsed':>10} {'uncollapsed':>12}")
+    for name in CLASSES:
+        report.append(f"{name + ' ' + TITLES[name]:<22} {counts[name]:>10} {uncollapsed[name]:>12}")
+    report.append(f"{'total':<22} {total:>10} {sum(uncollapsed.values()):>12}")
+    report.append("")
+    report.append(f"test coverage         {test:8.2f} %   detected / (all - redundant - tied)")
+    report.append(f"fault coverage        {fault:8.2f} %   detected / all")
+    utest, ufault = coverage(uncollapsed)
+    report.append(f"test coverage, uncollapsed  {utest:8.2f} %")
+    report.append(f"fault coverage, uncollapsed {ufault:8.2f} %")
+    report.append("")
+    report.append(f"patterns              {pattern_count:>8}   (pattern 0 is the chain test, {capture_count} capture patterns)")
+    report.append(f"longest chain         {shifts:>8}")
+    report.append(f"tester cycles         {cycles:>8}   at {PERIOD_NS} ns")
+    report.append(f"test time             {time_ms:8.2f} ms at 20 MHz")
+    report.append("")
+    report.append("By unit (collapsed faults)")
+    report.append(f"{'unit':<36} {'total':>7} {'DT':>7} {'RE':>5} {'TI':>6} {'MB':>6} {'UD':>6} {'test cov':>9}")
+    for name in sorted(units):
+        unit = units[name]
+        unit_test, _ = coverage(unit)
+        report.append(f"{name:<36} {sum(unit.values()):>7} {unit['DT']:>7} {unit['RE']:>5} {unit['TI']:>6} "
+                      f"{unit['MB']:>6} {unit['UD']:>6} {unit_test:8.2f}%")
+    report.append("")
+    report.append("Blocked by a macro, by the nearest macro (collapsed faults)")
+    for name, count in sorted(macro_loss.items(), key=lambda item: (-item[1], item[0])):
+        report.append(f"{name:<48} {count:>6}")
+    report.append("")
+    report.append("Redundant, tied and undetected, by cause (collapsed faults)")
+    for (klass, reason), count in sorted(reasons.items(), key=lambda item: (item[0][0], -item[1])):
+        report.append(f"{klass}  {reason:<52} {count:>7}")
+    report.append("")
+    verdict = "PASS" if test >= arguments.target else "FAIL"
+    report.append(f"patterns: {verdict}, test coverage {test:.2f}% (target {arguments.target:.0f}%), fault coverage "
+                  f"{fault:.2f}%, {pattern_count} patterns, {time_ms:.2f} ms at 20 MHz")
+    with open(arguments.report, "w") as out:
+        out.write("\n".join(report) + "\n")
+    print(report[-1])
+    return 0 if verdict == "PASS" else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
