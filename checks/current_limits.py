@@ -34,9 +34,11 @@ CUT_BETWEEN = {
     ("TopMetal1", "TopMetal2"): "TopVia2",
 }
 
-# The kit gives no temperature model. Black's equation with the activation
-# energy of copper and the usual current exponent moves the figures from
-# 105 C to the 125 C of the slow corner.
+# The kit gives no temperature model. Its metals are an aluminium alloy
+# (about 4.6 uOhm cm from the technology LEF's sheet resistance and
+# thickness), so Black's equation takes the top of the Al-Cu activation
+# energies, 0.7 to 0.9 eV, and the current exponent of 2 usual for Al-Cu
+# lines, to move the figures from 105 C to the 125 C of the slow corner.
 SPECIFIED_CELSIUS = 105.0
 JUNCTION_CELSIUS = 125.0
 ACTIVATION_EV = 0.9

@@ -232,8 +232,10 @@ Clock nets  0.439         clknet_5_2_0__00863_ (Metal2 to Metal5, single
                           cuts)
 =========== ============= ================================================
 
-The limits assume a current exponent of 2 in Black's equation, since the
-kit gives no temperature model. With an exponent of 1 they halve, and the
+The limits assume Black's equation with the values usual for the kit's
+Al-Cu metals, an activation energy of 0.9 eV (the stricter end of 0.7 to
+0.9 eV) and a current exponent of 2, since the kit gives no temperature
+model. With an exponent of 1 they halve, and the
 worst Metal5 and Metal1 pieces of the grid would stand at 1.68 and 1.64
 times their limits.
 

@@ -24,10 +24,17 @@ than the figure per um times the width. The LEF gives only the latter, so
 the checks take the width rule at every width, the stricter of the two.
 
 The slow corner is at 125 C. The kit gives no temperature model, so the
-figures are moved from 105 C to 125 C by Black's equation with an
-activation energy of 0.9 eV and a current exponent of 2, the values usual
-for copper, which gives a factor of 0.500. The limits used are in the table
-below (``checks/current_limits.py``).
+figures are moved from 105 C to 125 C by Black's equation. The kit's
+metals are an aluminium alloy, not copper: the technology LEF's sheet
+resistance times the drawn thickness gives about 4.6 uOhm cm for Metal2 to
+Metal5 and 4.2 uOhm cm for TopMetal1, against about 2 for copper, and the
+vias are plugs whose wear-out is set by the aluminium at their ends. For
+Al-Cu lines the activation energy usually lies between 0.7 and 0.9 eV and
+the current exponent is 2. The checks take 0.9 eV, the stricter end of
+that range, since a higher energy gives a smaller factor, and an exponent
+of 2. The factor is 0.500, as before, so the limits and every ratio of
+this record stand unchanged. The limits used are in the table below
+(``checks/current_limits.py``).
 
 =========== ==================== ================== ====================
 Layer       105 C, 11 years      125 C              Grid width or cuts
