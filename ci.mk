@@ -6,7 +6,7 @@
 
 SIGNOFF := signoff run signoff/acq_engine.toml
 
-.PHONY: ci ci-function ci-model ci-layout ci-early
+.PHONY: ci ci-function ci-model ci-layout ci-early ci-patterns
 
 # ----------------------------------------------------------------------------
 # Function
@@ -22,7 +22,18 @@ ci-function:
 # ----------------------------------------------------------------------------
 ci-layout: test netlist-sim equiv equiv-fault layout-checks-fault macro-faults macro-faults-fault
 
+# Test patterns of the placed netlist, whose chains are already stitched,
+# with the model's bad inputs.
+CI_PATTERNS := build/patterns-placed
+
+ci-patterns: place
+	@mkdir -p $(CI_PATTERNS)
+	python3 checks/scan_netlist.py view build/flow/5_place.v --models $(NETSIM_PINS) \
+	  --output $(CI_PATTERNS)/acq_engine.scan.txt > $(CI_PATTERNS)/view.log
+	$(MAKE) patterns patterns-fault PATTERNS=$(CI_PATTERNS) PATTERNS_NETLIST=build/flow/5_place.v \
+	  PATTERNS_VIEW=$(CI_PATTERNS)/acq_engine.scan.txt
+
 ci-early: place
 	$(SIGNOFF) --early build/flow/5_place.def --out build/signoff/ci-early
 
-ci: tools-check ci-model ci-function ci-layout ci-early
+ci: tools-check ci-model ci-function ci-layout ci-patterns ci-early

@@ -88,6 +88,7 @@ static vector<int> chainLength, chainInverted;
 static vector<vector<int>> chainFlops;     // flop index by position
 static vector<Fault> faults;
 static vector<int> sramOutMacro, sramInMacro;  // by net, -1 where none
+static vector<int> sramInClass;                 // by net: 1 write data, 2 address, 4 other macro inputs
 
 static inline W evalGate(const Gate& gate, const W* values, int faultPin = -1, int faultValue = 0, u64 faultLanes = 0) {
     W stack[16];
@@ -142,7 +143,7 @@ static void readModel(const string& path) {
         if (word == "nets") {
             fields >> N;
             driver.assign(N, -1); fanout.assign(N, {}); constantValue.assign(N, -1);
-            sramOutMacro.assign(N, -1); sramInMacro.assign(N, -1);
+            sramOutMacro.assign(N, -1); sramInMacro.assign(N, -1); sramInClass.assign(N, 0);
         } else if (word == "types") {
         } else if (word == "type") {
             Type type;
@@ -183,8 +184,10 @@ static void readModel(const string& path) {
         } else if (word == "sram_out") {
             int net, macro; fields >> net >> macro; sramOut.push_back({net, macro}); sramOutMacro[net] = macro;
         } else if (word == "sram_in") {
-            int net, macro; fields >> net >> macro; sramIn.push_back({net, macro});
+            int net, macro, kind; fields >> net >> macro >> kind; sramIn.push_back({net, macro});
+            if (fields.fail()) bad();
             if (sramInMacro[net] == -1) sramInMacro[net] = macro;
+            sramInClass[net] |= kind;
         } else if (word == "output") {
             int net; string name; fields >> net >> name; outputs.push_back({net, name});
         } else if (word == "flop") {
@@ -268,14 +271,14 @@ struct Mode {
     vector<int> cost0, cost1, depth;
     vector<W> base;
 };
-static Mode capture, relaxed, shiftMode;
+static Mode capture, relaxed, outputsOpen, shiftMode;
 static const int INF = 1 << 28;
 
 static void simulateAll(vector<W>& values) {
     for (int index : order) values[gates[index].out] = evalGate(gates[index], values.data());
 }
 
-static void buildMode(Mode& mode, bool open, bool shift) {
+static void buildMode(Mode& mode, bool open, bool shift, bool observeInputs = true) {
     mode.isFree.assign(N, 0);
     mode.isObserved.assign(N, 0);
     for (int net : freeNets) mode.isFree[net] = 1;
@@ -283,7 +286,7 @@ static void buildMode(Mode& mode, bool open, bool shift) {
     if (open) for (auto& item : sramOut) mode.isFree[item.first] = 1;
     for (auto& item : outputs) mode.isObserved[item.first] = 1;
     for (auto& flop : flops) mode.isObserved[gates[flop.gate].out] = 1;
-    if (open) for (auto& item : sramIn) mode.isObserved[item.first] = 1;
+    if (open && observeInputs) for (auto& item : sramIn) mode.isObserved[item.first] = 1;
     for (int net = 0; net < N; net++) if (mode.isObserved[net]) mode.observed.push_back(net);
 
     mode.base.assign(N, WX);
@@ -741,6 +744,7 @@ int main(int argc, char** argv) {
          to_string(faults.size()) + " collapsed faults, " + to_string(maxLevel) + " levels");
     buildMode(capture, false, false);
     buildMode(relaxed, true, false);
+    buildMode(outputsOpen, true, false, false);
     buildMode(shiftMode, false, true);
 
     patternIndex.assign(N, -1);
@@ -751,6 +755,11 @@ int main(int argc, char** argv) {
     vector<int> klass(F, -1), detectedBy(F, -1), macroOf(F, -1);
     vector<string> reason(F);
     vector<char> byChain(F, 0);
+    vector<int> reachClass, macroReached;
+    auto inputReason = [&](int net) {
+        int kind = reachClass[net];
+        return string(kind == 1 ? "macro write data not observed" : "macro address or enables not observed");
+    };
 
     // constants in capture with the scan enable left open
     vector<W> constants(N, WX);
@@ -947,7 +956,9 @@ int main(int argc, char** argv) {
     // structural observability of the rest
     {
         vector<char> reachObserved(N, 0), reachMacro(N, 0);
-        vector<int> macroReached(N, -1);
+        reachClass.assign(N, 0);
+        for (int net = 0; net < N; net++) reachClass[net] = sramInClass[net];
+        macroReached.assign(N, -1);
         for (int net = 0; net < N; net++) {
             reachObserved[net] = capture.isObserved[net];
             if (sramInMacro[net] >= 0) { reachMacro[net] = 1; macroReached[net] = sramInMacro[net]; }
@@ -957,6 +968,7 @@ int main(int argc, char** argv) {
             for (int pin = 0; pin < gate.count; pin++) {
                 int net = gate.in[pin];
                 reachObserved[net] |= reachObserved[gate.out];
+                reachClass[net] |= reachClass[gate.out];
                 if (reachMacro[gate.out] && !reachMacro[net]) { reachMacro[net] = 1; macroReached[net] = macroReached[gate.out]; }
             }
         }
@@ -966,7 +978,7 @@ int main(int argc, char** argv) {
             const Fault& fault = faults[number];
             int net = fault.kind == 0 ? fault.net : gates[fault.gate].out;
             if (reachObserved[net]) continue;
-            if (reachMacro[net]) { klass[number] = CLASS_MB; macroOf[number] = macroReached[net]; reason[number] = "reaches only macro inputs"; blocked++; }
+            if (reachMacro[net]) { klass[number] = CLASS_MB; macroOf[number] = macroReached[net]; reason[number] = inputReason(net); blocked++; }
             else { klass[number] = CLASS_RE; reason[number] = "reaches no observed point"; dead++; }
         }
         note("structure: " + to_string(blocked) + " faults reach only macro inputs, " + to_string(dead) + " reach nothing");
@@ -1051,7 +1063,7 @@ int main(int argc, char** argv) {
 
     // deterministic phase with cube merging
     {
-        Podem podem(&capture), opener(&relaxed);
+        Podem podem(&capture), opener(&relaxed), outputOpener(&outputsOpen);
         vector<pair<int, int>> cube;
         vector<vector<int>> cubes;              // per open pattern: value by slot, -1 where free
         int tested = 0, redundant = 0, blockedCount = 0, aborted = 0, merged = 0;
@@ -1103,11 +1115,14 @@ int main(int argc, char** argv) {
                 if (open_result == 0) { klass[number] = CLASS_RE; reason[number] = "proven untestable"; redundant++; }
                 else if (open_result == 1) {
                     klass[number] = CLASS_MB; blockedCount++;
-                    reason[number] = "testable only with the macros open";
-                    for (auto& item : cube) if (sramOutMacro[item.first] >= 0) { macroOf[number] = sramOutMacro[item.first]; break; }
-                    if (macroOf[number] < 0) {
-                        // observed at a macro input
-                        for (auto& item : sramIn) { macroOf[number] = item.second; break; }
+                    // a test with the macro outputs set alone, or one that needs a macro input observed
+                    if (outputOpener.run(fault, limit, cube) == 1) {
+                        reason[number] = "macro read data unknown";
+                        for (auto& item : cube) if (sramOutMacro[item.first] >= 0) { macroOf[number] = sramOutMacro[item.first]; break; }
+                    } else {
+                        int site = fault.kind == 0 ? fault.net : gates[fault.gate].out;
+                        reason[number] = inputReason(site);
+                        macroOf[number] = macroReached[site];
                     }
                 } else { klass[number] = CLASS_UD; reason[number] = "aborted with the macros open"; aborted++; }
             } else {

@@ -82,7 +82,8 @@ def main():
         unit[klass] += 1
         if klass == "MB":
             key = macros.get(macro, "no single macro")
-            macro_loss[key] = macro_loss.get(key, 0) + 1
+            row = macro_loss.setdefault(key, {})
+            row[reason] = row.get(reason, 0) + 1
         if klass in ("UD", "RE", "TI"):
             reasons[(klass, reason)] = reasons.get((klass, reason), 0) + 1
         lines.append(f"{klass} {pattern if klass == 'DT' else '-'} {instance} {pin} {value} {cell}\n")
@@ -134,9 +135,16 @@ def main():
         report.append(f"{name:<36} {sum(unit.values()):>7} {unit['DT']:>7} {unit['RE']:>5} {unit['TI']:>6} "
                       f"{unit['MB']:>6} {unit['UD']:>6} {unit_test:8.2f}%")
     report.append("")
-    report.append("Blocked by a macro, by the nearest macro (collapsed faults)")
-    for name, count in sorted(macro_loss.items(), key=lambda item: (-item[1], item[0])):
-        report.append(f"{name:<48} {count:>6}")
+    causes = sorted({reason for row in macro_loss.values() for reason in row})
+    report.append("Blocked by a macro, by the nearest macro and cause (collapsed faults)")
+    for number, cause in enumerate(causes, 1):
+        report.append(f"  ({number}) {cause}")
+    report.append(f"{'macro':<46}" + "".join(f"{'(' + str(number) + ')':>7}" for number in range(1, len(causes) + 1))
+                  + f"{'total':>8}")
+    for name, row in sorted(macro_loss.items(), key=lambda item: (-sum(item[1].values()), item[0])):
+        report.append(f"{name:<46}" + "".join(f"{row.get(cause, 0):>7}" for cause in causes) + f"{sum(row.values()):>8}")
+    report.append(f"{'total':<46}" + "".join(f"{sum(row.get(cause, 0) for row in macro_loss.values()):>7}"
+                                             for cause in causes) + f"{counts['MB']:>8}")
     report.append("")
     report.append("Redundant, tied and undetected, by cause (collapsed faults)")
     for (klass, reason), count in sorted(reasons.items(), key=lambda item: (item[0][0], -item[1])):

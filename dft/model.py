@@ -688,7 +688,7 @@ class Model:
                     if direction == "output":
                         self.sram_out.append((net, index))
                     elif net not in self.clock_net:
-                        self.sram_in.append((net, index))
+                        self.sram_in.append((net, index, self.pin_class(pin)))
 
         # every net with loads must have a source in the model
         sourced = set(self.constants) | {net for net, _ in self.free} | {net for net, _ in self.sram_out}
@@ -700,6 +700,15 @@ class Model:
                     raise ModelError(f"net {self.net_names[net]} feeds logic and has no source in the model")
 
     # ------------------------------------------------------------------
+    @staticmethod
+    def pin_class(pin):
+        """Macro input class for the test point estimate: 1 write data, 2 address, 4 enables, masks and BIST."""
+        if re.fullmatch(r"[AB]_DIN", pin):
+            return 1
+        if re.fullmatch(r"[AB]_ADDR", pin):
+            return 2
+        return 4
+
     def frozen_flops(self, name, pin):
         """Flops whose clock stops under a stuck clock pin."""
         cell_name, kind, cell, pins = self.instances[name]
@@ -859,8 +868,8 @@ class Model:
                 out.write(f"free {net} {bit}\n")
             for net, macro in self.sram_out:
                 out.write(f"sram_out {net} {macro}\n")
-            for net, macro in self.sram_in:
-                out.write(f"sram_in {net} {macro}\n")
+            for net, macro, kind in self.sram_in:
+                out.write(f"sram_in {net} {macro} {kind}\n")
             for bit, net in sorted(self.outputs.items()):
                 out.write(f"output {net} {bit}\n")
             position = {}
