@@ -839,8 +839,60 @@ int main(int argc, char** argv) {
         return scratch[net];
     };
 
+    // The same cell shifted edge by edge, with the cells after it holding what it took: a data input that
+    // holds the cell's own value, or reads the cells after it, becomes known once the cell has taken one.
+    auto shiftSequence = [&](int chain, int last, const vector<int>& firstBad, int macroValue) {
+        int broken = chainFlops[chain][last];
+        int base = flops[broken].polarity;
+        int length = chainLength[chain];
+        int net = gates[flops[broken].gate].in[flops[broken].data];
+        vector<int>& list = coneGates(net);
+        vector<int> sources;
+        {
+            vector<int> candidates = {net};
+            for (int index : list) for (int pin = 0; pin < gates[index].count; pin++) candidates.push_back(gates[index].in[pin]);
+            for (int item : candidates) if (driver[item] < 0) sources.push_back(item);
+            sort(sources.begin(), sources.end());
+            sources.erase(unique(sources.begin(), sources.end()), sources.end());
+        }
+        vector<int> segment(length - last, 2);   // values in the broken cell's terms, by position from it
+        for (int edge = 1; edge <= shifts; edge++) {
+            for (int item : sources) {
+                W value = WX;
+                if (constantValue[item] >= 0) value = wconst(constantValue[item]);
+                else if (item == scanEnable) value = wconst(1);
+                else if (heldInput[item]) value = wconst(0);
+                else if (sramOutMacro[item] >= 0 && macroValue >= 0) value = wconst(macroValue);
+                else if (qFlopOf[item] >= 0) {
+                    const Flop& cell = flops[qFlopOf[item]];
+                    int bit = 2;
+                    if (cell.chain == chain && cell.position >= last) {
+                        int held = segment[cell.position - last];
+                        if (held < 2) bit = held ^ base ^ cell.polarity;
+                    } else if (cell.position < firstBad[cell.chain]) {
+                        int k = edge - 2 - cell.position;
+                        if (k >= 0) bit = streamBit(cell.chain, k) ^ cell.polarity;
+                    }
+                    if (bit < 2) value = wconst(bit);
+                }
+                scratch[item] = value;
+            }
+            for (int index : list) scratch[gates[index].out] = evalGate(gates[index], scratch.data());
+            int taken = laneValue(scratch[net], 1);
+            for (int position = length - 1; position > last; position--) segment[position - last] = segment[position - 1 - last];
+            segment[0] = taken;
+        }
+        for (int position = last; position < length; position++) {
+            int v = segment[position - last];
+            if (v < 2 && (v ^ base ^ flops[chainFlops[chain][position]].polarity) != chainBit(chain, position)) return true;
+        }
+        return false;
+    };
+
     // a fault whose last non-shifting cell gives a known or frozen value that differs from the chain test
+    int blockedBy = -1;
     auto chainDetects = [&](const vector<int>& behaviour, const vector<int>& affected) {
+        blockedBy = -1;
         // behaviour by flop: 0 shifts, 1 constant 0, 2 constant 1, 3 frozen, 4 unknown, 5 takes its data input
         vector<int> firstBad(chainLength.size(), INF);
         for (int flop : affected) if (behaviour[flop])
@@ -872,6 +924,15 @@ int main(int argc, char** argv) {
                         if ((v ^ base ^ flops[flop].polarity) != chainBit(chain, q)) return true;
                     }
                 }
+                if (shiftSequence(chain, last, firstBad, -1)) return true;
+                // a macro output that held one value would let the chain test see it
+                int net = gates[flops[broken].gate].in[flops[broken].data];
+                int macro = -1;
+                if (driver[net] < 0 && sramOutMacro[net] >= 0) macro = sramOutMacro[net];
+                for (int index : coneGates(net)) for (int pin = 0; pin < gates[index].count && macro < 0; pin++)
+                    if (sramOutMacro[gates[index].in[pin]] >= 0) macro = sramOutMacro[gates[index].in[pin]];
+                if (macro >= 0 && blockedBy < 0 && (shiftSequence(chain, last, firstBad, 0) || shiftSequence(chain, last, firstBad, 1)))
+                    blockedBy = macro;
                 continue;
             }
             bool seen[2] = {false, false};
@@ -893,7 +954,7 @@ int main(int argc, char** argv) {
         vector<int> behaviour(flops.size(), 0);
         vector<int> gateFlop(G, -1), qFlop(N, -1);
         for (size_t index = 0; index < flops.size(); index++) { gateFlop[flops[index].gate] = index; qFlop[flops[index].q] = index; }
-        int chained = 0, shiftMissed = 0;
+        int chained = 0, shiftMissed = 0, shiftBlocked = 0;
         for (size_t number = 0; number < F; number++) {
             const Fault& fault = faults[number];
             if (fault.kind == 3) { klass[number] = CLASS_RE; reason[number] = "unconnected"; continue; }
@@ -946,11 +1007,16 @@ int main(int argc, char** argv) {
             shifter.fault = nullptr;
             if (touched) {
                 if (chainDetects(behaviour, affected)) { klass[number] = CLASS_DT; detectedBy[number] = 0; byChain[number] = 1; chained++; }
+                else if (blockedBy >= 0) {
+                    klass[number] = CLASS_MB; macroOf[number] = blockedBy; shiftBlocked++;
+                    reason[number] = "macro read data unknown while shifting";
+                }
                 else { klass[number] = CLASS_UD; reason[number] = "changes the shift, not shown by the chain test"; shiftMissed++; }
             }
             for (int flop : affected) behaviour[flop] = 0;
         }
-        note("chain test: " + to_string(chained) + " faults detected, " + to_string(shiftMissed) + " shift faults left undetected");
+        note("chain test: " + to_string(chained) + " faults detected, " + to_string(shiftBlocked) + " blocked by macro read data, " +
+             to_string(shiftMissed) + " shift faults left undetected");
     }
 
     // structural observability of the rest
