@@ -841,7 +841,7 @@ int main(int argc, char** argv) {
 
     // The same cell shifted edge by edge, with the cells after it holding what it took: a data input that
     // holds the cell's own value, or reads the cells after it, becomes known once the cell has taken one.
-    auto shiftSequence = [&](int chain, int last, const vector<int>& firstBad, int macroValue) {
+    auto shiftSequence = [&](int chain, int last, const vector<int>& firstBad, int macroValue, int start = 2) {
         int broken = chainFlops[chain][last];
         int base = flops[broken].polarity;
         int length = chainLength[chain];
@@ -856,6 +856,7 @@ int main(int argc, char** argv) {
             sources.erase(unique(sources.begin(), sources.end()), sources.end());
         }
         vector<int> segment(length - last, 2);   // values in the broken cell's terms, by position from it
+        segment[0] = start;
         for (int edge = 1; edge <= shifts; edge++) {
             for (int item : sources) {
                 W value = WX;
@@ -925,6 +926,8 @@ int main(int argc, char** argv) {
                     }
                 }
                 if (shiftSequence(chain, last, firstBad, -1)) return true;
+                // a cell that holds its own unknown value: shown whatever that value is
+                if (shiftSequence(chain, last, firstBad, -1, 0) && shiftSequence(chain, last, firstBad, -1, 1)) return true;
                 // a macro output that held one value would let the chain test see it
                 int net = gates[flops[broken].gate].in[flops[broken].data];
                 int macro = -1;
