@@ -12,6 +12,7 @@ include checks/grid_current.mk
 include checks/clock_current.mk
 include eco/eco.mk
 include dft/patterns.mk
+include checks/patterns_sim.mk
 include ci.mk
 
 SHELL     := /bin/bash
@@ -209,7 +210,8 @@ signoff:
 	for check in netlist-sim layout-checks; do $(MAKE) $$check $(call LAYOUT_CHECKS,$(ECO_STAGE),acq_engine_eco) \
 	  NETSIM_SCAN_VIEW=$(BUILD)/views/acq_engine.scan.txt || status=1; done; \
 	for check in eco-check eco-goal-fault views-check views-check-fault views-sdc-check views-sdc-check-fault \
-	  grid-current grid-current-fault grid-current-before-eco clock-current clock-current-fault; do \
+	  grid-current grid-current-fault grid-current-before-eco clock-current clock-current-fault \
+	  patterns patterns-fault patterns-sim patterns-sim-fault; do \
 	  $(MAKE) $$check VIEWS_FROM=$(ECO_STAGE) || status=1; done; \
 	$(MAKE) ir-map CLOCK_IR_FOLDER=build/signoff/acq_engine_eco/ir || status=1; \
 	exit $$status

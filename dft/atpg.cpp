@@ -1128,6 +1128,8 @@ int main(int argc, char** argv) {
                      to_string(open.size()) + " targets open");
             if (quiet >= 4) break;
         }
+        note("random: " + to_string(batches) + " batches of 64, " + to_string(kept.size()) + " patterns kept, " +
+             to_string(open.size()) + " targets open");
     }
 
     // deterministic phase with cube merging

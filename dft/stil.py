@@ -75,7 +75,15 @@ def write(arguments):
     outputs = [bit for port, direction in sorted(netlist.ports.items()) if direction == "output" for bit in bits(port)]
     if sorted(outputs) != sorted(output_order):
         raise PatternError("the outputs of the patterns differ from the netlist's")
-    data_inputs = [name for name in free_order if name != "capture_domain"]
+    def natural(name):
+        base, _, index = name.partition("[")
+        return (base, int(index.rstrip("]")) if index else -1)
+
+    free_data = [name for name in free_order if name != "capture_domain"]
+    data_inputs = sorted(free_data, key=natural)
+    data_position = [free_order.index(name) for name in data_inputs]
+    output_names = sorted(output_order, key=natural)
+    output_position = [output_order.index(name) for name in output_names]
     for name in data_inputs:
         if name not in inputs:
             raise PatternError(f"pattern input {name} is not an input of the netlist")
@@ -139,7 +147,7 @@ def write(arguments):
     write_line("SignalGroups {\n")
     write_line(f"  \"all_inputs\" = '{quoted(inputs)}';\n")
     write_line(f"  \"inputs\" = '{quoted(others)}';\n")
-    write_line(f"  \"all_outputs\" = '{quoted(output_order)}';\n")
+    write_line(f"  \"all_outputs\" = '{quoted(output_names)}';\n")
     write_line(f"  \"data_inputs\" = '{quoted(data_inputs)}';\n")
     write_line(f"  \"held_inputs\" = '{quoted(held)}';\n")
     write_line(f"  \"scan_inputs\" = '{quoted(scan_inputs)}';\n")
@@ -201,20 +209,25 @@ def write(arguments):
         if previous is not None:
             for name, text in unload_strings(previous).items():
                 write_line(f"    \"{name}\"={text};\n")
+        else:
+            for name in scan_outputs:
+                write_line(f"    \"{name}\"={'X' * shifts};\n")
         for name, text in load_strings(pattern).items():
             write_line(f"    \"{name}\"={text};\n")
         write_line("  }\n")
         if pattern["domain"] != "chain":
-            data = pattern["inputs"][:len(data_inputs)]
+            data = "".join(pattern["inputs"][position] for position in data_position)
             if len(pattern["inputs"]) != len(free_order) or len(pattern["outputs"]) != len(output_order):
                 raise PatternError(f"pattern {pattern['number']}: input or output string of the wrong length")
-            expected = "".join({"0": "L", "1": "H", "X": "X"}[value] for value in pattern["outputs"])
+            expected = "".join({"0": "L", "1": "H", "X": "X"}[pattern["outputs"][position]] for position in output_position)
             write_line(f"  Call \"capture_{pattern['domain']}\" {{\n")
             write_line(f"    \"data_inputs\"={data};\n    \"all_outputs\"={expected};\n  }}\n")
         previous = pattern
     write_line("  \"end\": Call \"load_unload\" {\n")
     for name, text in unload_strings(previous).items():
         write_line(f"    \"{name}\"={text};\n")
+    for name in scan_inputs:
+        write_line(f"    \"{name}\"={'0' * shifts};\n")
     write_line("  }\n}\n")
     out.close()
 

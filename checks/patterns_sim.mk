@@ -1,0 +1,125 @@
+# ============================================================================
+# patterns_sim.mk : stuck-at test patterns simulated on the netlist
+# ============================================================================
+
+# The rules below must not become the Makefile's default goal.
+patsim_default_goal := $(.DEFAULT_GOAL)
+
+PATTERNS_STIL    ?= build/patterns/acq_engine.stil
+PATTERNS_FAULTS  ?= build/patterns/acq_engine.faults
+PATTERNS_NETLIST ?= build/flow/10_eco.v
+PATTERNS_VIEW    ?= build/flow/views/acq_engine.scan.txt
+PATTERNS_DRAW_SEED ?= 1
+PATTERNS_DRAWN   ?= 200
+
+PATTERNS_SIM     := build/patterns-sim
+patsim_reader     = python3 checks/patterns_sim.py
+
+.PHONY: patterns-sim patterns-sim-good patterns-sim-inject patterns-sim-fault
+
+# ----------------------------------------------------------------------------
+# Inputs
+# ----------------------------------------------------------------------------
+# $(1) target, then the files that must exist
+define patsim_inputs
+	@mkdir -p $(PATTERNS_SIM)
+	@for file in $(2) $(PATTERNS_NETLIST) $(PATTERNS_VIEW) $(NETSIM_MODELS); do \
+	  test -f $$file || { echo "$(1): FAIL, $$file is missing"; exit 1; }; done
+	@test -n "$(NETSIM_MODELS)" || { echo "$(1): FAIL, no cell models, checks/netlist_sim.mk is not included"; exit 1; }
+	@test -n "$(SIM)" && command -v $(SIM) > /dev/null || { echo "$(1): FAIL, the simulator '$(SIM)' is not installed"; exit 1; }
+endef
+
+# $(1) target, $(2) STIL, $(3) folder. The reader fails on any statement it
+# cannot read, on chains that differ from the view, and on a cycle that
+# breaks the test setup.
+define patsim_bench
+	@rm -rf $(3) && mkdir -p $(3)
+	@$(patsim_reader) bench $(2) --view $(PATTERNS_VIEW) --netlist $(PATTERNS_NETLIST) --output $(3) \
+	  > $(3)/reader.log 2>&1; status=$$?; cat $(3)/reader.log; \
+	  [ $$status -eq 0 ] || { echo "$(1): FAIL, $(2) could not be read"; exit 1; }
+endef
+
+# $(1) folder of the bench, $(2) netlist, $(3) log
+patsim_run = $(NETSIM_SIM) $(SIM_TOP) patterns_sim_tb $(1)/patterns_sim_stil.sv checks/patterns_sim_tb.sv $(2) \
+	$(NETSIM_MODELS) > $(3) 2>&1
+
+# ----------------------------------------------------------------------------
+# Good run
+# ----------------------------------------------------------------------------
+# Every pattern in four states on the delivered netlist. The run time of each
+# pattern is reported, since the pattern count sets the time of the run.
+define patsim_good
+	$(call patsim_inputs,$(1),$(PATTERNS_STIL))
+	$(call patsim_bench,$(1),$(PATTERNS_STIL),$(PATTERNS_SIM)/good)
+	@start=$$(date +%s); \
+	$(call patsim_run,$(PATTERNS_SIM)/good,$(PATTERNS_NETLIST),$(PATTERNS_SIM)/good.log); status=$$?; \
+	seconds=$$(( $$(date +%s) - start )); \
+	grep -E '^(MISMATCH|four-state)' $(PATTERNS_SIM)/good.log; \
+	line=$$(grep -m1 '^PATTERNS SIM PASS: ' $(PATTERNS_SIM)/good.log); \
+	if [ $$status -ne 0 ] || [ -z "$$line" ] || ! grep -q '^four-state: patterns 0 to 19, [1-9][0-9]* unmasked strobes, 0 of them' $(PATTERNS_SIM)/good.log; then \
+	  grep -E 'FAIL|ERROR|rror' $(PATTERNS_SIM)/good.log | head -8; \
+	  echo "$(1): FAIL, log in $(PATTERNS_SIM)/good.log"; exit 1; \
+	fi; \
+	patterns=$$(echo "$$line" | sed -n 's/^PATTERNS SIM PASS: \([0-9]*\) patterns.*/\1/p'); \
+	echo "$(1): PASS, $${line#PATTERNS SIM PASS: }, $$seconds s, $$(awk -v s=$$seconds -v p=$$patterns 'BEGIN { printf "%.3f", s / p }') s a pattern"
+endef
+
+# ----------------------------------------------------------------------------
+# Fault injection
+# ----------------------------------------------------------------------------
+# Detected faults drawn across units and cell types, each injected alone by a
+# mux in a copy of the netlist and simulated on its detecting pattern, which
+# must mismatch. Each of those patterns also runs without a fault on the
+# copy and must match, so that no mismatch comes from the muxes.
+define patsim_inject
+	$(call patsim_inputs,$(1),$(PATTERNS_STIL) $(PATTERNS_FAULTS))
+	@rm -rf $(PATTERNS_SIM)/faults && mkdir -p $(PATTERNS_SIM)/faults
+	@$(patsim_reader) faults $(PATTERNS_STIL) --view $(PATTERNS_VIEW) --netlist $(PATTERNS_NETLIST) \
+	  --faults $(PATTERNS_FAULTS) --models $(NETSIM_PINS) --seed $(PATTERNS_DRAW_SEED) --count $(PATTERNS_DRAWN) \
+	  --output $(PATTERNS_SIM)/faults > $(PATTERNS_SIM)/faults/draw.log 2>&1; status=$$?; \
+	  cat $(PATTERNS_SIM)/faults/draw.log; \
+	  [ $$status -eq 0 ] || { echo "$(1): FAIL, no faults drawn"; exit 1; }
+	@start=$$(date +%s); \
+	$(call patsim_run,$(PATTERNS_SIM)/faults,$(PATTERNS_SIM)/faults/faulty.v,$(PATTERNS_SIM)/faults.log); status=$$?; \
+	grep -E '^(control|fault) ' $(PATTERNS_SIM)/faults.log; \
+	if [ $$status -eq 0 ] && grep -q '^PATTERNS FAULTS PASS' $(PATTERNS_SIM)/faults.log; then \
+	  echo "$(1): PASS, $$(grep -m1 '^PATTERNS FAULTS PASS' $(PATTERNS_SIM)/faults.log | sed 's/^PATTERNS FAULTS PASS: *//'), seed $(PATTERNS_DRAW_SEED), $$(( $$(date +%s) - start )) s"; \
+	else \
+	  grep -E 'FAIL|ERROR|rror' $(PATTERNS_SIM)/faults.log | grep -v '^fault ' | head -8; \
+	  echo "$(1): FAIL, log in $(PATTERNS_SIM)/faults.log"; exit 1; \
+	fi
+endef
+
+patterns-sim:
+	$(call patsim_good,$@)
+	$(call patsim_inject,$@)
+
+patterns-sim-good:
+	$(call patsim_good,$@)
+
+patterns-sim-inject:
+	$(call patsim_inject,$@)
+
+# ----------------------------------------------------------------------------
+# Flipped expected bit
+# ----------------------------------------------------------------------------
+# One unmasked bit of an unload is inverted in a copy of the STIL. The good
+# run of that copy must fail with one mismatch, on that bit.
+patterns-sim-fault:
+	$(call patsim_inputs,$@,$(PATTERNS_STIL))
+	@mkdir -p $(PATTERNS_SIM)/flip
+	@$(patsim_reader) flip $(PATTERNS_STIL) --view $(PATTERNS_VIEW) --netlist $(PATTERNS_NETLIST) \
+	  --seed $(PATTERNS_DRAW_SEED) --output $(PATTERNS_SIM)/flip/flipped.stil > $(PATTERNS_SIM)/flip/flip.log 2>&1; \
+	  status=$$?; cat $(PATTERNS_SIM)/flip/flip.log; [ $$status -eq 0 ] || { echo "$@: FAIL, no bit flipped"; exit 1; }
+	$(call patsim_bench,$@,$(PATTERNS_SIM)/flip/flipped.stil,$(PATTERNS_SIM)/flip/bench)
+	@if $(call patsim_run,$(PATTERNS_SIM)/flip/bench,$(PATTERNS_NETLIST),$(PATTERNS_SIM)/flip.log); then \
+	  echo "$@: FAIL, the run passed the flipped bit"; exit 1; fi
+	@bit=$$(sed -n 's/^flipped: \(.*\), [LH] to [LH]$$/\1/p' $(PATTERNS_SIM)/flip/flip.log); \
+	  grep '^MISMATCH ' $(PATTERNS_SIM)/flip.log; \
+	  [ -n "$$bit" ] && [ $$(grep -c '^MISMATCH ' $(PATTERNS_SIM)/flip.log) -eq 1 ] && \
+	  grep -qF "MISMATCH $$bit expected" $(PATTERNS_SIM)/flip.log && \
+	  grep -q '^ERROR.*PATTERNS SIM FAIL: .* 1 mismatches, 0 unknown' $(PATTERNS_SIM)/flip.log || \
+	  { echo "$@: FAIL, the run did not fail on the flipped bit alone, log in $(PATTERNS_SIM)/flip.log"; exit 1; }
+	@echo "$@: PASS, the flipped bit failed the run alone: $$(sed -n 's/^flipped: //p' $(PATTERNS_SIM)/flip/flip.log)"
+
+.DEFAULT_GOAL := $(patsim_default_goal)
