@@ -40,7 +40,9 @@ and sign-off run 23 of release 1.0, commit ``faf94c6``
 (``runs/signoff_6.rst``), whose DEF and sign-off figures the release 1.2
 runs 26 and 27 repeat exactly. The tap connections of section 4.1 and the
 current densities of section 4.4 come from ``make grid-current`` and
-``make clock-current`` in the release 1.2 run (``runs/signoff_8.rst``).
+``make clock-current`` in the release 1.2 run (``runs/signoff_8.rst``), and
+the stuck-at figures of section 8.3 from ``make patterns`` in the release
+1.3 run (``runs/signoff_9.rst``).
 
 .. include:: integration_tables.rst
    :start-after: .. begin sources
@@ -438,6 +440,107 @@ A BIST run stops the capture writer, discards both captures and leaves the
 twiddle table and the code spectrum invalid, so the processor loads both
 tables again before the next search.
 
+8.3 Stuck-at patterns
+---------------------
+
+``make patterns`` writes the stuck-at pattern set of the delivered netlist
+in STIL (IEEE 1450), with the fault list and the coverage report, and
+``make patterns-sim`` applies every pattern to that netlist through the
+chains in the simulator (``runs/test_patterns.rst``). The patterns are
+build outputs of the release run and are not kept in the repository. The
+set starts with a chain test (pattern 0), which is shifted in and out with
+no capture in between, and each later pattern is one load, one capture
+with a single clock pulse and one unload, overlapped with the next load.
+
+The tester holds the ports as given in the table below. The other inputs
+are the pattern's data in the capture and 0 while shifting.
+
+============== ============ ============ ============ ====================
+Port           Setup        Shift        Capture      Strobe
+============== ============ ============ ============ ====================
+test_mode      1            1            1            none
+rst_acq_n      1            1            1            none
+rst_fe_n       1            1            1            none
+bist_start     0            0            0            none
+scan_en        0            1            0            none
+clk_acq        0            pulse        pulse or 0   none
+clk_fe         0            pulse        0 or pulse   none
+scan_in        0            chain data   pattern      none
+data inputs    0            0            pattern      none
+scan_out       none         none         none         every shift cycle
+other outputs  none         none         none         capture, first cycle
+============== ============ ============ ============ ====================
+
+Both clocks are pulsed on every shift cycle, and 1,024 shift cycles load
+every chain, the shorter chains taking leading fill bits. A capture pulses
+``clk_acq`` or ``clk_fe`` alone, so every path between the domains is
+captured with its launching domain held, and 468 of the 511 capture
+patterns use ``clk_acq``. Every cycle lasts 50 ns, as the table below
+gives.
+
+=================== ================ ================================
+Event               Time in cycle    Notes
+=================== ================ ================================
+Inputs applied      0 ns             scan_en and data inputs included
+Outputs strobed     15 ns            before the clock edge, X masked
+Clock pulse         20 ns to 30 ns   return to zero
+=================== ================ ================================
+
+The SRAMs are black boxes to the pattern generator, so their read data is
+unknown and every strobe that depends on it is masked. The clock gates
+follow their Liberty function, with ``scan_en`` as their test enable.
+
+The set has 512 patterns and takes 526,848 cycles, or 26.3 ms at 20 MHz.
+Its coverage of single stuck-at faults on every pin of every standard cell,
+collapsed by equivalence, is given in the table below.
+
+==================== ========= ============
+Class                Faults    Uncollapsed
+==================== ========= ============
+Detected             231,904   322,327
+Redundant            306       335
+Tied                 8,693     8,993
+Blocked by a macro   6,108     10,854
+Undetected           3,155     3,817
+Total                250,166   346,326
+==================== ========= ============
+
+The test coverage (detected over all faults less redundant and tied) is
+96.16% and the fault coverage is 92.70%. Of the detected faults, 60,983
+are shown by the chain test. They lie on the scan path, the scan enable and
+clock trees and the reset pins, and change the shift itself.
+
+The set leaves out transition and other delay faults, the macro arrays,
+which the memory BIST of section 8.2 tests, and the faults behind the
+macros. A production stuck-at set is usually held to 98% or more. The
+faults that keep the block below that level are listed in the table
+below, with the change that would recover each group.
+
+=========================================== ======= ==========================================
+Cause                                       Faults  Test point that recovers it
+=========================================== ======= ==========================================
+Macro read data unknown in capture          2,496   read data bypass: in test mode each macro
+                                                    wrapper returns its write data
+Macro read data unknown while shifting      978     same bypass
+Macro write data not observed               982     same bypass, which carries it to a flop
+Macro address and enables not observed      1,608   one observation flop a macro on the XOR
+                                                    of its address and enables
+Macro clock tree                            44      none, shown by the memory BIST
+Shift faults not shown by the chain test    2,701   a second chain test with the data inputs
+                                                    at 1, not estimated
+Search aborted or clock fault not shown     454     none
+=========================================== ======= ==========================================
+
+The bypass would raise the test coverage to at most 98.01% and the
+observation flops to at most 96.83%, and both together to at most 98.67%.
+These bounds come from the generator's searches with the macro outputs
+taken as free inputs and the macro inputs as observed points, so a real
+bypass, whose read data follows the write data, can gain less. The largest
+losses are at the FFT, grid and code spectrum macros of the search core,
+about 460 faults each, and the least at the capture buffer and twiddle
+macros, 190 to 280 each (``runs/test_patterns.rst``). No RTL change is made
+in this release.
+
 9. Hand-off views
 =================
 
@@ -589,4 +692,7 @@ The points below are not settled by any run or check of the block.
 * The reset bounds are not in the timing models (section 9.4).
 * The kit's extra DRC rules were not run in the release runs, and the
   density rules in no run (section 9.6).
-* No test patterns are delivered with the netlist.
+* The stuck-at set reaches 96.16% test coverage, below the 98% usual for
+  production, because the macros block 6,108 faults and the chain test
+  cannot show 2,701 faults of the shift path (section 8.3). Transition
+  faults have no patterns.
