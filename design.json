@@ -57,7 +57,8 @@
   "bench": {
     "top": "acq_engine_tb",
     "files": [
-      "tb/acq_engine_tb.sv"
+      "tb/acq_engine_tb.sv",
+      "tests/bench/macro_sites.sv"
     ],
     "inc": [],
     "data": [

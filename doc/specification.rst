@@ -48,6 +48,14 @@ next bin is transformed, and has until that bin's magnitude phase, more than
 each forward result of unwiped blocks into the grid by frequency bin, and
 flags the bins above a programmed multiple of the mean power.
 
+A run takes the READY capture in its first cycle and marks it BUSY. In the
+next cycle the control loads the start count of that capture (the sample
+count of its first sample) into the register behind word 5 of the search
+result. The register is loaded only then, once a run, and holds its value
+until the result has been sent. The start count of a BUSY capture can't
+change, so a later load would give the same value. No port or macro pin
+shows the register, and the testbench can't check this rule.
+
 1.3 Sizing and cycle budget
 ---------------------------
 
@@ -191,6 +199,13 @@ after a change of ``*_BIST_EN``, and the memory enables are held low for two
 cycles around each change. Each ``*_BIST_CLK`` pin is on the clock net of its
 port's ``*_CLK`` pin, so that the Liberty read arcs also cover BIST reads.
 
+A port is read only where the data is used. Its read enable is high only
+in a cycle in which its memory enable is high and its write enable is low,
+on the functional pins and on the BIST pins alike. A macro with the read
+enable high during a write returns the written word (write-through), which
+the design never uses. A ``*_BIST_MEN`` pin is high only while the port's
+``*_BIST_EN`` is high.
+
 3.3 Twiddle table
 -----------------
 
@@ -210,6 +225,31 @@ Memory BIST runs March C- on all sixteen macros through their BIST ports
 the data pattern and the operation, and a comparator at each macro port
 returns one fail bit. The requests refused around BIST are listed in
 interface specification 9.
+
+The sequencer runs the six elements of the table below over addresses 0 to
+511, first on port A of every macro and then on port B of the two-port
+macros, with one operation a cycle.
+
+======= ========== ===========
+Element Order      Operations
+======= ========== ===========
+0       ascending  w0
+1       ascending  r0, w1
+2       ascending  r1, w0
+3       descending r0, w1
+4       descending r1, w0
+5       ascending  r0
+======= ========== ===========
+
+Between a rise and the next fall of its ``*_BIST_EN`` pin, each port takes
+exactly these operations over its own words and no other BIST access. A
+write drives every ``*_BIST_DIN`` bit to the value written. A port of W
+words thus sees 5W writes and 5W reads (2,560 each for the 512-word ports).
+The twiddle macros have 256 words and take only the operations at
+addresses 0 to 255, in the same order. Their address pins carry the low
+eight address bits, so an access at addresses 256 to 511 would alias a
+word that the element has already tested, and its data would not be
+compared.
 
 4. Units and pipeline
 =====================

@@ -231,3 +231,129 @@ Mutants 6 and 97 are caught only by the
 second bench, which a release does not count. The gate-level check was
 not run, so the longer ``cases`` run is untried on the netlists, and the
 macro fault run was not simulated on a netlist.
+
+5. Fourth run: the survivors at the macro pins
+==============================================
+
+Four of the survivors of section 4 change no port of the block, but each
+of them changes what some macro sees at its pins, against a rule of the
+design specification. Mutants 6 and 97 were caught only by the macro fault
+bench, which a release does not count. The RTL is unchanged. The fix is in
+the testbench and the design specification alone.
+
+The sites of ``tests/bench/macro_sites.sv`` are now part of the bench list
+of ``design.json``, so every run binds a site into every SRAM macro model.
+Each site samples its macro's pins on the falling edge of the clock and
+checks the rules of the table below. The fault loop of ``macro_faults``
+now ends the ``bist`` run, which keeps the list at twelve runs and puts a
+faulty CAP1 into the design's own bench. The ``macro_faults`` run stays for
+``make macro-faults`` and for the second bench of the configurations.
+
+==== ================================ =============================== =========================
+No.  Rule broken                      Design specification            Run that caught it
+==== ================================ =============================== =========================
+4    each port takes exactly the      3.4 (added: twiddle macros take contention
+     March C- operations over its own only addresses 0 to 255)
+     words
+6    BIST names a macro with a stuck  interface specification 11      bist
+     read data bit in its fail map
+16   the first block of a bin writes  4.3 (as written)                reset_both
+     the power without reading
+24   a read enable is high only with  3.2 (added)                     packets
+     the memory enable high and the
+     write enable low
+92   the start count of a run is      1.2 (added)                     none
+     loaded once, after the take
+97   no memory enable within two      3.2 (as written)                contention
+     cycles of a change of BIST_EN
+==== ================================ =============================== =========================
+
+The rules of sections 1.2, 3.2 and 3.4 were written into the specification
+first. Section 1.2 now states that the register behind result word 5 is
+loaded once a run, section 3.2 that a port is read only where the data is
+used, and section 3.4 the March C- elements at each port, with the twiddle
+macros limited to addresses 0 to 255. The grid rule of section 4.3 and the
+guard of section 3.2 were already written.
+
+The first lines that each mutant gave in the sign-off run below are these:
+
+.. code-block:: text
+
+   4:  ERROR 814079.175 ns: acq_engine_tb.dut.u_search_core.u_tw0.u_macro.u_site.u_port_a:
+       March C- element 2 expects w0 of word 0, pins give REN 1 WEN 0 word 1
+   6:  ERROR 1629858.899 ns: BIST by packet, CAP1 bit 29 of port A stuck at 1: bist_fail 0, expected 1
+   16: ERROR 665527.395 ns: acq_engine_tb.dut.u_search_core.u_grid0.u_macro.u_site.u_grid:
+       512 reads in block 0 of bin 0 of run 1, which writes without reading
+   24: ERROR 291.278 ns: acq_engine_tb.dut.u_search_core.u_tw0.u_macro.u_site.u_port_a:
+       BIST_REN high with BIST_MEN 0 and BIST_WEN 0
+   97: ERROR 893024.080 ns: acq_engine_tb.dut.u_search_core.u_grid0.u_macro.u_site.u_guard:
+       access 1100 around a change of BIST_EN
+
+Under mutant 4 the twiddle macros take a read of word 0 at sequencer
+address 256 and of word 1 at address 257, where element 2 expects its
+write of word 0. Under mutant 24 the read enable of TW0 is high from the
+first cycle after reset. The parts of the new rules that no mutant reaches
+were each seen to fail on a pin forced in a trial build under
+``build/verif/grid_debug``: the functional read enable and the block count of a later
+grid block (``0 reads for 512 writes in block 1 of bin 0 of run 5``), a
+``BIST_MEN`` while ``BIST_EN`` is low, a March cut short by ``BIST_EN``,
+and a BIST access after the last operation.
+
+Mutant 92 survives, for the reason of section 3. Loading the start count
+in every cycle of a run loads the same value, because the start count of a
+BUSY capture can't change before the run ends. The register drives no
+macro pin and is read only as result word 5 after the run. Only a change
+of the RTL could make the rule visible to a testbench, so the rule stands
+in the specification without a check.
+
+``signoff run signoff/acq_engine.toml --only bench,coverage,mutants --out
+build/verif/mutants_2 -j 4`` reported the lines below in 4 min 38 s.
+
+.. code-block:: text
+
+   PASS  coverage     3 of 3 items passed, 87 s
+   PASS  bench        16 of 16 items passed, 91 s
+   PASS  mutants      2 of 2 items passed, 278 s
+         note: all: 100.0% by the design's own bench alone, which is what binds at a release
+         note: control: 95.0% by the design's own bench alone, which is what binds at a release
+         note: survivor 92 (control): rtl/control.sv:343: u_control.take_done inverted
+   mutants all: 100 % (at least 85), 30 of 30 caught (2 others proved equivalent)
+   mutants control: 95 % (at least 70), 19 of 20 caught (0 others proved equivalent)
+
+Every mutant was caught by a run of ``design.json``, so the figures of the
+design's own bench and of both benches together are the same. The figures
+are compared in the table below.
+
+================ ====================== ====================== ======================
+Check            Release 1.2, own bench Run B, both benches    Fourth run, own bench
+================ ====================== ====================== ======================
+coverage, lines  99.7%                  99.8%                  99.8%
+coverage, branch 99.2%                  99.4%                  99.4%
+mutants, all     86.7% (26 of 30)       90.0% (27 of 30)       100.0% (30 of 30)
+mutants, control 90.0% (18 of 20)       95.0% (19 of 20)       95.0% (19 of 20)
+survivors        4, 6, 16, 24, 92, 97   4, 16, 24, 92          92
+================ ====================== ====================== ======================
+
+The bench still passes on the netlists with the sites bound into the macro
+models of the flattened netlist. ``--only gatesim`` passed 24 of 24 items
+in 613 s with ``signoff/acq_engine.toml`` (``1_synth`` and ``9_final``) and
+in 636 s with ``signoff/acq_engine_eco.toml`` (``1_synth`` and ``10_eco``).
+Its first attempt failed every run from random start 3 at 0 ns, because the
+enable guard judged a falling clock edge at time 0 with random history
+bits. Every rule now waits until it has seen ``rst_acq_n`` low. The fault
+loop thus runs on both netlists for the first time. The twelve runs also
+passed in the four-state simulator on the RTL (43 s with a build each),
+and ``make macro-faults`` and ``make macro-faults-fault`` passed.
+
+The twelve runs take 23.5 s together in Verilator, against 25.1 s for the
+same runs before the change on this machine, and the bench check's RTL
+simulation figure is 17.4 s, within the 40 s of ``design.json``. The
+``bist`` run grows from 1.4 ms to 3.0 ms of simulated time.
+
+The release reading was not run. ``signoff run --release`` refuses
+``--only`` (``SIGNOFF ERROR: a release runs every check: drop --only``),
+and a full release run was not started. The release figures above are the
+notes of the run above for the design's own bench. The mutant draw and the
+sign-off configurations are unchanged. Both configurations still name
+``macro_faults`` as a second bench, which now repeats the fault loop of
+``bist``.

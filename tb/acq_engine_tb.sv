@@ -750,12 +750,12 @@ module acq_engine_tb;
   end
 
   // ==========================================================================
-  // Stuck macro bits
+  // Macro sites
   // ==========================================================================
-  // The macro_faults run selects one stuck read data bit here. The sites
-  // that force it, and check the BIST enable guard of each macro, are bound
-  // into the macro models by tests/bench/macro_sites.sv and register below,
-  // so the other runs build and run without that file.
+  // The sites of tests/bench/macro_sites.sv are bound into the macro models.
+  // They check the pin rules of every macro, force the stuck read data bit
+  // selected here, and register below. Without that file every run but the
+  // fault loop builds and runs, with no pin rule checked.
   localparam int MACROS = 16;
 
   int   stuck_sites [MACROS];
@@ -765,6 +765,10 @@ module acq_engine_tb;
   int   stuck_bit;
   logic stuck_value;
   event stuck_update;
+
+  // number and block count of the last search or monitor run sent
+  int   grid_run;
+  int   grid_blocks;
 
   // ==========================================================================
   // Cases
@@ -952,6 +956,17 @@ module acq_engine_tb;
 
       if (last_at < 0) last_at = words.size() - 1;
       while (cmd_queue.size() > 0) @(acq_strobe);
+
+      // a run that the grid sites follow
+      if (!expect_response && last_at == words.size() - 1) begin
+        if (words[0] == header(OP_SEARCH, 3)) begin
+          grid_run++;
+          grid_blocks = int'(words[3][10:8]);
+        end else if (words[0] == header(OP_MONITOR, 1)) begin
+          grid_run++;
+          grid_blocks = int'(words[1][2:0]);
+        end
+      end
       target = cmd_taken + last_at + 1;
       for (int i = 0; i <= last_at; i++) begin
         cmd_queue.push_back({expect_response && i == last_at, i == last_at, words[i]});
@@ -2705,6 +2720,8 @@ module acq_engine_tb;
     ready_check       = 1'b0;
     outstanding       = 0;
     acq_release_cycle = 0;
+    grid_run          = 0;
+    grid_blocks       = 0;
 
     verbose   = $test$plusargs("verbose");
     test_name = "gps";
@@ -2733,7 +2750,7 @@ module acq_engine_tb;
       "glonass":      limit_ns = 2.5e6;
       "contention":   limit_ns = 2.5e6;
       "gps":          limit_ns = 3.0e6;
-      "bist":         limit_ns = 3.0e6;
+      "bist":         limit_ns = 6.0e6;
       "macro_faults": limit_ns = 3.5e6;
       "reset_fe":     limit_ns = 5.0e6;
       "overrun":      limit_ns = 5.5e6;
@@ -2764,7 +2781,10 @@ module acq_engine_tb;
       end
       "packets":      bench_tasks::run_packets();
       "contention":   bench_tasks::run_contention();
-      "bist":         bench_tasks::run_bist();
+      "bist": begin
+        bench_tasks::run_bist();
+        bench_tasks::run_macro_faults();
+      end
       "macro_faults": bench_tasks::run_macro_faults();
       "overrun":      bench_tasks::run_overrun();
       "reset_acq":    bench_tasks::run_reset_acq();
