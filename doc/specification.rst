@@ -161,6 +161,27 @@ with their test enable on ``scan_en``. In test mode the reset synchronizers
 are bypassed, which gives the tester direct control of the resets.
 The macros are outside the chains and are tested by BIST (section 3.4).
 
+2.4 Production test
+-------------------
+
+The logic is tested by a stuck-at pattern set applied through the chains,
+and the macros by the memory BIST of section 3.4. The pattern set is
+generated from the delivered netlist with the SRAMs as black boxes, in the
+test setup of the integration notes (section 8.3), and its targets are
+given in the table below.
+
+=================== ====================== ================================
+Figure              Target                 Measured (release 1.3)
+=================== ====================== ================================
+Test coverage       at least 95%           96.16%
+Fault coverage      reported               92.70%
+Patterns            reported               512, 26.3 ms at 20 MHz
+=================== ====================== ================================
+
+Test coverage counts the detected faults over all collapsed faults less the
+redundant and tied ones, and fault coverage over all of them. Faults that a
+macro blocks count against both.
+
 3. Memories
 ===========
 
@@ -631,7 +652,9 @@ limit at 1.25 times the virus power, fed at the ten taps alone, and every
 clock-tree net at most the limit of its weakest wire and via at its average
 current. The limits are those of the kit's process specification (section
 2.15), for 11 years at 105 C, moved to the 125 C of the slow corner by a
-factor of 0.500, as the table below gives. The figures for wires are per
+factor of 0.500, as the table below gives. The factor comes from Black's
+equation for the kit's Al-Cu metals, with an activation energy of 0.9 eV
+and a current exponent of 2. The figures for wires are per
 um of drawn width at every width, and those for vias per cut.
 
 =========== ============= ============= ============================================
