@@ -57,8 +57,7 @@
   "bench": {
     "top": "acq_engine_tb",
     "files": [
-      "tb/acq_engine_tb.sv",
-      "tests/bench/macro_sites.sv"
+      "tb/acq_engine_tb.sv"
     ],
     "inc": [],
     "data": [

@@ -238,16 +238,31 @@ macro fault run was not simulated on a netlist.
 Four of the survivors of section 4 change no port of the block, but each
 of them changes what some macro sees at its pins, against a rule of the
 design specification. Mutants 6 and 97 were caught only by the macro fault
-bench, which a release does not count. The RTL is unchanged. The fix is in
-the testbench and the design specification alone.
+bench, which a release does not count. The RTL is unchanged. The checks
+are in the testbench and the rules in the design specification.
 
-The sites of ``tests/bench/macro_sites.sv`` are now part of the bench list
-of ``design.json``, so every run binds a site into every SRAM macro model.
-Each site samples its macro's pins on the falling edge of the clock and
-checks the rules of the table below. The fault loop of ``macro_faults``
-now ends the ``bist`` run, which keeps the list at twelve runs and puts a
-faulty CAP1 into the design's own bench. The ``macro_faults`` run stays for
-``make macro-faults`` and for the second bench of the configurations.
+The sites of ``tests/bench/macro_sites.sv`` now check the rules of the
+table below at every macro's pins, sampled on the falling edge of the
+clock. The bench was first given the sites in the bench list of
+``design.json``, with the fault loop of ``macro_faults`` at the end of the
+``bist`` run, and caught every mutant but 92 there. Sign-off's design check
+refused that bench, since a design's own bench may not reach inside the
+design:
+
+.. code-block:: text
+
+   FAIL  design       13 of 14 items passed, 2 s
+         fail bench/inside: 4 places where the bench reaches inside the design: tests/bench/macro_sites.sv:515 bind RM_IHPSG13_1P_512x32_c2_bm_bist, ...
+
+No check at the ports can see these mutants, and the RTL may not change,
+so the pin checks can't stand in the design's own bench. The sites stay in
+the second bench of both sign-off configurations, which now runs
+``packets``, ``contention`` and ``reset_both`` with the sites bound besides
+``macro_faults``. The bench list of ``design.json`` and the ``bist`` run
+are as in release 1.2.
+
+The runs of the second bench that caught each mutant in the run below are
+given in the table below.
 
 ==== ================================ =============================== =========================
 No.  Rule broken                      Design specification            Run that caught it
@@ -255,7 +270,7 @@ No.  Rule broken                      Design specification            Run that c
 4    each port takes exactly the      3.4 (added: twiddle macros take contention
      March C- operations over its own only addresses 0 to 255)
      words
-6    BIST names a macro with a stuck  interface specification 11      bist
+6    BIST names a macro with a stuck  interface specification 11      macro_faults
      read data bit in its fail map
 16   the first block of a bin writes  4.3 (as written)                reset_both
      the power without reading
@@ -275,7 +290,8 @@ used, and section 3.4 the March C- elements at each port, with the twiddle
 macros limited to addresses 0 to 255. The grid rule of section 4.3 and the
 guard of section 3.2 were already written.
 
-The first lines that each mutant gave in the sign-off run below are these:
+The first lines that each mutant gave in the trial with the sites in the
+design's own bench are these:
 
 .. code-block:: text
 
@@ -306,54 +322,53 @@ macro pin and is read only as result word 5 after the run. Only a change
 of the RTL could make the rule visible to a testbench, so the rule stands
 in the specification without a check.
 
-``signoff run signoff/acq_engine.toml --only bench,coverage,mutants --out
-build/verif/mutants_2 -j 4`` reported the lines below in 4 min 38 s.
+``signoff run signoff/acq_engine.toml --only
+lock,design,bench,coverage,mutants --out build/signoff/mutants_3 -j 8``
+reported the lines below in 3 min 17 s.
 
 .. code-block:: text
 
-   PASS  coverage     3 of 3 items passed, 87 s
-   PASS  bench        16 of 16 items passed, 91 s
-   PASS  mutants      2 of 2 items passed, 278 s
-         note: all: 100.0% by the design's own bench alone, which is what binds at a release
-         note: control: 95.0% by the design's own bench alone, which is what binds at a release
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  bench        16 of 16 items passed, 38 s
+   PASS  coverage     3 of 3 items passed, 52 s
+         note: lines: 99.7% by the design's own bench alone, which is what binds at a release
+         note: branches: 99.2% by the design's own bench alone, which is what binds at a release
+   PASS  mutants      2 of 2 items passed, 196 s
+         note: all: 86.7% by the design's own bench alone, which is what binds at a release
+         note: control: 90.0% by the design's own bench alone, which is what binds at a release
          note: survivor 92 (control): rtl/control.sv:343: u_control.take_done inverted
-   mutants all: 100 % (at least 85), 30 of 30 caught (2 others proved equivalent)
-   mutants control: 95 % (at least 70), 19 of 20 caught (0 others proved equivalent)
 
-Every mutant was caught by a run of ``design.json``, so the figures of the
-design's own bench and of both benches together are the same. The figures
-are compared in the table below.
+With both benches the run caught all 30 mutants and 19 of the 20 control
+mutants, as the report's figures give (``mutants_percent`` 100.0,
+``control_mutants_percent`` 95.0). The figures are compared in the table
+below.
 
 ================ ====================== ====================== ======================
-Check            Release 1.2, own bench Run B, both benches    Fourth run, own bench
+Check            Release 1.2            Fourth run, own bench  Fourth run, both
 ================ ====================== ====================== ======================
-coverage, lines  99.7%                  99.8%                  99.8%
-coverage, branch 99.2%                  99.4%                  99.4%
-mutants, all     86.7% (26 of 30)       90.0% (27 of 30)       100.0% (30 of 30)
-mutants, control 90.0% (18 of 20)       95.0% (19 of 20)       95.0% (19 of 20)
-survivors        4, 6, 16, 24, 92, 97   4, 16, 24, 92          92
+coverage, lines  99.7%                  99.7%                  99.8%
+coverage, branch 99.2%                  99.2%                  99.4%
+mutants, all     86.7% (26 of 30)       86.7% (26 of 30)       100.0% (30 of 30)
+mutants, control 90.0% (18 of 20)       90.0% (18 of 20)       95.0% (19 of 20)
+survivors        4, 6, 16, 24, 92, 97   4, 6, 16, 24, 92, 97   92
 ================ ====================== ====================== ======================
 
-The bench still passes on the netlists with the sites bound into the macro
-models of the flattened netlist. ``--only gatesim`` passed 24 of 24 items
-in 613 s with ``signoff/acq_engine.toml`` (``1_synth`` and ``9_final``) and
-in 636 s with ``signoff/acq_engine_eco.toml`` (``1_synth`` and ``10_eco``).
-Its first attempt failed every run from random start 3 at 0 ns, because the
+At the release bars, which count the design's own bench alone, mutants 4,
+6, 16, 24, 92 and 97 still survive. Mutants 4, 16, 24 and 97 change only
+what a macro sees at its pins, and mutant 6 shows only with a faulty
+macro, so none of them can be caught without reaching inside the design.
+Mutant 92 survives both benches.
+
+In the trial with the sites in the design's own bench, ``--only gatesim``
+passed 24 of 24 items with ``signoff/acq_engine.toml`` (``1_synth`` and
+``9_final``) in 613 s and with ``signoff/acq_engine_eco.toml`` (``1_synth``
+and ``10_eco``) in 636 s, so the sites also run on both netlists. Its
+first attempt failed every run from random start 3 at 0 ns, because the
 enable guard judged a falling clock edge at time 0 with random history
-bits. Every rule now waits until it has seen ``rst_acq_n`` low. The fault
-loop thus runs on both netlists for the first time. The twelve runs also
-passed in the four-state simulator on the RTL (43 s with a build each),
-and ``make macro-faults`` and ``make macro-faults-fault`` passed.
+bits. Every rule now waits until it has seen ``rst_acq_n`` low. The
+thirteen runs also passed in the four-state simulator on the RTL, and
+``make macro-faults`` and ``make macro-faults-fault`` passed.
 
-The twelve runs take 23.5 s together in Verilator, against 25.1 s for the
-same runs before the change on this machine, and the bench check's RTL
-simulation figure is 17.4 s, within the 40 s of ``design.json``. The
-``bist`` run grows from 1.4 ms to 3.0 ms of simulated time.
-
-The release reading was not run. ``signoff run --release`` refuses
-``--only`` (``SIGNOFF ERROR: a release runs every check: drop --only``),
-and a full release run was not started. The release figures above are the
-notes of the run above for the design's own bench. The mutant draw and the
-sign-off configurations are unchanged. Both configurations still name
-``macro_faults`` as a second bench, which now repeats the fault loop of
-``bist``.
+``signoff run --release`` refuses ``--only``, so the release figures
+above are the notes for the design's own bench. The mutant draw is
+unchanged.

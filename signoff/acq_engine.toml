@@ -26,12 +26,14 @@ sdc  = ["constraints/shift.sdc"]
 # ----------------------------------------------------------------------------
 # The RTL declares the scan ports and ties scan_out low. The chains are
 # stitched after the first global placement.
-# Memory BIST against a stuck data bit in each macro in turn; the bench's
-# own memory sites also hold each macro's enables off around BIST_EN changes.
+# Memory BIST against a stuck data bit in each macro in turn, and the macro
+# pin rules of the design specification, which the memory sites check in
+# three more runs. The design's own bench may not reach inside the design,
+# so the sites are bound here alone.
 [[extra_bench]]
 top      = "acq_engine_tb"
 files    = ["tb/acq_engine_tb.sv", "tests/bench/macro_sites.sv"]
-plusargs = ["+test=macro_faults"]
+plusargs = ["+test=macro_faults", "+test=packets", "+test=contention", "+test=reset_both"]
 
 [[inserted]]
 hold   = { scan_en = 0 }

@@ -55,11 +55,14 @@ sdc  = ["constraints/func.sdc"]
 name = "shift"
 sdc  = ["constraints/shift.sdc"]
 
-# Memory BIST against a stuck data bit in each macro in turn
+# Memory BIST against a stuck data bit in each macro in turn, and the macro
+# pin rules of the design specification, which the memory sites check in
+# three more runs. The design's own bench may not reach inside the design,
+# so the sites are bound here alone.
 [[extra_bench]]
 top      = "acq_engine_tb"
 files    = ["tb/acq_engine_tb.sv", "tests/bench/macro_sites.sv"]
-plusargs = ["+test=macro_faults"]
+plusargs = ["+test=macro_faults", "+test=packets", "+test=contention", "+test=reset_both"]
 
 # ----------------------------------------------------------------------------
 # Inserted logic

@@ -752,10 +752,12 @@ module acq_engine_tb;
   // ==========================================================================
   // Macro sites
   // ==========================================================================
-  // The sites of tests/bench/macro_sites.sv are bound into the macro models.
-  // They check the pin rules of every macro, force the stuck read data bit
-  // selected here, and register below. Without that file every run but the
-  // fault loop builds and runs, with no pin rule checked.
+  // The sites of tests/bench/macro_sites.sv are bound into the macro models
+  // by the second bench alone, since the design's own bench may not reach
+  // inside the design. They check the pin rules of every macro, force the
+  // stuck read data bit selected here, and register below. Without that
+  // file every run but macro_faults builds and runs, with no pin rule
+  // checked.
   localparam int MACROS = 16;
 
   int   stuck_sites [MACROS];
@@ -2750,7 +2752,7 @@ module acq_engine_tb;
       "glonass":      limit_ns = 2.5e6;
       "contention":   limit_ns = 2.5e6;
       "gps":          limit_ns = 3.0e6;
-      "bist":         limit_ns = 6.0e6;
+      "bist":         limit_ns = 3.0e6;
       "macro_faults": limit_ns = 3.5e6;
       "reset_fe":     limit_ns = 5.0e6;
       "overrun":      limit_ns = 5.5e6;
@@ -2781,10 +2783,7 @@ module acq_engine_tb;
       end
       "packets":      bench_tasks::run_packets();
       "contention":   bench_tasks::run_contention();
-      "bist": begin
-        bench_tasks::run_bist();
-        bench_tasks::run_macro_faults();
-      end
+      "bist":         bench_tasks::run_bist();
       "macro_faults": bench_tasks::run_macro_faults();
       "overrun":      bench_tasks::run_overrun();
       "reset_acq":    bench_tasks::run_reset_acq();
