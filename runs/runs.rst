@@ -49,6 +49,8 @@ Run Stage        Setup    Setup   Hold    Overflow  DRC         Area      Commit
 25  ECO sign-off 1.138    n/a     0.037   0         0, decks 0  2,777,402 08d82a9   signoff_7.rst
 26  sign-off     1.169    n/a     0.071   0         0, decks 0  2,777,402 8dc70fb   signoff_8.rst
 27  ECO sign-off 1.138    n/a     0.037   0         0, decks 0  2,777,402 8dc70fb   signoff_8.rst
+28  sign-off     1.169    n/a     0.071   0         0, decks 0  2,777,402 78b4573   signoff_9.rst
+29  ECO sign-off 1.138    n/a     0.037   0         0, decks 0  2,777,402 78b4573   signoff_9.rst
 === ============ ======== ======= ======= ========= =========== ========= ========= =============================
 
 Run 1 was timed with ideal clocks, so its hold figure is no measure of the
@@ -58,15 +60,16 @@ layout. Run 3 was timed on global routes before any repair there. Runs 5,
 PASS, from a clean checkout by ``make signoff``. Run 13 repeated the logic checks of run 12 on the
 same layout after the configuration was completed. The sign-off runs read 12% more wire capacitance at the
 slow corner than the flow's extraction, and their setup slack is the lower.
-Runs 15 to 27 are of the outline of 4,500.00 x 1,126.44 um with evenly
+Runs 15 to 29 are of the outline of 4,500.00 x 1,126.44 um with evenly
 spaced taps; run 15 timed the layout with slack, electrical and clocks
-alone. Runs 17, 18, 20, 21, 23, 25 and 27 are of the ECO layout, with its own configuration
+alone. Runs 17, 18, 20, 21, 23, 25, 27 and 29 are of the ECO layout, with its own configuration
 (``signoff/acq_engine_eco.toml``); run 18 was made of several runs with
 ``--only`` on one layout. Runs 16 and 17, and 19 and 20, are the two
 configurations of one ``make signoff`` from a clean checkout each, and so
 are 22 and 23, the release 1.0 runs with the release bars, both SIGNOFF
-PASS, and 24 and 25, the release 1.1 runs, and 26 and 27, the release 1.2
-runs, whose final DEFs and figures equal those of 22 and 23. Run 21 repeated the ECO configuration on the layout of run 20 after
+PASS, and 24 and 25, the release 1.1 runs, 26 and 27, the release 1.2 runs,
+and 28 and 29, the release 1.3 runs, whose final DEFs and figures equal
+those of 22 and 23. Run 21 repeated the ECO configuration on the layout of run 20 after
 its open goal row was cleared, and passed. The RTL changed upstream between runs 7 and 8. The overflow of runs 6 and 7
 was left by the router after repair on edges with free tracks, and detailed
 routing cleared it.

@@ -222,8 +222,8 @@ with its own message:
    patterns-fault: PASS, every bad input stopped the model
 
 ``make ci`` runs the patterns and these bad inputs on the placed netlist,
-whose chains are already stitched: 509 patterns and 95.88% test coverage
-there, in 100 s.
+whose chains are already stitched: 509 patterns and 96.10% test coverage
+there, in 88 s.
 
 5. Not run
 ==========
