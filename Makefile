@@ -70,31 +70,31 @@ $(STAMPS)/1_synth_odb.sha: $(BUILD)/1_synth.v FORCE
 	$(call stamp,$< constraints/func.sdc flow/common.tcl flow/handoff.tcl,$(PNR_VERSION); $(call settings,Setup))
 
 $(STAMPS)/2_floorplan.sha: $(BUILD)/1_synth.odb FORCE
-	$(call stamp,$(BUILD)/1_synth.def constraints/func.sdc flow/common.tcl flow/floorplan.tcl flow/scan_swap.tcl,$(PNR_VERSION); $(call settings,Setup|Floorplan))
+	$(call stamp,$(BUILD)/1_synth.def constraints/func.sdc constraints/repair_bypass.sdc flow/common.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/test_points.tcl,$(PNR_VERSION); $(call settings,Setup|Floorplan|Test points))
 
 $(STAMPS)/3_grid.sha: $(BUILD)/2_floorplan.odb FORCE
 	$(call stamp,$(BUILD)/2_floorplan.def flow/common.tcl flow/grid.tcl,$(PNR_VERSION); $(call settings,Setup|Floorplan|Power grid))
 
 $(STAMPS)/4_global.sha: $(BUILD)/3_grid.odb FORCE
-	$(call stamp,$(BUILD)/3_grid.def constraints/func.sdc flow/common.tcl flow/global_place.tcl flow/scan_stitch.tcl,$(PNR_VERSION); $(call settings,Setup|Scan|Placement))
+	$(call stamp,$(BUILD)/3_grid.def constraints/func.sdc constraints/repair_bypass.sdc flow/common.tcl flow/global_place.tcl flow/scan_stitch.tcl,$(PNR_VERSION); $(call settings,Setup|Scan|Placement))
 
 $(STAMPS)/5_place.sha: $(BUILD)/4_global.odb FORCE
-	$(call stamp,$(BUILD)/4_global.def constraints/func.sdc flow/common.tcl flow/place.tcl flow/net_tree.tcl flow/tie_cells.tcl,$(PNR_VERSION); $(call settings,Setup|Placement))
+	$(call stamp,$(BUILD)/4_global.def constraints/func.sdc constraints/repair_bypass.sdc constraints/shift.sdc constraints/capture.sdc flow/common.tcl flow/place.tcl flow/net_tree.tcl flow/tie_cells.tcl,$(PNR_VERSION); $(call settings,Setup|Placement))
 
 $(STAMPS)/6_cts.sha: $(BUILD)/5_place.odb FORCE
-	$(call stamp,$(BUILD)/5_place.def constraints/func.sdc flow/common.tcl flow/cts.tcl flow/net_tree.tcl flow/clock_report.tcl,$(PNR_VERSION); $(call settings,Setup|Placement|Clock tree))
+	$(call stamp,$(BUILD)/5_place.def constraints/func.sdc constraints/repair_bypass.sdc flow/common.tcl flow/cts.tcl flow/net_tree.tcl flow/clock_report.tcl,$(PNR_VERSION); $(call settings,Setup|Placement|Clock tree))
 
 $(STAMPS)/7_global_route.sha: $(BUILD)/6_cts.odb FORCE
-	$(call stamp,$(BUILD)/6_cts.def constraints/func.sdc flow/common.tcl flow/global_route.tcl,$(PNR_VERSION); $(call settings,Setup|Placement|Clock tree|Routing))
+	$(call stamp,$(BUILD)/6_cts.def constraints/func.sdc constraints/repair_bypass.sdc flow/common.tcl flow/global_route.tcl,$(PNR_VERSION); $(call settings,Setup|Placement|Clock tree|Routing))
 
 $(STAMPS)/8_route.sha: $(BUILD)/7_global_route.odb FORCE
-	$(call stamp,$(BUILD)/7_global_route.def constraints/func.sdc flow/common.tcl flow/route.tcl,$(PNR_VERSION); $(call settings,Setup|Routing))
+	$(call stamp,$(BUILD)/7_global_route.def constraints/func.sdc constraints/repair_bypass.sdc flow/common.tcl flow/route.tcl,$(PNR_VERSION); $(call settings,Setup|Routing))
 
 $(STAMPS)/8_repair.sha: $(BUILD)/8_route.odb FORCE
-	$(call stamp,$(BUILD)/8_route.def constraints/func.sdc flow/common.tcl flow/repair.tcl,$(PNR_VERSION); $(call settings,Setup|Placement|Clock tree|Routing))
+	$(call stamp,$(BUILD)/8_route.def constraints/func.sdc constraints/repair_bypass.sdc flow/common.tcl flow/repair.tcl,$(PNR_VERSION); $(call settings,Setup|Placement|Clock tree|Routing))
 
 $(STAMPS)/9_final.sha: $(BUILD)/$(FINISH_FROM).odb FORCE
-	$(call stamp,$(BUILD)/$(FINISH_FROM).def constraints/func.sdc constraints/shift.sdc flow/common.tcl flow/clock_report.tcl flow/finish.tcl flow/net_tree.tcl flow/cell_report.tcl,$(PNR_VERSION); echo $(FINISH_FROM); $(call settings,Setup|Routing))
+	$(call stamp,$(BUILD)/$(FINISH_FROM).def constraints/func.sdc constraints/repair_bypass.sdc constraints/shift.sdc constraints/capture.sdc flow/common.tcl flow/clock_report.tcl flow/finish.tcl flow/net_tree.tcl flow/cell_report.tcl,$(PNR_VERSION); echo $(FINISH_FROM); $(call settings,Setup|Routing))
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -231,7 +231,7 @@ clean:
 # after the IR ECO, in build/flow/views. make views-before-eco writes those
 # of the routed layout before the ECO into a folder of their own.
 VIEW_CORNERS := slow:slow_1p08V_125C typical:typ_1p20V_25C fast:fast_1p32V_m40C
-VIEW_MODES   := func shift
+VIEW_MODES   := func shift capture
 VIEWS_FROM   ?= $(ECO_STAGE)
 VIEWS_INPUT  ?= $(BUILD)
 VIEWS_OUTPUT ?= $(BUILD)/views

@@ -12,7 +12,7 @@ import views_liberty
 
 DESIGN = "acq_engine"
 CORNERS = ("slow", "typical", "fast")
-MODES = ("func", "shift")
+MODES = ("func", "shift", "capture")
 
 # DEF pin orientations as (x, y) -> (x', y') before the placement offset
 ORIENTATIONS = {

@@ -4,7 +4,7 @@
 
 VIEWS_SDC_CHECK     ?= build/views-work/sdc
 VIEWS_SDC_VIEWS     ?= $(or $(VIEWS_CHECK_VIEWS),build/flow/views)
-VIEWS_SDC_MODES     := func shift
+VIEWS_SDC_MODES     := func shift capture
 VIEWS_SDC_OPENROAD   = openroad -no_init -no_splash -exit
 
 # Both SDCs resolve to the same constraints on the same netlist and

@@ -21,6 +21,8 @@ set_clock_uncertainty -hold  0.05 [all_clocks]
 set_case_analysis 0 [get_ports test_mode]
 # scan shift off in functional mode
 set_case_analysis 0 [get_ports scan_en]
+# read-data bypass off, every macro output reaches its logic
+set_case_analysis 0 [get_ports test_bypass]
 
 # ----------------------------------------------------------------------------
 # On-chip variation

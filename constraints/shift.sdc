@@ -23,6 +23,8 @@ set_clock_uncertainty -hold  0.05 [all_clocks]
 set_case_analysis 1 [get_ports test_mode]
 # every scan flop takes its scan input
 set_case_analysis 1 [get_ports scan_en]
+# the tester keeps the read-data bypass on through shift and capture
+set_case_analysis 1 [get_ports test_bypass]
 
 # ----------------------------------------------------------------------------
 # On-chip variation

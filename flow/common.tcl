@@ -139,11 +139,19 @@ proc read_constraints {file args} {
   }
 }
 
+# The repair also times the bypass paths of the capture mode.
+proc read_flow_constraints {} {
+  read_constraints constraints/func.sdc
+  if {[[ord::get_db_block] findBTerm test_bypass] ne "NULL"} {
+    read_constraints constraints/repair_bypass.sdc
+  }
+}
+
 proc load_stage {stage} {
   read_db $::results/$stage.odb
   read_timing_views
   set_wire_values
-  read_constraints constraints/func.sdc
+  read_flow_constraints
   set_dont_use $::dont_use_cells
 }
 

@@ -147,7 +147,7 @@ detailed_placement
 # Port delays count from the registers' mean clock arrival from here on.
 set ::clock_tree_built 1
 estimate_parasitics -placement
-read_constraints constraints/func.sdc
+read_flow_constraints
 
 # ----------------------------------------------------------------------------
 # Repair

@@ -63,6 +63,8 @@ source flow/cell_report.tcl
 
 read_constraints constraints/shift.sdc -mode shift
 write_timing_summary $::results/9_final_timing_shift.rpt
+read_constraints constraints/capture.sdc -mode capture
+write_timing_summary $::results/9_final_timing_capture.rpt
 
 if {[llength $faults]} {
   set listing [open $::results/9_final_faults.rpt w]

@@ -102,6 +102,13 @@ put_macro [dict get $macro capture3] $capture_next $capture_lower R0
 cut_rows -halo_width_x $::macro_halo -halo_width_y $::macro_halo -row_min_width $::row_min_width
 
 # ----------------------------------------------------------------------------
+# Scan flops and test points
+# ----------------------------------------------------------------------------
+# The test points bring the port test_bypass, which the pin plan places.
+source flow/scan_swap.tcl
+source flow/test_points.tcl
+
+# ----------------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------------
 # The command link enters along the channel north of the capture buffer and
@@ -118,7 +125,7 @@ set south_channel [format "left:%.2f-%.2f" \
 set sample_gap [format "bottom:%.2f-%.2f" \
   [expr {[edge code1 xMax] + $::macro_halo}] [expr {[edge fft2 xMin] - $::macro_halo}]]
 
-set_io_pin_constraint -region $north_channel -pin_names [get_ports {clk_acq rst_acq_n cmd_* test_mode scan_en bist_*}]
+set_io_pin_constraint -region $north_channel -pin_names [get_ports {clk_acq rst_acq_n cmd_* test_mode test_bypass scan_en bist_*}]
 set_io_pin_constraint -region $south_channel -pin_names [get_ports {rsp_* scan_in[*] scan_out[*]}]
 set_io_pin_constraint -region $sample_gap    -pin_names [get_ports {clk_fe rst_fe_n fe_*}]
 
@@ -130,11 +137,6 @@ foreach bterm [$block getBTerms] {
     $pin setPlacementStatus FIRM
   }
 }
-
-# ----------------------------------------------------------------------------
-# Scan flops
-# ----------------------------------------------------------------------------
-source flow/scan_swap.tcl
 
 # ----------------------------------------------------------------------------
 # Report

@@ -73,7 +73,7 @@ route_without_overflow
 # Repair on the routes
 # ----------------------------------------------------------------------------
 estimate_parasitics -global_routing
-read_constraints constraints/func.sdc
+read_flow_constraints
 
 global_route -start_incremental
 repair_design

@@ -133,6 +133,9 @@ write_verilog $::results/5_place.v
 read_constraints constraints/shift.sdc -mode shift
 lappend faults {*}[lsearch -all -inline $::unmatched_constraints constraints/shift.sdc*]
 check_constraints shift
+read_constraints constraints/capture.sdc -mode capture
+lappend faults {*}[lsearch -all -inline $::unmatched_constraints constraints/capture.sdc*]
+check_constraints capture
 
 if {[llength $faults]} {
   set listing [open $::results/5_place_faults.rpt w]

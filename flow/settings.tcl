@@ -69,6 +69,18 @@ set ::scan_row_height  30.24
 set ::sync_first_stage {*.stage1*}
 
 # ----------------------------------------------------------------------------
+# Test points
+# ----------------------------------------------------------------------------
+set ::bist_run_flag       u_mbist.hold
+set ::test_mux_cell       sg13g2_mux2_1
+set ::test_select_cell    sg13g2_nor2b_1
+set ::test_xor_cell       sg13g2_xor2_1
+set ::test_flop_cell      sg13g2_sdfrbpq_1
+set ::test_tie_cells      sg13g2_tie*
+set ::test_bypass_bits    832
+set ::test_observed_ports 24
+
+# ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
 set ::place_density    0.60

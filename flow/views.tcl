@@ -60,7 +60,7 @@ close $model_sdc
 # ----------------------------------------------------------------------------
 # One extraction serves every corner, as at sign-off: its capacitance is
 # scaled in the SPEF header, its resistance is not. The functional session
-# writes the corner's SPEF, and the shift session reads that same file.
+# writes the corner's SPEF, and the test mode sessions read that same file.
 set capacitance_scales {
   slow     1.12
   typical  1

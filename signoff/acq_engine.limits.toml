@@ -26,8 +26,8 @@ top_supply_layer = "TopMetal1"
 # ----------------------------------------------------------------------
 # Clocks
 # ----------------------------------------------------------------------
-# Modes are func and shift. In shift the tester drives both clock ports
-# at 20 MHz, as clk_shift_acq and clk_shift_fe.
+# Modes are func, shift and capture. In both test modes the tester drives
+# both clock ports at 20 MHz, as clk_shift_acq and clk_shift_fe.
 [[timing.clock]]
 name           = "clk_acq"
 modes          = ["func"]
@@ -42,7 +42,7 @@ uncertainty_ns = [0.05, 0.25]
 
 [[timing.clock]]
 name           = "clk_shift_*"
-modes          = ["shift"]
+modes          = ["shift", "capture"]
 period_ns      = 50.0
 uncertainty_ns = [0.05, 0.25]
 

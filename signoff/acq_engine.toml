@@ -21,6 +21,10 @@ sdc  = ["constraints/func.sdc"]
 name = "shift"
 sdc  = ["constraints/shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc  = ["constraints/capture.sdc"]
+
 # ----------------------------------------------------------------------------
 # Inserted logic
 # ----------------------------------------------------------------------------
@@ -40,6 +44,15 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched by location after the first global placement"
+
+# The test points join the scan flops at the floorplan: a bypass mux on
+# every macro read bit and an observation flop on each macro port, under a
+# new port that the RTL lacks.
+[[inserted]]
+hold   = { test_bypass = 0 }
+ports  = ["test_bypass"]
+stage  = "layout"
+reason = "the test points are inserted into the synthesized netlist with the scan flops, and test_bypass is 0 in function"
 
 # ----------------------------------------------------------------------------
 # Crossings
