@@ -110,7 +110,7 @@ foreach role [lsort -dictionary [dict keys $macro]] {
     incr width
   }
 
-  set select [test_net test_point_${role}_select]
+  set select [test_net test_point_${role}_bypass_on]
   set gate   [test_cell $select_master test_point_${role}_select]
   [$gate findITerm A]   connect $run_flag
   [$gate findITerm B_N] connect $bypass_net
@@ -162,9 +162,9 @@ foreach role [lsort -dictionary [dict keys $macro]] {
           lappend next $left
           continue
         }
-        set name test_point_${role}_${port_name}_xor_${level}_[llength $next]
-        set sum  [test_net $name]
-        set xor  [test_cell $xor_master $name]
+        set index [llength $next]
+        set sum   [test_net test_point_${role}_${port_name}_parity_${level}_$index]
+        set xor   [test_cell $xor_master test_point_${role}_${port_name}_xor_${level}_$index]
         [$xor findITerm A] connect $left
         [$xor findITerm B] connect $right
         [$xor findITerm X] connect $sum
@@ -180,7 +180,7 @@ foreach role [lsort -dictionary [dict keys $macro]] {
     [$flop findITerm CLK]     connect [pin_net $inst ${port}_CLK]
     [$flop findITerm RESET_B] connect $run_reset
     [$flop findITerm SCE]     connect $scan_enable
-    [$flop findITerm Q]       connect [test_net test_point_${role}_${port_name}_observe]
+    [$flop findITerm Q]       connect [test_net test_point_${role}_${port_name}_observed]
     incr flops
   }
 }
