@@ -79,7 +79,7 @@ $(STAMPS)/4_global.sha: $(BUILD)/3_grid.odb FORCE
 	$(call stamp,$(BUILD)/3_grid.def constraints/func.sdc constraints/repair_bypass.sdc flow/common.tcl flow/global_place.tcl flow/scan_stitch.tcl,$(PNR_VERSION); $(call settings,Setup|Scan|Placement))
 
 $(STAMPS)/5_place.sha: $(BUILD)/4_global.odb FORCE
-	$(call stamp,$(BUILD)/4_global.def constraints/func.sdc constraints/repair_bypass.sdc constraints/shift.sdc constraints/capture.sdc flow/common.tcl flow/place.tcl flow/net_tree.tcl flow/tie_cells.tcl,$(PNR_VERSION); $(call settings,Setup|Placement))
+	$(call stamp,$(BUILD)/4_global.def constraints/func.sdc constraints/repair_bypass.sdc constraints/shift.sdc constraints/capture.sdc flow/common.tcl flow/place.tcl flow/mode_check.tcl flow/net_tree.tcl flow/tie_cells.tcl,$(PNR_VERSION); $(call settings,Setup|Placement))
 
 $(STAMPS)/6_cts.sha: $(BUILD)/5_place.odb FORCE
 	$(call stamp,$(BUILD)/5_place.def constraints/func.sdc constraints/repair_bypass.sdc flow/common.tcl flow/cts.tcl flow/net_tree.tcl flow/clock_report.tcl,$(PNR_VERSION); $(call settings,Setup|Placement|Clock tree))
@@ -94,7 +94,7 @@ $(STAMPS)/8_repair.sha: $(BUILD)/8_route.odb FORCE
 	$(call stamp,$(BUILD)/8_route.def constraints/func.sdc constraints/repair_bypass.sdc flow/common.tcl flow/repair.tcl,$(PNR_VERSION); $(call settings,Setup|Placement|Clock tree|Routing))
 
 $(STAMPS)/9_final.sha: $(BUILD)/$(FINISH_FROM).odb FORCE
-	$(call stamp,$(BUILD)/$(FINISH_FROM).def constraints/func.sdc constraints/repair_bypass.sdc constraints/shift.sdc constraints/capture.sdc flow/common.tcl flow/clock_report.tcl flow/finish.tcl flow/net_tree.tcl flow/cell_report.tcl,$(PNR_VERSION); echo $(FINISH_FROM); $(call settings,Setup|Routing))
+	$(call stamp,$(BUILD)/$(FINISH_FROM).def constraints/func.sdc constraints/repair_bypass.sdc constraints/shift.sdc constraints/capture.sdc flow/common.tcl flow/mode_check.tcl flow/clock_report.tcl flow/finish.tcl flow/net_tree.tcl flow/cell_report.tcl,$(PNR_VERSION); echo $(FINISH_FROM); $(call settings,Setup|Routing))
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -114,8 +114,13 @@ $(BUILD)/3_grid.odb: $(STAMPS)/3_grid.sha
 $(BUILD)/4_global.odb: $(STAMPS)/4_global.sha
 	$(call run_stage,4_global,$(PNR_RUN) flow/global_place.tcl)
 
+# mode_check stage mode: one test mode timed in a session of its own
+mode_check = $(call run_stage,$(1)_$(2),CHECK_STAGE=$(1) CHECK_MODE=$(2) $(PNR_RUN) flow/mode_check.tcl)
+
 $(BUILD)/5_place.odb: $(STAMPS)/5_place.sha
 	$(call run_stage,5_place,$(PNR_RUN) flow/place.tcl)
+	$(call mode_check,5_place,shift)
+	$(call mode_check,5_place,capture)
 	@cat $(BUILD)/5_place_timing.rpt
 
 $(BUILD)/6_cts.odb: $(STAMPS)/6_cts.sha
@@ -136,7 +141,9 @@ $(BUILD)/8_repair.odb: $(STAMPS)/8_repair.sha
 
 $(BUILD)/9_final.odb: $(STAMPS)/9_final.sha
 	$(call run_stage,9_final,$(PNR_RUN) flow/finish.tcl)
-	@cat $(BUILD)/9_final_timing.rpt
+	$(call mode_check,9_final,shift)
+	$(call mode_check,9_final,capture)
+	@cat $(BUILD)/9_final_timing.rpt $(BUILD)/9_final_timing_capture.rpt
 
 $(BUILD)/9_final.gds: $(BUILD)/9_final.odb flow/merge_gds.py
 	$(call run_stage,9_gds,$(KLAYOUT) -r flow/merge_gds.py -rd def_file=$(BUILD)/9_final.def -rd gds_file=$@)

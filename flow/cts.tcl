@@ -177,6 +177,3 @@ foreach blockage $blockages {
 }
 save_stage 6_cts
 
-# shift mode, whose constraints replace the functional ones
-read_constraints constraints/shift.sdc -mode shift
-write_timing_summary $::results/6_cts_timing_shift.rpt

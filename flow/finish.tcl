@@ -61,10 +61,6 @@ report_design_area > $::results/9_final_area.rpt
 report_wire_length -summary > $::results/9_final_wire_length.rpt
 source flow/cell_report.tcl
 
-read_constraints constraints/shift.sdc -mode shift
-write_timing_summary $::results/9_final_timing_shift.rpt
-read_constraints constraints/capture.sdc -mode capture
-write_timing_summary $::results/9_final_timing_capture.rpt
 
 if {[llength $faults]} {
   set listing [open $::results/9_final_faults.rpt w]

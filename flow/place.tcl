@@ -68,7 +68,7 @@ proc check_constraints {mode} {
   set text [read $file]
   close $file
   foreach line [split $text "\n"] {
-    if {[string match "Warning*" $line]} {
+    if {[string match -nocase "*warning*" $line]} {
       lappend ::faults "$mode constraints: $line"
     }
   }
@@ -129,13 +129,7 @@ report_design_area > $::results/5_place_area.rpt
 save_stage 5_place
 write_verilog $::results/5_place.v
 
-# The shift constraints replace the functional ones from here on.
-read_constraints constraints/shift.sdc -mode shift
-lappend faults {*}[lsearch -all -inline $::unmatched_constraints constraints/shift.sdc*]
-check_constraints shift
-read_constraints constraints/capture.sdc -mode capture
-lappend faults {*}[lsearch -all -inline $::unmatched_constraints constraints/capture.sdc*]
-check_constraints capture
+# The test modes are checked in sessions of their own (mode_check.tcl).
 
 if {[llength $faults]} {
   set listing [open $::results/5_place_faults.rpt w]

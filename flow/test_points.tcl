@@ -140,11 +140,13 @@ foreach role [lsort -dictionary [dict keys $macro]] {
       incr muxes
     }
 
-    # address and enables, each distinct signal once
+    # Address and enables of both the functional and the BIST side, and the
+    # BIST write data, each distinct signal once. Much of their logic is read
+    # by the macros alone, which no pattern could observe without the flop.
     set inputs {}
     foreach iterm [$inst getITerms] {
       set pin [[$iterm getMTerm] getName]
-      if {![regexp "^${port}_(ADDR\\\[\\d+\\\]|MEN|WEN|REN)\$" $pin]} continue
+      if {![regexp "^${port}_(ADDR\\\[\\d+\\\]|MEN|WEN|REN|BIST_EN|BIST_ADDR\\\[\\d+\\\]|BIST_MEN|BIST_WEN|BIST_REN|BIST_DIN\\\[\\d+\\\])\$" $pin]} continue
       set net [$iterm getNet]
       if {$net eq "NULL" || [constant_net $net] || $net in $inputs} continue
       lappend inputs $net
