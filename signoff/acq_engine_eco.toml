@@ -103,6 +103,15 @@ to     = ["u_reset_fe.stage1", "u_reset_fe.stage2", "u_reset_fe_acq.stage1", "u_
 modes  = ["func"]
 reason = "the front-end reset has a synchronizer on each clock, since it clears both sides of the sample FIFO"
 
+# In test mode each reset synchronizer passes its pin straight to its
+# registers, and the tester holds both reset pins steady through every
+# capture cycle. The pins keep the bound of one shift period.
+[[crossing]]
+scheme = "other"
+from   = ["rst_acq_n", "rst_fe_n"]
+modes  = ["capture"]
+reason = "test mode bypasses the reset synchronizers and the tester holds the reset pins static in capture"
+
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_sample_fifo.read_gray", "u_sample_fifo.write_gray", "u_sample_fifo.acq_request", "u_sample_fifo.fe_acknowledge"]
