@@ -10,6 +10,7 @@ include checks/views.mk
 include checks/views_sdc.mk
 include checks/grid_current.mk
 include checks/clock_current.mk
+include checks/spare_cells.mk
 include eco/eco.mk
 include dft/patterns.mk
 include checks/patterns_sim.mk
@@ -76,10 +77,10 @@ $(STAMPS)/3_grid.sha: $(BUILD)/2_floorplan.odb FORCE
 	$(call stamp,$(BUILD)/2_floorplan.def flow/common.tcl flow/grid.tcl,$(PNR_VERSION); $(call settings,Setup|Floorplan|Power grid))
 
 $(STAMPS)/4_global.sha: $(BUILD)/3_grid.odb FORCE
-	$(call stamp,$(BUILD)/3_grid.def constraints/func.sdc constraints/repair_bypass.sdc flow/common.tcl flow/global_place.tcl flow/scan_stitch.tcl,$(PNR_VERSION); $(call settings,Setup|Scan|Placement))
+	$(call stamp,$(BUILD)/3_grid.def constraints/func.sdc constraints/repair_bypass.sdc flow/common.tcl flow/global_place.tcl flow/scan_stitch.tcl flow/spare_cells.tcl,$(PNR_VERSION); $(call settings,Setup|Scan|Placement|Spare cells))
 
 $(STAMPS)/5_place.sha: $(BUILD)/4_global.odb FORCE
-	$(call stamp,$(BUILD)/4_global.def constraints/func.sdc constraints/repair_bypass.sdc constraints/shift.sdc constraints/capture.sdc flow/common.tcl flow/place.tcl flow/mode_check.tcl flow/net_tree.tcl flow/tie_cells.tcl,$(PNR_VERSION); $(call settings,Setup|Placement))
+	$(call stamp,$(BUILD)/4_global.def constraints/func.sdc constraints/repair_bypass.sdc constraints/shift.sdc constraints/capture.sdc flow/common.tcl flow/place.tcl flow/mode_check.tcl flow/net_tree.tcl flow/tie_cells.tcl,$(PNR_VERSION); $(call settings,Setup|Placement|Spare cells))
 
 $(STAMPS)/6_cts.sha: $(BUILD)/5_place.odb FORCE
 	$(call stamp,$(BUILD)/5_place.def constraints/func.sdc constraints/repair_bypass.sdc flow/common.tcl flow/cts.tcl flow/net_tree.tcl flow/clock_report.tcl,$(PNR_VERSION); $(call settings,Setup|Placement|Clock tree))
@@ -94,7 +95,7 @@ $(STAMPS)/8_repair.sha: $(BUILD)/8_route.odb FORCE
 	$(call stamp,$(BUILD)/8_route.def constraints/func.sdc constraints/repair_bypass.sdc flow/common.tcl flow/repair.tcl,$(PNR_VERSION); $(call settings,Setup|Placement|Clock tree|Routing))
 
 $(STAMPS)/9_final.sha: $(BUILD)/$(FINISH_FROM).odb FORCE
-	$(call stamp,$(BUILD)/$(FINISH_FROM).def constraints/func.sdc constraints/repair_bypass.sdc constraints/shift.sdc constraints/capture.sdc flow/common.tcl flow/mode_check.tcl flow/clock_report.tcl flow/finish.tcl flow/net_tree.tcl flow/cell_report.tcl,$(PNR_VERSION); echo $(FINISH_FROM); $(call settings,Setup|Routing))
+	$(call stamp,$(BUILD)/$(FINISH_FROM).def constraints/func.sdc constraints/repair_bypass.sdc constraints/shift.sdc constraints/capture.sdc flow/common.tcl flow/mode_check.tcl flow/clock_report.tcl flow/finish.tcl flow/net_tree.tcl flow/cell_report.tcl,$(PNR_VERSION); echo $(FINISH_FROM); $(call settings,Setup|Routing|Spare cells))
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -165,13 +166,25 @@ gds:       $(BUILD)/9_final.gds
 check-floorplan: $(BUILD)/5_place.odb
 	CHECK_DEF=$(BUILD)/5_place.def $(OPENROAD) flow/check_floorplan.tcl
 
-# The bad floorplan must fail on each rule that it breaks.
-check-floorplan-fault:
+# The bad floorplan must fail on each rule that it breaks, and the placed
+# layout without its middle spare cluster on the spare rules alone.
+check-floorplan-fault: $(BUILD)/5_place.odb
 	@mkdir -p $(LOGS)
 	@if CHECK_DEF=tests/cases/bad_floorplan.def $(OPENROAD) flow/check_floorplan.tcl > $(LOGS)/check_floorplan_fault.log 2>&1; then \
 	  echo "check-floorplan-fault: the bad floorplan passed"; exit 1; fi
-	@for rule in utilization aspect orientation keep-out pins layers chains taps; do \
-	  grep -q "^FAIL $$rule" $(LOGS)/check_floorplan_fault.log || { echo "check-floorplan-fault: rule $$rule not caught"; exit 1; }; done
+	@for rule in utilization aspect orientation keep-out pins layers chains spares spare-reach taps; do \
+	  grep -q "^FAIL $$rule:" $(LOGS)/check_floorplan_fault.log || { echo "check-floorplan-fault: rule $$rule not caught"; exit 1; }; done
+	@cluster=$$(grep -oE '^ *- spare_[0-9]+_' $(BUILD)/5_place.def | sort -u | awk '{name[NR] = $$2} END {print name[int((NR + 1) / 2)]}'); \
+	if [ -z "$$cluster" ]; then echo "check-floorplan-fault: no spare cluster in $(BUILD)/5_place.def"; exit 1; fi; \
+	awk -v prefix=$$cluster '$$1 == "-" && index($$2, prefix) == 1 {skip = 1} skip {if (/;[ \t]*$$/) skip = 0; next} {print}' \
+	  $(BUILD)/5_place.def > $(LOGS)/check_floorplan_spare_fault.def; \
+	log=$(LOGS)/check_floorplan_spare_fault.log; \
+	if CHECK_DEF=$(LOGS)/check_floorplan_spare_fault.def $(OPENROAD) flow/check_floorplan.tcl > $$log 2>&1; then \
+	  echo "check-floorplan-fault: the layout without $${cluster%_} passed"; exit 1; fi; \
+	for rule in spares spare-reach; do \
+	  grep -q "^FAIL $$rule:" $$log || { echo "check-floorplan-fault: rule $$rule not caught without $${cluster%_}"; exit 1; }; done; \
+	if grep "^FAIL" $$log | grep -v -E "^FAIL spare(s|-ties|-reach):"; then \
+	  echo "check-floorplan-fault: rules besides the spare ones failed without $${cluster%_}"; exit 1; fi
 	@echo "check-floorplan-fault: every broken rule caught"
 
 picture: doc/layout.png
@@ -233,7 +246,7 @@ clean:
 # ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
-# GDS, LEF abstract, netlist, scan chains, SPEF at each corner, and an SDC
+# GDS, LEF abstract, netlist, scan chains, spare cells, SPEF at each corner, and an SDC
 # and a Liberty model of each mode at each corner, of the delivered layout
 # after the IR ECO, in build/flow/views. make views-before-eco writes those
 # of the routed layout before the ECO into a folder of their own.
@@ -279,6 +292,8 @@ views: $(VIEWS_INPUT)/$(VIEWS_FROM).odb $(VIEWS_INPUT)/$(VIEWS_FROM).gds
 	@python3 checks/scan_netlist.py view $(VIEWS_INPUT)/$(VIEWS_FROM).v --models $(NETSIM_PINS) \
 	  --output $(VIEWS_OUTPUT)/acq_engine.scan.txt > $(VIEWS_LOGS)/views_scan.log 2>&1 \
 	  || { cat $(VIEWS_LOGS)/views_scan.log; exit 1; }
+	@$(MAKE) --no-print-directory views-spares VIEWS_FROM=$(VIEWS_FROM) VIEWS_INPUT=$(VIEWS_INPUT) \
+	  VIEWS_OUTPUT=$(VIEWS_OUTPUT) VIEWS_LOGS=$(VIEWS_LOGS)
 	@rm -f $(VIEWS_OUTPUT)/extracted.spef
 	@ls $(VIEWS_OUTPUT)
 

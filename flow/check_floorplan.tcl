@@ -245,7 +245,7 @@ foreach cell [all_registers -clock clk_fe -cells] {
 }
 set scan_flops 0
 foreach inst [$block getInsts] {
-  if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+  if {[string match sg13g2_sdf* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
     incr scan_flops
   }
 }
@@ -301,6 +301,9 @@ for {set chain 0} {$chain < $::scan_chains} {incr chain} {
     lappend faults "chain $chain ends on the synchronizer stage [lindex $flops end]"
   }
   foreach flop $flops {
+    if {[string match spare_* $flop]} {
+      lappend faults "chain $chain holds the spare flop $flop"
+    }
     set on_fe [dict exists $fe_flops $flop]
     if {$chain == $::scan_fe_chain && !$on_fe} {
       lappend faults "chain $chain holds $flop, which is not on clk_fe"
@@ -324,6 +327,140 @@ if {[llength $lengths]} {
   }
 }
 rule chains $faults "$::scan_chains chains, clk_acq ones of [join [lsort -integer -unique $lengths] { to }] flops, clk_fe alone in chain $::scan_fe_chain"
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+proc register {master} {
+  set cell [lindex [get_lib_cells -quiet */[$master getName]] 0]
+  expr {$cell ne "" && "setup" in [lmap arcs [$cell timing_arc_sets] { $arcs role }]}
+}
+
+# A cluster is known by the number after spare_ in its cells' names.
+set clusters {}
+foreach inst [$block getInsts] {
+  if {[regexp {^spare_(\d+)_} [$inst getName] -> number]} {
+    dict lappend clusters [scan $number %d] $inst
+  }
+}
+
+set mix {}
+foreach {cell count} $::spare_mix {
+  dict incr mix $cell $count
+}
+
+set faults {}
+set spares {}
+dict for {number members} $clusters {
+  set found {}
+  foreach inst $members {
+    set master [$inst getMaster]
+    if {[$master getName] eq $::spare_tie_cell} continue
+    dict incr found [$master getName]
+    lappend spares $inst
+    set fixed [expr {[$inst getPlacementStatus] in {FIRM LOCKED COVER}}]
+    if {[register $master] && $fixed} {
+      lappend faults "the spare flop [$inst getName] is fixed"
+    } elseif {![register $master] && !$fixed} {
+      lappend faults "the spare gate [$inst getName] is not fixed"
+    }
+  }
+  foreach cell [lsort -unique [concat [dict keys $mix] [dict keys $found]]] {
+    set want [expr {[dict exists $mix $cell] ? [dict get $mix $cell] : 0}]
+    set have [expr {[dict exists $found $cell] ? [dict get $found $cell] : 0}]
+    if {$want != $have} {
+      lappend faults "cluster $number holds $have $cell, not $want"
+    }
+  }
+}
+if {[dict size $clusters] != $::spare_clusters} {
+  lappend faults "[dict size $clusters] spare clusters, not $::spare_clusters"
+}
+rule spares $faults "[dict size $clusters] clusters, [llength $spares] cells, gates fixed and flops placed"
+
+# Every input is tied low straight from a tie cell, the flops' clock pins
+# included, so that no spare flop is on a clock tree, and no output drives
+# anything.
+set faults {}
+foreach inst $spares {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} continue
+    set pin [$inst getName]/[[$iterm getMTerm] getName]
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal]} {
+      if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        lappend faults "$pin drives [$net getName]"
+      }
+      continue
+    }
+    set drivers {}
+    if {$net ne "NULL"} {
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+          lappend drivers [[[$other getInst] getMaster] getName]
+        }
+      }
+    }
+    if {$net eq "NULL" || [llength [$net getBTerms]] || $drivers ne [list $::spare_tie_cell]} {
+      lappend faults "$pin is not tied low by a $::spare_tie_cell"
+    }
+  }
+}
+rule spare-ties $faults "every spare input on a $::spare_tie_cell, every output open"
+
+# Each cluster stands at the centre of its fixed cells. Clusters are looked
+# up in squares of the reach, so only the eight around a cell's own square
+# can lie within the reach of it.
+set faults {}
+set reach  [expr {$::spare_reach * [$block getDefUnits]}]
+set grid   {}
+dict for {number members} $clusters {
+  set fixed {}
+  foreach inst $members {
+    if {![register [$inst getMaster]]} {
+      lappend fixed $inst
+    }
+  }
+  set xs {}
+  set ys {}
+  foreach inst [expr {[llength $fixed] ? $fixed : $members}] {
+    set bbox [$inst getBBox]
+    lappend xs [$bbox xMin] [$bbox xMax]
+    lappend ys [$bbox yMin] [$bbox yMax]
+  }
+  set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}]
+  set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0}]
+  dict lappend grid "[expr {int($x / $reach)}] [expr {int($y / $reach)}]" [list $x $y]
+}
+
+set worst    0.0
+set worst_at ""
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_WELLTAP} || [string match spare_* [$inst getName]]} continue
+  set bbox [$inst getBBox]
+  set x [expr {([$bbox xMin] + [$bbox xMax]) / 2.0}]
+  set y [expr {([$bbox yMin] + [$bbox yMax]) / 2.0}]
+  set column [expr {int($x / $reach)}]
+  set row    [expr {int($y / $reach)}]
+  set nearest Inf
+  foreach dx {-1 0 1} {
+    foreach dy {-1 0 1} {
+      set square "[expr {$column + $dx}] [expr {$row + $dy}]"
+      if {![dict exists $grid $square]} continue
+      foreach centre [dict get $grid $square] {
+        set nearest [expr {min($nearest, hypot($x - [lindex $centre 0], $y - [lindex $centre 1]))}]
+      }
+    }
+  }
+  if {$nearest > $reach} {
+    lappend faults [format "%s at (%.1f, %.1f) um has no cluster within %.0f um" [$inst getName] [um $x] [um $y] $::spare_reach]
+  } elseif {$nearest > $worst} {
+    set worst    $nearest
+    set worst_at [format "%s at (%.1f, %.1f) um" [$inst getName] [um $x] [um $y]]
+  }
+}
+rule spare-reach $faults [format "every cell within %.1f um of a cluster, the farthest %s" [um $worst] $worst_at]
 
 # ----------------------------------------------------------------------------
 # Supply taps

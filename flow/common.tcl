@@ -147,6 +147,37 @@ proc read_flow_constraints {} {
   }
 }
 
+# Faults in a check_setup report. The spare flops have their clocks tied
+# low, so they stand as unclocked registers. Any other warning is a fault,
+# and so is an unclocked pin that is no spare flop's clock.
+proc setup_faults {mode text} {
+  set faults   {}
+  set expected -1
+  set listed   0
+  set listing  0
+  foreach line [split $text "\n"] {
+    if {[regexp {There (?:are|is) (\d+) unclocked register/latch pins?} $line -> expected]} {
+      set listing 1
+      continue
+    }
+    if {$listing && [regexp {^\s+(\S+)\s*$} $line -> pin]} {
+      incr listed
+      if {![string match $::spare_clock_pins $pin]} {
+        lappend faults "$mode constraints: unclocked register pin $pin"
+      }
+      continue
+    }
+    set listing 0
+    if {[string match -nocase "*warning*" $line]} {
+      lappend faults "$mode constraints: $line"
+    }
+  }
+  if {$expected >= 0 && $listed != $expected} {
+    lappend faults "$mode constraints: $expected unclocked register pins counted, $listed listed"
+  }
+  return $faults
+}
+
 proc load_stage {stage} {
   read_db $::results/$stage.odb
   read_timing_views

@@ -14,4 +14,8 @@ source flow/scan_stitch.tcl
 # second pass on the stitched netlist, driven by timing
 global_placement -density $::place_density -random_seed $::place_seed -timing_driven -incremental
 
+# Spare clusters come last, since the second pass would draw their free
+# flops away from them.
+source flow/spare_cells.tcl
+
 save_stage 4_global

@@ -39,11 +39,7 @@ set text [utl::teeStringEnd]
 set file [open $report w]
 puts $file $text
 close $file
-foreach line [split $text "\n"] {
-  if {[string match -nocase "*warning*" $line]} {
-    lappend faults "$mode constraints: $line"
-  }
-}
+lappend faults {*}[setup_faults $mode $text]
 
 # ----------------------------------------------------------------------------
 # Reports

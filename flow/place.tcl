@@ -67,11 +67,7 @@ proc check_constraints {mode} {
   set file [open $report]
   set text [read $file]
   close $file
-  foreach line [split $text "\n"] {
-    if {[string match -nocase "*warning*" $line]} {
-      lappend ::faults "$mode constraints: $line"
-    }
-  }
+  lappend ::faults {*}[setup_faults $mode $text]
 }
 
 set faults $::unmatched_constraints

@@ -91,6 +91,31 @@ set ::net_tree_cells   {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set ::tie_reach        50.0
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+set ::spare_mix {
+  sg13g2_inv_1      1
+  sg13g2_nand2_1    1
+  sg13g2_nor2_1     1
+  sg13g2_and2_1     1
+  sg13g2_or2_1      1
+  sg13g2_xor2_1     1
+  sg13g2_mux2_1     1
+  sg13g2_a21oi_1    1
+  sg13g2_o21ai_1    1
+  sg13g2_buf_1      1
+  sg13g2_sdfrbpq_1  2
+}
+set ::spare_tie_cell   sg13g2_tielo
+set ::spare_pitch      205.0
+set ::spare_reach      150.0
+set ::spare_clearance  20.0
+set ::spare_clusters   69
+# The spare flops' clocks are tied low, so they are the only unclocked
+# registers that the constraint checks accept.
+set ::spare_clock_pins spare_*/CLK
+
+# ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
 set ::trunk_cell       sg13g2_buf_8

@@ -15,8 +15,12 @@ set block [ord::get_db_block]
 set constants [dict create 0 {} 1 {}]
 set removed   [dict create tie 0 repeater 0]
 
+# Spare cells keep their own tie cells. Traced from a tie cell, a spare
+# buffer or inverter would pass for a repeater on the constant, and its
+# removal stops on the spare's dont-touch flag.
 set ties {}
 foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} continue
   if {[cell_function [$inst getMaster]] in {tie0 tie1}} {
     lappend ties $inst
   }
