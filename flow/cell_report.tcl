@@ -97,6 +97,8 @@ set ::cell_classes {
   "hold buffers"
   "repair buffers"
   "antenna diodes"
+  "test points"
+  "spare cells"
   "macros"
   "unclassified"
 }
@@ -126,6 +128,10 @@ proc classify_cells {} {
     }
     if {[dict exists $classes $name]} {
       set class [dict get $classes $name]
+    } elseif {[string match test_point_* $name]} {
+      set class "test points"
+    } elseif {[string match spare_* $name]} {
+      set class "spare cells"
     } elseif {[$master isBlock]} {
       set class "macros"
     } elseif {$type eq "CORE_ANTENNACELL"} {
