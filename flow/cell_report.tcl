@@ -210,7 +210,7 @@ proc write_cell_report {file} {
   puts $report "fill cells, not counted: [expr {[dict exists $counts fill] ? [dict get $counts fill] : 0}]"
   set tie_loads {}
   foreach inst [$block getInsts] {
-    if {[cell_function [$inst getMaster]] ni {tie0 tie1}} continue
+    if {[cell_function [$inst getMaster]] ni {tie0 tie1} || [string match spare_* [$inst getName]]} continue
     foreach load [lindex [net_loads [[output_iterm $inst] getNet]] 0] {
       set iterm  [lindex $load 2]
       set master [[$iterm getInst] getMaster]
