@@ -20,46 +20,48 @@ module bist_tb;
   // ==========================================================================
   // Block
   // ==========================================================================
-  logic        clk_acq    = 1'b0;
-  logic        clk_fe     = 1'b0;
-  logic        rst_acq_n  = 1'b0;
-  logic        rst_fe_n   = 1'b0;
-  logic [31:0] cmd_tdata  = '0;
-  logic        cmd_tvalid = 1'b0;
-  logic        cmd_tlast  = 1'b0;
+  logic        clk_acq     = 1'b0;
+  logic        clk_fe      = 1'b0;
+  logic        rst_acq_n   = 1'b0;
+  logic        rst_fe_n    = 1'b0;
+  logic [31:0] cmd_tdata   = '0;
+  logic        cmd_tvalid  = 1'b0;
+  logic        cmd_tlast   = 1'b0;
   logic        cmd_tready;
   logic [31:0] rsp_tdata;
   logic        rsp_tvalid;
   logic        rsp_tlast;
-  logic        test_mode  = 1'b0;
-  logic        bist_start = 1'b0;
+  logic        test_mode   = 1'b0;
+  logic        test_bypass = 1'b0;
+  logic        bist_start  = 1'b0;
   logic [7:0]  scan_out;
   logic        bist_done;
   logic        bist_fail;
 
   acq_engine dut (
-    .clk_acq    (clk_acq),
-    .rst_acq_n  (rst_acq_n),
-    .cmd_tdata  (cmd_tdata),
-    .cmd_tvalid (cmd_tvalid),
-    .cmd_tlast  (cmd_tlast),
-    .cmd_tready (cmd_tready),
-    .rsp_tdata  (rsp_tdata),
-    .rsp_tvalid (rsp_tvalid),
-    .rsp_tlast  (rsp_tlast),
-    .rsp_tready (1'b1),
-    .clk_fe     (clk_fe),
-    .rst_fe_n   (rst_fe_n),
-    .fe_i       (2'b00),
-    .fe_q       (2'b00),
-    .fe_valid   (1'b0),
-    .test_mode  (test_mode),
-    .scan_en    (1'b0),
-    .scan_in    (8'h00),
-    .scan_out   (scan_out),
-    .bist_start (bist_start),
-    .bist_done  (bist_done),
-    .bist_fail  (bist_fail)
+    .clk_acq     (clk_acq),
+    .rst_acq_n   (rst_acq_n),
+    .cmd_tdata   (cmd_tdata),
+    .cmd_tvalid  (cmd_tvalid),
+    .cmd_tlast   (cmd_tlast),
+    .cmd_tready  (cmd_tready),
+    .rsp_tdata   (rsp_tdata),
+    .rsp_tvalid  (rsp_tvalid),
+    .rsp_tlast   (rsp_tlast),
+    .rsp_tready  (1'b1),
+    .clk_fe      (clk_fe),
+    .rst_fe_n    (rst_fe_n),
+    .fe_i        (2'b00),
+    .fe_q        (2'b00),
+    .fe_valid    (1'b0),
+    .test_mode   (test_mode),
+    .test_bypass (test_bypass),
+    .scan_en     (1'b0),
+    .scan_in     (8'h00),
+    .scan_out    (scan_out),
+    .bist_start  (bist_start),
+    .bist_done   (bist_done),
+    .bist_fail   (bist_fail)
   );
 
   always #(ACQ_PERIOD / 2) clk_acq = ~clk_acq;
@@ -132,6 +134,13 @@ module bist_tb;
     if (!$value$plusargs("expect_map=%h", expect_map)) begin
       expect_map = '0;
     end
+
+    // +test_bypass=1 holds the read-data bypass on for the whole run, as a
+    // tester may leave it after a stuck-at run.
+    if (!$value$plusargs("test_bypass=%b", test_bypass)) begin
+      test_bypass = 1'b0;
+    end
+    $display("test_bypass held at %b", test_bypass);
 
     // both resets for their minimum lengths
     #(RESET_CYCLES * ACQ_PERIOD + 1.0) rst_acq_n = 1'b1;
@@ -233,9 +242,10 @@ module bist_tb;
     end
 
     if (errors) begin
-      $error("BIST FAIL: %0d errors, fail map %h by packet and %h by pin", errors, packet_map, status_map);
+      $error("BIST FAIL: %0d errors, fail map %h by packet and %h by pin, test_bypass %b", errors, packet_map,
+             status_map, test_bypass);
     end else begin
-      $display("BIST PASS: fail map %h by packet and by pin, as expected", packet_map);
+      $display("BIST PASS: fail map %h by packet and by pin, as expected, test_bypass %b", packet_map, test_bypass);
     end
     $finish;
   end

@@ -26,7 +26,7 @@ def statements(text):
         fail("the netlist does not end in one endmodule")
 
 
-def remove_port(text, port):
+def remove_port_name(text, port):
     header = re.search(r"module\s+\w+\s*\((.*?)\)\s*;", text, re.S)
     if not header:
         fail("no module header")
@@ -34,13 +34,27 @@ def remove_port(text, port):
     if port not in names:
         fail(f"no port {port} in the module header")
     names.remove(port)
-    text = text[:header.start(1)] + ",\n    ".join(names) + text[header.end(1):]
+    return text[:header.start(1)] + ",\n    ".join(names) + text[header.end(1):]
+
+
+def remove_port(text, port):
+    text = remove_port_name(text, port)
 
     # The port stays as a wire, so its assignments still read.
     declaration = re.compile(r"^(\s*)output(\s+(?:\[[^\]]*\]\s*)?)" + re.escape(port) + r"\s*;", re.M)
     text, count = declaration.subn(r"\1wire\2" + port + ";", text)
     if count != 1:
         fail(f"{count} output declarations of {port}, not one")
+    return text
+
+
+# The port becomes a wire held at the given value.
+def tie_port(text, port, value):
+    text = remove_port_name(text, port)
+    declaration = re.compile(r"^(\s*)input\s+" + re.escape(port) + r"\s*;", re.M)
+    text, count = declaration.subn(r"\1wire " + port + r";\n\1assign " + port + f" = 1'b{value};", text)
+    if count != 1:
+        fail(f"{count} one-bit input declarations of {port}, not one")
     return text
 
 
@@ -76,6 +90,7 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("output")
     parser.add_argument("--remove-port", action="append", default=[])
+    parser.add_argument("--tie-port", action="append", default=[], metavar="PORT=VALUE")
     parser.add_argument("--and-to-or", action="store_true")
     options = parser.parse_args()
 
@@ -89,6 +104,11 @@ def main():
 
     for port in options.remove_port:
         text = remove_port(text, port)
+    for tie in options.tie_port:
+        port, _, value = tie.partition("=")
+        if value not in ("0", "1"):
+            fail(f"--tie-port {tie} does not give a value of 0 or 1")
+        text = tie_port(text, port, value)
     if options.and_to_or:
         text = break_and_gate(text, "sg13g2_and2_1", "sg13g2_or2_1")
 

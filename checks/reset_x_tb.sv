@@ -32,29 +32,33 @@ module reset_x_tb;
   logic        bist_done;
   logic        bist_fail;
 
+  // The RTL has no test_bypass port, so its run defines NO_TEST_POINTS.
   acq_engine dut (
-    .clk_acq    (clk_acq),
-    .rst_acq_n  (rst_acq_n),
-    .cmd_tdata  (cmd_tdata),
-    .cmd_tvalid (cmd_tvalid),
-    .cmd_tlast  (cmd_tlast),
-    .cmd_tready (cmd_tready),
-    .rsp_tdata  (rsp_tdata),
-    .rsp_tvalid (rsp_tvalid),
-    .rsp_tlast  (rsp_tlast),
-    .rsp_tready (1'b1),
-    .clk_fe     (clk_fe),
-    .rst_fe_n   (rst_fe_n),
-    .fe_i       (fe_i),
-    .fe_q       (fe_q),
-    .fe_valid   (fe_valid),
-    .test_mode  (1'b0),
-    .scan_en    (1'b0),
-    .scan_in    (8'h00),
-    .scan_out   (scan_out),
-    .bist_start (1'b0),
-    .bist_done  (bist_done),
-    .bist_fail  (bist_fail)
+    .clk_acq     (clk_acq),
+    .rst_acq_n   (rst_acq_n),
+    .cmd_tdata   (cmd_tdata),
+    .cmd_tvalid  (cmd_tvalid),
+    .cmd_tlast   (cmd_tlast),
+    .cmd_tready  (cmd_tready),
+    .rsp_tdata   (rsp_tdata),
+    .rsp_tvalid  (rsp_tvalid),
+    .rsp_tlast   (rsp_tlast),
+    .rsp_tready  (1'b1),
+    .clk_fe      (clk_fe),
+    .rst_fe_n    (rst_fe_n),
+    .fe_i        (fe_i),
+    .fe_q        (fe_q),
+    .fe_valid    (fe_valid),
+    .test_mode   (1'b0),
+`ifndef NO_TEST_POINTS
+    .test_bypass (1'b0),
+`endif
+    .scan_en     (1'b0),
+    .scan_in     (8'h00),
+    .scan_out    (scan_out),
+    .bist_start  (1'b0),
+    .bist_done   (bist_done),
+    .bist_fail   (bist_fail)
   );
 
   // ==========================================================================

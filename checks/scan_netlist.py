@@ -16,6 +16,7 @@ SCAN_FLOP    = re.compile(r"sg13g2_sdfrbp(q)?_\d+$")
 BUFFER       = re.compile(r"sg13g2_(buf_\d+|dlygate\w+|dlyb\w+)$")
 INVERTER     = re.compile(r"sg13g2_inv_\d+$")
 CLOCK_GATE   = re.compile(r"sg13g2_(s)?lgcp_\d+$")
+TIE_CELL     = re.compile(r"sg13g2_tie(lo|hi)$")
 
 PLAIN_NAME   = re.compile(r"[A-Za-z_][A-Za-z0-9_$]*")
 
@@ -376,7 +377,40 @@ def load(arguments):
     outputs = read_cell_outputs(arguments.models)
     netlist = Netlist(arguments.netlist)
     netlist.build_drivers(outputs)
+    netlist.cell_outputs = outputs
     return netlist
+
+
+# Spare flops for metal-only changes take every input from a tie cell and
+# drive nothing, so they stay off the chains.
+def spare_flops(netlist, flops):
+    outputs = netlist.cell_outputs
+    read    = set()
+    for instance in netlist.instances:
+        for pin, bits in instance.pins.items():
+            if pin not in outputs[instance.cell]:
+                read.update(netlist.resolve(bit) for bit in bits)
+    for name, direction in netlist.ports.items():
+        if direction == "output":
+            bits = [f"{name}[{i}]" for i in range(min(netlist.widths[name]), max(netlist.widths[name]) + 1)] \
+                if name in netlist.widths else [name]
+            read.update(netlist.resolve(bit) for bit in bits)
+
+    spares = []
+    for instance in flops:
+        tied   = bool(instance.pins.get("CLK"))
+        unread = True
+        for pin, bits in instance.pins.items():
+            if pin in outputs[instance.cell]:
+                unread = unread and not any(netlist.resolve(bit) in read for bit in bits)
+                continue
+            for bit in bits:
+                found = netlist.driver(bit)
+                if found[0] != "constant" and not (isinstance(found[0], Instance) and TIE_CELL.match(found[0].cell)):
+                    tied = False
+        if tied and unread:
+            spares.append(instance)
+    return spares
 
 
 # ----------------------------------------------------------------------------
@@ -509,11 +543,16 @@ def command_view(arguments):
         if chain.faults or not chain.flops:
             failed = True
 
-    # every scan flop must be on a chain
-    total      = sum(len(chain.flops) for chain in chains)
-    flop_count = sum(1 for instance in netlist.instances if SCAN_FLOP.match(instance.cell))
-    if flop_count != total:
-        print(f"FAIL {flop_count} scan flops in the netlist, {total} on chains")
+    # every scan flop but the spares must be on a chain
+    total    = sum(len(chain.flops) for chain in chains)
+    on_chain = {instance.name for chain in chains for instance, _, _ in chain.flops}
+    off      = [instance for instance in netlist.instances
+                if SCAN_FLOP.match(instance.cell) and instance.name not in on_chain]
+    spares   = spare_flops(netlist, off)
+    if spares:
+        print(f"{len(spares)} spare scan flops off the chains, every input tied and no output read")
+    if len(off) != len(spares):
+        print(f"FAIL {total + len(off)} scan flops in the netlist, {total} on chains and {len(spares)} spares")
         failed = True
 
     if failed:
@@ -539,6 +578,24 @@ def command_cut(arguments):
     with open(arguments.output, "w") as output:
         output.write(netlist.text[:flop.start] + cut + netlist.text[flop.end:])
     print(f"chain {arguments.chain} cut at flop {len(chain.flops) // 2} of {len(chain.flops)}: {flop.name}")
+    return 0
+
+
+# The first spare flop is clocked by clk_acq, so that it is neither a
+# spare nor on a chain.
+def command_clock_spare(arguments):
+    netlist = load(arguments)
+    spares  = spare_flops(netlist, [instance for instance in netlist.instances if SCAN_FLOP.match(instance.cell)])
+    if not spares:
+        raise NetlistError(f"no spare scan flop in {netlist.path}")
+    flop           = spares[0]
+    text           = netlist.text[flop.start:flop.end]
+    clocked, count = re.subn(r"\.CLK\s*\((?:[^()]*)\)", ".CLK(clk_acq)", text)
+    if count != 1:
+        raise NetlistError(f"clock pin of {flop.name} not found")
+    with open(arguments.output, "w") as output:
+        output.write(netlist.text[:flop.start] + clocked + netlist.text[flop.end:])
+    print(f"spare flop {flop.name} clocked by clk_acq")
     return 0
 
 
@@ -649,6 +706,11 @@ def main():
     cut.add_argument("--chain", type=int, default=3)
     cut.add_argument("--output", required=True)
 
+    clock_spare = commands.add_parser("clock-spare", help="copy of a netlist with one spare flop clocked")
+    clock_spare.add_argument("netlist")
+    clock_spare.add_argument("--models", nargs="+", required=True)
+    clock_spare.add_argument("--output", required=True)
+
     bench = commands.add_parser("bench", help="testbench source of a view")
     bench.add_argument("view")
     bench.add_argument("--output", required=True)
@@ -660,7 +722,8 @@ def main():
     swap.add_argument("--output", required=True)
 
     arguments = parser.parse_args()
-    handlers  = {"view": command_view, "cut": command_cut, "bench": command_bench, "swap": command_swap}
+    handlers  = {"view": command_view, "cut": command_cut, "clock-spare": command_clock_spare,
+                 "bench": command_bench, "swap": command_swap}
     try:
         return handlers[arguments.command](arguments)
     except (NetlistError, ViewError, OSError, ValueError) as error:

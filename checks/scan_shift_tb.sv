@@ -24,29 +24,33 @@ module scan_shift_tb;
   logic        bist_done;
   logic        bist_fail;
 
+  // test_bypass is held at 1, as the tester holds it through shift and
+  // capture. Every flop then takes its scan input, so the bypass muxes do
+  // not change the shift.
   acq_engine dut (
-    .clk_acq    (clk_acq),
-    .rst_acq_n  (1'b1),
-    .cmd_tdata  (32'd0),
-    .cmd_tvalid (1'b0),
-    .cmd_tlast  (1'b0),
-    .cmd_tready (cmd_tready),
-    .rsp_tdata  (rsp_tdata),
-    .rsp_tvalid (rsp_tvalid),
-    .rsp_tlast  (rsp_tlast),
-    .rsp_tready (1'b1),
-    .clk_fe     (clk_fe),
-    .rst_fe_n   (1'b1),
-    .fe_i       (2'b00),
-    .fe_q       (2'b00),
-    .fe_valid   (1'b0),
-    .test_mode  (1'b1),
-    .scan_en    (1'b1),
-    .scan_in    (scan_in),
-    .scan_out   (scan_out),
-    .bist_start (1'b0),
-    .bist_done  (bist_done),
-    .bist_fail  (bist_fail)
+    .clk_acq     (clk_acq),
+    .rst_acq_n   (1'b1),
+    .cmd_tdata   (32'd0),
+    .cmd_tvalid  (1'b0),
+    .cmd_tlast   (1'b0),
+    .cmd_tready  (cmd_tready),
+    .rsp_tdata   (rsp_tdata),
+    .rsp_tvalid  (rsp_tvalid),
+    .rsp_tlast   (rsp_tlast),
+    .rsp_tready  (1'b1),
+    .clk_fe      (clk_fe),
+    .rst_fe_n    (1'b1),
+    .fe_i        (2'b00),
+    .fe_q        (2'b00),
+    .fe_valid    (1'b0),
+    .test_mode   (1'b1),
+    .test_bypass (1'b1),
+    .scan_en     (1'b1),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out),
+    .bist_start  (1'b0),
+    .bist_done   (bist_done),
+    .bist_fail   (bist_fail)
   );
 
   // ==========================================================================
