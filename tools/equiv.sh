@@ -55,13 +55,16 @@ folder=$(realpath "$run")
 # Reference and netlist copy
 # ----------------------------------------------------------------------------
 # scan_out is tied low in the RTL and is the chains' end in the netlist, so
-# it leaves both sides.
+# it leaves both sides. test_bypass has no RTL port, and eqcheck refuses a
+# port that the reference lacks, so the netlist copy holds it at 0, which is
+# functional mode.
 $synth ref --top acq_engine $(printf -- '--lib %s ' "${libraries[@]}") \
   --remove-port scan_out --threads 4 --findings "$folder/inputs/reference.findings" \
   -o "$folder/inputs/reference.v" $RTL_FILES > "$folder/reference.log" 2>&1 \
   || { tail -20 "$folder/reference.log"; cannot_run "the reference was not written"; }
 
-python3 checks/equiv_netlist.py --remove-port scan_out "$@" "$netlist" "$folder/inputs/netlist.v" \
+python3 checks/equiv_netlist.py --remove-port scan_out --tie-port test_bypass=0 "$@" \
+  "$netlist" "$folder/inputs/netlist.v" \
   || cannot_run "the netlist copy was not written"
 
 cp -r "$stages" "$folder/inputs/stages" || cannot_run "cannot copy $stages"

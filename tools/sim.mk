@@ -11,3 +11,7 @@ SIM_RUN        = $(SIM) sim --threads 4 --timescale 1ns/1ps
 SIM_CELLS     := -nospecify +define+FUNCTIONAL
 SIM_TOP       := --top
 SIM_SEED      := --seed
+SIM_DEFINE    := +define+
+
+# Runs that go side by side take one core each.
+SIM_RUN_SIDE   = $(SIM) sim --threads 1 --build-threads 1 --timescale 1ns/1ps
