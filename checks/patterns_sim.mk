@@ -12,6 +12,12 @@ PATTERNS_VIEW    ?= build/flow/views/acq_engine.scan.txt
 PATTERNS_DRAW_SEED ?= 1
 PATTERNS_DRAWN   ?= 200
 
+# Of the drawn faults, some must lie where release 1.3 had no test (blocked
+# by a macro), and some on the test points that recovered them.
+PATTERNS_BLOCKED       ?= dft/release_blocked.txt
+PATTERNS_BLOCKED_DRAWN := 50
+PATTERNS_POINTS_DRAWN  := 20
+
 PATTERNS_SIM     := build/patterns-sim
 patsim_reader     = python3 checks/patterns_sim.py
 
@@ -67,15 +73,16 @@ endef
 # ----------------------------------------------------------------------------
 # Fault injection
 # ----------------------------------------------------------------------------
-# Detected faults drawn across units and cell types, each injected alone by a
-# mux in a copy of the netlist and simulated on its detecting pattern, which
-# must mismatch. Each of those patterns also runs without a fault on the
+# Detected faults drawn across units and cell types, the quotas above first,
+# each injected alone by a mux in a copy of the netlist and simulated on its
+# detecting pattern, which must mismatch. Each of those patterns also runs without a fault on the
 # copy and must match, so that no mismatch comes from the muxes.
 define patsim_inject
-	$(call patsim_inputs,$(1),$(PATTERNS_STIL) $(PATTERNS_FAULTS))
+	$(call patsim_inputs,$(1),$(PATTERNS_STIL) $(PATTERNS_FAULTS) $(PATTERNS_BLOCKED))
 	@rm -rf $(PATTERNS_SIM)/faults && mkdir -p $(PATTERNS_SIM)/faults
 	@$(patsim_reader) faults $(PATTERNS_STIL) --view $(PATTERNS_VIEW) --netlist $(PATTERNS_NETLIST) \
 	  --faults $(PATTERNS_FAULTS) --models $(NETSIM_PINS) --seed $(PATTERNS_DRAW_SEED) --count $(PATTERNS_DRAWN) \
+	  --blocked $(PATTERNS_BLOCKED) --blocked-count $(PATTERNS_BLOCKED_DRAWN) --test-point-count $(PATTERNS_POINTS_DRAWN) \
 	  --output $(PATTERNS_SIM)/faults > $(PATTERNS_SIM)/faults/draw.log 2>&1; status=$$?; \
 	  cat $(PATTERNS_SIM)/faults/draw.log; \
 	  [ $$status -eq 0 ] || { echo "$(1): FAIL, no faults drawn"; exit 1; }
@@ -101,12 +108,25 @@ patterns-sim-inject:
 	$(call patsim_inject,$@)
 
 # ----------------------------------------------------------------------------
-# Flipped expected bit
+# Flipped expected bit, unfilled quota
 # ----------------------------------------------------------------------------
 # One unmasked bit of an unload is inverted in a copy of the STIL. The good
-# run of that copy must fail with one mismatch, on that bit.
+# run of that copy must fail with one mismatch, on that bit. A list of
+# release 1.3's blocked faults that names none of the detected ones must stop
+# the draw.
 patterns-sim-fault:
-	$(call patsim_inputs,$@,$(PATTERNS_STIL))
+	$(call patsim_inputs,$@,$(PATTERNS_STIL) $(PATTERNS_FAULTS))
+	@mkdir -p $(PATTERNS_SIM)/quota
+	@grep '^#' $(PATTERNS_BLOCKED) > $(PATTERNS_SIM)/quota/blocked.txt; \
+	  awk '$$1 != "DT" && $$1 !~ /^#/ {print $$3, $$4, $$5; exit}' $(PATTERNS_FAULTS) >> $(PATTERNS_SIM)/quota/blocked.txt
+	@if $(patsim_reader) faults $(PATTERNS_STIL) --view $(PATTERNS_VIEW) --netlist $(PATTERNS_NETLIST) \
+	  --faults $(PATTERNS_FAULTS) --models $(NETSIM_PINS) --seed $(PATTERNS_DRAW_SEED) --count $(PATTERNS_DRAWN) \
+	  --blocked $(PATTERNS_SIM)/quota/blocked.txt --blocked-count $(PATTERNS_BLOCKED_DRAWN) \
+	  --test-point-count $(PATTERNS_POINTS_DRAWN) --output $(PATTERNS_SIM)/quota > $(PATTERNS_SIM)/quota/draw.log 2>&1; then \
+	  echo "$@: FAIL, the draw passed without faults blocked in release 1.3"; exit 1; fi
+	@grep -q "^FAIL only 0 detected faults blocked in release 1.3 to draw" $(PATTERNS_SIM)/quota/draw.log || \
+	  { echo "$@: FAIL, the draw did not stop on its quota, log in $(PATTERNS_SIM)/quota/draw.log"; exit 1; }
+	@echo "$@: PASS, the draw stopped: $$(sed -n 's/^FAIL //p' $(PATTERNS_SIM)/quota/draw.log)"
 	@mkdir -p $(PATTERNS_SIM)/flip
 	@$(patsim_reader) flip $(PATTERNS_STIL) --view $(PATTERNS_VIEW) --netlist $(PATTERNS_NETLIST) \
 	  --seed $(PATTERNS_DRAW_SEED) --output $(PATTERNS_SIM)/flip/flipped.stil > $(PATTERNS_SIM)/flip/flip.log 2>&1; \

@@ -20,8 +20,10 @@ DATA_INPUTS = ([f"cmd_tdata[{bit}]" for bit in range(32)] + ["cmd_tvalid", "cmd_
                + [f"scan_in[{bit}]" for bit in range(8)])
 CLOCKS      = ("clk_acq", "clk_fe")
 
-# inputs held through the whole test, and their value
-HELD = {"test_mode": "1", "rst_acq_n": "1", "rst_fe_n": "1", "bist_start": "0"}
+# inputs held through the whole test, and their value, but for one pulse of
+# the resets in the test setup
+HELD   = {"test_mode": "1", "test_bypass": "1", "rst_acq_n": "1", "rst_fe_n": "1", "bist_start": "0"}
+RESETS = ("rst_acq_n", "rst_fe_n")
 
 CAPTURES = {"capture_clk_acq": "clk_acq", "capture_clk_fe": "clk_fe"}
 
@@ -722,10 +724,14 @@ class Expander:
                                           f"{' '.join(ports)}, driven X or not compared")
         if not finished:
             raise StilError(f"{self.program.path}: no end label")
-        for number in self.labels[1:]:
-            if len(self.calls.get(f"pattern {number}", [])) != 2:
-                raise StilError(f"{self.program.path}: pattern {number} has the calls "
-                                f"{self.calls.get(f'pattern {number}')}, not a load_unload and a capture")
+        # chain tests, a load_unload alone, come before the first capture
+        self.chain_tests = chain_tests(self.program)
+        for number in self.labels:
+            calls = self.calls.get(f"pattern {number}", [])
+            if number < self.chain_tests and calls != ["load_unload"]:
+                raise StilError(f"{self.program.path}: pattern {number} has the calls {calls}, not a chain test")
+            if number >= self.chain_tests and len(calls) != 2:
+                raise StilError(f"{self.program.path}: pattern {number} has the calls {calls}, not a load_unload and a capture")
 
     # Parameter lengths and the place of each call
     def check_call(self, keyword, name, parameters, statement, pattern, label):
@@ -836,10 +842,11 @@ class Stream:
     def check_setup(self, line, call):
         position = self.position
         where    = f"{call['label'] or 'setup'} {call['procedure']}"
-        problems = [f"{signal} is {line[position[signal]]}" for signal, value in HELD.items()
-                    if line[position[signal]] != value]
-        problems += [f"{clock} is {line[position[clock]]}" for clock in CLOCKS if line[position[clock]] not in "0P"]
         pulsed   = [clock for clock in CLOCKS if line[position[clock]] == "P"]
+        reset    = call["label"] is None and not pulsed
+        problems = [f"{signal} is {line[position[signal]]}" for signal, value in HELD.items()
+                    if line[position[signal]] != value and not (reset and signal in RESETS and line[position[signal]] == "0")]
+        problems += [f"{clock} is {line[position[clock]]}" for clock in CLOCKS if line[position[clock]] not in "0P"]
         scan_en  = line[position["scan_en"]]
         if pulsed:
             self.counts["pulses"] += 1
@@ -975,6 +982,20 @@ def load_program(arguments):
     return program, chains
 
 
+# Leading patterns with a load_unload and no capture
+def chain_tests(program):
+    calls = {}
+    label = None
+    for statement in program.pattern:
+        label = statement.label or label
+        if statement.keyword == "Call" and label and re.fullmatch(r"pattern \d+", label):
+            calls.setdefault(int(label.split()[1]), []).append(statement.atoms[1])
+    count = 0
+    while calls.get(count) == ["load_unload"]:
+        count += 1
+    return count
+
+
 def pattern_count(program):
     return sum(1 for statement in program.pattern
                if statement.label and re.fullmatch(r"pattern \d+", statement.label))
@@ -1016,7 +1037,7 @@ def command_bench(arguments):
 # ----------------------------------------------------------------------------
 # Fault list and draw
 # ----------------------------------------------------------------------------
-CLASSES = ("DT", "RE", "TI", "MB", "UD")
+CLASSES = ("DT", "RE", "TI", "MB", "UD", "BT", "SP")
 
 
 def read_faults(path, patterns):
@@ -1075,12 +1096,10 @@ def units_of(netlist, models):
 
 # Round robin over the units, and within a unit the cell type drawn least so
 # far, so that the draw covers both
-def draw(faults, count, seed):
-    generator = random.Random(seed)
-    strata    = {}
+def draw_from(faults, count, generator):
+    strata = {}
     for fault in faults:
-        if fault["class"] == "DT":
-            strata.setdefault(fault["unit"], {}).setdefault(fault["cell"], []).append(fault)
+        strata.setdefault(fault["unit"], {}).setdefault(fault["cell"], []).append(fault)
     for unit in strata.values():
         for members in unit.values():
             generator.shuffle(members)
@@ -1098,6 +1117,40 @@ def draw(faults, count, seed):
             drawn.append(strata[unit][cell].pop())
             by_cell[cell] = by_cell.get(cell, 0) + 1
     return drawn
+
+
+# Each kind with a quota is drawn first, in turn, and the rest of the count
+# from every detected fault not yet drawn. A quota that can't be filled fails.
+def draw(faults, count, seed, quotas):
+    generator = random.Random(seed)
+    drawn     = []
+    taken     = set()
+    for kind, member, wanted in quotas + [("other", None, count)]:
+        pool   = [fault for fault in faults if fault["class"] == "DT" and id(fault) not in taken
+                  and (member is None or member(fault))]
+        picked = draw_from(pool, min(wanted, count - len(drawn)), generator)
+        if member is not None and len(picked) < wanted:
+            raise StilError(f"only {len(picked)} detected faults {kind} to draw, {wanted} wanted")
+        for fault in picked:
+            fault["kind"] = kind
+            taken.add(id(fault))
+        drawn += picked
+    return drawn
+
+
+def read_blocked(path):
+    blocked = set()
+    with open(path) as source:
+        for number, line in enumerate(source, 1):
+            if not line.strip() or line.startswith("#"):
+                continue
+            fields = line.split()
+            if len(fields) != 3 or fields[2] not in ("0", "1"):
+                raise StilError(f"{path}:{number}: blocked fault line not read: {line.strip()}")
+            blocked.add(tuple(fields))
+    if not blocked:
+        raise StilError(f"{path}: no blocked faults")
+    return blocked
 
 
 # ----------------------------------------------------------------------------
@@ -1169,7 +1222,8 @@ def write_faulty_netlist(netlist, drawn, models, path):
 def write_fault_stream(program, chains, drawn, path, scratch):
     patterns = sorted({fault["pattern"] for fault in drawn})
     last     = pattern_count(program) - 1
-    keep     = {None} | {f"pattern {number}" for number in patterns}
+    leading  = chain_tests(program)
+    keep     = {None} | {f"pattern {number}" for number in patterns} | {f"pattern {number}" for number in range(leading)}
     keep    |= {f"pattern {number + 1}" if number < last else "end" for number in patterns}
     expander, stream, sections = write_stream(program, chains, scratch, keep)
     check_setup(stream)
@@ -1182,9 +1236,13 @@ def write_fault_stream(program, chains, drawn, path, scratch):
         for line, in_shift in lines:
             stream.cycle(line, in_shift, compare)
 
+    # A chain test starts from the state that the chain tests before it leave.
     def write_pattern(number):
         for call, lines in sections[None]:
             write_call(call, lines, -1, False)
+        for before in range(number if number < leading else 0):
+            for call, lines in sections[f"pattern {before}"]:
+                write_call(call, lines, before, False)
         for call, lines in sections[f"pattern {number}"]:
             write_call(call, lines, number, call["procedure"] != "load_unload")
         following = f"pattern {number + 1}" if number < last else "end"
@@ -1198,11 +1256,12 @@ def write_fault_stream(program, chains, drawn, path, scratch):
         write_pattern(number)
         stream.write("E")
     width = max(len(fault["instance"]) for fault in drawn)
-    stream.write(f"H {'fault':10} {'instance':{width}} {'pin':7} {'sa':3}{'cell':18} {'pattern':>7} "
+    labels = {"blocked in release 1.3": "MB-1.3", "on a test point": "test-point"}
+    stream.write(f"H {'fault':10} {'instance':{width}} {'pin':7} {'sa':3}{'cell':18} {'pattern':>7} {'kind':10} "
                  f"{'mismatches':>17}  first mismatching strobe")
     for index, fault in enumerate(drawn, 1):
         stream.write(f"F {index} {fault['instance']:{width}} {fault['pin']:7} {fault['value']}  "
-                     f"{fault['cell']:18} {fault['pattern']:7}")
+                     f"{fault['cell']:18} {fault['pattern']:7} {labels.get(fault.get('kind'), '-'):10}")
         write_pattern(fault["pattern"])
         stream.write("E")
     stream.close()
@@ -1223,7 +1282,11 @@ def command_faults(arguments):
             raise StilError(f"{arguments.faults}: {fault['cell']} {fault['instance']} is "
                             f"{cells.get(fault['instance'], 'not an instance')} in {arguments.netlist}")
         fault["unit"] = units[fault["instance"]]
-    drawn = draw(faults, arguments.count, arguments.seed)
+    blocked = read_blocked(arguments.blocked)
+    quotas  = [("blocked in release 1.3", lambda fault: (fault["instance"], fault["pin"], fault["value"]) in blocked,
+                arguments.blocked_count),
+               ("on a test point", lambda fault: fault["instance"].startswith("test_point_"), arguments.test_point_count)]
+    drawn = draw(faults, arguments.count, arguments.seed, quotas)
     if len(drawn) < arguments.count:
         raise StilError(f"only {len(drawn)} detected faults to draw, {arguments.count} wanted")
 
@@ -1237,13 +1300,20 @@ def command_faults(arguments):
 
     drawn_units = sorted({fault["unit"] for fault in drawn})
     drawn_cells = sorted({fault["cell"] for fault in drawn})
+    outputs = read_cell_outputs(arguments.models)
+    kinds   = {}
+    for fault in drawn:
+        kinds[fault["kind"]] = kinds.get(fault["kind"], 0) + 1
+    on_outputs = sum(1 for fault in drawn if fault["pin"] in outputs.get(fault["cell"], ()))
     print(f"draw of {len(drawn)} detected faults with seed {arguments.seed}: {len(drawn_units)} units, "
-          f"{len(drawn_cells)} cell types, {len(patterns)} patterns")
+          f"{len(drawn_cells)} cell types, {len(patterns)} patterns, {len(drawn) - on_outputs} on input pins and "
+          f"{on_outputs} on output pins")
+    print("draw by kind: " + ", ".join(f"{kinds.get(kind, 0)} {kind}" for kind, _, _ in quotas + [("other", None, 0)]))
     width = max(len(fault["instance"]) for fault in drawn)
-    print(f"{'fault':>5}  {'instance':{width}}  {'pin':7} {'sa':2}  {'cell':18} {'unit':18} pattern")
+    print(f"{'fault':>5}  {'instance':{width}}  {'pin':7} {'sa':2}  {'cell':18} {'unit':18} {'pattern':>7}  kind")
     for index, fault in enumerate(drawn, 1):
         print(f"{index:5}  {fault['instance']:{width}}  {fault['pin']:7} {fault['value']:2}  "
-              f"{fault['cell']:18} {fault['unit']:18} {fault['pattern']}")
+              f"{fault['cell']:18} {fault['unit']:18} {fault['pattern']:7}  {fault['kind']}")
     return 0
 
 
@@ -1301,6 +1371,9 @@ def main():
     faults.add_argument("--models", nargs="+", required=True)
     faults.add_argument("--seed", type=int, required=True)
     faults.add_argument("--count", type=int, required=True)
+    faults.add_argument("--blocked", required=True)
+    faults.add_argument("--blocked-count", type=int, required=True)
+    faults.add_argument("--test-point-count", type=int, required=True)
     faults.add_argument("--output", required=True)
 
     flip = command("flip", "copy of the STIL with one expected unload bit inverted")

@@ -63,8 +63,11 @@ struct Fault {
     vector<int> frozen;
 };
 
-enum { CLASS_DT, CLASS_RE, CLASS_TI, CLASS_MB, CLASS_UD };
-static const char* CLASS_NAME[] = {"DT", "RE", "TI", "MB", "UD"};
+enum { CLASS_DT, CLASS_RE, CLASS_TI, CLASS_MB, CLASS_UD, CLASS_BT, CLASS_SP };
+static const char* CLASS_NAME[] = {"DT", "RE", "TI", "MB", "UD", "BT", "SP"};
+
+// faults that the model marks by their place: spare cells, bypass paths, BIST port inputs
+enum { SPECIAL_NONE, SPECIAL_SPARE, SPECIAL_ARRAY, SPECIAL_SELECT, SPECIAL_SELECT_ZERO, SPECIAL_PORT };
 
 // ----------------------------------------------------------------------------
 // Model
@@ -87,6 +90,8 @@ static vector<Flop> flops;
 static vector<int> chainLength, chainInverted;
 static vector<vector<int>> chainFlops;     // flop index by position
 static vector<Fault> faults;
+static vector<pair<int, int>> special;      // by fault: kind and macro
+static vector<int> resetNets;               // reset inputs, pulsed low by the test setup
 static vector<int> sramOutMacro, sramInMacro;  // by net, -1 where none
 static vector<int> sramInClass;                 // by net: 1 write data, 2 address, 4 other macro inputs
 
@@ -177,6 +182,8 @@ static void readModel(const string& path) {
             gates.push_back(gate);
         } else if (word == "const") {
             int net, value; fields >> net >> value; constantValue[net] = value;
+        } else if (word == "reset") {
+            int net; fields >> net; if (fields.fail()) bad(); resetNets.push_back(net);
         } else if (word == "scan_enable") {
             fields >> scanEnable;
         } else if (word == "free") {
@@ -201,6 +208,14 @@ static void readModel(const string& path) {
             if (number != (int)chainLength.size()) bad();
             chainLength.push_back(length); chainInverted.push_back(inverted);
         } else if (word == "faults") {
+        } else if (word == "special") {
+            size_t number; int macro; string kind;
+            if (!(fields >> number >> kind >> macro) || number >= faults.size()) bad();
+            static const map<string, int> kinds = {{"spare", SPECIAL_SPARE}, {"bist_array", SPECIAL_ARRAY},
+                {"bist_select", SPECIAL_SELECT}, {"select_zero", SPECIAL_SELECT_ZERO}, {"bist_port", SPECIAL_PORT}};
+            if (!kinds.count(kind)) bad();
+            special.resize(faults.size(), {SPECIAL_NONE, -1});
+            special[number] = {kinds.at(kind), macro};
         } else if (word == "fault") {
             Fault fault;
             string kind;
@@ -220,6 +235,7 @@ static void readModel(const string& path) {
         } else bad();
     }
     G = gates.size();
+    special.resize(faults.size(), {SPECIAL_NONE, -1});
     if (!N || !G || flops.empty() || chainLength.empty() || faults.empty() || scanEnable < 0) fail(path + " is incomplete");
 
     chainFlops.assign(chainLength.size(), {});
@@ -271,14 +287,14 @@ struct Mode {
     vector<int> cost0, cost1, depth;
     vector<W> base;
 };
-static Mode capture, relaxed, outputsOpen, shiftMode;
+static Mode capture, relaxed, outputsOpen, shiftMode, resetMode;
 static const int INF = 1 << 28;
 
 static void simulateAll(vector<W>& values) {
     for (int index : order) values[gates[index].out] = evalGate(gates[index], values.data());
 }
 
-static void buildMode(Mode& mode, bool open, bool shift, bool observeInputs = true) {
+static void buildMode(Mode& mode, bool open, bool shift, bool observeInputs = true, bool reset = false) {
     mode.isFree.assign(N, 0);
     mode.isObserved.assign(N, 0);
     for (int net : freeNets) mode.isFree[net] = 1;
@@ -292,6 +308,7 @@ static void buildMode(Mode& mode, bool open, bool shift, bool observeInputs = tr
     mode.base.assign(N, WX);
     for (int net = 0; net < N; net++) if (constantValue[net] >= 0) mode.base[net] = wconst(constantValue[net]);
     mode.base[scanEnable] = wconst(shift ? 1 : 0);
+    if (reset) for (int net : resetNets) mode.base[net] = wconst(0);
     simulateAll(mode.base);
 
     // controllability
@@ -746,6 +763,7 @@ int main(int argc, char** argv) {
     buildMode(relaxed, true, false);
     buildMode(outputsOpen, true, false, false);
     buildMode(shiftMode, false, true);
+    buildMode(resetMode, false, true, true, true);
 
     patternIndex.assign(N, -1);
     for (int net : freeNets) { patternIndex[net] = patternNets.size(); patternNets.push_back(net); }
@@ -767,12 +785,14 @@ int main(int argc, char** argv) {
     simulateAll(constants);
     auto constantAt = [&](int net) { return laneValue(constants[net], 1); };
 
-    // chain test: a fixed pseudo-random bit for each cell, so that no cell's data input repeats it by chance
-    auto chainBit = [](int chain, int position) {
+    // chain test: a fixed pseudo-random bit for each cell, so that no cell's data input repeats it by chance,
+    // and its complement in the second pass
+    int chainPass = 0;
+    auto chainBit = [&](int chain, int position) {
         u64 z = 0x9e3779b97f4a7c15ULL * (u64)(chain * 4096 + position + 1);
         z = (z ^ (z >> 30)) * 0xbf58476d1ce4e5b9ULL;
         z = (z ^ (z >> 27)) * 0x94d049bb133111ebULL;
-        return (int)((z ^ (z >> 31)) & 1);
+        return (int)((z ^ (z >> 31)) & 1) ^ chainPass;
     };
     // the chain test's scan-in stream of each chain, bit k entering at shift edge k + 1
     int shifts = *max_element(chainLength.begin(), chainLength.end());
@@ -839,12 +859,39 @@ int main(int argc, char** argv) {
         return scratch[net];
     };
 
-    // The same cell shifted edge by edge, with the cells after it holding what it took: a data input that
-    // holds the cell's own value, or reads the cells after it, becomes known once the cell has taken one.
-    auto shiftSequence = [&](int chain, int last, const vector<int>& firstBad, int macroValue, int start = 2) {
+    // Cells that the reset pulse of the test setup clears. A fault that changes a cell's reset value
+    // marks it disturbed, and its start value is then unknown.
+    vector<char> cleared(flops.size(), 0), disturbed(flops.size(), 0);
+    for (size_t index = 0; index < flops.size(); index++)
+        cleared[index] = laneValue(resetMode.base[gates[flops[index].gate].out], 1) == 0;
+    auto initialBit = [&](int flop) { return cleared[flop] && !disturbed[flop] ? 0 : 2; };
+
+    // scan-in stream of both passes, the word and then its complement
+    auto passStream = [&](int chain, int k) {
+        if (k < shifts) return streamBit(chain, k);
+        chainPass = 1;
+        int bit = streamBit(chain, k - shifts);
+        chainPass = 0;
+        return bit;
+    };
+    // Q of a cell that shifts correctly, before shift edge 'edge': the stream once it has arrived, else
+    // the start value of the cell that many places before it
+    auto shiftedBit = [&](const Flop& cell, int edge) {
+        int k = edge - 2 - cell.position;
+        if (k >= 0) return passStream(cell.chain, k) ^ cell.polarity;
+        int source = chainFlops[cell.chain][cell.position - edge + 1];
+        int initial = initialBit(source);
+        return initial < 2 ? initial ^ flops[source].polarity ^ cell.polarity : 2;
+    };
+
+    // The broken cell shifted edge by edge through both passes, with the cells after it holding what it
+    // took: a data input that holds the cell's own value, or reads the cells after it, becomes known once
+    // the cell has taken one. Returns the first pass whose unload shows a known difference, or -1.
+    auto shiftSequence = [&](int chain, int last, const vector<int>& firstBad, int macroValue, int start) {
         int broken = chainFlops[chain][last];
         int base = flops[broken].polarity;
         int length = chainLength[chain];
+        int span = length - last;
         int net = gates[flops[broken].gate].in[flops[broken].data];
         vector<int>& list = coneGates(net);
         vector<int> sources;
@@ -855,9 +902,16 @@ int main(int argc, char** argv) {
             sort(sources.begin(), sources.end());
             sources.erase(unique(sources.begin(), sources.end()), sources.end());
         }
-        vector<int> segment(length - last, 2);   // values in the broken cell's terms, by position from it
-        segment[0] = start;
-        for (int edge = 1; edge <= shifts; edge++) {
+        // values in the broken cell's terms, position last + d at ring[(head + d) % span]
+        vector<int8_t> ring(span, 2);
+        int head = 0;
+        for (int d = 1; d < span; d++) {
+            int cell = chainFlops[chain][last + d];
+            int initial = initialBit(cell);
+            if (initial < 2) ring[d] = initial ^ base ^ flops[cell].polarity;
+        }
+        ring[0] = start;
+        for (int edge = 1; edge <= 2 * shifts; edge++) {
             for (int item : sources) {
                 W value = WX;
                 if (constantValue[item] >= 0) value = wconst(constantValue[item]);
@@ -868,98 +922,124 @@ int main(int argc, char** argv) {
                     const Flop& cell = flops[qFlopOf[item]];
                     int bit = 2;
                     if (cell.chain == chain && cell.position >= last) {
-                        int held = segment[cell.position - last];
+                        int held = ring[(head + cell.position - last) % span];
                         if (held < 2) bit = held ^ base ^ cell.polarity;
-                    } else if (cell.position < firstBad[cell.chain]) {
-                        int k = edge - 2 - cell.position;
-                        if (k >= 0) bit = streamBit(cell.chain, k) ^ cell.polarity;
-                    }
+                    } else if (cell.position < firstBad[cell.chain]) bit = shiftedBit(cell, edge);
                     if (bit < 2) value = wconst(bit);
                 }
                 scratch[item] = value;
             }
             for (int index : list) scratch[gates[index].out] = evalGate(gates[index], scratch.data());
-            int taken = laneValue(scratch[net], 1);
-            for (int position = length - 1; position > last; position--) segment[position - last] = segment[position - 1 - last];
-            segment[0] = taken;
+            head = (head + span - 1) % span;
+            ring[head] = laneValue(scratch[net], 1);
+            if (edge % shifts) continue;
+            int pass = edge / shifts - 1;
+            bool differs = false;
+            chainPass = pass;
+            for (int d = 0; d < span && !differs; d++) {
+                int v = ring[(head + d) % span];
+                differs = v < 2 && (v ^ base ^ flops[chainFlops[chain][last + d]].polarity) != chainBit(chain, last + d);
+            }
+            chainPass = 0;
+            if (differs) return pass;
         }
-        for (int position = last; position < length; position++) {
-            int v = segment[position - last];
-            if (v < 2 && (v ^ base ^ flops[chainFlops[chain][position]].polarity) != chainBit(chain, position)) return true;
-        }
-        return false;
+        return -1;
     };
 
-    // a fault whose last non-shifting cell gives a known or frozen value that differs from the chain test
+    // First chain test pass whose unload shows the fault, or -1. A cell after the last broken one in its
+    // chain unloads what the broken cell gave it, whether that cell is stuck, frozen at its start value,
+    // or takes its data input while shifting.
     int blockedBy = -1;
     auto chainDetects = [&](const vector<int>& behaviour, const vector<int>& affected) {
         blockedBy = -1;
+        int found = -1;
         // behaviour by flop: 0 shifts, 1 constant 0, 2 constant 1, 3 frozen, 4 unknown, 5 takes its data input
         vector<int> firstBad(chainLength.size(), INF);
         for (int flop : affected) if (behaviour[flop])
             firstBad[flops[flop].chain] = min(firstBad[flops[flop].chain], flops[flop].position);
-        for (size_t chain = 0; chain < chainFlops.size(); chain++) {
+        for (size_t chain = 0; chain < chainFlops.size() && found != 0; chain++) {
             int last = -1;
             for (int position = chainLength[chain] - 1; position >= 0; position--)
                 if (behaviour[chainFlops[chain][position]]) { last = position; break; }
             if (last < 0) continue;
             int broken = chainFlops[chain][last];
             int kind = behaviour[broken];
+            if (kind == 3 && initialBit(broken) == 0) kind = 1;
             if (kind == 4) continue;
             int base = flops[broken].polarity;
             if (kind == 5) {
-                // position q holds the data value taken at shift edge shifts - (q - last)
+                // first pass, 64 edges at a time from the loaded state alone
                 int length = chainLength[chain];
-                for (int q0 = last; q0 < length; q0 += 64) {
+                bool shown = false;
+                for (int q0 = last; q0 < length && !shown; q0 += 64) {
                     int count = min(64, length - q0);
-                    // lanes run from the latest edge backwards in q, so build by edge
                     int firstEdge = shifts - (q0 + count - 1 - last);
                     W value = shiftData(broken, firstEdge, count, firstBad);
-                    for (int lane = 0; lane < count; lane++) {
+                    for (int lane = 0; lane < count && !shown; lane++) {
                         int edge = firstEdge + lane;
                         int q = last + (shifts - edge);
                         u64 bit = 1ULL << lane;
                         int v = (value.one & bit) ? 1 : (value.zero & bit) ? 0 : 2;
-                        if (v == 2) continue;
-                        int flop = chainFlops[chain][q];
-                        if ((v ^ base ^ flops[flop].polarity) != chainBit(chain, q)) return true;
+                        shown = v < 2 && (v ^ base ^ flops[chainFlops[chain][q]].polarity) != chainBit(chain, q);
                     }
                 }
-                if (shiftSequence(chain, last, firstBad, -1)) return true;
+                if (shown) { found = 0; break; }
+                int start = initialBit(broken);
+                int pass = shiftSequence(chain, last, firstBad, -1, start);
                 // a cell that holds its own unknown value: shown whatever that value is
-                if (shiftSequence(chain, last, firstBad, -1, 0) && shiftSequence(chain, last, firstBad, -1, 1)) return true;
+                if (pass < 0 && start == 2) {
+                    int zero = shiftSequence(chain, last, firstBad, -1, 0);
+                    int one = zero >= 0 ? shiftSequence(chain, last, firstBad, -1, 1) : -1;
+                    if (zero >= 0 && one >= 0) pass = max(zero, one);
+                }
+                if (pass >= 0) { if (found < 0 || pass < found) found = pass; continue; }
                 // a macro output that held one value would let the chain test see it
-                int net = gates[flops[broken].gate].in[flops[broken].data];
+                int data = gates[flops[broken].gate].in[flops[broken].data];
                 int macro = -1;
-                if (driver[net] < 0 && sramOutMacro[net] >= 0) macro = sramOutMacro[net];
-                for (int index : coneGates(net)) for (int pin = 0; pin < gates[index].count && macro < 0; pin++)
+                if (driver[data] < 0 && sramOutMacro[data] >= 0) macro = sramOutMacro[data];
+                for (int index : coneGates(data)) for (int pin = 0; pin < gates[index].count && macro < 0; pin++)
                     if (sramOutMacro[gates[index].in[pin]] >= 0) macro = sramOutMacro[gates[index].in[pin]];
-                if (macro >= 0 && blockedBy < 0 && (shiftSequence(chain, last, firstBad, 0) || shiftSequence(chain, last, firstBad, 1)))
+                if (macro >= 0 && blockedBy < 0 &&
+                    (shiftSequence(chain, last, firstBad, 0, start) >= 0 || shiftSequence(chain, last, firstBad, 1, start) >= 0))
                     blockedBy = macro;
                 continue;
             }
-            bool seen[2] = {false, false};
-            for (int position = last; position < chainLength[chain]; position++) {
-                int flop = chainFlops[chain][position];
-                int expected = chainBit(chain, position);
-                seen[expected ^ flops[flop].polarity ^ base] = true;
+            for (int pass = 0; pass < 2; pass++) {
+                bool seen[2] = {false, false};
+                chainPass = pass;
+                for (int position = last; position < chainLength[chain]; position++) {
+                    int flop = chainFlops[chain][position];
+                    seen[chainBit(chain, position) ^ flops[flop].polarity ^ base] = true;
+                }
+                chainPass = 0;
+                if ((kind == 1 && seen[1]) || (kind == 2 && seen[0]) || (kind == 3 && seen[0] && seen[1])) {
+                    if (found < 0 || pass < found) found = pass;
+                    break;
+                }
             }
-            if (kind == 1 && seen[1]) return true;
-            if (kind == 2 && seen[0]) return true;
-            if (kind == 3 && seen[0] && seen[1]) return true;
         }
-        return false;
+        return found;
     };
+    vector<int> secondPass;
+    int chainPatterns = 1;
 
     // structural classes, tied faults and the chain test
     {
-        Podem shifter(&shiftMode);
+        Podem shifter(&shiftMode), resetter(&resetMode);
         vector<int> behaviour(flops.size(), 0);
         vector<int> gateFlop(G, -1), qFlop(N, -1);
         for (size_t index = 0; index < flops.size(); index++) { gateFlop[flops[index].gate] = index; qFlop[flops[index].q] = index; }
         int chained = 0, shiftMissed = 0, shiftBlocked = 0;
         for (size_t number = 0; number < F; number++) {
             const Fault& fault = faults[number];
+            int kind = special[number].first;
+            if (kind == SPECIAL_SPARE) { klass[number] = CLASS_SP; reason[number] = "spare cell"; continue; }
+            if (kind == SPECIAL_ARRAY || kind == SPECIAL_SELECT || kind == SPECIAL_SELECT_ZERO) {
+                macroOf[number] = special[number].second;
+                if (kind == SPECIAL_SELECT_ZERO) { klass[number] = CLASS_MB; reason[number] = "bypass select held at 0, array data needed"; }
+                else { klass[number] = CLASS_BT; reason[number] = kind == SPECIAL_ARRAY ? "bypass array input" : "bypass select forced to 1"; }
+                continue;
+            }
             if (fault.kind == 3) { klass[number] = CLASS_RE; reason[number] = "unconnected"; continue; }
             if (fault.kind == 2) {
                 if (fault.frozen.empty()) {
@@ -968,12 +1048,28 @@ int main(int argc, char** argv) {
                     continue;
                 }
                 for (int flop : fault.frozen) behaviour[flop] = 3;
-                if (chainDetects(behaviour, fault.frozen)) { klass[number] = CLASS_DT; detectedBy[number] = 0; byChain[number] = 1; chained++; }
+                int pass = chainDetects(behaviour, fault.frozen);
+                if (pass >= 0) { klass[number] = CLASS_DT; detectedBy[number] = pass; byChain[number] = 1; chained++; }
                 else { klass[number] = CLASS_UD; reason[number] = "clock of cells that the chain test cannot tell"; shiftMissed++; }
+                if (pass == 1) secondPass.push_back(number);
                 for (int flop : fault.frozen) behaviour[flop] = 0;
                 continue;
             }
             if (constantAt(fault.net) == fault.value) { klass[number] = CLASS_TI; reason[number] = "held constant"; continue; }
+
+            // cells whose reset value the fault changes
+            resetter.fault = &fault;
+            size_t resetMark = resetter.trail.size();
+            if (fault.kind == 0) resetter.set(fault.net, resetter.values[fault.net]);
+            else resetter.set(gates[fault.gate].out, resetter.evaluate(fault.gate));
+            vector<int> unsettled;
+            for (size_t item = resetMark; item < resetter.trail.size(); item++) {
+                int net = resetter.trail[item].first;
+                if (driver[net] >= 0 && gateFlop[driver[net]] >= 0) unsettled.push_back(gateFlop[driver[net]]);
+            }
+            resetter.undo(resetMark);
+            resetter.fault = nullptr;
+            for (int flop : unsettled) disturbed[flop] = 1;
 
             // shift: the fault in the shift setup, with every data input and cell unknown
             shifter.fault = &fault;
@@ -1009,7 +1105,9 @@ int main(int argc, char** argv) {
             shifter.undo(mark);
             shifter.fault = nullptr;
             if (touched) {
-                if (chainDetects(behaviour, affected)) { klass[number] = CLASS_DT; detectedBy[number] = 0; byChain[number] = 1; chained++; }
+                int pass = chainDetects(behaviour, affected);
+                if (pass == 1) secondPass.push_back(number);
+                if (pass >= 0) { klass[number] = CLASS_DT; detectedBy[number] = pass; byChain[number] = 1; chained++; }
                 else if (blockedBy >= 0) {
                     klass[number] = CLASS_MB; macroOf[number] = blockedBy; shiftBlocked++;
                     reason[number] = "macro read data unknown while shifting";
@@ -1017,7 +1115,14 @@ int main(int argc, char** argv) {
                 else { klass[number] = CLASS_UD; reason[number] = "changes the shift, not shown by the chain test"; shiftMissed++; }
             }
             for (int flop : affected) behaviour[flop] = 0;
+            for (int flop : unsettled) disturbed[flop] = 0;
         }
+        int first = chained - secondPass.size();
+        note("chain test: " + to_string(first) + " faults detected by the first pass, " + to_string(secondPass.size() + shiftBlocked + shiftMissed) +
+             " shift faults left");
+        note("second chain test, complement word: estimated gain " + to_string(secondPass.size()) + " shift faults" +
+             (secondPass.empty() ? ", pass dropped" : ", pass kept"));
+        if (!secondPass.empty()) chainPatterns = 2;
         note("chain test: " + to_string(chained) + " faults detected, " + to_string(shiftBlocked) + " blocked by macro read data, " +
              to_string(shiftMissed) + " shift faults left undetected");
     }
@@ -1248,7 +1353,7 @@ int main(int argc, char** argv) {
             simulateBatch(batch, open3, firstLane);
             vector<int> still;
             for (size_t item = 0; item < open3.size(); item++) {
-                if (firstLane[item] >= 0) detectedBy[open3[item]] = 1 + first + firstLane[item];
+                if (firstLane[item] >= 0) detectedBy[open3[item]] = chainPatterns + first + firstLane[item];
                 else still.push_back(open3[item]);
             }
             open3.swap(still);
@@ -1259,18 +1364,19 @@ int main(int argc, char** argv) {
     // expected responses
     FILE* out = fopen(patternPath.c_str(), "w");
     if (!out) fail("cannot write " + patternPath);
-    fprintf(out, "patterns %zu\n", kept.size() + 1);
+    fprintf(out, "patterns %zu\n", kept.size() + chainPatterns);
     fprintf(out, "free_order");
     for (auto& name : freeNames) fprintf(out, " %s", name.c_str());
     fprintf(out, "\noutput_order");
     for (auto& item : outputs) fprintf(out, " %s", item.second.c_str());
     fprintf(out, "\n");
-    {
-        // pattern 0, the chain test
+    // the chain tests, with no capture
+    for (chainPass = 0; chainPass < chainPatterns; chainPass++) {
         string load(flops.size(), '0');
         for (size_t index = 0; index < flops.size(); index++) load[index] = '0' + chainBit(flops[index].chain, flops[index].position);
-        fprintf(out, "pattern 0 chain\nload %s\ncapture %s\n", load.c_str(), load.c_str());
+        fprintf(out, "pattern %d chain\nload %s\ncapture %s\n", chainPass, load.c_str(), load.c_str());
     }
+    chainPass = 0;
     for (size_t first = 0; first < kept.size(); first += 64) {
         size_t count = min<size_t>(64, kept.size() - first);
         vector<W> good;
@@ -1285,15 +1391,21 @@ int main(int argc, char** argv) {
             for (auto& item : outputs) expectedOutputs += symbol(item.first);
             for (auto& flop : flops) expectedCapture += symbol(gates[flop.gate].out);
             int domain = pattern.value[patternIndex[freeNets.back()]];
-            fprintf(out, "pattern %zu %s\ninputs %s\nload %s\noutputs %s\ncapture %s\n", first + lane + 1,
+            fprintf(out, "pattern %zu %s\ninputs %s\nload %s\noutputs %s\ncapture %s\n", first + lane + chainPatterns,
                     domain ? "clk_fe" : "clk_acq", inputs.c_str(), load.c_str(), expectedOutputs.c_str(), expectedCapture.c_str());
         }
     }
     fclose(out);
 
+    // a BIST port input that no pattern showed is left to the March test
+    for (size_t number = 0; number < F; number++)
+        if (special[number].first == SPECIAL_PORT && klass[number] != CLASS_DT) {
+            klass[number] = CLASS_BT; macroOf[number] = special[number].second; reason[number] = "macro BIST data or address input";
+        }
+
     FILE* results = fopen(resultPath.c_str(), "w");
     if (!results) fail("cannot write " + resultPath);
-    int counts[5] = {0, 0, 0, 0, 0};
+    int counts[7] = {0, 0, 0, 0, 0, 0, 0};
     for (size_t number = 0; number < F; number++) {
         if (klass[number] < 0) fail("fault " + to_string(number) + " ended in no class");
         counts[klass[number]]++;
@@ -1303,7 +1415,8 @@ int main(int argc, char** argv) {
     }
     fclose(results);
     note(string("classes: DT ") + to_string(counts[0]) + ", RE " + to_string(counts[1]) + ", TI " + to_string(counts[2]) +
-         ", MB " + to_string(counts[3]) + ", UD " + to_string(counts[4]) + ", patterns " + to_string(kept.size() + 1));
+         ", MB " + to_string(counts[3]) + ", UD " + to_string(counts[4]) + ", BT " + to_string(counts[5]) + ", SP " +
+         to_string(counts[6]) + ", patterns " + to_string(kept.size() + chainPatterns));
     fclose(log);
     return 0;
 }

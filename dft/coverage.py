@@ -9,8 +9,9 @@ import sys
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "checks"))
 from scan_netlist import read_view, ViewError  # noqa: E402
 
-CLASSES = ["DT", "RE", "TI", "MB", "UD"]
-TITLES  = {"DT": "detected", "RE": "redundant", "TI": "tied", "MB": "blocked by a macro", "UD": "undetected"}
+CLASSES = ["DT", "RE", "TI", "MB", "UD", "BT", "SP"]
+TITLES  = {"DT": "detected", "RE": "redundant", "TI": "tied", "MB": "blocked by a macro", "UD": "undetected",
+           "BT": "memory BIST only", "SP": "spare cells"}
 PERIOD_NS = 50
 
 
@@ -18,8 +19,10 @@ class CoverageError(Exception):
     pass
 
 
+# Spare cells stand outside both figures. The faults that only the memory
+# BIST shows stay testable and count as not detected.
 def coverage(counts):
-    total = sum(counts.values())
+    total = sum(counts.values()) - counts["SP"]
     testable = total - counts["RE"] - counts["TI"]
     test = 100.0 * counts["DT"] / testable if testable else 0.0
     fault = 100.0 * counts["DT"] / total if total else 0.0
@@ -45,11 +48,14 @@ def main():
         macros = {int(line.split()[1]): line.split()[2] for line in open(arguments.summary) if line.startswith("macro ")}
         pattern_count = None
         capture_count = 0
+        chain_count   = 0
         for line in open(arguments.patterns):
             if line.startswith("patterns "):
                 pattern_count = int(line.split()[1])
             elif line.startswith("pattern ") and line.split()[2] != "chain":
                 capture_count += 1
+            elif line.startswith("pattern "):
+                chain_count += 1
         chains, _ = read_view(arguments.view)
     except (OSError, ValueError, ViewError) as error:
         print(f"coverage: FAIL, {error}")
@@ -80,10 +86,10 @@ def main():
         uncollapsed[klass] += int(members)
         unit = units.setdefault(unit_name, {name: 0 for name in CLASSES})
         unit[klass] += 1
-        if klass == "MB":
+        if klass in ("MB", "BT"):
             key = macros.get(macro, "no single macro")
             row = macro_loss.setdefault(key, {})
-            row[reason] = row.get(reason, 0) + 1
+            row[(klass, reason)] = row.get((klass, reason), 0) + 1
         if klass in ("UD", "RE", "TI"):
             reasons[(klass, reason)] = reasons.get((klass, reason), 0) + 1
         lines.append(f"{klass} {pattern if klass == 'DT' else '-'} {instance} {pin} {value} {cell}\n")
@@ -96,12 +102,13 @@ def main():
         out.write("# Stuck-at faults of acq_engine, collapsed by equivalence, one line each\n")
         out.write("# Written by dft/coverage.py from the pattern generator's results\n")
         out.write("# class pattern instance pin stuck-value cell\n")
-        out.write("# DT detected (pattern that detects it), RE redundant, TI tied, MB blocked by a macro, UD undetected\n")
+        out.write("# DT detected (pattern that detects it), RE redundant, TI tied, MB blocked by a macro, UD undetected,\n")
+        out.write("# BT shown by the memory BIST only, SP spare cell\n")
         out.writelines(lines)
 
     test, fault = coverage(counts)
     shifts = max(len(chain["flops"]) for chain in chains)
-    cycles = 1 + pattern_count * (shifts + 1) + (shifts + 1) + 2 * capture_count
+    cycles = 2 + pattern_count * (shifts + 1) + (shifts + 1) + 2 * capture_count
     time_ms = cycles * PERIOD_NS * 1e-6
     report = []
     report.append("Stuck-at test coverage of acq_engine")
@@ -116,35 +123,40 @@ def main():
         report.append(f"{name + ' ' + TITLES[name]:<22} {counts[name]:>10} {uncollapsed[name]:>12}")
     report.append(f"{'total':<22} {total:>10} {sum(uncollapsed.values()):>12}")
     report.append("")
-    report.append(f"test coverage         {test:8.2f} %   detected / (all - redundant - tied)")
-    report.append(f"fault coverage        {fault:8.2f} %   detected / all")
+    testable = total - counts["SP"] - counts["RE"] - counts["TI"]
+    report.append(f"test coverage         {test:8.2f} %   detected / (all - spare - redundant - tied)")
+    report.append(f"fault coverage        {fault:8.2f} %   detected / (all - spare)")
+    report.append(f"memory BIST only      {counts['BT']:>8}   faults, {100.0 * counts['BT'] / testable if testable else 0:.2f} % "
+                  f"of the testable ones, counted as not detected")
+    report.append(f"spare cells           {counts['SP']:>8}   faults, outside both coverages")
     utest, ufault = coverage(uncollapsed)
     report.append(f"test coverage, uncollapsed  {utest:8.2f} %")
     report.append(f"fault coverage, uncollapsed {ufault:8.2f} %")
     report.append("")
-    report.append(f"patterns              {pattern_count:>8}   (pattern 0 is the chain test, {capture_count} capture patterns)")
+    report.append(f"patterns              {pattern_count:>8}   ({chain_count} chain tests, {capture_count} capture patterns)")
     report.append(f"longest chain         {shifts:>8}")
     report.append(f"tester cycles         {cycles:>8}   at {PERIOD_NS} ns")
     report.append(f"test time             {time_ms:8.2f} ms at 20 MHz")
     report.append("")
     report.append("By unit (collapsed faults)")
-    report.append(f"{'unit':<36} {'total':>7} {'DT':>7} {'RE':>5} {'TI':>6} {'MB':>6} {'UD':>6} {'test cov':>9}")
+    report.append(f"{'unit':<36} {'total':>7} {'DT':>7} {'RE':>5} {'TI':>6} {'MB':>6} {'UD':>6} {'BT':>6} {'SP':>6}"
+                  f" {'test cov':>9}")
     for name in sorted(units):
         unit = units[name]
         unit_test, _ = coverage(unit)
         report.append(f"{name:<36} {sum(unit.values()):>7} {unit['DT']:>7} {unit['RE']:>5} {unit['TI']:>6} "
-                      f"{unit['MB']:>6} {unit['UD']:>6} {unit_test:8.2f}%")
+                      f"{unit['MB']:>6} {unit['UD']:>6} {unit['BT']:>6} {unit['SP']:>6} {unit_test:8.2f}%")
     report.append("")
-    causes = sorted({reason for row in macro_loss.values() for reason in row})
-    report.append("Blocked by a macro, by the nearest macro and cause (collapsed faults)")
-    for number, cause in enumerate(causes, 1):
-        report.append(f"  ({number}) {cause}")
+    causes = sorted({reason for row in macro_loss.values() for reason in row}, key=lambda item: (item[0] == "BT", item[1]))
+    report.append("Blocked by a macro or shown by the memory BIST only, by the nearest macro and cause (collapsed faults)")
+    for number, (klass, cause) in enumerate(causes, 1):
+        report.append(f"  ({number}) {klass} {cause}")
     report.append(f"{'macro':<46}" + "".join(f"{'(' + str(number) + ')':>7}" for number in range(1, len(causes) + 1))
                   + f"{'total':>8}")
     for name, row in sorted(macro_loss.items(), key=lambda item: (-sum(item[1].values()), item[0])):
         report.append(f"{name:<46}" + "".join(f"{row.get(cause, 0):>7}" for cause in causes) + f"{sum(row.values()):>8}")
     report.append(f"{'total':<46}" + "".join(f"{sum(row.get(cause, 0) for row in macro_loss.values()):>7}"
-                                             for cause in causes) + f"{counts['MB']:>8}")
+                                             for cause in causes) + f"{counts['MB'] + counts['BT']:>8}")
     report.append("")
     report.append("Redundant, tied and undetected, by cause (collapsed faults)")
     for (klass, reason), count in sorted(reasons.items(), key=lambda item: (item[0][0], -item[1])):

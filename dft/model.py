@@ -12,9 +12,20 @@ sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."
 from scan_netlist import Netlist, NetlistError, read_view, ViewError, trace_chain, POLARITY  # noqa: E402
 
 DATA_INPUTS = ["cmd_tdata", "cmd_tvalid", "cmd_tlast", "rsp_tready", "fe_i", "fe_q", "fe_valid", "scan_in"]
-SETUP       = {"test_mode": 1, "rst_acq_n": 1, "rst_fe_n": 1, "bist_start": 0}
+SETUP       = {"test_mode": 1, "test_bypass": 1, "rst_acq_n": 1, "rst_fe_n": 1, "bist_start": 0}
 SCAN_ENABLE = "scan_en"
 CLOCKS      = ["clk_acq", "clk_fe"]
+
+# The test setup pulses the resets once before the chain test, and holds them inactive after.
+RESETS      = ["rst_acq_n", "rst_fe_n"]
+
+# test points and spare cells of the layout
+SPARE_CELL    = re.compile(r"spare_.*")
+BYPASS_MUX    = re.compile(r"test_point_\w+_[ab]_bypass_\d+")
+BYPASS_SELECT = re.compile(r"test_point_\w+_select")
+TEST_POINT    = re.compile(r"test_point_\w+")
+BIST_PORT     = re.compile(r"[AB]_BIST_(DIN|ADDR)")
+BYPASS_PORT   = "test_bypass"
 
 
 class ModelError(Exception):
@@ -527,9 +538,27 @@ class Model:
                 raise ModelError(f"net {self.net_names[net]} has loads and no driver")
         self.inputs, self.outputs, self.drivers, self.sinks = inputs, outputs, drivers, sinks
 
+        self.find_spares()
         self.trace_clocks()
         self.make_gates()
         self.make_faults()
+        self.tag_faults()
+
+    # ------------------------------------------------------------------
+    def find_spares(self):
+        """Spare cells by name, with the tie cells that feed them alone."""
+        self.spare = {name for name in self.instances if SPARE_CELL.fullmatch(name)}
+        changed = bool(self.spare)
+        while changed:
+            changed = False
+            for name, (cell_name, kind, cell, pins) in self.instances.items():
+                if name in self.spare or kind != "logic" or cell.inputs:
+                    continue
+                loads = [sink for pin in cell.outputs for net in pins.get(pin, ("", []))[1]
+                         for sink, _, _ in self.sinks.get(net, [])]
+                if loads and all(sink in self.spare for sink in loads):
+                    self.spare.add(name)
+                    changed = True
 
     # ------------------------------------------------------------------
     def trace_clocks(self):
@@ -611,7 +640,7 @@ class Model:
 
         # logic, tie and clock gate enables
         for name, (cell_name, kind, cell, pins) in sorted(self.instances.items()):
-            if name in self.clock_cells and kind != "clock_gate":
+            if name in self.spare or (name in self.clock_cells and kind != "clock_gate"):
                 continue
             if kind == "logic":
                 out_pin = cell.outputs[0]
@@ -635,7 +664,7 @@ class Model:
         # flops
         capture_inputs = ["PULSE", "ENABLE", "Q"]
         for name, (cell_name, kind, cell, pins) in sorted(self.instances.items()):
-            if kind != "flop":
+            if kind != "flop" or name in self.spare:
                 continue
             if name not in self.flop_clock:
                 raise ModelError(f"flop {name} has no clock from a clock port")
@@ -789,9 +818,161 @@ class Model:
             classes.setdefault(find(number), []).append(number)
         self.all_faults = faults
         self.collapsed  = []
+        self.members    = []
         for root in sorted(classes):
             name, pin, value = faults[root]
             self.collapsed.append((name, pin, value, len(classes[root])))
+            self.members.append([faults[member] for member in classes[root]])
+
+    # ------------------------------------------------------------------
+    def buffer_output(self, name):
+        """Output net of a buffer or inverter, with 1 where it inverts, or None for any other cell."""
+        cell_name, kind, cell, pins = self.instances[name]
+        if kind != "logic" or len(cell.inputs) != 1 or name in self.spare:
+            return None
+        tree = parse_function(cell.functions[cell.outputs[0]])
+        if tree == ("var", cell.inputs[0]):
+            return pins[cell.outputs[0]][1][0], 0
+        if tree == ("not", ("var", cell.inputs[0])):
+            return pins[cell.outputs[0]][1][0], 1
+        return None
+
+    def port_value(self, net, port):
+        """Value of the net with the port at its test setup value, where buffers and inverters alone lie between."""
+        parity = 0
+        while True:
+            driver = self.drivers.get(net)
+            if driver is None:
+                return None
+            if driver[0] == "port":
+                return SETUP[port] ^ parity if driver[1] == port else None
+            following = self.buffer_output(driver[0])
+            if following is None:
+                return None
+            parity ^= following[1]
+            cell = self.instances[driver[0]]
+            net = cell[3][cell[2].inputs[0]][1][0]
+
+    def bist_port_reach(self, net, memo):
+        """Macro reached where the net feeds only BIST data or address pins through buffers, else None."""
+        if net in memo:
+            return memo[net]
+        memo[net] = None
+        macro = None
+        loads = self.sinks.get(net, [])
+        for sink, pin, _ in loads:
+            if sink == "port":
+                return None
+            if self.instances[sink][1] == "macro":
+                if not BIST_PORT.fullmatch(pin):
+                    return None
+                macro = self.macro_names.index(sink)
+                continue
+            following = self.buffer_output(sink)
+            if following is None:
+                return None
+            reached = self.bist_port_reach(following[0], memo)
+            if reached is None:
+                return None
+            macro = reached
+        memo[net] = macro if loads else None
+        return memo[net]
+
+    def tag_faults(self):
+        """Faults that the patterns can't show by design: spare cells, and the bypass paths that only the memory BIST reads."""
+        tags = {}
+        for name in self.spare:
+            cell = self.instances[name][2]
+            for pin in cell.inputs + cell.outputs:
+                for value in (0, 1):
+                    tags[(name, pin, value)] = ("spare", -1)
+
+        mux_macro = {}
+
+        # The array input of a bypass mux passes only with the select at 0,
+        # where the patterns see an unknown array. A select forced to 1 feeds
+        # write data to the BIST comparators, and a select forced to 0 is
+        # seen by neither, since the BIST runs with the select at 0.
+        for name, (cell_name, kind, cell, pins) in self.instances.items():
+            if not BYPASS_MUX.fullmatch(name):
+                continue
+            # placement may buffer the array net on its way to the mux
+            path, net = [(name, "A0")], pins["A0"][1][0]
+            driver = self.drivers.get(net)
+            while driver and driver[0] != "port" and self.buffer_output(driver[0]) and len(self.sinks.get(net, [])) == 1:
+                buffer = self.instances[driver[0]]
+                path += [(driver[0], buffer[2].outputs[0]), (driver[0], buffer[2].inputs[0])]
+                net = buffer[3][buffer[2].inputs[0]][1][0]
+                driver = self.drivers.get(net)
+            if not driver or driver[0] == "port" or self.instances[driver[0]][1] != "macro" or len(self.sinks.get(net, [])) != 1:
+                raise ModelError(f"bypass mux {name}: its A0 input is not a macro output")
+            macro = self.macro_names.index(driver[0])
+            mux_macro[name] = macro
+            for cell, pin in path:
+                for value in (0, 1):
+                    tags[(cell, pin, value)] = ("bist_array", macro)
+            tags[(name, "S", 0)] = ("select_zero", macro)
+            tags[(name, "S", 1)] = ("bist_select", macro)
+
+        for name, (cell_name, kind, cell, pins) in self.instances.items():
+            if not BYPASS_SELECT.fullmatch(name):
+                continue
+            tree, macros, stack = [], set(), [(pins[cell.outputs[0]][1][0], 0, name, cell.outputs[0])]
+            while stack:
+                net, parity, driver, driver_pin = stack.pop()
+                tree.append((driver, driver_pin, parity))
+                for sink, pin, _ in self.sinks.get(net, []):
+                    if sink != "port" and BYPASS_MUX.fullmatch(sink) and pin == "S":
+                        macros.add(mux_macro[sink])
+                        continue
+                    following = None if sink == "port" else self.buffer_output(sink)
+                    if following is None:
+                        raise ModelError(f"bypass select {name} reaches {sink}.{pin}, which is no mux select")
+                    tree.append((sink, self.instances[sink][2].inputs[0], parity))
+                    stack.append((following[0], parity ^ following[1], sink, self.instances[sink][2].outputs[0]))
+            if len(macros) != 1:
+                raise ModelError(f"bypass select {name} reaches the muxes of {len(macros)} macros")
+            macro = macros.pop()
+
+            # The run flag input stuck at its idle value leaves the select to
+            # test_bypass, which the BIST run on the tester holds at 1 too.
+            table  = truth_table(parse_function(cell.functions[cell.outputs[0]]), cell.inputs)
+            bypass = {pin: self.port_value(pins[pin][1][0], BYPASS_PORT) for pin in cell.inputs}
+            bypass = {pin: value for pin, value in bypass.items() if value is not None}
+            if len(bypass) != 1 or len(cell.inputs) != 2:
+                raise ModelError(f"bypass select {name} does not read {BYPASS_PORT} on one of two inputs")
+            (pin, level), = bypass.items()
+            flag = cell.inputs[1 - cell.inputs.index(pin)]
+            for value in (0, 1):
+                minterm = (level << cell.inputs.index(pin)) | (value << cell.inputs.index(flag))
+                if (table >> minterm) & 1:
+                    tags[(name, flag, value)] = ("bist_select", macro)
+            for driver, pin, parity in tree:
+                for value in (0, 1):
+                    tags[(driver, pin, value)] = ("bist_select" if value ^ parity else "select_zero", macro)
+
+        memo = {}
+        for name, (cell_name, kind, cell, pins) in self.instances.items():
+            if kind in ("macro", "sink") or name in self.spare:
+                continue
+            following = self.buffer_output(name)
+            sites = [pin for pin in cell.outputs if pin in pins]
+            if following is not None:
+                sites += cell.inputs
+            for pin in sites:
+                net = pins[cell.outputs[0]][1][0] if pin in cell.inputs else pins[pin][1][0]
+                macro = self.bist_port_reach(net, memo)
+                if macro is not None:
+                    for value in (0, 1):
+                        tags.setdefault((name, pin, value), ("bist_port", macro))
+
+        order = ["spare", "bist_array", "bist_select", "select_zero", "bist_port"]
+        self.special = {}
+        members = self.members
+        for number, (name, pin, value, count) in enumerate(self.collapsed):
+            found = [tags[fault] for fault in members[number] if fault in tags]
+            if found:
+                self.special[number] = min(found, key=lambda item: order.index(item[0]))
 
     # ------------------------------------------------------------------
     def site(self, name, pin, value):
@@ -817,7 +998,11 @@ class Model:
         """Unit of each instance: its own prefix, or else that of the first named cell that it drives."""
         found = {}
         for name in self.instances:
-            if name in self.clock_cells:
+            if name in self.spare:
+                found[name] = "(spare cells)"
+            elif TEST_POINT.fullmatch(name):
+                found[name] = "(test points)"
+            elif name in self.clock_cells:
                 found[name] = "(clock trees)"
             elif "." in name:
                 found[name] = self.prefix_unit(name)
@@ -864,6 +1049,8 @@ class Model:
             for net, value in sorted(self.constants.items()):
                 out.write(f"const {net} {value}\n")
             out.write(f"scan_enable {self.scan_enable}\n")
+            for port in RESETS:
+                out.write(f"reset {self.inputs[port]}\n")
             for net, bit in self.free:
                 out.write(f"free {net} {bit}\n")
             for net, macro in self.sram_out:
@@ -893,7 +1080,10 @@ class Model:
                     raise ModelError(f"chain {chain['number']} is shifted by {root}, the view says {chain['clock']}")
                 out.write(f"chain {chain['number']} {len(chain['flops'])} {chain['inverted']}\n")
             out.write(f"faults {len(self.collapsed)}\n")
-            for name, pin, value, members in self.collapsed:
+            for number, (name, pin, value, members) in enumerate(self.collapsed):
+                if self.special.get(number, ("",))[0] == "spare":
+                    out.write(f"fault {value} none\n")
+                    continue
                 site = self.site(name, pin, value)
                 if site[0] == "clock":
                     flops, macros = site[1]
@@ -902,6 +1092,8 @@ class Model:
                     out.write(f"fault {value} none\n")
                 else:
                     out.write(f"fault {value} {site[0]} {' '.join(map(str, site[1:]))}\n")
+            for number, (code, macro) in sorted(self.special.items()):
+                out.write(f"special {number} {code} {macro}\n")
         units = self.units()
         with open(faults_path, "w") as out:
             for number, (name, pin, value, members) in enumerate(self.collapsed):

@@ -12,8 +12,9 @@ from scan_netlist import Netlist, NetlistError, read_view, ViewError  # noqa: E4
 PERIOD_NS  = 50
 STROBE_NS  = 15
 CLOCKS     = ["clk_acq", "clk_fe"]
-SETUP      = {"test_mode": "1", "rst_acq_n": "1", "rst_fe_n": "1", "bist_start": "0"}
+SETUP      = {"test_mode": "1", "test_bypass": "1", "rst_acq_n": "1", "rst_fe_n": "1", "bist_start": "0"}
 SCAN_ENABLE = "scan_en"
+RESETS     = ["rst_acq_n", "rst_fe_n"]
 
 
 class PatternError(Exception):
@@ -198,9 +199,14 @@ def write(arguments):
         write_line(f"    V {{ \"clocks\"={pulses}; \"all_outputs\"={outputs_x}; }}\n  }}\n")
     write_line("}\n\n")
 
+    # The chain test starts from the reset state, so the setup pulses both
+    # resets, which test_mode hands straight to the flops.
+    reset = " ".join(f"\"{name}\"={0 if name in RESETS else value};" for name, value in SETUP.items())
     write_line("MacroDefs {\n  \"test_setup\" {\n    W \"shift\";\n")
-    write_line(f"    V {{ {setup} \"{SCAN_ENABLE}\"=0; \"clocks\"=00; \"data_inputs\"={'0' * len(data_inputs)}; "
-               f"\"all_outputs\"={outputs_x}; }}\n  }}\n}}\n\n")
+    for values in (reset, setup):
+        write_line(f"    V {{ {values} \"{SCAN_ENABLE}\"=0; \"clocks\"=00; \"data_inputs\"={'0' * len(data_inputs)}; "
+                   f"\"all_outputs\"={outputs_x}; }}\n")
+    write_line("  }\n}\n\n")
 
     write_line("Pattern \"patterns\" {\n  W \"shift\";\n  \"test_setup\": Macro \"test_setup\";\n")
     previous = None
@@ -232,7 +238,7 @@ def write(arguments):
     out.close()
 
     capture = sum(1 for pattern in patterns if pattern["domain"] != "chain")
-    cycles = 1 + (len(patterns) + 1) * (shifts + 1) + 2 * capture
+    cycles = 2 + (len(patterns) + 1) * (shifts + 1) + 2 * capture
     print(f"stil: {len(patterns)} patterns, {len(chains)} chains of at most {shifts} cells, {cycles} tester cycles "
           f"of {PERIOD_NS} ns, {arguments.output}")
     return cycles

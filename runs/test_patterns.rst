@@ -3,9 +3,12 @@
    test_patterns.rst : stuck-at patterns of the delivered netlist
    ==========================================================================
 
-=====================================================
+======================================================
 Run record: stuck-at patterns of the delivered netlist
-=====================================================
+======================================================
+
+Sections 1 to 5 record release 1.3. Section 6 records release 1.4, whose
+netlist carries the test points and the spare cells.
 
 1. Method
 =========
@@ -237,3 +240,321 @@ faults it can't show stay undetected. Equivalence collapsing alone was
 used, and dominance was not. The test point estimate of the integration
 notes (section 8.3) is an upper bound from the generator's relaxed
 searches, not from a netlist with the test points.
+
+6. Release 1.4: test points
+===========================
+
+6.1 Test setup and method
+-------------------------
+
+Release 1.4 adds a read-data bypass mux on each of the 832 macro output bits
+that logic reads, one observation flop on the XOR of each macro port's
+address and enables (24 flops, 230 XOR cells), and the new input
+``test_bypass``. The generator's test setup holds ``test_bypass`` at 1 in
+shift and in capture, so every mux whose BIST run flag (``u_mbist.hold``,
+a scan cell) is loaded with 0 passes the macro's write data to the read
+registers. Three further changes were made to the method.
+
+1. The test setup pulses ``rst_acq_n`` and ``rst_fe_n`` low for one cycle
+   before the first load, with ``test_mode`` at 1, which hands the pins
+   straight to the flops. The chain test then starts from a known state in
+   the 1,685 flops with a reset, where a fault does not disturb that reset.
+   A cell whose data input reads its own value or the cells after it in
+   its chain becomes known from that state.
+2. The chain test gets a second load and unload with the complement word.
+   The second pass starts from the state that the first leaves, and both
+   are simulated edge by edge as one sequence. The generator counts the
+   shift-path faults that only the second pass shows and logs that count
+   as the estimated gain. The pass is kept only where the gain is above 0.
+3. Two classes are added. ``BT`` holds the faults that only the memory
+   BIST shows. They stay in the testable faults and count as not
+   detected. ``SP`` holds every fault of the spare cells (instances named
+   ``spare_*`` and the tie cells that feed them alone), which stand outside
+   both coverage figures.
+
+The model puts a fault in ``BT`` by where it lies, and the reasons are
+given below.
+
+* The array input A0 of a bypass mux, and any buffer that placement put
+  between the macro output and A0. It passes only with the select at 0,
+  where the patterns see an unknown array. The March test reads 0 and 1
+  through it.
+* A fault that forces a select to 1: the mux S pin stuck at 1, the select
+  net and its buffers at the value that gives 1, and the run flag input of
+  the select gate stuck at its idle value. The patterns would need the
+  array value under the select at 0. The BIST comparators then read the
+  write data, which holds still during the March elements, so the r0 or r1
+  read fails. The run flag input is shown that way only where the tester
+  keeps ``test_bypass`` at 1 through the BIST run, as the BIST test of the
+  final netlist does.
+* A fault that reaches only BIST data or address inputs of a macro
+  through buffers and inverters, and that no pattern detects. Every March
+  element writes and reads both values at every bit and every address.
+
+A fault that forces a select to 0 (the S pin stuck at 0, the select net
+at the value that gives 0) is seen by neither. The BIST runs with every
+select at 0, and a pattern would need a known array value. These faults
+are classed as blocked by a macro, cause "bypass select held at 0". The
+estimate of the design review had counted them as shown by the BIST.
+
+6.2 Results
+-----------
+
+The figures are taken on the placed netlist with chains stitched, before
+any routing (``build/flow/5_place.v`` of the first 1.4 layout, SHA-256
+``15beac10...``, copied before the next layout replaced it). The
+generator reported the lines below.
+
+.. code-block:: text
+
+     20.4 s  chain test: 59465 faults detected by the first pass, 2645 shift faults left
+     20.4 s  second chain test, complement word: estimated gain 72 shift faults, pass kept
+     20.4 s  chain test: 59537 faults detected, 258 blocked by macro read data, 2315 shift faults left undetected
+     20.4 s  structure: 1395 faults reach only macro inputs, 0 reach nothing
+     74.6 s  deterministic: 19133 tests, 18712 merged, 298 redundant, 15 blocked, 1071 aborted, 554 patterns
+     74.9 s  compaction: 554 patterns to 487
+     75.4 s  classes: DT 236661, RE 298, TI 8742, MB 1911, UD 2647, BT 3363, SP 0, patterns 489
+   patterns: FAIL, test coverage 96.76% (target 98%), fault coverage 93.31%, 489 patterns, 25.31 ms at 20 MHz
+
+The classes add up to the fault total, as the table below gives. The same
+target on a copy of the routed netlist of that layout (``9_final.v``,
+``c929185e...``, with clock trees and no spare cells) is given beside it.
+
+==================== ========= ============ ============
+Class                Placed    Uncollapsed  Routed
+==================== ========= ============ ============
+Detected             236,661   326,934      240,118
+Redundant            298       329          298
+Tied                 8,742     9,052        8,742
+Blocked by a macro   1,911     3,062        1,976
+Undetected           2,647     3,307        2,585
+Memory BIST only     3,363     4,792        3,457
+Spare cells          0         0            0
+Total                253,622   347,476      257,176
+==================== ========= ============ ============
+
+The test coverage is 96.76% on the placed netlist and 96.77% on the routed
+one, and the fault coverage 93.31% and 93.37%. The target of 98% is
+missed. The faults shown by the memory BIST only are 1.37% of the
+testable ones. The set has 489 patterns, two chain tests and 487 captures,
+and takes 506,166 cycles of 50 ns, or 25.31 ms (release 1.3: 512 patterns,
+26.34 ms). The whole target took 109 s. The same model gave the same
+patterns and classes at 2 and at 4 threads.
+
+The test points hold 9,368 collapsed faults, more than the estimate of
+about 6,000, since the mux pins and the XOR tree inputs collapse little. Of them 5,656
+are detected, 2,643 are shown by the BIST only, 966 are selects held at 0,
+and 28 are undetected (the scan enables of 14 observation flops, and 14
+faults on buffers that placement put into the test point nets).
+
+6.3 Shift-path faults
+---------------------
+
+The faults that change the shift and that the chain test leaves unshown
+are compared in the table below, all on the same placed netlist. Release
+1.3's row comes from that release's own model and generator on the
+netlist with its test points taken out (section 6.6).
+
+=============================================== =========== ============ =======
+Chain test                                      Undetected  Blocked by   Total
+                                                            read data
+=============================================== =========== ============ =======
+Release 1.3, without test points                3,186       1,049        4,235
+Test points, one pass                           3,303       459          3,762
+Test points, complement pass added              3,254       446          3,700
+Test points, reset and complement pass (1.4)    2,315       258          2,573
+=============================================== =========== ============ =======
+
+The complement pass gains 62 faults alone and 72 after the reset, where
+the first pass leaves 2,645. The reset pulse gains 1,117 faults, and the
+bypass takes the faults blocked by read data while shifting from 1,049 to
+258. Of the 2,573 left, 2,285 are scan enables stuck at 0, at a cell or at
+a buffer of the scan enable tree, where the data input reads the cell's
+own value or cells after it in its chain. Those cells are fed only by the
+broken cell while shifting, and 5,712 of the 7,397 flops have no reset, so
+they start unknown. An unknown value that reaches a feedback (a counter
+bit, a hold mux) then stays unknown through both passes.
+
+6.4 Coverage by macro and by unit
+---------------------------------
+
+The faults that a macro blocks or that only the BIST shows are counted by
+the nearest macro in the table below. The logic behind the read data is
+now blocked by at most 9 faults at a macro, against 96 to 192 in release
+1.3. The causes are (1) a select held at 0, (2) address, enables and other
+inputs not observed, (3) read data unknown, (4) read data unknown while
+shifting, (5) write data not observed, and in ``BT`` (6) a mux array input,
+(7) a select forced to 1 and (8) a BIST data or address input.
+
+========================================= ==== ==== ==== ==== ==== ===== ==== ==== =====
+Macro                                     (1)  (2)  (3)  (4)  (5)  (6)   (7)  (8)  Total
+========================================= ==== ==== ==== ==== ==== ===== ==== ==== =====
+u_search_core.u_grid3                     74   79   0    66   6    128   75   50   478
+u_search_core.u_grid2                     75   66   9    39   2    128   76   60   455
+u_search_core.u_grid1                     74   75   0    9    8    128   75   48   417
+u_search_core.u_fft0                      74   79   0    2    0    128   75   40   398
+u_search_core.u_fft2                      74   69   0    0    0    128   75   50   396
+u_search_core.u_grid0                     74   33   3    35   0    128   75   48   396
+u_search_core.u_fft3                      74   46   0    10   0    128   75   50   383
+u_search_core.u_fft1                      74   31   0    7    0    128   75   64   379
+u_search_core.u_cs1                       74   20   0    0    10   128   75   60   367
+u_search_core.u_cs0                       74   17   0    5    10   128   75   54   363
+u_search_core.u_tw0                       37   46   1    28   0    64    38   36   250
+u_capture_buffer.g_macro[0]               37   12   0    30   0    64    38   30   211
+u_search_core.gen_second_table.u_tw1      37   15   2    8    0    64    38   42   206
+u_capture_buffer.g_macro[1]               37   12   0    17   0    64    38   32   200
+u_capture_buffer.g_macro[3]               37   8    0    0    12   64    38   34   193
+u_capture_buffer.g_macro[2]               37   17   0    2    2    64    38   22   182
+Total                                     963  625  15   258  50   1,664 979  720  5,274
+========================================= ==== ==== ==== ==== ==== ===== ==== ==== =====
+
+Of the 625 faults of cause (2), 232 lie on buffers that placement put
+between the observation tap and a functional address or enable pin
+(``rebuffer*`` 182, ``load_slew*`` 26, ``hold*`` 16, tie cells 8), 218 on
+BIST enables and ``BIST_EN``, and 175 on bit-mask and delay inputs, mostly
+tie cells. The main units are compared in the table below. The test
+points are a unit of their own, and the macro wrappers are left out.
+
+=================================== ======== ======== ====== ====== ====== =========
+Unit                                Faults   Detected MB     UD     BT     Test cov.
+=================================== ======== ======== ====== ====== ====== =========
+u_search_core.gen_butterfly[0]      42,010   40,809   6      266    0      99.34%
+u_search_core.gen_butterfly[1]      42,079   40,724   1      429    0      98.96%
+u_search_core.u_nco                 21,459   20,574   3      314    0      98.48%
+u_search_core.u_monitor             17,518   16,754   0      92     0      99.45%
+u_search_core.u_peak                16,835   15,794   4      328    0      97.94%
+u_packet_tx                         16,290   15,573   3      258    0      98.35%
+u_search_core.u_sequencer           13,498   12,736   0      138    0      98.93%
+u_search_core.u_accumulator         10,132   9,514    51     30     0      99.16%
+u_search_core.u_crossbar            9,730    9,350    0      94     0      99.00%
+test points                         9,368    5,656    966    28     2,643  60.86%
+u_capture_buffer                    8,956    8,083    114    80     118    96.28%
+u_packet_rx                         8,069    7,515    0      183    0      97.62%
+u_control                           7,564    7,110    2      95     0      98.65%
+u_search_core (its own cells)       6,470    5,682    103    68     0      97.08%
+u_sample_fifo                       5,980    5,600    0      60     0      98.94%
+u_search_core.u_code                5,364    4,918    5      73     0      98.44%
+twiddle units and tables            5,039    4,606    51     43     50     96.97%
+BIST, comparators and resets        5,577    5,303    7      50     0      98.94%
+=================================== ======== ======== ====== ====== ====== =========
+
+6.5 Why 98% is not reached
+--------------------------
+
+Of the 244,582 testable faults, 98% needs 239,691 detected, 3,030 more
+than the set detects. The faults that the patterns can't show by
+construction are 4,326 (1.77%): 3,363 shown by the BIST only and 963
+selects held at 0. The other 3,595 are 2,285 shift-path faults of section
+6.3, 625 unobserved macro inputs, 258 blocked while shifting, 332 aborted
+searches, and 95 in smaller groups (write data, clocks, read data). The
+set would reach 98% only if 84% of these were detected. The attempts are
+compared in the table below.
+
+==================================================== ========== ==========
+Attempt                                              Detected   Test cov.
+==================================================== ========== ==========
+Test setup with ``test_bypass`` at 1, one chain pass 235,472    96.28%
+Complement chain pass added                          235,534    96.30%
+Reset pulse before the chain test                    236,661    96.76%
+Backtrack limit of 4,000 instead of 1,000            236,695    96.78%
+==================================================== ========== ==========
+
+The backtrack limit of 4,000 gained 34 faults for 45 s more and was not
+kept. The patterns and the BIST together show 240,024 faults, 98.14% of
+the testable ones, but the BIST's faults are not counted. The remaining
+recoverable group on the layout side is the 232 address and enable faults
+behind placement buffers, which an observation tap on the pin side of
+those buffers would show.
+
+6.6 Faults that release 1.3 classed as blocked
+----------------------------------------------
+
+The synthesized netlist is the same as release 1.3's, so its cells keep
+their names. ``make patterns-release-blocked`` takes release 1.3's model
+and generator from that release's commit into a build folder, removes
+the test points from a copy of the placed netlist
+(``dft/release_blocked.py strip``: each macro output drives its read net
+again, the observation flops leave their chains, which are closed over
+them, and the selects, XOR trees and their buffers go), and runs them. It
+gave 6,018 faults blocked by a macro, against 6,108 in the release 1.3
+record on the routed netlist, and 95.97% test coverage against 96.10% on
+the placed netlist of release 1.3. That run stands for release 1.3's
+classes because it is that release's code on the same synthesized cells.
+Classing the new netlist with ``test_bypass`` at 0 was not used, since the
+observation flops would still show the address and enable faults that
+release 1.3 could not. The list (``dft/release_blocked.txt``) is a
+generated file, committed with its generator. Of its faults, 2,696 are now
+detected under the same collapsed name, 720 are shown by the BIST only,
+904 are still blocked and 34 undetected. The other 1,664 collapse under
+another name, mostly into the new mux pins.
+
+6.7 Proof by simulation
+-----------------------
+
+``make patterns-sim`` ran on the placed set. The reader checks that the
+reset pulse falls in the test setup alone and that chain tests come
+before the first capture. A chain test's injected fault is run from the
+setup through every chain test before it.
+
+.. code-block:: text
+
+   STIL build/dft-work/p/acq_engine.stil: 489 patterns, 506166 cycles, 505187 with a clock pulse, 3541448 unmasked strobes
+   four-state: patterns 0 to 19, 145102 unmasked strobes, 0 of them unknown (X or Z)
+   four-state: all patterns, 3541448 unmasked strobes, 0 of them unknown (X or Z)
+   patterns-sim-good: PASS, 489 patterns applied, 506166 cycles, 3541448 bits compared, 0 mismatches, 0 unknown, 92 s, 0.188 s a pattern
+
+The draw now fills two quotas first: 50 faults from the list of section
+6.6 that the set detects, and 20 on the test points, then 130 more across
+units and cell types. The 50 were classed in release 1.3 as read data
+unknown while shifting (17), write data not observed (17), address or
+enables not observed (10) and read data unknown (6). The 20 lie on mux
+inputs and outputs (7), XOR cells (6) and observation flops (7).
+
+.. code-block:: text
+
+   draw of 200 detected faults with seed 1: 12 units, 50 cell types, 44 patterns, 162 on input pins and 38 on output pins
+   draw by kind: 50 blocked in release 1.3, 20 on a test point, 130 other
+   fault    1 rebuffer2007                                       A       0  sg13g2_buf_1             1 MB-1.3        523 mismatches  first pattern 1 load_unload shift 1 scan_out[4] u_search_core.fft_b_q[51]$_DFF_P_ expected 1 got 0
+   ...
+   patterns-sim-inject: PASS, 200 of 200 drawn faults mismatched on their detecting pattern, 44 control runs clean, seed 1, 110 s
+
+Two of the drawn faults are detected by the complement pass alone, and
+both mismatched there. ``make patterns-sim-fault`` keeps its flipped bit,
+which failed the good run alone, and gets a second bad input, a list of
+release 1.3's blocked faults that names none of the detected ones, which
+must stop the draw:
+
+.. code-block:: text
+
+   patterns-sim-fault: PASS, the draw stopped: only 0 detected faults blocked in release 1.3 to draw, 50 wanted
+   MISMATCH pattern 78 load_unload shift 386 scan_out[4] u_search_core.u_peak.freq_q[23]$_DFFE_PP0P_ expected 0 got 1
+   patterns-sim-fault: PASS, the flipped bit failed the run alone: pattern 78 load_unload shift 386 scan_out[4] u_search_core.u_peak.freq_q[23]$_DFFE_PP0P_, H to L
+
+The set of the routed copy passed the same runs: 488 patterns with 0
+mismatches in 95 s, and 200 of 200 drawn faults seen with their quotas
+filled, in 114 s.
+
+``make patterns-fault`` gets a fifth bad input, a bypass mux whose array
+input is moved to ``test_bypass``, and stopped the model on each:
+
+.. code-block:: text
+
+   patterns-fault: caught, model: FAIL, chain 1 holds 1030 flops in the netlist, 1029 in the view
+   patterns-fault: caught, model: FAIL, bypass mux test_point_capture0_a_bypass_0: its A0 input is not a macro output
+   patterns-fault: PASS, every bad input stopped the model
+
+6.8 Not run or failing
+----------------------
+
+The target fails at 96.76% against 98%, for the causes of section 6.5, and
+stays listed as a miss. The placed netlist of the next layout
+(``89597901...``, with 69 spare clusters) stops the model: placement
+remapped the mux ``test_point_grid0_a_bypass_15`` into three gates
+(``remap11721`` to ``remap11723``), so the select of ``grid0`` reaches a
+cell that is no mux select. With that one select tree left to the
+generator in a scratch copy of the model, that netlist gave 96.76% with
+5,520 faults in the spare cell class, and its 491 patterns passed the good
+run with 0 mismatches. Its injection run was not made. The release
+netlist (``10_eco.v``) was not run, nor were its simulations. No
+transition fault patterns were generated, and the BIST class rests on the
+reasoning above, not on a fault simulation of the BIST.
