@@ -21,7 +21,8 @@ plan was corrected for each finding and then fixed.
 The reviews found the cycle budget, the bank map, the bit order through the
 two transforms, the macro rows and band height, the pins on both edges, the
 port budgets and the IR limits at the virus power sound. Later changes to the
-architecture are reviewed in the same way.
+architecture are reviewed in the same way, and section 3 holds the review of
+the revision for production test and spare cells of release 1.4.
 
 2. Findings
 ===========
@@ -197,3 +198,135 @@ commit ``429066e``.
 The sustained workload that measures the cycles per bin and gives the
 activity for the IR analysis is the testbench run virus. It measured
 13,565 cycles a bin at commit ``decabc3``.
+
+3. Revision for production test
+===============================
+
+Release 1.4 adds test points on the macro ports, a capture mode and spare
+cells (design specification 2.4, 2.5 and 6.5). The plan of the revision was
+reviewed twice by readers who had not written it, with the released block's
+figures, and then corrected. Findings P1 to P5 came from the review of the
+plan and P6 to P10 from a review of the plan beside the first scripts that
+put it in. The findings are listed in the table below with the test or run
+that covers each. The layout results are those of the trial runs of
+commit ``8ae01a0`` and later, and the pattern results those of the placed
+netlist (``runs/revision_1_4.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 8 28 23
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - A BIST run with the bypass left on failed every macro. A tester that
+       ends a stuck-at run with ``test_bypass`` at 1 and starts BIST by pin
+       has each comparator read the functional write data, which holds
+       still during the March elements, so every bit matches only one of
+       the r0 and r1 reads and all 16 fail bits are set.
+     - High
+     - Each select is ``test_bypass`` AND NOT the BIST run flag
+       (``u_mbist.hold``), so a run reads the arrays whatever the pin.
+     - ``make bist-netlist`` gives fail map 0 with ``test_bypass`` at 0 and
+       held at 1, and reports the stuck TW1 bit in both. Its bad run, with
+       the run flag taken off the selects, fails.
+   * - P2
+     - The B outputs of the two-port macros had no bypass. The BIST reads
+       both ports, so their B outputs feed comparator logic, and with muxes
+       on the A outputs alone about 768 capture and 306 shift faults stayed
+       blocked.
+     - Medium
+     - A mux on every macro output bit that logic reads, 832 in all, the B
+       outputs taking port B's write data.
+     - The coverage report by macro: 0 to 9 blocked read-data faults a
+       macro, against 96 to 192 in release 1.3.
+   * - P3
+     - The test points alone could not reach 98%. They recover at most
+       6,064 faults and add about 6,000, of which the selects stuck at 0
+       and the macro-side mux inputs can't be shown by patterns that treat
+       the arrays as unknown. The bound is about 97.7%.
+     - High
+     - The chain test attacks the shift-path faults (P5), the faults that
+       only the BIST shows form the class BT beside the coverage, and the
+       figure is taken on the placed netlist first.
+     - The pattern run of CI on the placed netlist and its class table. The
+       target is missed (96.76%) and stands open with its cause.
+   * - P4
+     - No sign-off mode timed the bypass paths. A path from a write-data
+       register through one mux to a read register faces up to 0.127 ns of
+       skew and 50 ps of uncertainty at the fast corner, where the
+       released block's worst hold slack was 0.037 ns, and neither
+       ``func`` nor ``shift`` times it.
+     - Medium
+     - Sign-off's third mode ``capture``, with ``test_mode`` and
+       ``test_bypass`` at 1 and ``scan_en`` at 0 on the 20 MHz test clocks.
+       The flow's repair frees the bypass muxes so that their hold is
+       repaired with the functional hold.
+     - Sign-off's slack check in the capture mode at both corners.
+   * - P5
+     - A second chain test with the same word repeats the first one's
+       unknowns, since a cell whose data input comes from the scan state
+       sees the same word twice.
+     - Low
+     - The second pass shifts the complement word, and the generator
+       estimates its gain before the pass is kept.
+     - The run record's count of shift-path faults with one and two passes.
+   * - P6
+     - The selects stuck at 1 can't be shown by any pattern, and the plan
+       counted them as detected. With the select at 1 both circuits pass
+       the write data, and with it at 0 the good one passes the unknown
+       array. The 832 mux select pins, the 16 select gates and the
+       repeaters between them cost about 1,300 faults and lower the bound
+       to about 97.2%. The selects stuck at 0 were counted as shown by the
+       BIST, but a BIST run holds the select at 0 itself, so nothing shows
+       them.
+     - High
+     - The selects stuck at 1 join the class BT, since a BIST run then
+       reads write data and fails. The selects stuck at 0 are classed as
+       blocked by a macro, with that cause.
+     - The class table and the causes of the coverage report.
+   * - P7
+     - The observation flops left most of the macro input cones unseen.
+       Only the functional address and enables were taken, so about 956
+       faults on the BIST address, enables and data stayed blocked, and
+       repair buffers placed later between a tap and its macro pin (109 of
+       270 pins, as ``hold12093`` on CAP0 ``A_ADDR[4]``) are read by the
+       macro alone.
+     - High
+     - Each port's tree also takes its BIST address, enables and write
+       data, 564 XOR cells in all. The taps stay where they are, because
+       holding the pin nets from repair would stop the hold repair of the
+       SRAM inputs, so the buffers behind them stay unobserved.
+     - The coverage report by macro and its address and enable column.
+   * - P8
+     - The flow never timed the capture mode. A mode read beside the
+       functional one had no scene and was not timed (STA-3373), and the
+       placement check matched only lines that begin with ``Warning``, so
+       its capture and shift reports passed on nothing.
+     - Medium
+     - Each test mode is checked and timed in a session of its own
+       (``flow/mode_check.tcl``), which fails on any warning and reports
+       the bypass paths.
+     - The placement and final stages of every flow run, the capture report
+       of the final stage, and the bad input of ``runs/revision_1_4.rst``.
+   * - P9
+     - The capture mode had no crossing entry for the bypassed resets. In
+       test mode each reset synchronizer passes its pin straight through,
+       so both reset pins reach registers of both clocks directly.
+     - Medium
+     - Both configurations list ``rst_acq_n`` and ``rst_fe_n`` with the
+       scheme other in the capture mode, where the tester holds them high.
+     - Sign-off's crossings check, which found 1,730 unlisted crossings in
+       the capture mode before the entry and none after it.
+   * - P10
+     - Spare flops held by a dont-touch mark would stop the clock tree
+       builder, which must connect their clock pins.
+     - Low
+     - No change. The spare flops' clock pins are tied low, so they are no
+       sinks of any clock and the tree builder never reaches them.
+     - The clock tree stage, whose 7,397 sinks are the chain flops, and the
+       spare rules of the floorplan check.
+
