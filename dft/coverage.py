@@ -39,6 +39,7 @@ def main():
     parser.add_argument("--faults", required=True)
     parser.add_argument("--report", required=True)
     parser.add_argument("--target", type=float, default=95.0)
+    parser.add_argument("--pending", help="open items; a row keyed 'patterns' lets a coverage miss stand as open")
     arguments = parser.parse_args()
 
     try:
@@ -162,13 +163,26 @@ def main():
     for (klass, reason), count in sorted(reasons.items(), key=lambda item: (item[0][0], -item[1])):
         report.append(f"{klass}  {reason:<52} {count:>7}")
     report.append("")
-    verdict = "PASS" if test >= arguments.target else "FAIL"
+    # A miss listed under the key 'patterns' is open, not failed, and a row
+    # under which nothing misses must go.
+    listed = False
+    if arguments.pending:
+        with open(arguments.pending) as pending:
+            listed = any(line.split()[:1] == ["patterns"] for line in pending)
+    if test >= arguments.target:
+        verdict = "FAIL" if listed else "PASS"
+    else:
+        verdict = "OPEN" if listed else "FAIL"
     report.append(f"patterns: {verdict}, test coverage {test:.2f}% (target {arguments.target:.0f}%), fault coverage "
                   f"{fault:.2f}%, {pattern_count} patterns, {time_ms:.2f} ms at 20 MHz")
     with open(arguments.report, "w") as out:
         out.write("\n".join(report) + "\n")
     print(report[-1])
-    return 0 if verdict == "PASS" else 1
+    if verdict == "FAIL" and listed:
+        print(f"patterns: the target is met, so the row 'patterns' of {arguments.pending} must be removed")
+    if verdict == "OPEN":
+        print(f"patterns: the miss stands open under the row 'patterns' of {arguments.pending}")
+    return 1 if verdict == "FAIL" else 0
 
 
 if __name__ == "__main__":

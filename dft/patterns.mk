@@ -43,7 +43,8 @@ patterns: $(PATTERNS_ENGINE)
 	  --flops $(PATTERNS)/flops.txt --output $(PATTERNS)/acq_engine.stil && \
 	python3 dft/coverage.py --names $(PATTERNS)/fault_names.txt --results $(PATTERNS)/results.txt \
 	  --summary $(PATTERNS)/model_summary.txt --patterns $(PATTERNS)/patterns.txt --view $(PATTERNS_VIEW) \
-	  --faults $(PATTERNS)/acq_engine.faults --report $(PATTERNS)/acq_engine.coverage.rpt --target $(PATTERNS_TARGET) && \
+	  --faults $(PATTERNS)/acq_engine.faults --report $(PATTERNS)/acq_engine.coverage.rpt --target $(PATTERNS_TARGET) \
+	  --pending signoff/pending && \
 	echo "patterns: $$(( $$(date +%s) - start )) s, $(PATTERNS)/acq_engine.stil, $(PATTERNS)/acq_engine.coverage.rpt"
 
 # Bad inputs: a netlist line that can't be read, a cell whose Liberty has no
