@@ -1138,6 +1138,12 @@ def draw(faults, count, seed, quotas):
     return drawn
 
 
+# Synthesis names its cells alike in every layout of the same netlist, and
+# the layout steps name theirs by count (rebuffer, hold and the like), so
+# only a synthesized cell of the list is the cell that release 1.3 classed.
+SYNTHESIZED = re.compile(r"_\d+_|u_\S+")
+
+
 def read_blocked(path):
     blocked = set()
     with open(path) as source:
@@ -1147,9 +1153,10 @@ def read_blocked(path):
             fields = line.split()
             if len(fields) != 3 or fields[2] not in ("0", "1"):
                 raise StilError(f"{path}:{number}: blocked fault line not read: {line.strip()}")
-            blocked.add(tuple(fields))
+            if SYNTHESIZED.fullmatch(fields[0].lstrip("\\")):
+                blocked.add(tuple(fields))
     if not blocked:
-        raise StilError(f"{path}: no blocked faults")
+        raise StilError(f"{path}: no blocked faults of synthesized cells")
     return blocked
 
 
