@@ -36,13 +36,11 @@ without writing anything when a file is missing, a line is not understood,
 or a run read another layout. All other figures (clocks, port budgets,
 resets and test) come from the timing constraints of the block and from the
 two specifications. The tables below were generated from the ECO layout
-and sign-off run 23 of release 1.0, commit ``faf94c6``
-(``runs/signoff_6.rst``), whose DEF and sign-off figures the release 1.2
-runs 26 and 27 repeat exactly. The tap connections of section 4.1 and the
-current densities of section 4.4 come from ``make grid-current`` and
-``make clock-current`` in the release 1.2 run (``runs/signoff_8.rst``), and
-the stuck-at figures of section 8.3 from ``make patterns`` in the release
-1.3 run (``runs/signoff_9.rst``).
+and sign-off run of the record run of release 1.4 (runs 34 and 35, commit
+``aeba558``), whose layout the release run rebuilt. The tap connections of
+section 4.1 and the current densities of section 4.4 come from ``make
+grid-current`` and ``make clock-current`` in that run, and the stuck-at
+figures of section 8.3 from ``make patterns`` on the same layout.
 
 .. include:: integration_tables.rst
    :start-after: .. begin sources
@@ -151,16 +149,16 @@ of 10 um holds 25 TopVia2 cuts at the kit's spacing and enclosure.
 Rail   Tap x    Own solve   Sign-off      Design       TopVia2    TopMetal2
        (um)     (mA)        (mA)          (mA)         cuts, min  width, min (um)
 ====== ======== =========== ============= ============ ========== ==============
-VDD    450      6.51        10.11         10.11        3          1.3
-VDD    1,350    26.52       23.47         26.52        6          3.4
-VDD    2,250    32.90       30.51         32.90        7          4.2
-VDD    3,150    14.96       14.58         14.96        3          1.9
-VDD    4,050    3.40        5.61          5.61         2          0.8
-VSS    500      7.25        10.12         10.12        3          1.3
-VSS    1,400    27.22       24.34         27.22        6          3.5
-VSS    2,300    32.37       29.60         32.37        7          4.1
-VSS    3,200    14.55       15.77         15.77        4          2.0
-VSS    4,100    2.89        4.45          4.45         1          0.6
+VDD    450      6.31        9.44          9.44         2          1.2
+VDD    1,350    26.08       23.35         26.08        6          3.3
+VDD    2,250    33.42       31.33         33.42        7          4.2
+VDD    3,150    15.05       14.50         15.05        4          1.9
+VDD    4,050    3.58        5.81          5.81         2          0.7
+VSS    500      6.39        8.14          8.14         2          1.0
+VSS    1,400    27.65       25.81         27.65        6          3.5
+VSS    2,300    32.49       30.01         32.49        7          4.1
+VSS    3,200    14.83       15.81         15.81        4          2.0
+VSS    4,100    3.08        4.67          4.67         1          0.6
 ====== ======== =========== ============= ============ ========== ==============
 
 The kit's minimum TopMetal2 width of 2 um exceeds the smaller figures of
@@ -224,13 +222,13 @@ layer is given in the table below. The method and its limits are in
 =========== ============= ================================================
 Layer       Worst ratio   Piece
 =========== ============= ================================================
-Metal1      0.822         VSS rail beside the tap at x = 1,400 um
-Metal4      0.032         SRAM supply pin
-Metal5      0.839         VSS band strap beside the tap at x = 1,400 um
-TopMetal1   0.224         VSS tap strap at x = 2,300 um
-Via1-4      0.134         VDD rail stack at (3,150.00, 544.32) um
-TopVia1     0.351         VSS band strap to tap strap at x = 2,300 um
-Clock nets  0.439         clknet_5_2_0__00863_ (Metal2 to Metal5, single
+Metal1      0.732         VDD rail beside the tap at x = 2,250 um
+Metal4      0.031         SRAM supply pin
+Metal5      0.798         VSS band strap beside the tap at x = 2,300 um
+TopMetal1   0.230         VSS tap strap at x = 2,300 um
+Via1-4      0.136         VDD rail stack at (3,150.00, 567.00) um
+TopVia1     0.338         VSS band strap to tap strap at x = 2,300 um
+Clock nets  0.535         clknet_3_1_0__00856_ (Metal2 to Metal4, single
                           cuts)
 =========== ============= ================================================
 
@@ -245,17 +243,17 @@ times their limits.
 =========
 
 The block has two functional clocks, which are asynchronous to each other,
-and two shift clocks that the tester drives on the same ports. They are
-given in the table below.
+and two shift clocks that the tester drives on the same ports in both test
+modes. They are given in the table below.
 
-=============== ======== ====== ============================ ==========================
-Clock           Port     Mode   Period                       Driven by
-=============== ======== ====== ============================ ==========================
-clk_acq         clk_acq  func   8.566 ns (116.736 MHz)       chip clock
-clk_fe          clk_fe   func   61.035 ns (16.384 MHz)       front end, never faster
-clk_shift_acq   clk_acq  shift  50 ns (20 MHz)               tester
-clk_shift_fe    clk_fe   shift  50 ns (20 MHz)               tester
-=============== ======== ====== ============================ ==========================
+=============== ======== ============== ============================ ==========================
+Clock           Port     Modes          Period                       Driven by
+=============== ======== ============== ============================ ==========================
+clk_acq         clk_acq  func           8.566 ns (116.736 MHz)       chip clock
+clk_fe          clk_fe   func           61.035 ns (16.384 MHz)       front end, never faster
+clk_shift_acq   clk_acq  shift, capture 50 ns (20 MHz)               tester
+clk_shift_fe    clk_fe   shift, capture 50 ns (20 MHz)               tester
+=============== ======== ============== ============================ ==========================
 
 Each clock port feeds one tree. The ``clk_acq`` tree is fed by a trunk from
 the west pin to the centre of the band, and the SRAM clocks are taken early
@@ -298,7 +296,7 @@ scan_in[7]                                             in     clk_fe   30.518
 scan_out[7]                                            out    clk_fe   30.518
 rst_acq_n                                              in     clk_acq  4.283
 rst_fe_n                                               in     clk_fe   30.518
-test_mode, scan_en                                     in     none     constant in a mode
+test_mode, scan_en, test_bypass                        in     none     constant in a mode
 ====================================================== ====== ======== ===================
 
 The test ports and resets take half the period of their clock outside.
@@ -307,18 +305,21 @@ with clock latency ignored and no removal check, because its release passes
 through a reset synchronizer. The chip may therefore drive the resets from
 any source.
 
-6.2 Shift mode
+6.2 Test modes
 --------------
 
-In the shift mode every input and output of the ``clk_acq`` domain has 25 ns
-outside against ``clk_shift_acq``, and every port of the ``clk_fe`` domain
-25 ns against ``clk_shift_fe``, half the shift period in each case.
+In the shift and capture modes every input and output of the ``clk_acq``
+domain has 25 ns outside against ``clk_shift_acq``, and every port of the
+``clk_fe`` domain 25 ns against ``clk_shift_fe``, half the shift period in
+each case. Each reset is bounded to one shift period, half of it outside,
+and the paths between the two domains keep the functional bound of one
+``clk_acq`` period.
 
 6.3 Environment
 ---------------
 
-The electrical environment and margins that both modes assume are given in
-the table below.
+The electrical environment and margins that all three modes assume are
+given in the table below.
 
 =============================== ===============================================
 Item                            Value
@@ -384,34 +385,53 @@ The block has full scan in eight chains. Chains 0 to 6 hold the
 ``clk_acq`` registers and are shifted through the ``clk_acq`` port, and
 chain 7 holds the ``clk_fe`` registers and is shifted through ``clk_fe``.
 No chain mixes the two domains. Chain ``n`` runs from ``scan_in[n]`` to
-``scan_out[n]``. The SRAM macros are outside the chains and are tested by
-the memory BIST of section 8.2.
+``scan_out[n]``. The ``clk_acq`` chains also hold the 24 observation flops
+of the test points, one on each macro port (design specification, section
+2.5). The SRAM macros are outside the chains and are tested by the memory
+BIST of section 8.2.
 
 .. include:: integration_tables.rst
    :start-after: .. begin scan
    :end-before: .. end scan
 
-The test ports are used as given in the table below.
+The tester holds the ports in each phase as given in the table below. The
+memory BIST of section 8.2 may also be started by packet in the functional
+phase.
 
-============ ============================================================
-Port         Use
-============ ============================================================
-test_mode    1 for scan shift and capture and for BIST by pin
-scan_en      1 to shift, 0 to capture
-scan_in      chain inputs, on the shift clock of each chain
-scan_out     chain outputs, not specified while ``test_mode`` is 0
-clk_acq      shift clock of chains 0 to 6, 20 MHz
-clk_fe       shift clock of chain 7, 20 MHz
-============ ============================================================
+============ ================= ================= ================= =================
+Port         Function          BIST by pin       Scan shift        Scan capture
+============ ================= ================= ================= =================
+test_mode    0                 1                 1                 1
+scan_en      0                 0                 1                 0
+test_bypass  0                 0 or 1            1                 1
+bist_start   0                 rising edge       0                 0
+                               starts a run
+rst_acq_n    functional        1                 1                 1
+rst_fe_n     functional        1                 1                 1
+clk_acq      116.736 MHz       running, at most  20 MHz            one pulse or none
+                               116.736 MHz
+clk_fe       16.384 MHz        running, at most  20 MHz            one pulse or none
+                               16.384 MHz
+scan_in      0                 0                 chain data        pattern
+scan_out     not specified     not specified     chain data        not strobed
+bist_done    section 8.2       section 8.2       not strobed       pattern
+bist_fail    section 8.2       section 8.2       not strobed       pattern
+============ ================= ================= ================= =================
+
+``test_bypass`` passes through no synchronizer and must be steady within a
+phase. At 1 it makes every macro read return the macro's write data
+(interface specification section 2.1), which the stuck-at patterns need and
+the function forbids. A BIST run holds the bypass off by itself, so
+``test_bypass`` may be left at 1 between a stuck-at run and a BIST run by
+pin.
 
 ``scan_en`` is buffered inside the block by a tree of its own, and the
 clock gates take it as their test enable, so every flip-flop is clocked
-during a shift. The constraints time the shift mode at 20 MHz on both
-clocks. A capture runs the functional paths, which are timed in the
-functional mode at 116.736 MHz, and the reset pins, which reach the
-flip-flops directly in test mode and are timed in the shift mode. The order
-of the flip-flops in each chain is given by the scan chain view of section
-9.5.
+during a shift. The constraints time the shift mode and the capture mode at
+20 MHz on both clocks, the capture mode with the bypass on. The reset pins
+reach the flip-flops directly in test mode and are timed in both test
+modes. The order of the flip-flops in each chain is given by the scan chain
+view of section 9.5.
 
 8.2 Memory BIST
 ---------------
@@ -428,7 +448,9 @@ one payload word holds the fail map in bits 15:0.
 By pin, the tester proceeds as follows.
 
 1. Release both resets with both clocks running, and set ``test_mode`` to 1
-   and ``scan_en`` to 0.
+   and ``scan_en`` to 0. ``test_bypass`` may be 0, or left at 1 after a
+   stuck-at run, since the run holds the bypass off and reads the arrays
+   either way.
 2. Hold ``test_mode`` stable for at least four ``clk_acq`` cycles.
 3. Raise ``bist_start``. A level that is already high when ``rst_acq_n`` is
    released is not taken as a start.
@@ -440,6 +462,13 @@ A BIST run stops the capture writer, discards both captures and leaves the
 twiddle table and the code spectrum invalid, so the processor loads both
 tables again before the next search.
 
+The comparators read each macro through its bypass muxes, so a fault on the
+path from an array to its readers fails that macro's bit like a fault in
+the array. The BIST, simulated on the netlists before and after the
+IR-drop ECO, gave a fail map of 0 with ``test_bypass`` at 0 and at 1. It
+reported a stuck array bit, and a stuck-at fault on a mux input from the
+array at each of the 16 macros.
+
 8.3 Stuck-at patterns
 ---------------------
 
@@ -448,9 +477,12 @@ in STIL (IEEE 1450), with the fault list and the coverage report, and
 ``make patterns-sim`` applies every pattern to that netlist through the
 chains in the simulator (``runs/test_patterns.rst``). The patterns are
 build outputs of the release run and are not kept in the repository. The
-set starts with a chain test (pattern 0), which is shifted in and out with
-no capture in between, and each later pattern is one load, one capture
-with a single clock pulse and one unload, overlapped with the next load.
+set starts with the chain test, which loads each chain with a fixed word
+and unloads it with no capture in between. A second load and unload with
+the complement of that word follows where the generator's estimate shows
+that it detects shift-path faults that the first leaves. Each later
+pattern is one load, one capture with a single clock pulse and one unload,
+overlapped with the next load.
 
 The tester holds the ports as given in the table below. The other inputs
 are the pattern's data in the capture and 0 while shifting.
@@ -459,8 +491,9 @@ are the pattern's data in the capture and 0 while shifting.
 Port           Setup        Shift        Capture      Strobe
 ============== ============ ============ ============ ====================
 test_mode      1            1            1            none
-rst_acq_n      1            1            1            none
-rst_fe_n       1            1            1            none
+test_bypass    1            1            1            none
+rst_acq_n      0, then 1    1            1            none
+rst_fe_n       0, then 1    1            1            none
 bist_start     0            0            0            none
 scan_en        0            1            0            none
 clk_acq        0            pulse        pulse or 0   none
@@ -471,12 +504,15 @@ scan_out       none         none         none         every shift cycle
 other outputs  none         none         none         capture, first cycle
 ============== ============ ============ ============ ====================
 
-Both clocks are pulsed on every shift cycle, and 1,024 shift cycles load
-every chain, the shorter chains taking leading fill bits. A capture pulses
-``clk_acq`` or ``clk_fe`` alone, so every path between the domains is
-captured with its launching domain held, and 468 of the 511 capture
-patterns use ``clk_acq``. Every cycle lasts 50 ns, as the table below
-gives.
+The setup takes two cycles with both clocks at 0. Both resets are low in
+the first, which ``test_mode`` passes straight to the flip-flops, so that
+the chain test starts with every flip-flop that has a reset at 0.
+
+Both clocks are pulsed on every shift cycle, and a load takes as many shift
+cycles as the longest chain holds (section 8.1), the shorter chains taking
+leading fill bits. A capture pulses ``clk_acq`` or ``clk_fe`` alone, so
+every path between the domains is captured with its launching domain held.
+Every cycle lasts 50 ns, as the table below gives.
 
 =================== ================ ================================
 Event               Time in cycle    Notes
@@ -486,60 +522,71 @@ Outputs strobed     15 ns            before the clock edge, X masked
 Clock pulse         20 ns to 30 ns   return to zero
 =================== ================ ================================
 
-The SRAMs are black boxes to the pattern generator, so their read data is
-unknown and every strobe that depends on it is masked. The clock gates
-follow their Liberty function, with ``scan_en`` as their test enable.
+The SRAMs are black boxes to the pattern generator, so their arrays are
+unknown. With ``test_bypass`` at 1 each read register at a macro takes the
+macro's write data through the bypass mux, and each observation flop takes
+the XOR of its macro port's address and enables, so the logic on both sides
+of the macros is controlled and observed. The clock gates follow their
+Liberty function, with ``scan_en`` as their test enable.
 
-The set has 512 patterns and takes 526,848 cycles, or 26.3 ms at 20 MHz.
-Its coverage of single stuck-at faults on every pin of every standard cell,
-collapsed by equivalence, is given in the table below.
+The set of release 1.4 has 486 patterns and takes
+502,093 cycles, or 25.10 ms at 20 MHz. Its coverage of
+single stuck-at faults on every pin of every standard cell, collapsed by
+equivalence, is given in the table below beside that of release 1.3, which
+had no test points.
 
-==================== ========= ============
-Class                Faults    Uncollapsed
-==================== ========= ============
-Detected             231,904   322,327
-Redundant            306       335
-Tied                 8,693     8,993
-Blocked by a macro   6,108     10,854
-Undetected           3,155     3,817
-Total                250,166   346,326
-==================== ========= ============
+======================== =========== =========== ========================
+Class                    Release 1.3 Release 1.4 Release 1.4, uncollapsed
+======================== =========== =========== ========================
+Detected                 231,904     241,671     339,120
+Redundant                306         318         347
+Tied                     8,693       8,756       9,060
+Blocked by a macro       6,108       1,870       2,709
+Macro side of the bypass none        3,084       3,788
+Undetected               3,155       2,612       3,206
+Spare cells              none        5,520       6,486
+Total                    250,166     263,831     364,716
+======================== =========== =========== ========================
 
-The test coverage (detected over all faults less redundant and tied) is
-96.16% and the fault coverage is 92.70%. Of the detected faults, 60,983
-are shown by the chain test. They lie on the scan path, the scan enable and
-clock trees and the reset pins, and change the shift itself.
+The test coverage counts the detected faults over all faults less the
+redundant, tied and spare-cell ones, and the fault coverage over all faults
+less the spare-cell ones. The faults on the macro side of the bypass (the
+mux inputs from the arrays, the selects stuck at 1 and the buffers between
+an observation tap and its macro pin) count against both, because the
+patterns can't show them. The memory BIST of section 8.2 reads through the
+mux inputs from the arrays and tests them. The selects stuck at 0 (984
+faults) are counted as blocked by a macro, since neither the patterns nor
+the BIST, which holds the select at 0 itself, can show them. The spare
+cells have no function until a metal change connects them. The figures are
+given in the table below.
+
+============================== ============ ============ ===========================
+Figure                         Target       Release 1.3  Release 1.4
+============================== ============ ============ ===========================
+Test coverage                  at least 98% 96.16%       96.96%
+Fault coverage                 reported     92.70%       93.56%
+Faults shown by the chain test reported     60,983       62,386
+============================== ============ ============ ===========================
+
+The faults that kept release 1.3 below 98% are set against release 1.4 in
+the table below, by cause.
+
+======================================== =========== =========== ==================================
+Cause                                    Release 1.3 Release 1.4 Test point
+======================================== =========== =========== ==================================
+Macro read data unknown in capture       2,496       13          read-data bypass
+Macro read data unknown while shifting   978         236         read-data bypass
+Macro write data not observed            982         52          read-data bypass
+Macro address and enables not observed   1,608       541         observation flops
+Macro clock tree                         44          44          none, shown by the memory BIST
+Shift faults not shown by the chain test 2,701       2,186       complement chain test, reset pulse
+Search aborted or clock fault not shown  454         426         none
+Bypass select held at 0                  none        984         none, shown by nothing
+======================================== =========== =========== ==================================
 
 The set leaves out transition and other delay faults, the macro arrays,
-which the memory BIST of section 8.2 tests, and the faults behind the
-macros. A production stuck-at set is usually held to 98% or more. The
-faults that keep the block below that level are listed in the table
-below, with the change that would recover each group.
-
-=========================================== ======= ==========================================
-Cause                                       Faults  Test point that recovers it
-=========================================== ======= ==========================================
-Macro read data unknown in capture          2,496   read data bypass: in test mode each macro
-                                                    wrapper returns its write data
-Macro read data unknown while shifting      978     same bypass
-Macro write data not observed               982     same bypass, which carries it to a flop
-Macro address and enables not observed      1,608   one observation flop a macro on the XOR
-                                                    of its address and enables
-Macro clock tree                            44      none, shown by the memory BIST
-Shift faults not shown by the chain test    2,701   a second chain test with the data inputs
-                                                    at 1, not estimated
-Search aborted or clock fault not shown     454     none
-=========================================== ======= ==========================================
-
-The bypass would raise the test coverage to at most 98.01% and the
-observation flops to at most 96.83%, and both together to at most 98.67%.
-These bounds come from the generator's searches with the macro outputs
-taken as free inputs and the macro inputs as observed points, so a real
-bypass, whose read data follows the write data, can gain less. The largest
-losses are at the FFT, grid and code spectrum macros of the search core,
-about 460 faults each, and the least at the capture buffer and twiddle
-macros, 190 to 280 each (``runs/test_patterns.rst``). No RTL change is made
-in this release.
+which the memory BIST of section 8.2 tests, and the faults on the macro
+side of the bypass.
 
 9. Hand-off views
 =================
@@ -551,8 +598,9 @@ in this release.
 IR-drop ECO (stage ``10_eco``), into ``build/flow/views``, and ``make
 signoff`` writes the same views. ``make views-before-eco`` writes those of
 stage ``9_final``, the layout before the ECO, into
-``build/flow/views-before-eco``. The views are given in the table below, where MODE is ``func`` or
-``shift`` and CORNER is one of the corners of the second table.
+``build/flow/views-before-eco``. The views are given in the table below,
+where MODE is ``func``, ``shift`` or ``capture`` and CORNER is one of the
+corners of the second table.
 
 =================== ================================ ========= =========
 View                File                             Mode      Corner
@@ -561,6 +609,7 @@ GDS                 acq_engine.gds                   all       all
 LEF abstract        acq_engine.lef                   all       all
 Netlist             acq_engine.v                     all       all
 Scan chains         acq_engine.scan.txt              shift     all
+Spare cells         acq_engine.spares.txt            all       all
 SPEF                acq_engine.CORNER.spef           all       CORNER
 SDC                 acq_engine.MODE.CORNER.sdc       MODE      CORNER
 Liberty model       acq_engine.MODE.CORNER.lib       MODE      CORNER
@@ -586,9 +635,10 @@ model has the library name ``acq_engine_MODE_CORNER`` and the cell
 -----------------------
 
 The chip loads the files in the table below for each mode and corner that
-it times. In the functional mode ``test_mode`` and ``scan_en`` must be held
-at 0, and in the shift mode both at 1, since each SDC sets them by case
-analysis.
+it times. Each SDC sets ``test_mode``, ``scan_en`` and ``test_bypass`` by
+case analysis, so the chip must hold them at the values that the table of
+section 8.1 gives for the phase that the mode times (function, scan shift
+or scan capture).
 
 =========================== =================================================
 Timing of the chip          Files of the block
@@ -597,7 +647,8 @@ Flat, with the netlist      acq_engine.v, acq_engine.CORNER.spef, and
                             acq_engine.MODE.CORNER.sdc for the block's own
                             constraints
 With the block as a model   acq_engine.lef and acq_engine.MODE.CORNER.lib
-Chip-level test             acq_engine.scan.txt, with the shift mode files
+Chip-level test             acq_engine.scan.txt, with the shift and capture
+                            mode files
 =========================== =================================================
 
 9.3 Constraint views
@@ -613,6 +664,15 @@ named register clock pin, the one nearest the mean arrival of its clock at
 that corner. That register differs between corners, so each corner has
 its own file. In the release run of 1.1 the named pins were those that
 sign-off picked in each mode and corner.
+
+The capture view (``acq_engine.capture.CORNER.sdc``) is written in the same
+way from ``constraints/capture.sdc``. It holds ``test_mode`` and
+``test_bypass`` at 1 and ``scan_en`` at 0, the shift clocks of 50 ns on
+both clock ports, half the period outside on every port, and the reset and
+crossing bounds of section 6.2. The layout flow also reads
+``constraints/repair_bypass.sdc`` in its repair, to repair the bypass paths
+for hold at the functional clock. That file steers the repair alone and is
+in no view.
 
 ``make views-sdc-check`` reads each view in a session that has not loaded
 the clock arrival helper, and stops on any ``source`` command and on any
@@ -647,6 +707,10 @@ models are given below.
   shift models keep the functional data paths to the flops. These checks
   pass by about 22 ns in the 50 ns shift period and are pessimistic only.
 
+The capture models carry the port arcs of the capture mode. The bypass
+paths run between registers inside the block, so they are in no model and
+are timed by the block's own sign-off.
+
 9.5 Scan chain view
 -------------------
 
@@ -667,14 +731,61 @@ Sign-off ran the kit's KLayout rule decks on the block's GDS in every run,
 without waivers, with the SRAMs as black boxes: the main front-end and
 back-end rules and the well rules. A release run of over 10,000 cells
 leaves out the kit's extra rules, as the release runs of 1.0 and 1.1 did.
-Those rules ran in runs 19 and 20, on layouts with the same DEFs as the
-release, and raised no marker. The density rules were run in no run,
+Those rules ran in runs 19 and 20, on the layout of releases 1.0 to 1.3,
+and in runs 34 and 35, the record run of release 1.4, on both its layouts,
+and raised no marker. The density rules were run in no run,
 because the block's GDS carries no fill. It holds the kit's filler cells
 in the rows and no shape on any fill layer. The chip must place its metal,
 poly and active fill over the block's area and run the kit's density rules
 on the whole die. The block's SPEF contains no fill, so the chip must
 extract its fill over the block, or allow for it, when it times the
 block's nets.
+
+9.7 Spare cells
+---------------
+
+The block holds 69 clusters of spare cells, 828 cells in all, for later
+changes in the metal layers alone. The clusters stand in 22 columns along
+the band between the macro rows, so every standard cell lies within 150 um
+of one (design specification, section 6.5). Each cluster holds one
+inverter, two-input NAND, NOR, AND, OR and XOR gates, a 2-to-1 mux, an
+AOI21, an OAI21 and a buffer, and two scan flops with reset. Every input is
+tied low through one of the cluster's four tie cells, and every output is
+left open. The gates are fixed in place and the flops are
+not. No spare flop is on a scan chain or a clock tree. The instance names
+start with ``spare_``.
+
+``acq_engine.spares.txt`` lists every spare cell, one a line, with the
+fields in the table below.
+
+============= ==========================================================
+Field         Content
+============= ==========================================================
+instance      instance name, starting with ``spare_``
+cell          kit cell
+location      placed location of the cell
+orientation   placed orientation of the cell
+status        placement status, fixed for the gates
+tie net       net of the tie cell that holds the cell's inputs low
+============= ==========================================================
+
+A metal-only change keeps the placement and the base layers and alters
+Metal1 to Metal5 and their vias alone. It proceeds as follows.
+
+1. Take from the view the spare cells nearest to the logic that changes,
+   with a flop only where a register is needed.
+2. Disconnect each input that the change uses from its tie net, and wire
+   it and the cell's output to their new nets in the metal layers.
+3. Wire a spare flop's clock from the nearest clock net of its domain, and
+   its reset from the domain's reset tree. The flop is on no clock tree and
+   no scan chain, so its clock arrival must be checked against the
+   registers that it talks to, and the chains can't load or unload it.
+4. Extract, time all three modes at every corner, and run DRC and LVS
+   again.
+5. Generate the stuck-at patterns again, since the cells brought into use
+   leave the spare-cell class and join the coverage.
+
+Unused spare cells stay tied, so they draw only leakage and never switch.
 
 10. Open items
 ==============
@@ -690,9 +801,12 @@ The points below are not settled by any run or check of the block.
   temperature model (section 4.4).
 * Only orientation N has been timed and checked.
 * The reset bounds are not in the timing models (section 9.4).
-* The kit's extra DRC rules were not run in the release runs, and the
-  density rules in no run (section 9.6).
-* The stuck-at set reaches 96.16% test coverage, below the 98% usual for
-  production, because the macros block 6,108 faults and the chain test
-  cannot show 2,701 faults of the shift path (section 8.3). Transition
-  faults have no patterns.
+* The kit's extra DRC rules run in the record runs and not in the release
+  runs, and the density rules in no run (section 9.6).
+* The stuck-at set reaches 96.96% test coverage by the patterns alone,
+  against the target of 98% (section 8.3). The faults on the macro side of
+  the bypass muxes are left to the memory BIST, which tests the mux inputs
+  from the arrays and the selects stuck at 1 but not the selects stuck at
+  0, and transition faults have no patterns.
+* No metal-only change has yet been made with the spare cells, so the
+  procedure of section 9.7 has not been tried on the layout.

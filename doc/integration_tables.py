@@ -21,16 +21,18 @@ BLOCK_CLOCK_PCT     = CLOCK_DROP_PCT - CHIP_SHARE_PCT
 MAP_COLUMNS         = 10
 MAP_ROWS            = 3
 
-MODES   = {"func": ("clk_acq", "clk_fe"), "shift": ("clk_shift_acq", "clk_shift_fe")}
+MODES   = {"func":    ("clk_acq", "clk_fe"),
+           "shift":   ("clk_shift_acq", "clk_shift_fe"),
+           "capture": ("clk_shift_acq", "clk_shift_fe")}
 CORNERS = ("slow_1p08V_125C", "typ_1p20V_25C", "fast_1p32V_m40C")
 
 PORT_GROUPS = [
-    (r"clk_acq|rst_acq_n",                     "main clock and reset"),
-    (r"cmd_\w+(\[\d+\])?",                     "command link"),
-    (r"rsp_\w+(\[\d+\])?",                     "response link"),
-    (r"clk_fe|rst_fe_n|fe_\w+(\[\d+\])?",      "sample port"),
-    (r"test_mode|scan_en|scan_(in|out)\[\d+\]", "scan"),
-    (r"bist_\w+",                              "memory BIST"),
+    (r"clk_acq|rst_acq_n",                                  "main clock and reset"),
+    (r"cmd_\w+(\[\d+\])?",                                  "command link"),
+    (r"rsp_\w+(\[\d+\])?",                                  "response link"),
+    (r"clk_fe|rst_fe_n|fe_\w+(\[\d+\])?",                   "sample port"),
+    (r"test_mode|test_bypass|scan_en|scan_(in|out)\[\d+\]", "scan"),
+    (r"bist_\w+",                                           "memory BIST"),
 ]
 
 # Clock tree cells by master: the input that the clock enters and the output
@@ -628,9 +630,11 @@ def scan_chains(path, layout):
         for port in (f"scan_in[{chain['number']}]", f"scan_out[{chain['number']}]"):
             if port not in layout.pins:
                 raise InputError(f"{layout.path} has no pin {port} for chain {chain['number']}")
-    flops = sum(1 for master in layout.masters.values() if SCAN_FLOP.match(master))
+    # The spare flops have their inputs tied and stand on no chain.
+    flops = sum(1 for name, master in layout.masters.items()
+                if SCAN_FLOP.match(master) and not name.startswith("spare_"))
     if flops != len(listed):
-        raise InputError(f"{path} lists {len(listed)} flops, and the layout has {flops} scan flops")
+        raise InputError(f"{path} lists {len(listed)} flops, and the layout has {flops} scan flops besides the spare ones")
     return chains
 
 

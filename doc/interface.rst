@@ -50,6 +50,7 @@ fe_q           in    2      clk_fe        quadrature sample, sign and magnitude
 fe_valid       in    1      clk_fe        sample present
 test_mode      in    1      static        test mode
 scan_en        in    1      static        scan shift enable
+test_bypass    in    1      static        macro read-data bypass (stuck-at test)
 scan_in        in    8      clk_acq/fe    scan chain inputs
 scan_out       out   8      clk_acq/fe    scan chain outputs
 bist_start     in    1      clk_acq       start memory BIST (test mode only)
@@ -58,10 +59,46 @@ bist_fail      out   1      clk_acq       memory BIST found a fault
 ============== ===== ====== ============= ======================================
 
 Scan chain 7 holds the ``clk_fe`` registers and is shifted by ``clk_fe``.
-Chains 0 to 6 are shifted by ``clk_acq``. In functional mode ``test_mode``
-and ``scan_en`` are 0 and ``scan_out`` is not specified. While
-``test_mode`` is 1 the reset pins drive the flip-flops directly, bypassing
-the reset synchronizers, so both resets must be held high during a shift.
+Chains 0 to 6 are shifted by ``clk_acq``. In functional mode ``test_mode``,
+``scan_en`` and ``test_bypass`` are 0 and ``scan_out`` is not specified.
+While ``test_mode`` is 1 the reset pins drive the flip-flops directly,
+bypassing the reset synchronizers, so both resets must be held high during
+a shift.
+
+``test_bypass`` is 1 during stuck-at test, in both shift and capture, and 0
+in functional mode. A BIST run gives the same result with it at 0 or 1. It
+passes through no synchronizer, so it must be steady while the clocks run
+and may change only between test phases. Its effect on the macros' read
+data is given in section 2.1.
+
+2.1 Read-data bypass
+--------------------
+
+Every macro data output that the logic reads passes through a 2-to-1 mux,
+whose select is ``test_bypass`` AND NOT the run flag of the memory BIST,
+which is high during a BIST run (section 11). With the select at 0 the
+output of the array is read. With the select at 1 each read returns, in
+place of the stored word, the word on that macro's write data pins in the
+access cycle. That is the write data of port A on a single-port macro and
+of port B on a two-port macro, for the outputs of both ports. Writes are
+not affected, so the arrays keep their contents. The outcome of each
+combination is given in the table below.
+
+============== ================ ===============================================
+test_bypass    Activity         Outcome
+============== ================ ===============================================
+0              any              every read returns the stored word
+1              BIST run         every read returns the stored word, and the
+                                fail map is the one that test_bypass at 0
+                                gives (section 11)
+1              any other        every read returns the write data (test
+                                mode only)
+============== ================ ===============================================
+
+``test_bypass`` must be 0 whenever ``test_mode`` is 0. With it at 1 in
+functional mode the words of SEARCH_RESULT, MONITOR_RESULT and GRID_DATA
+are not specified. Packet framing, the registers, the status packet, table
+loads and BIST results are not affected.
 
 3. Clocks and resets
 ====================
@@ -79,7 +116,7 @@ clk_acq    116.736 MHz  8.566 ns     57 times the sample rate of 2.048 Msps
 clk_fe     16.384 MHz   61.035 ns    may run slower, never faster
 ========== ============ ============ ==========================================
 
-In scan shift mode both clocks are driven at 20 MHz by the tester.
+In scan shift and capture both clocks are driven at 20 MHz by the tester.
 
 3.2 Resets
 ----------
@@ -481,6 +518,9 @@ listed below with their outcome.
 * A capture that fills while the other is searched: section 8.3. Samples
   beyond the free buffers are dropped and counted.
 * A search result and a command response ready together: section 6.1.
+* The stored word and the write data at a macro's read-data bypass: the
+  stored word is read while ``test_bypass`` is 0 and during every BIST
+  run, and the write data otherwise (section 2.1).
 
 10. Arithmetic
 ==============
@@ -612,6 +652,13 @@ Bits   Macros
 ``bist_done`` goes low when a run starts and high when it ends, and
 ``bist_fail`` is then 1 if any bit of the fail map is 1. Both are low after
 ``rst_acq_n``. A run takes fewer than 25,000 ``clk_acq`` cycles.
+
+The BIST comparators read the macros through the read-data bypass of
+section 2.1. The bypass is off from the cycle after a run starts until the
+cycle in which ``bist_done`` rises, whatever ``test_bypass`` holds, so a run
+started with ``test_bypass`` at 1 gives the same fail map as one at 0. A
+fault in the mux path from an array to its readers fails that macro's bit
+in the same way as a fault in the array.
 
 12. Throughput
 ==============

@@ -91,17 +91,18 @@ Margin                                          774 (5.4%)        1,286 (4.7%)
 ----------
 
 The timing constraints define the four clocks in the table below. The names
-are fixed because the sign-off limits refer to them. The functional clocks
-are those of interface specification 3.1.
+are fixed because the sign-off limits refer to them, and the two test modes
+share the shift clocks. The functional clocks are those of interface
+specification 3.1.
 
-=============== ======== ====== ============ ==================================
-Clock           Port     Mode   Frequency    Registers
-=============== ======== ====== ============ ==================================
-clk_acq         clk_acq  func   116.736 MHz  all but the sample input stage
-clk_fe          clk_fe   func   16.384 MHz   sample input stage, FIFO write side
-clk_shift_acq   clk_acq  shift  20 MHz       scan chains 0 to 6
-clk_shift_fe    clk_fe   shift  20 MHz       scan chain 7
-=============== ======== ====== ============ ==================================
+=============== ======== ============== ============ ==================================
+Clock           Port     Modes          Frequency    Registers
+=============== ======== ============== ============ ==================================
+clk_acq         clk_acq  func           116.736 MHz  all but the sample input stage
+clk_fe          clk_fe   func           16.384 MHz   sample input stage, FIFO write side
+clk_shift_acq   clk_acq  shift, capture 20 MHz       scan chains 0 to 6
+clk_shift_fe    clk_fe   shift, capture 20 MHz       scan chain 7
+=============== ======== ============== ============ ==================================
 
 The functional clocks are asynchronous. The only crossings are the sample
 FIFO, whose Gray-coded pointers pass through ``sync_2ff`` synchronizers, and
@@ -145,21 +146,31 @@ and stored, as the interface specification 3.2 requires.
 2.3 Modes and scan
 ------------------
 
-The block is timed in the two modes of the table below.
+The block is timed in the three modes of the table below. The shift and
+capture modes together cover one stuck-at pattern.
 
-====== =========== ========= ================================
-Mode   test_mode   scan_en   Clocks
-====== =========== ========= ================================
-func   0           0         clk_acq, clk_fe
-shift  1           1         clk_shift_acq, clk_shift_fe
-====== =========== ========= ================================
+======== =========== ========= ============= ================================
+Mode     test_mode   scan_en   test_bypass   Clocks
+======== =========== ========= ============= ================================
+func     0           0         0             clk_acq, clk_fe
+shift    1           1         1             clk_shift_acq, clk_shift_fe
+capture  1           0         1             clk_shift_acq, clk_shift_fe
+======== =========== ========= ============= ================================
 
 The design has full scan in eight chains. Chains 0 to 6 hold the ``clk_acq``
-registers and chain 7 the ``clk_fe`` registers. No chain mixes domains.
-Clock gates are ``sg13g2_slgcp_1`` cells behind the ``clock_gate`` wrapper,
-with their test enable on ``scan_en``. In test mode the reset synchronizers
-are bypassed, which gives the tester direct control of the resets.
-The macros are outside the chains and are tested by BIST (section 3.4).
+registers and chain 7 the ``clk_fe`` registers. No chain mixes domains. The
+7,373 registers of the RTL and the 24 observation flops of section 2.5 give
+7,397 scan flops, 1,024 to 1,030 in each ``clk_acq`` chain and 208 in
+chain 7. Clock gates are ``sg13g2_slgcp_1`` cells behind the
+``clock_gate`` wrapper, with their test enable on ``scan_en``. In test mode
+the reset synchronizers are bypassed, which gives the tester direct control
+of the resets. The macros are outside the chains and are tested by BIST
+(section 3.4).
+
+The capture mode times the capture cycle of a pattern at the tester's
+20 MHz with the read-data bypass on. Its port delays are half the period,
+and the resets and the sample FIFO crossings are bounded as in the shift
+mode. It is the only mode that times the bypass paths (section 5.4).
 
 2.4 Production test
 -------------------
@@ -167,20 +178,116 @@ The macros are outside the chains and are tested by BIST (section 3.4).
 The logic is tested by a stuck-at pattern set applied through the chains,
 and the macros by the memory BIST of section 3.4. The pattern set is
 generated from the delivered netlist with the SRAMs as black boxes, in the
-test setup of the integration notes (section 8.3), and its targets are
-given in the table below.
+test setup of the integration notes (section 8.3), with ``test_bypass`` at
+1 in shift and capture. Its targets are given in the table below with the
+figures of release 1.3, which had no test points.
 
-=================== ====================== ================================
-Figure              Target                 Measured (release 1.3)
-=================== ====================== ================================
-Test coverage       at least 95%           96.16%
-Fault coverage      reported               92.70%
-Patterns            reported               512, 26.3 ms at 20 MHz
-=================== ====================== ================================
+=================== ==================== ====================== ===========================
+Figure              Target               Release 1.3            Release 1.4
+=================== ==================== ====================== ===========================
+Test coverage       at least 98%         96.16%                 96.96%
+Fault coverage      reported             92.70%                 93.56%
+Patterns            reported             512, 26.3 ms at 20 MHz 486,
+                                                                25.10 ms at 20 MHz
+=================== ==================== ====================== ===========================
 
 Test coverage counts the detected faults over all collapsed faults less the
-redundant and tied ones, and fault coverage over all of them. Faults that a
-macro blocks count against both.
+redundant, tied and spare-cell ones, and fault coverage over all faults
+less the spare-cell ones. Faults that a macro blocks count against both.
+The target must be met by the patterns alone. Three kinds of fault on the
+bypass of section 2.5 can't be shown by patterns that treat the arrays as
+unknown. The two faults of each mux input from an array and each select
+stuck at 1 change what is read only while the select is 0, when the good
+circuit reads the unknown array. The memory BIST shows them, since it reads
+the arrays through the same muxes with the select at 0 and a select stuck
+at 1 makes it read write data. They form the class BT, reported beside the
+coverage and not counted as detected. A select stuck at 0 leaves the array
+in place, which the patterns can't see and the BIST, which holds the select
+at 0 itself, does not change. Those faults are classed as blocked by a
+macro. The spare cells of section 6.5 have no function until a metal change
+uses them, so their faults form the class SP and are left out of both
+figures.
+
+Release 1.3 reached 96.16% because the macros blocked 6,108 faults and the
+chain test could not show 2,701 faults of the shift path. The test points
+recover most of the blocked faults and add about 9,400 of their own, of
+which about 3,400 fall in the class BT and about 960 are selects stuck at
+0. Those two groups alone are 1.8% of the testable faults, so 98% needs
+all but about 0.2% of the rest, the shift-path faults included. The bound
+of 97.7% that the plan of the revision gave counted the selects stuck at 1
+as detected and the BIST-side address cones as observed, and both were
+found wrong in its review (design review P6 and P7).
+
+The chain test loads and unloads a second word, the complement of the
+first, with the bypass on, so that a cell whose data input follows the
+scan state sees both values. The generator estimates the shift-path faults
+that this pass adds and keeps the pass only where it gains. A pulse of both
+resets ahead of the first load makes the flip-flops with a reset known
+before the chain test. On the delivered netlist of release 1.4 the
+complement pass gained 60 shift-path faults and 2,186 were left
+(``runs/test_patterns.rst``). The coverage is first
+measured on the placed netlist, where CI runs the generator, and reached
+96.89% there. The target is missed, and the miss stands
+as an open item with its cause (``runs/revision_1_4.rst``).
+
+2.5 Test points
+---------------
+
+The test points are inserted into the synthesized netlist by the layout
+flow's test stage, right after the scan flops are swapped in, so the RTL is
+the one released in 1.3. They are controlled by the input ``test_bypass``
+and consist of a read-data bypass at each macro and an observation flop at
+each macro port.
+
+Each macro data output bit that any logic reads gets a 2-to-1 mux
+(``sg13g2_mux2_1``). Its other input is the macro's functional write data
+bit of the same index, ``A_DIN`` on a single-port macro and ``B_DIN`` on a
+two-port macro, for the outputs of both ports. Every reader of the bit, the
+read register at the macro's pins and the BIST comparator alike, reads the
+mux output. One select gate a macro (``test_point_<role>_select``, a
+``sg13g2_nor2b_1``) drives all its muxes with ``test_bypass`` AND NOT
+``u_mbist.hold``. That register is the BIST run flag. It rises at the start
+of the BIST hold phase, four guard cycles before ``BIST_EN``, and falls in
+the release phase after the disable guard, so a BIST run reads the arrays
+whatever the pin holds. With the select at 1 a capture loads each read
+register from the write data, which the patterns control, where a black-box
+macro would leave both the write data and the read register unknown.
+
+Each macro port gets one scan flop (``sg13g2_sdfrbpq_1``) on a balanced
+tree of XOR2 cells over the port's distinct address and enable signals,
+functional (``ADDR``, ``MEN``, ``WEN``, ``REN``) and BIST (``BIST_ADDR``,
+``BIST_EN``, ``BIST_MEN``, ``BIST_WEN``, ``BIST_REN``), and its BIST write
+data, tied inputs left out. Much of the logic behind these pins is read by
+the macros alone. The flop is clocked from the port's clock, reset with the
+``clk_acq`` domain and joins a ``clk_acq`` chain. It has no functional
+load.
+
+The cells of the test points are derived in the table below, with the
+kit's cell areas. A port with n distinct signals needs n - 1 XOR2 cells. A
+512-word single-port macro has 26 (12 functional, nine BIST address bits,
+four BIST enables and the broadcast BIST data bit), the twiddle macros 24,
+and each port of a two-port macro 24, since its read port shares one net
+for ``MEN`` and ``REN`` and ties ``WEN``, and its write port shares one for
+``MEN`` and ``WEN`` and ties ``REN``.
+
+================== ============================================== ======= ============
+Cells              Derivation                                     Count   Area (um2)
+================== ============================================== ======= ============
+Bypass muxes       capture 4 x 32, twiddle 2 x 32, code spectrum  832     15,096
+                   2 x 64, FFT 4 x (32 + 32), grid 4 x (32 + 32)
+Select gates       one a macro                                    16      145
+Observation flops  8 single-port x 1, 8 two-port x 2              24      1,524
+XOR2 cells         capture and code spectrum 6 x 25, twiddle      564     8,189
+                   2 x 23, FFT and grid 16 x 23
+Total                                                             1,436   24,954
+================== ============================================== ======= ============
+
+Every macro data output already ends at a register or a comparator, so the
+bypass opens no combinational loop. The mux sits on the functional read
+path, where it takes about 0.2 ns of the slack of section 5.1. Sign-off
+compares the netlist with the RTL in the functional mode with
+``test_bypass`` held at 0, and the netlist simulations of the testbench
+hold it at 0 too.
 
 3. Memories
 ===========
@@ -208,8 +315,9 @@ Three properties of these macros shape the design.
 
 * The read access at the slow corner is 6.4 to 6.9 ns for the 512-word
   macros (about 5.4 ns for the twiddle macros). Each data output is
-  registered by flip-flops at the macro's pins with no logic in between, and
-  the macro clocks are taken early by useful skew (section 5.1).
+  registered by flip-flops at the macro's pins with no logic in between but
+  the bypass mux of section 2.5, and the macro clocks are taken early by
+  useful skew (section 5.1).
 * The inputs have a negative setup and a hold of up to about 1.05 ns at the
   slow corner at realistic slews, which leaves about 5 ns of spare setup.
 * A two-port macro has no conflict handling. A read and a write of one
@@ -271,6 +379,13 @@ addresses 0 to 255, in the same order. Their address pins carry the low
 eight address bits, so an access at addresses 256 to 511 would alias a
 word that the element has already tested, and its data would not be
 compared.
+
+The comparators read each macro through its bypass muxes (section 2.5),
+whose select the run flag holds at 0 for the whole run. A run therefore
+tests the mux inputs from the arrays along with the arrays, and gives the
+same fail map with ``test_bypass`` at 0 or 1. The run flag rises at the
+start of the hold phase and falls in the release phase, so the select
+changes only while no macro is read.
 
 4. Units and pipeline
 =====================
@@ -383,12 +498,16 @@ read access, worst slew and load             - 6.900
 late derate of 5% on the access              - 0.345
 setup uncertainty                            - 0.250
 setup of the scan flip-flop at the pin       - 0.30
-slack before clock skew                      about 0.77
+bypass mux, with late derate                 about - 0.20
+slack before clock skew                      about 0.57
 ============================================ ==========
 
 The macro clock is taken early by useful skew, which adds to this slack.
 The same skew shortens the hold requirement of the macro inputs and is paid
-for from their spare setup (section 3.2).
+for from their spare setup (section 3.2). The routed design of release 1.3,
+without the bypass mux, had 1.138 ns of setup slack at the slow corner and
+1.500 ns on the read path itself. That of release 1.4 has 0.888 ns, and
+1.087 ns on the read path, on the layout after the IR ECO.
 
 5.2 Port budgets
 ----------------
@@ -420,6 +539,38 @@ settles before the pointer that announces it. Clock groups and false paths
 are not used there, since either would remove this bound. Each reset input is
 bounded to half a period of its own clock, and its removal check is dropped
 because the release passes through a synchronizer.
+
+5.4 Bypass paths
+----------------
+
+With the bypass on, a path runs in one cycle from each write data register
+at a macro's pins through the bypass mux to a read register at the same
+macro. It exists only with ``test_bypass`` at 1, so the functional mode
+does not time it, and in the shift mode the read registers take their scan
+input. The capture mode times it at 20 MHz. Setup is then easy, and hold is
+the risk, because the path is short and the released block's worst hold
+slack at the fast corner was 0.037 ns.
+
+The layout flow repairs in the functional mode alone. Its repair therefore
+also reads ``constraints/repair_bypass.sdc``, which lifts the case analysis
+on ``test_bypass`` so that the bypass paths are repaired for hold at the
+functional clock. The capture mode's clock trees and hold uncertainty are
+those of ``clk_acq``, so a path that holds there holds in capture too. The
+file makes false paths of ``test_bypass`` itself and of the select gates'
+outputs, because neither changes while a macro is read. Sign-off does not
+read it. The capture mode's worst slack in release 1.4 is given in the table
+below.
+
+=============== ================== ================== ========================
+Corner          Setup slack (ns)   Hold slack (ns)    Bypass paths, hold (ns)
+=============== ================== ================== ========================
+slow            6.744              0.202              0.527
+fast            7.918              0.075              0.181
+=============== ================== ================== ========================
+
+The figures are those of the layout after the IR ECO. The worst hold path
+of the capture mode is a functional path, and the bypass paths, timed on
+sign-off's parasitics by ``checks/read_path.tcl``, hold with more margin.
 
 6. Floorplan
 ============
@@ -459,9 +610,9 @@ as tall. The floorplan check (``make check-floorplan``) fails on a die
 aspect outside 3.96 to 4.04 or a die over 5,091,000 um2.
 
 Placement, the clock trees and repair add cells to the synthesized netlist.
-The placed and routed cells are given by class in the table below, from
-the final report of the flow (``9_final_cells.rpt``) at commit ``0d635c0``.
-Fill cells are not counted.
+The placed and routed cells of release 1.3 are given by class in the table
+below, from the final report of the flow (``9_final_cells.rpt``) at commit
+``0d635c0``. Fill cells are not counted.
 
 ======================= ========= ============ ===============================================
 Class                   Cells     Area (um2)   Source
@@ -481,6 +632,26 @@ Antenna diodes          1         5            antenna repair
 Macros                  16        1,923,263    SRAMs
 Total                   48,185    2,777,402
 ======================= ========= ============ ===============================================
+
+Release 1.4 keeps the outline, the macro places and the grid, and adds the
+cells derived in the table below. The counts leave out the 16 macros, and
+the areas of the two releases include them.
+
+============================================= ============ =============== =====================
+Item                                          Cells        Area (um2)      Measured cells
+============================================= ============ =============== =====================
+Placed and routed, release 1.3                48,169       2,777,402       48,169
+Test points (section 2.5)                     1,436        24,954          1,434
+Spare cells with their tie cells (6.5)        1,104        17,402          1,104
+Added in all, with repair and hold buffers    about 2,800  about 44,000    2,912
+Placed and routed, release 1.4                about 51,000 about 2,821,000 51,081
+============================================= ============ =============== =====================
+
+Repair places about 300 more buffers than in release 1.3, mostly on the
+select nets, which fan out to 32 or 64 muxes each. The added area raises
+the utilization of the core of 4,944,709 um2 from 56.2% to about 57%
+(57.1% measured), and the count stays within the ceiling
+of 62,000 placed cells.
 
 6.2 Macro rows and band
 -----------------------
@@ -509,8 +680,11 @@ x (um)          North row          Band                                         
 
 The sample port and its clock and reset (seven pins) are on the south edge,
 in a gap left in the south row between CS1 and FFT2, beside the sample FIFO.
-The packet links, the main clock and reset, and the test ports (93 pins) are
-on the west edge within the height of the band, a pitch of about 6.9 um.
+The packet links, the main clock and reset, and the test ports (94 pins) are
+on the west edge within the height of the band, a pitch of about 6.8 um.
+``test_bypass``, added in release 1.4, stands with ``test_mode``,
+``scan_en``, ``bist_*``, the command link, ``clk_acq`` and ``rst_acq_n`` in
+the channel north of the capture buffer.
 
 The use of the layers is given in the table below.
 
@@ -537,6 +711,39 @@ The channels above and below the capture cluster, about 120 um each, carry
 the pins of the cluster and the traffic between the west edge and the rest of
 the band. They are the first congestion risk. If global routing overflows
 there, the cluster moves to the east end of the band.
+
+6.5 Spare cells
+---------------
+
+Spare cells are placed at the end of global placement, after the chains
+are stitched, for later changes in the metal layers alone. A cluster holds
+one each of an inverter, two-input NAND, NOR, AND, OR and XOR gates, a
+2-to-1 mux, an AOI21, an OAI21 and a buffer, and two scan flops with reset
+(``sg13g2_sdfrbpq_1``), 12 cells, with four tie-low cells of its own. The
+clusters stand in 22 columns along the band, from one to five a column in
+the free stretches of the rows, 20 um clear of the macros, so that every
+standard cell lies within 150 um of one, as derived in the table below.
+
+================================================ ==============================
+Item                                             Value
+================================================ ==============================
+Band between the macro rows                      about 4,480 x 640 um
+Column pitch                                     205 um (settings), 203.6 um
+Clusters along the band, and across it           22, and 1 to 5
+Clusters                                         69
+Farthest cell from a cluster                     under 150 um (148.1 um placed)
+Spare cells                                      828, 1.6% of the placed cells
+Their tie cells                                  276
+================================================ ==============================
+
+Every spare input is tied low through the kit's tie cells, and every
+output is left open. The gates are fixed in place. The flops are left free,
+because a fixed flop stops the clock tree builder, and no spare flop is on
+a scan chain or a clock tree. The instance names start with ``spare_``.
+The spare cells have no function, so their faults are left out of the
+coverage (section 2.4). ``make views`` lists them in a view of their own
+for the metal-only change, whose use is given in the integration notes
+(section 9.7).
 
 7. Power grid and IR drop
 =========================
@@ -602,6 +809,13 @@ x = 1,800 to 1,950 um, midway between the taps at 1,350 and 2,250 um, on
 VDD at y = 310 um beside the south row's FFT banks and on VSS at y = 957 um
 beside the north row's, where the banks meet the butterflies. There any
 added Metal5 strap takes a track from the crossbar.
+
+The test points and spare cells of release 1.4 are estimated to add under
+1% to the virus power, since the bypass muxes switch with the read data and
+the spare cells not at all. The routed layout of release 1.4 gave
+81.07 mW and, after the ECO, a worst static drop of
+5.46 mV on VDD and 5.75 mV on VSS, and
+5.75 mV at a clock cell.
 
 7.3 Virus run and ECO
 ---------------------
@@ -680,18 +894,22 @@ through the second and third tap of each rail, which carry 27.2 and
 Synthesis, placement and routing, simulation and equivalence use the
 installed tools, and ``tools/`` states which tool runs each step. The flow is
 a Tcl library of scripts for each stage, driven by make, which find the
-design's objects by query and save a database after each stage. Scan flip-flops are swapped in after the
-floorplan and stitched by location after the first global placement. The
-clock tree starts at the centre of the band, fed by a trunk from the
-west-edge pin.
+design's objects by query and save a database after each stage. At the
+floorplan the scan flip-flops are swapped in and the test points of
+section 2.5 inserted. After the first global placement the chains are
+stitched by location, and after the second the spare cells of section 6.5
+are placed. The clock tree starts at the centre of the band, fed by a trunk
+from the west-edge pin.
 
 The testbench checks the RTL and the netlists against the bit-exact reference
 model, and its virus run also measures the cycles per bin. Sign-off is the
 ``signoff`` command with the locked limits of the block. Short scripts of
 the project cover the scan shift simulation, the four-state simulation after
 reset, the drop at clock cells, the current density of the grid and the
-clock nets, the utilization, and the floorplan and scan rules. The hand-off views are GDS, LEF, the netlist, the scan chains, and
-SPEF, SDC and Liberty of each mode at each corner.
+clock nets, the utilization, and the floorplan and scan rules. The
+hand-off views are GDS, LEF, the netlist, the scan chains, the spare cells,
+SPEF at each corner, and SDC and Liberty of each of the three modes at each
+corner.
 
 8.1 RTL freeze
 --------------
@@ -701,3 +919,7 @@ the outline of section 6.1. After it the RTL is changed only for a reason
 from a report, a review or a failing test, and a change that is asked for
 as an ECO is made on the routed database by a script, with any RTL change
 as a patch that the ECO stage applies to a copy.
+
+Release 1.4 revises the base layers once and changes no RTL, testbench or
+test case. Its test points are inserted into the synthesized netlist, so
+the mutant draw is that of release 1.3.

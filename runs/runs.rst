@@ -51,6 +51,14 @@ Run Stage        Setup    Setup   Hold    Overflow  DRC         Area      Commit
 27  ECO sign-off 1.138    n/a     0.037   0         0, decks 0  2,777,402 8dc70fb   signoff_8.rst
 28  sign-off     1.169    n/a     0.071   0         0, decks 0  2,777,402 78b4573   signoff_9.rst
 29  ECO sign-off 1.138    n/a     0.037   0         0, decks 0  2,777,402 78b4573   signoff_9.rst
+30  final        0.860    0.000   0.056   0         0           n/a       6babafa   revision_1_4.rst
+31  sign-off     n/a      n/a     n/a     0         0, decks    n/a       6babafa   revision_1_4.rst
+                                                    not ended
+32  final        0.966    0.000   0.080   0         0           2,821,949 f276323   revision_1_4.rst
+33  sign-off     n/a      n/a     n/a     0         0, decks    2,821,949 06dc468   revision_1_4.rst
+                                                    not ended
+34  sign-off     0.975    n/a     0.080   0         0, decks 0  2,821,949 aeba558   revision_1_4.rst
+35  ECO sign-off 0.888    n/a     0.075   0         0, decks 0  2,821,949 aeba558   revision_1_4.rst
 === ============ ======== ======= ======= ========= =========== ========= ========= =============================
 
 Run 1 was timed with ideal clocks, so its hold figure is no measure of the
@@ -70,6 +78,10 @@ are 22 and 23, the release 1.0 runs with the release bars, both SIGNOFF
 PASS, and 24 and 25, the release 1.1 runs, 26 and 27, the release 1.2 runs,
 and 28 and 29, the release 1.3 runs, whose final DEFs and figures equal
 those of 22 and 23. Run 21 repeated the ECO configuration on the layout of run 20 after
-its open goal row was cleared, and passed. The RTL changed upstream between runs 7 and 8. The overflow of runs 6 and 7
+its open goal row was cleared, and passed. Runs 30 to 35 are of the
+revision with test points and spare cells. Runs 31 and 33 were stopped in
+the kit's extra DRC rules, run 31 after its crossings check had failed in
+the capture mode and run 33 after every other check had passed, so neither
+wrote its figures. Runs 34 and 35 are the record run of that revision. The RTL changed upstream between runs 7 and 8. The overflow of runs 6 and 7
 was left by the router after repair on edges with free tracks, and detailed
 routing cleared it.
