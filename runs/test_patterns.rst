@@ -558,3 +558,34 @@ run with 0 mismatches. Its injection run was not made. The release
 netlist (``10_eco.v``) was not run, nor were its simulations. No
 transition fault patterns were generated, and the BIST class rests on the
 reasoning above, not on a fault simulation of the BIST.
+
+6.9 Release layout
+------------------
+
+The layout of the record and release runs of 1.4 differs from the one of
+sections 6.2 to 6.8 in two ways. Each observation tree also takes its
+port's BIST address, enables and write data (564 XOR cells where there
+were 230), and the spare cells stand in the placement. Its placed netlist
+has every one of the 832 bypass muxes in place, so the model reads it
+unchanged. The list of section 6.6 is used for its synthesized cells alone
+(``checks/patterns_sim.py``), whose names every layout of the netlist
+shares, since a buffer that a layout step numbers can be another cell in
+another layout. The runs gave the lines below, the first in CI on the
+placed netlist and the others on the delivered one (``10_eco.v``) of the
+record run's layout.
+
+.. code-block:: text
+
+   patterns: OPEN, test coverage 96.89% (target 98%), fault coverage 93.45%, 498 patterns, 25.72 ms at 20 MHz
+     20.3 s  second chain test, complement word: estimated gain 60 shift faults, pass kept
+   patterns: OPEN, test coverage 96.96% (target 98%), fault coverage 93.56%, 486 patterns, 25.10 ms at 20 MHz
+   patterns-sim: PASS, 486 patterns applied, 502093 cycles, 3531538 bits compared, 0 mismatches, 0 unknown, 91 s, 0.187 s a pattern
+   patterns-sim: PASS, 200 of 200 drawn faults mismatched on their detecting pattern, 49 control runs clean, seed 1, 97 s
+
+The classes of the delivered netlist are DT 241,671, RE 318, TI 8,756, MB
+1,870, UD 2,612, BT 3,084 and SP 5,520, which add up to 263,831. The
+design review estimated about 956 faults on the BIST address, enables and
+data. Of these, 420 are left in the class BT, on cells between a tap and
+its pin, and the coverage rose from 96.76% to 96.96%, measured on two
+layouts. The target is still missed, and the
+miss stands in ``signoff/pending`` as an open item rather than a failure.
