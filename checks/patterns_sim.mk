@@ -113,12 +113,14 @@ patterns-sim-inject:
 # One unmasked bit of an unload is inverted in a copy of the STIL. The good
 # run of that copy must fail with one mismatch, on that bit. A list of
 # release 1.3's blocked faults that names none of the detected ones must stop
-# the draw.
+# the draw. Its one fault lies on a synthesized cell, since the draw reads
+# no other cell of the list.
 patterns-sim-fault:
 	$(call patsim_inputs,$@,$(PATTERNS_STIL) $(PATTERNS_FAULTS))
 	@mkdir -p $(PATTERNS_SIM)/quota
 	@grep '^#' $(PATTERNS_BLOCKED) > $(PATTERNS_SIM)/quota/blocked.txt; \
-	  awk '$$1 != "DT" && $$1 !~ /^#/ {print $$3, $$4, $$5; exit}' $(PATTERNS_FAULTS) >> $(PATTERNS_SIM)/quota/blocked.txt
+	  awk '$$1 != "DT" && $$1 !~ /^#/ && $$3 ~ /^(_[0-9]+_|u_)/ {print $$3, $$4, $$5; exit}' $(PATTERNS_FAULTS) \
+	  >> $(PATTERNS_SIM)/quota/blocked.txt
 	@if $(patsim_reader) faults $(PATTERNS_STIL) --view $(PATTERNS_VIEW) --netlist $(PATTERNS_NETLIST) \
 	  --faults $(PATTERNS_FAULTS) --models $(NETSIM_PINS) --seed $(PATTERNS_DRAW_SEED) --count $(PATTERNS_DRAWN) \
 	  --blocked $(PATTERNS_SIM)/quota/blocked.txt --blocked-count $(PATTERNS_BLOCKED_DRAWN) \
