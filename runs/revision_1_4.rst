@@ -30,7 +30,7 @@ had run. Runs 34 and 35 are the record run, ``make signoff
 SIGNOFF_BARS=--record`` from a clean checkout of commit ``aeba558``, which
 gave SIGNOFF PASS for both configurations with the kit's extra DRC rules
 included, and wrote ``runs/signoff.csv``. Each stage of the flow took
-seconds to a minute at eight threads, and the record run took @@record_minutes@@
+seconds to a minute at eight threads, and the record run took 100
 minutes, most of it in the extra DRC rules.
 
 Run 31, the first sign-off run with the test points, failed the crossings
@@ -61,6 +61,20 @@ with ``test_bypass`` misspelled, it stopped with both faults:
    Error: mode_check.tcl, 60 capture_bad checks of 5_place failed:
    constraints/capture_bad.sdc: [WARNING STA-0366] port 'test_bypas' not found. Near it: test_bypass.
    capture_bad constraints: Warning: There is 1 input port missing set_input_delay.
+
+Every own check of the record run passed but one bad input. The list of
+faults that must stop the pattern draw took the first undetected fault of
+the fault list, which lay on a numbered buffer, and the draw, which reads
+synthesized cells alone since the record run's commit, refused the list
+for that reason instead of stopping on its quota:
+
+.. code-block:: text
+
+   FAIL build/patterns-sim/quota/blocked.txt: no blocked faults of synthesized cells
+   patterns-sim-fault: FAIL, the draw did not stop on its quota, log in build/patterns-sim/quota/draw.log
+
+The bad list now takes an undetected fault of a synthesized cell, and the
+check passed on the record run's layout before the release run.
 
 A netlist reader refused the first netlist, whose select gates,
 observation flops and XOR cells had the names of the nets that they drive.
