@@ -59,6 +59,8 @@ Run Stage        Setup    Setup   Hold    Overflow  DRC         Area      Commit
                                                     not ended
 34  sign-off     0.975    n/a     0.080   0         0, decks 0  2,821,949 aeba558   revision_1_4.rst
 35  ECO sign-off 0.888    n/a     0.075   0         0, decks 0  2,821,949 aeba558   revision_1_4.rst
+36  sign-off     0.975    n/a     0.080   0         0, decks 0  2,821,949 6d9271b   signoff_10.rst
+37  ECO sign-off 0.888    n/a     0.075   0         0, decks 0  2,821,949 6d9271b   signoff_10.rst
 === ============ ======== ======= ======= ========= =========== ========= ========= =============================
 
 Run 1 was timed with ideal clocks, so its hold figure is no measure of the
@@ -82,6 +84,8 @@ its open goal row was cleared, and passed. Runs 30 to 35 are of the
 revision with test points and spare cells. Runs 31 and 33 were stopped in
 the kit's extra DRC rules, run 31 after its crossings check had failed in
 the capture mode and run 33 after every other check had passed, so neither
-wrote its figures. Runs 34 and 35 are the record run of that revision. The RTL changed upstream between runs 7 and 8. The overflow of runs 6 and 7
+wrote its figures. Runs 34 and 35 are the record run of that revision, and 36 and 37 the
+release 1.4 runs with the release bars, both SIGNOFF PASS, whose final
+DEFs equal those of 34 and 35. The RTL changed upstream between runs 7 and 8. The overflow of runs 6 and 7
 was left by the router after repair on edges with free tracks, and detailed
 routing cleared it.
