@@ -18,6 +18,13 @@ PATTERNS_BLOCKED       ?= dft/release_blocked.txt
 PATTERNS_BLOCKED_DRAWN := 50
 PATTERNS_POINTS_DRAWN  := 20
 
+# Some must be faults that the chain test shows only with the start values
+# split into cases. Each of those runs from several random start states and
+# must give a known mismatch from each.
+PATTERNS_SPLIT         ?= build/patterns/acq_engine.split
+PATTERNS_SPLIT_DRAWN   := 20
+PATTERNS_SPLIT_STARTS  := 3
+
 PATTERNS_SIM     := build/patterns-sim
 patsim_reader     = python3 checks/patterns_sim.py
 
@@ -78,11 +85,12 @@ endef
 # detecting pattern, which must mismatch. Each of those patterns also runs without a fault on the
 # copy and must match, so that no mismatch comes from the muxes.
 define patsim_inject
-	$(call patsim_inputs,$(1),$(PATTERNS_STIL) $(PATTERNS_FAULTS) $(PATTERNS_BLOCKED))
+	$(call patsim_inputs,$(1),$(PATTERNS_STIL) $(PATTERNS_FAULTS) $(PATTERNS_BLOCKED) $(PATTERNS_SPLIT))
 	@rm -rf $(PATTERNS_SIM)/faults && mkdir -p $(PATTERNS_SIM)/faults
 	@$(patsim_reader) faults $(PATTERNS_STIL) --view $(PATTERNS_VIEW) --netlist $(PATTERNS_NETLIST) \
 	  --faults $(PATTERNS_FAULTS) --models $(NETSIM_PINS) --seed $(PATTERNS_DRAW_SEED) --count $(PATTERNS_DRAWN) \
 	  --blocked $(PATTERNS_BLOCKED) --blocked-count $(PATTERNS_BLOCKED_DRAWN) --test-point-count $(PATTERNS_POINTS_DRAWN) \
+	  --split $(PATTERNS_SPLIT) --split-count $(PATTERNS_SPLIT_DRAWN) --split-starts $(PATTERNS_SPLIT_STARTS) \
 	  --output $(PATTERNS_SIM)/faults > $(PATTERNS_SIM)/faults/draw.log 2>&1; status=$$?; \
 	  cat $(PATTERNS_SIM)/faults/draw.log; \
 	  [ $$status -eq 0 ] || { echo "$(1): FAIL, no faults drawn"; exit 1; }
@@ -116,7 +124,7 @@ patterns-sim-inject:
 # the draw. Its one fault lies on a synthesized cell, since the draw reads
 # no other cell of the list.
 patterns-sim-fault:
-	$(call patsim_inputs,$@,$(PATTERNS_STIL) $(PATTERNS_FAULTS))
+	$(call patsim_inputs,$@,$(PATTERNS_STIL) $(PATTERNS_FAULTS) $(PATTERNS_SPLIT))
 	@mkdir -p $(PATTERNS_SIM)/quota
 	@grep '^#' $(PATTERNS_BLOCKED) > $(PATTERNS_SIM)/quota/blocked.txt; \
 	  awk '$$1 != "DT" && $$1 !~ /^#/ && $$3 ~ /^(_[0-9]+_|u_)/ {print $$3, $$4, $$5; exit}' $(PATTERNS_FAULTS) \
@@ -124,7 +132,8 @@ patterns-sim-fault:
 	@if $(patsim_reader) faults $(PATTERNS_STIL) --view $(PATTERNS_VIEW) --netlist $(PATTERNS_NETLIST) \
 	  --faults $(PATTERNS_FAULTS) --models $(NETSIM_PINS) --seed $(PATTERNS_DRAW_SEED) --count $(PATTERNS_DRAWN) \
 	  --blocked $(PATTERNS_SIM)/quota/blocked.txt --blocked-count $(PATTERNS_BLOCKED_DRAWN) \
-	  --test-point-count $(PATTERNS_POINTS_DRAWN) --output $(PATTERNS_SIM)/quota > $(PATTERNS_SIM)/quota/draw.log 2>&1; then \
+	  --test-point-count $(PATTERNS_POINTS_DRAWN) --split $(PATTERNS_SPLIT) --split-count $(PATTERNS_SPLIT_DRAWN) \
+	  --split-starts $(PATTERNS_SPLIT_STARTS) --output $(PATTERNS_SIM)/quota > $(PATTERNS_SIM)/quota/draw.log 2>&1; then \
 	  echo "$@: FAIL, the draw passed without faults blocked in release 1.3"; exit 1; fi
 	@grep -q "^FAIL only 0 detected faults blocked in release 1.3 to draw" $(PATTERNS_SIM)/quota/draw.log || \
 	  { echo "$@: FAIL, the draw did not stop on its quota, log in $(PATTERNS_SIM)/quota/draw.log"; exit 1; }
@@ -143,5 +152,26 @@ patterns-sim-fault:
 	  grep -q '^ERROR.*PATTERNS SIM FAIL: .* 1 mismatches, 0 unknown' $(PATTERNS_SIM)/flip.log || \
 	  { echo "$@: FAIL, the run did not fail on the flipped bit alone, log in $(PATTERNS_SIM)/flip.log"; exit 1; }
 	@echo "$@: PASS, the flipped bit failed the run alone: $$(sed -n 's/^flipped: //p' $(PATTERNS_SIM)/flip/flip.log)"
+	@rm -rf $(PATTERNS_SIM)/tied && mkdir -p $(PATTERNS_SIM)/tied
+	@fault=$$(awk '$$1 == "TI" && $$6 ~ /^sg13g2_tie/ {print $$3, $$4, $$5; exit}' $(PATTERNS_FAULTS)); \
+	  [ -n "$$fault" ] || { echo "$@: FAIL, no tied fault on a tie cell in $(PATTERNS_FAULTS)"; exit 1; }; \
+	  set -- $$fault; \
+	  awk -v i="$$1" -v p="$$2" -v v="$$3" '$$1 == "TI" && $$3 == i && $$4 == p && $$5 == v {$$1 = "DT"; $$2 = 0} {print}' \
+	    $(PATTERNS_FAULTS) > $(PATTERNS_SIM)/tied/claimed.faults; \
+	  { grep '^#' $(PATTERNS_SPLIT); echo "$$fault"; } > $(PATTERNS_SIM)/tied/claimed.split; \
+	  echo "claimed: $$fault, a tied fault, as detected by pattern 0 with the start values split into cases"
+	@$(patsim_reader) faults $(PATTERNS_STIL) --view $(PATTERNS_VIEW) --netlist $(PATTERNS_NETLIST) \
+	  --faults $(PATTERNS_SIM)/tied/claimed.faults --models $(NETSIM_PINS) --seed $(PATTERNS_DRAW_SEED) --count 1 \
+	  --blocked $(PATTERNS_BLOCKED) --blocked-count 0 --test-point-count 0 --split $(PATTERNS_SIM)/tied/claimed.split \
+	  --split-count 1 --split-starts 1 --output $(PATTERNS_SIM)/tied > $(PATTERNS_SIM)/tied/draw.log 2>&1; status=$$?; \
+	  [ $$status -eq 0 ] || { cat $(PATTERNS_SIM)/tied/draw.log; echo "$@: FAIL, the claimed fault was not drawn"; exit 1; }
+	@if $(call patsim_run,$(PATTERNS_SIM)/tied,$(PATTERNS_SIM)/tied/faulty.v,$(PATTERNS_SIM)/tied.log); then \
+	  if grep -q '^PATTERNS FAULTS PASS' $(PATTERNS_SIM)/tied.log; then \
+	    echo "$@: FAIL, the run passed a tied fault claimed as split into cases"; exit 1; fi; fi
+	@grep '^fault ' $(PATTERNS_SIM)/tied.log; \
+	  grep -q '^fault *1 .*FAIL, no known mismatch' $(PATTERNS_SIM)/tied.log && \
+	  grep -q 'PATTERNS FAULTS FAIL: 1 fault runs not seen' $(PATTERNS_SIM)/tied.log || \
+	  { echo "$@: FAIL, the run did not fail on the claimed fault, log in $(PATTERNS_SIM)/tied.log"; exit 1; }
+	@echo "$@: PASS, the tied fault claimed as split into cases gave no known mismatch from a random start state"
 
 .DEFAULT_GOAL := $(patsim_default_goal)

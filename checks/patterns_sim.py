@@ -787,6 +787,8 @@ class Expander:
 #   V <inputs> <outputs>                        one cycle
 #   s <scan_in> <scan_out>                      one cycle, only scan ports new
 #   F <fault> <text>                            fault to inject, 0 for none
+#   O                                           the fault taken out for a while
+#   N                                           the fault put back in
 #   H <text>                                    heading of the fault table
 #   E                                           end of a fault section
 #   Z                                           end of the stream
@@ -1038,6 +1040,7 @@ def command_bench(arguments):
 # Fault list and draw
 # ----------------------------------------------------------------------------
 CLASSES = ("DT", "RE", "TI", "MB", "UD", "BT", "SP")
+SPLIT_KIND = "split into cases"
 
 
 def read_faults(path, patterns):
@@ -1160,11 +1163,26 @@ def read_blocked(path):
     return blocked
 
 
+# Faults that the chain test shows only with the start values of the cells
+# split into cases. The list may be empty; a quota then can't be filled.
+def read_split(path):
+    split = set()
+    with open(path) as source:
+        for number, line in enumerate(source, 1):
+            if not line.strip() or line.startswith("#"):
+                continue
+            fields = line.split()
+            if len(fields) != 3 or fields[2] not in ("0", "1"):
+                raise StilError(f"{path}:{number}: split fault line not read: {line.strip()}")
+            split.add(tuple(fields))
+    return split
+
+
 # ----------------------------------------------------------------------------
 # Faulty netlist
 # ----------------------------------------------------------------------------
 # Every drawn fault gets a mux at its pin in a copy of the netlist, selected
-# by fault_select of the bench. A force on a cell input would move the whole
+# by fault_live of the bench (fault_select, or 0 while the fault is out). A force on a cell input would move the whole
 # net in the simulator, so an input pin is cut off its net and fed by the
 # mux, and the other loads keep the good value. An output pin fault sits
 # between the pin and the net it drives.
@@ -1200,7 +1218,7 @@ def write_faulty_netlist(netlist, drawn, models, path):
                 target = net if position == len(faults) - 1 else f"fault_{number}_net"
                 if target != net:
                     added.append(f" wire {target};")
-                added.append(f" assign {target} = (patterns_sim_tb.fault_select == {number}) ? 1'b{value} : {source} ;")
+                added.append(f" assign {target} = (patterns_sim_tb.fault_live == {number}) ? 1'b{value} : {source} ;")
                 source = target
         else:
             source = net
@@ -1208,7 +1226,7 @@ def write_faulty_netlist(netlist, drawn, models, path):
                 target = pins if position == len(faults) - 1 else f"fault_{number}_net"
                 if target != pins:
                     added.append(f" wire {target};")
-                added.append(f" assign {target} = (patterns_sim_tb.fault_select == {number}) ? 1'b{value} : {source} ;")
+                added.append(f" assign {target} = (patterns_sim_tb.fault_live == {number}) ? 1'b{value} : {source} ;")
                 source = target
         edits.append((instance.start + matches[0].start(1), instance.start + matches[0].end(1), pins))
 
@@ -1226,7 +1244,15 @@ def write_faulty_netlist(netlist, drawn, models, path):
 # pattern alone: the load, with no compare because the chains hold no
 # response, the capture, and the unload. Each of those patterns is run once
 # without a fault first, on the same faulty netlist.
-def write_fault_stream(program, chains, drawn, path, scratch):
+#
+# A fault that the chain test shows only with the start values split into
+# cases is run 'starts' times, each from a start state of its own. With the
+# fault out, every chain is loaded with random bits through the load of
+# pattern 0, with no compare; the fault is then put back, and the test setup
+# and the chain tests follow. The bench counts only known mismatches (0
+# against 1) in every fault run, and the claim is that every start state
+# gives one.
+def write_fault_stream(program, chains, drawn, path, scratch, seed=1, starts=0):
     patterns = sorted({fault["pattern"] for fault in drawn})
     last     = pattern_count(program) - 1
     leading  = chain_tests(program)
@@ -1242,6 +1268,22 @@ def write_fault_stream(program, chains, drawn, path, scratch):
         stream.call(call, compare, pattern)
         for line, in_shift in lines:
             stream.cycle(line, in_shift, compare)
+
+    load = [(call, lines) for call, lines in sections["pattern 0"] if call["procedure"] == "load_unload"]
+    if not load:
+        raise StilError(f"{program.path}: pattern 0 has no load_unload")
+    generator = random.Random(seed)
+    inputs    = len(expander.inputs)
+    scan_in   = set(stream.scan_in)
+
+    def scramble():
+        call, lines = load[0]
+        stream.call(call, False, -1)
+        for line, in_shift in lines:
+            if in_shift:
+                line = "".join(generator.choice("01") if index in scan_in else char
+                               for index, char in enumerate(line[:inputs])) + "X" * (len(line) - inputs)
+            stream.cycle(line, in_shift, False)
 
     # A chain test starts from the state that the chain tests before it leave.
     def write_pattern(number):
@@ -1263,14 +1305,21 @@ def write_fault_stream(program, chains, drawn, path, scratch):
         write_pattern(number)
         stream.write("E")
     width = max(len(fault["instance"]) for fault in drawn)
-    labels = {"blocked in release 1.3": "MB-1.3", "on a test point": "test-point"}
+    labels = {"blocked in release 1.3": "MB-1.3", "on a test point": "test-point", SPLIT_KIND: "split"}
     stream.write(f"H {'fault':10} {'instance':{width}} {'pin':7} {'sa':3}{'cell':18} {'pattern':>7} {'kind':10} "
-                 f"{'mismatches':>17}  first mismatching strobe")
+                 f"{'mismatches':>17} {'known':>6}  first mismatching strobe")
     for index, fault in enumerate(drawn, 1):
-        stream.write(f"F {index} {fault['instance']:{width}} {fault['pin']:7} {fault['value']}  "
-                     f"{fault['cell']:18} {fault['pattern']:7} {labels.get(fault.get('kind'), '-'):10}")
-        write_pattern(fault["pattern"])
-        stream.write("E")
+        runs = starts if fault.get("kind") == SPLIT_KIND else 1
+        for run in range(runs):
+            start = f" start {run + 1}" if fault.get("kind") == SPLIT_KIND else ""
+            stream.write(f"F {index} {fault['instance']:{width}} {fault['pin']:7} {fault['value']}  "
+                         f"{fault['cell']:18} {fault['pattern']:7} {labels.get(fault.get('kind'), '-'):10}{start}")
+            if fault.get("kind") == SPLIT_KIND:
+                stream.write("O")
+                scramble()
+                stream.write("N")
+            write_pattern(fault["pattern"])
+            stream.write("E")
     stream.close()
     return expander, patterns
 
@@ -1290,7 +1339,12 @@ def command_faults(arguments):
                             f"{cells.get(fault['instance'], 'not an instance')} in {arguments.netlist}")
         fault["unit"] = units[fault["instance"]]
     blocked = read_blocked(arguments.blocked)
-    quotas  = [("blocked in release 1.3", lambda fault: (fault["instance"], fault["pin"], fault["value"]) in blocked,
+    split   = read_split(arguments.split)
+    if arguments.split_count > 0 and arguments.split_starts < 1:
+        raise StilError(f"{arguments.split_count} faults split into cases to draw with {arguments.split_starts} start states")
+    quotas  = [(SPLIT_KIND, lambda fault: (fault["instance"], fault["pin"], fault["value"]) in split,
+                arguments.split_count),
+               ("blocked in release 1.3", lambda fault: (fault["instance"], fault["pin"], fault["value"]) in blocked,
                 arguments.blocked_count),
                ("on a test point", lambda fault: fault["instance"].startswith("test_point_"), arguments.test_point_count)]
     drawn = draw(faults, arguments.count, arguments.seed, quotas)
@@ -1300,7 +1354,8 @@ def command_faults(arguments):
     write_faulty_netlist(netlist, drawn, arguments.models, os.path.join(arguments.output, "faulty.v"))
     stream_path = os.path.join(arguments.output, "faults.stream")
     scratch     = os.path.join(arguments.output, "good.stream")
-    expander, patterns = write_fault_stream(program, chains, drawn, stream_path, scratch)
+    expander, patterns = write_fault_stream(program, chains, drawn, stream_path, scratch, arguments.seed,
+                                            arguments.split_starts)
     os.remove(scratch)
     write_package(expander, chains, program.timing, stream_path,
                   os.path.join(arguments.output, "patterns_sim_stil.sv"))
@@ -1381,6 +1436,9 @@ def main():
     faults.add_argument("--blocked", required=True)
     faults.add_argument("--blocked-count", type=int, required=True)
     faults.add_argument("--test-point-count", type=int, required=True)
+    faults.add_argument("--split", required=True)
+    faults.add_argument("--split-count", type=int, required=True)
+    faults.add_argument("--split-starts", type=int, required=True)
     faults.add_argument("--output", required=True)
 
     flip = command("flip", "copy of the STIL with one expected unload bit inverted")

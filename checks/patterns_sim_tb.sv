@@ -22,8 +22,10 @@ module patterns_sim_tb;
   patterns_sim_block block (.drive(drive), .sense(sense));
   patterns_sim_cells cells ();
 
-  // read by the faulty netlist, 0 for none
+  // the fault of the section, 0 for none, and the one that the faulty
+  // netlist reads: the same, or 0 while the fault is taken out
   int fault_select = 0;
+  int fault_live   = 0;
 
   // ==========================================================================
   // Stream
@@ -51,6 +53,7 @@ module patterns_sim_tb;
   // per fault section
   string  fault_text;
   int     section_mismatches;
+  int     section_known;
   longint section_strobes;
   string  first_mismatch;
   int     faults_run;
@@ -105,13 +108,17 @@ module patterns_sim_tb;
       end
       mismatches++;
       section_mismatches++;
+      if (!$isunknown(actual)) begin
+        section_known++;
+      end
       if ($isunknown(actual)) begin
         unknowns++;
         if (pattern <= FOUR_STATE_LAST) begin
           early_unknowns++;
         end
       end
-      if (section_mismatches == 1) begin
+      // the first mismatch of a control run, the first known one of a fault run
+      if (fault_select == 0 ? section_mismatches == 1 : !$isunknown(actual) && section_known == 1) begin
         first_mismatch = $sformatf("%s expected %b got %b", strobe_name(index), expected, actual);
       end
       if (fault_select == 0 && reported < REPORTED) begin
@@ -187,9 +194,12 @@ module patterns_sim_tb;
   // Fault sections
   // ==========================================================================
   // A control section runs a pattern with no fault and must match. A fault
-  // section must show at least one mismatch on its pattern.
+  // section must show at least one known mismatch (0 against 1) on its
+  // pattern: an X where a 0 or 1 is expected may stand for either value in
+  // the chip, so it does not count.
   task automatic close_section();
     string verdict;
+    bit    seen;
     if (fault_select == 0) begin
       controls_run++;
       verdict = (section_mismatches == 0 && section_strobes > 0) ? "clean" : "FAIL";
@@ -202,15 +212,17 @@ module patterns_sim_tb;
                verdict == "clean" ? "clean" : {"FAIL, first ", first_mismatch});
     end else begin
       faults_run++;
-      if (section_mismatches > 0) begin
+      seen = section_known > 0;
+      if (seen) begin
         faults_seen++;
       end else begin
         section_failures++;
       end
-      $display("fault %4d %s %6d mismatches  %s", fault_select, fault_text, section_mismatches,
-               section_mismatches > 0 ? {"first ", first_mismatch} : "FAIL, not seen");
+      $display("fault %4d %s %6d mismatches %6d known  %s", fault_select, fault_text, section_mismatches,
+               section_known, seen ? {"first ", first_mismatch} : "FAIL, no known mismatch");
     end
     fault_select = 0;
+    fault_live   = 0;
   endtask
 
   // ==========================================================================
@@ -268,10 +280,14 @@ module patterns_sim_tb;
             $fatal(1, "PATTERNS SIM FAIL: stream line %0d not read: %s", number, line);
           end
           fault_text         = line.substr(2 + $sformatf("%0d", fault_select).len() + 1, line.len() - 2);
+          fault_live         = fault_select;
+          section_known      = 0;
           section_mismatches = 0;
           section_strobes    = 0;
           first_mismatch     = "";
         end
+        "O": fault_live = 0;
+        "N": fault_live = fault_select;
         "H": $display("%s", line.substr(2, line.len() - 2));
         "E": close_section();
         "Z": ended = 1'b1;
@@ -284,13 +300,13 @@ module patterns_sim_tb;
     end
 
     if (faults_run > 0 || controls_run > 0) begin
-      $display("%0d faults seen on their pattern of %0d drawn, %0d of %0d control runs clean, %0d cycles",
+      $display("%0d fault runs seen on their pattern of %0d, %0d of %0d control runs clean, %0d cycles",
                faults_seen, faults_run, controls_clean, controls_run, cycles);
       if (section_failures > 0 || faults_run == 0) begin
-        $error("PATTERNS FAULTS FAIL: %0d faults not seen, %0d control runs with a mismatch",
+        $error("PATTERNS FAULTS FAIL: %0d fault runs not seen, %0d control runs with a mismatch",
                faults_run - faults_seen, controls_run - controls_clean);
       end else begin
-        $display("PATTERNS FAULTS PASS: %0d of %0d drawn faults mismatched on their detecting pattern, %0d control runs clean",
+        $display("PATTERNS FAULTS PASS: %0d of %0d fault runs mismatched on their detecting pattern, %0d control runs clean",
                  faults_seen, faults_run, controls_clean);
       end
       $finish;

@@ -946,12 +946,110 @@ int main(int argc, char** argv) {
         return -1;
     };
 
+    // The same sequence with the broken cell's unknown values split into cases, one case a lane. Where a
+    // lane's cell takes an unknown value after edge 'from', the lane is copied into a free lane and the two
+    // take 0 and 1. Every start state of the chip then follows one lane whose known values are its own,
+    // since an unknown is never made known but by a split. The fault is shown when the unload of every lane
+    // shows a known difference. Returns the last pass that a lane needs, or -1 where a lane shows none or
+    // the cases outgrow the 64 lanes. Splitting from the second pass on leaves the unknown start of the
+    // other chains, which the first pass has loaded by then, out of the cases.
+    auto shiftSplit = [&](int chain, int last, const vector<int>& firstBad, int start, int from) {
+        int broken = chainFlops[chain][last];
+        int base = flops[broken].polarity;
+        int length = chainLength[chain];
+        int span = length - last;
+        int net = gates[flops[broken].gate].in[flops[broken].data];
+        vector<int>& list = coneGates(net);
+        vector<int> sources;
+        {
+            vector<int> candidates = {net};
+            for (int index : list) for (int pin = 0; pin < gates[index].count; pin++) candidates.push_back(gates[index].in[pin]);
+            for (int item : candidates) if (driver[item] < 0) sources.push_back(item);
+            sort(sources.begin(), sources.end());
+            sources.erase(unique(sources.begin(), sources.end()), sources.end());
+        }
+        // values in the broken cell's terms, position last + d at ring[(head + d) % span], a case a lane
+        vector<W> ring(span, WX);
+        int head = 0;
+        for (int d = 1; d < span; d++) {
+            int cell = chainFlops[chain][last + d];
+            int initial = initialBit(cell);
+            if (initial < 2) ring[d] = wconst(initial ^ base ^ flops[cell].polarity);
+        }
+        if (start < 2) ring[0] = wconst(start);
+        u64 active = 1;
+        int used = 1;
+        int passOf[64];
+        for (int lane = 0; lane < 64; lane++) passOf[lane] = -1;
+        for (int edge = 1; edge <= 2 * shifts; edge++) {
+            for (int item : sources) {
+                W value = WX;
+                if (constantValue[item] >= 0) value = wconst(constantValue[item]);
+                else if (item == scanEnable) value = wconst(1);
+                else if (heldInput[item]) value = wconst(0);
+                else if (qFlopOf[item] >= 0) {
+                    const Flop& cell = flops[qFlopOf[item]];
+                    if (cell.chain == chain && cell.position >= last) {
+                        W held = ring[(head + cell.position - last) % span];
+                        value = (base ^ cell.polarity) ? W{held.zero, held.one} : held;
+                    } else if (cell.position < firstBad[cell.chain]) {
+                        int bit = shiftedBit(cell, edge);
+                        if (bit < 2) value = wconst(bit);
+                    }
+                }
+                scratch[item] = value;
+            }
+            for (int index : list) scratch[gates[index].out] = evalGate(gates[index], scratch.data());
+            W taken = scratch[net];
+            head = (head + span - 1) % span;
+            ring[head] = taken;
+            u64 unknown = edge > from ? active & ~(taken.one | taken.zero) : 0;
+            while (unknown) {
+                int lane = __builtin_ctzll(unknown);
+                unknown &= unknown - 1;
+                if (used >= 64) return -1;
+                int copy = used++;
+                u64 a = 1ULL << lane, b = 1ULL << copy;
+                for (W& value : ring) {
+                    value.one = (value.one & ~b) | ((value.one & a) ? b : 0);
+                    value.zero = (value.zero & ~b) | ((value.zero & a) ? b : 0);
+                }
+                passOf[copy] = passOf[lane];
+                active |= b;
+                ring[head].zero |= a;
+                ring[head].one = (ring[head].one & ~b) | b;
+                ring[head].zero &= ~b;
+            }
+            if (edge % shifts) continue;
+            int pass = edge / shifts - 1;
+            u64 differs = 0;
+            chainPass = pass;
+            for (int d = 0; d < span; d++) {
+                const W& value = ring[(head + d) % span];
+                int expected = chainBit(chain, last + d) ^ base ^ flops[chainFlops[chain][last + d]].polarity;
+                differs |= expected ? value.zero : value.one;
+            }
+            chainPass = 0;
+            bool all = true;
+            int worst = 0;
+            for (int lane = 0; lane < 64; lane++) {
+                if (!((active >> lane) & 1)) continue;
+                if (passOf[lane] < 0 && ((differs >> lane) & 1)) passOf[lane] = pass;
+                if (passOf[lane] < 0) all = false; else worst = max(worst, passOf[lane]);
+            }
+            if (all) return worst;
+        }
+        return -1;
+    };
+
     // First chain test pass whose unload shows the fault, or -1. A cell after the last broken one in its
     // chain unloads what the broken cell gave it, whether that cell is stuck, frozen at its start value,
     // or takes its data input while shifting.
     int blockedBy = -1;
+    bool foundBySplit = false;
     auto chainDetects = [&](const vector<int>& behaviour, const vector<int>& affected) {
         blockedBy = -1;
+        foundBySplit = false;
         int found = -1;
         // behaviour by flop: 0 shifts, 1 constant 0, 2 constant 1, 3 frozen, 4 unknown, 5 takes its data input
         vector<int> firstBad(chainLength.size(), INF);
@@ -983,7 +1081,7 @@ int main(int argc, char** argv) {
                         shown = v < 2 && (v ^ base ^ flops[chainFlops[chain][q]].polarity) != chainBit(chain, q);
                     }
                 }
-                if (shown) { found = 0; break; }
+                if (shown) { found = 0; foundBySplit = false; break; }
                 int start = initialBit(broken);
                 int pass = shiftSequence(chain, last, firstBad, -1, start);
                 // a cell that holds its own unknown value: shown whatever that value is
@@ -992,7 +1090,14 @@ int main(int argc, char** argv) {
                     int one = zero >= 0 ? shiftSequence(chain, last, firstBad, -1, 1) : -1;
                     if (zero >= 0 && one >= 0) pass = max(zero, one);
                 }
-                if (pass >= 0) { if (found < 0 || pass < found) found = pass; continue; }
+                if (pass >= 0) { if (found < 0 || pass <= found) { found = pass; foundBySplit = false; } continue; }
+                // the broken cell's unknown values split into cases, from the second pass and then from the start
+                pass = shiftSplit(chain, last, firstBad, start, shifts);
+                if (pass < 0) pass = shiftSplit(chain, last, firstBad, start, 0);
+                if (pass >= 0) {
+                    if (found < 0 || pass < found) { found = pass; foundBySplit = true; }
+                    continue;
+                }
                 // a macro output that held one value would let the chain test see it
                 int data = gates[flops[broken].gate].in[flops[broken].data];
                 int macro = -1;
@@ -1013,7 +1118,7 @@ int main(int argc, char** argv) {
                 }
                 chainPass = 0;
                 if ((kind == 1 && seen[1]) || (kind == 2 && seen[0]) || (kind == 3 && seen[0] && seen[1])) {
-                    if (found < 0 || pass < found) found = pass;
+                    if (found < 0 || pass <= found) { found = pass; foundBySplit = false; }
                     break;
                 }
             }
@@ -1029,7 +1134,7 @@ int main(int argc, char** argv) {
         vector<int> behaviour(flops.size(), 0);
         vector<int> gateFlop(G, -1), qFlop(N, -1);
         for (size_t index = 0; index < flops.size(); index++) { gateFlop[flops[index].gate] = index; qFlop[flops[index].q] = index; }
-        int chained = 0, shiftMissed = 0, shiftBlocked = 0;
+        int chained = 0, shiftMissed = 0, shiftBlocked = 0, splitFound = 0;
         for (size_t number = 0; number < F; number++) {
             const Fault& fault = faults[number];
             int kind = special[number].first;
@@ -1107,7 +1212,10 @@ int main(int argc, char** argv) {
             if (touched) {
                 int pass = chainDetects(behaviour, affected);
                 if (pass == 1) secondPass.push_back(number);
-                if (pass >= 0) { klass[number] = CLASS_DT; detectedBy[number] = pass; byChain[number] = 1; chained++; }
+                if (pass >= 0) {
+                    klass[number] = CLASS_DT; detectedBy[number] = pass; byChain[number] = 1; chained++;
+                    if (foundBySplit) { reason[number] = "chain test, start values split into cases"; splitFound++; }
+                }
                 else if (blockedBy >= 0) {
                     klass[number] = CLASS_MB; macroOf[number] = blockedBy; shiftBlocked++;
                     reason[number] = "macro read data unknown while shifting";
@@ -1123,7 +1231,8 @@ int main(int argc, char** argv) {
         note("second chain test, complement word: estimated gain " + to_string(secondPass.size()) + " shift faults" +
              (secondPass.empty() ? ", pass dropped" : ", pass kept"));
         if (!secondPass.empty()) chainPatterns = 2;
-        note("chain test: " + to_string(chained) + " faults detected, " + to_string(shiftBlocked) + " blocked by macro read data, " +
+        note("chain test: " + to_string(chained) + " faults detected, " + to_string(splitFound) +
+             " of them with the start values split into cases, " + to_string(shiftBlocked) + " blocked by macro read data, " +
              to_string(shiftMissed) + " shift faults left undetected");
     }
 

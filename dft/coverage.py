@@ -13,6 +13,7 @@ CLASSES = ["DT", "RE", "TI", "MB", "UD", "BT", "SP"]
 TITLES  = {"DT": "detected", "RE": "redundant", "TI": "tied", "MB": "blocked by a macro", "UD": "undetected",
            "BT": "memory BIST only", "SP": "spare cells"}
 PERIOD_NS = 50
+SPLIT_REASON = "chain test, start values split into cases"
 
 
 class CoverageError(Exception):
@@ -38,6 +39,8 @@ def main():
     parser.add_argument("--view", required=True)
     parser.add_argument("--faults", required=True)
     parser.add_argument("--report", required=True)
+    parser.add_argument("--split", required=True,
+                        help="written: the faults that the chain test shows only with the start values split into cases")
     parser.add_argument("--target", type=float, default=95.0)
     parser.add_argument("--pending", help="open items; a row keyed 'patterns' lets a coverage miss stand as open")
     arguments = parser.parse_args()
@@ -72,6 +75,7 @@ def main():
     uncollapsed = {name: 0 for name in CLASSES}
     units, macro_loss, reasons = {}, {}, {}
     lines = []
+    split = []
     for name_fields, result in zip(names, results):
         number, instance, pin, value, cell, members = name_fields[:6]
         unit_name = " ".join(name_fields[6:])
@@ -93,6 +97,8 @@ def main():
             row[(klass, reason)] = row.get((klass, reason), 0) + 1
         if klass in ("UD", "RE", "TI"):
             reasons[(klass, reason)] = reasons.get((klass, reason), 0) + 1
+        if klass == "DT" and reason == SPLIT_REASON:
+            split.append(f"{instance} {pin} {value}\n")
         lines.append(f"{klass} {pattern if klass == 'DT' else '-'} {instance} {pin} {value} {cell}\n")
     total = sum(counts.values())
     if total != len(names) or total != int(summary["faults_collapsed"]):
@@ -106,6 +112,12 @@ def main():
         out.write("# DT detected (pattern that detects it), RE redundant, TI tied, MB blocked by a macro, UD undetected,\n")
         out.write("# BT shown by the memory BIST only, SP spare cell\n")
         out.writelines(lines)
+
+    with open(arguments.split, "w") as out:
+        out.write("# Detected faults that the chain test shows only with the start values split into cases\n")
+        out.write("# Written by dft/coverage.py from the pattern generator's results\n")
+        out.write("# instance pin stuck-value\n")
+        out.writelines(split)
 
     test, fault = coverage(counts)
     shifts = max(len(chain["flops"]) for chain in chains)
@@ -130,6 +142,8 @@ def main():
     report.append(f"memory BIST only      {counts['BT']:>8}   faults, {100.0 * counts['BT'] / testable if testable else 0:.2f} % "
                   f"of the testable ones, counted as not detected")
     report.append(f"spare cells           {counts['SP']:>8}   faults, outside both coverages")
+    report.append(f"split into cases      {len(split):>8}   detected faults that the chain test shows only with the start "
+                  f"values split into cases")
     utest, ufault = coverage(uncollapsed)
     report.append(f"test coverage, uncollapsed  {utest:8.2f} %")
     report.append(f"fault coverage, uncollapsed {ufault:8.2f} %")

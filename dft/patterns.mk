@@ -32,7 +32,8 @@ patterns: $(PATTERNS_ENGINE)
 	@for file in $(PATTERNS_NETLIST) $(PATTERNS_VIEW) $(PATTERNS_CELLS) $(PATTERNS_MACROS); do \
 	  [ -f $$file ] || { echo "patterns: FAIL, $$file is missing"; exit 1; }; done
 	@mkdir -p $(PATTERNS)
-	@rm -f $(PATTERNS)/acq_engine.stil $(PATTERNS)/acq_engine.faults $(PATTERNS)/acq_engine.coverage.rpt
+	@rm -f $(PATTERNS)/acq_engine.stil $(PATTERNS)/acq_engine.faults $(PATTERNS)/acq_engine.coverage.rpt \
+	  $(PATTERNS)/acq_engine.split
 	@start=$$(date +%s); \
 	python3 dft/model.py $(PATTERNS_NETLIST) $(call PATTERNS_LIBERTY,$(PATTERNS_CELLS)) --view $(PATTERNS_VIEW) \
 	  --model $(PATTERNS)/model.txt --faults $(PATTERNS)/fault_names.txt --summary $(PATTERNS)/model_summary.txt \
@@ -43,7 +44,8 @@ patterns: $(PATTERNS_ENGINE)
 	  --flops $(PATTERNS)/flops.txt --output $(PATTERNS)/acq_engine.stil && \
 	python3 dft/coverage.py --names $(PATTERNS)/fault_names.txt --results $(PATTERNS)/results.txt \
 	  --summary $(PATTERNS)/model_summary.txt --patterns $(PATTERNS)/patterns.txt --view $(PATTERNS_VIEW) \
-	  --faults $(PATTERNS)/acq_engine.faults --report $(PATTERNS)/acq_engine.coverage.rpt --target $(PATTERNS_TARGET) \
+	  --faults $(PATTERNS)/acq_engine.faults --split $(PATTERNS)/acq_engine.split \
+	  --report $(PATTERNS)/acq_engine.coverage.rpt --target $(PATTERNS_TARGET) \
 	  --pending signoff/pending && \
 	echo "patterns: $$(( $$(date +%s) - start )) s, $(PATTERNS)/acq_engine.stil, $(PATTERNS)/acq_engine.coverage.rpt"
 
