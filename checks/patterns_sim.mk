@@ -116,13 +116,16 @@ patterns-sim-inject:
 	$(call patsim_inject,$@)
 
 # ----------------------------------------------------------------------------
-# Flipped expected bit, unfilled quota
+# Flipped expected bit, unfilled quota, false claims
 # ----------------------------------------------------------------------------
 # One unmasked bit of an unload is inverted in a copy of the STIL. The good
 # run of that copy must fail with one mismatch, on that bit. A list of
 # release 1.3's blocked faults that names none of the detected ones must stop
 # the draw. Its one fault lies on a synthesized cell, since the draw reads
-# no other cell of the list.
+# no other cell of the list. A tied fault on a tie cell, claimed as shown
+# with the start values split into cases, must fail its run from a random
+# start state. A drawn fault made to drive X in place of its stuck value
+# must fail its run, since its mismatches are all unknown.
 patterns-sim-fault:
 	$(call patsim_inputs,$@,$(PATTERNS_STIL) $(PATTERNS_FAULTS) $(PATTERNS_SPLIT))
 	@mkdir -p $(PATTERNS_SIM)/quota
@@ -173,5 +176,22 @@ patterns-sim-fault:
 	  grep -q 'PATTERNS FAULTS FAIL: 1 fault runs not seen' $(PATTERNS_SIM)/tied.log || \
 	  { echo "$@: FAIL, the run did not fail on the claimed fault, log in $(PATTERNS_SIM)/tied.log"; exit 1; }
 	@echo "$@: PASS, the tied fault claimed as split into cases gave no known mismatch from a random start state"
+	@rm -rf $(PATTERNS_SIM)/unknown && mkdir -p $(PATTERNS_SIM)/unknown
+	@$(patsim_reader) faults $(PATTERNS_STIL) --view $(PATTERNS_VIEW) --netlist $(PATTERNS_NETLIST) \
+	  --faults $(PATTERNS_FAULTS) --models $(NETSIM_PINS) --seed $(PATTERNS_DRAW_SEED) --count 1 \
+	  --blocked $(PATTERNS_BLOCKED) --blocked-count 0 --test-point-count 0 --split $(PATTERNS_SPLIT) \
+	  --split-count 0 --split-starts 1 --output $(PATTERNS_SIM)/unknown > $(PATTERNS_SIM)/unknown/draw.log 2>&1; \
+	  status=$$?; [ $$status -eq 0 ] || { cat $(PATTERNS_SIM)/unknown/draw.log; echo "$@: FAIL, no fault drawn"; exit 1; }
+	@sed "s/ ? 1'b[01] : / ? 1'bx : /" $(PATTERNS_SIM)/unknown/faulty.v > $(PATTERNS_SIM)/unknown/unknown.v; \
+	  grep -q " ? 1'bx : " $(PATTERNS_SIM)/unknown/unknown.v || { echo "$@: FAIL, no fault made unknown"; exit 1; }; \
+	  echo "unknown: the drawn fault drives X in place of its stuck value"
+	@if $(call patsim_run,$(PATTERNS_SIM)/unknown,$(PATTERNS_SIM)/unknown/unknown.v,$(PATTERNS_SIM)/unknown.log); then \
+	  if grep -q '^PATTERNS FAULTS PASS' $(PATTERNS_SIM)/unknown.log; then \
+	    echo "$@: FAIL, the run passed a fault that drives X"; exit 1; fi; fi
+	@grep '^fault ' $(PATTERNS_SIM)/unknown.log; \
+	  grep -q '^fault *1 .* [1-9][0-9]* mismatches *0 known *FAIL, no known mismatch' $(PATTERNS_SIM)/unknown.log && \
+	  grep -q 'PATTERNS FAULTS FAIL: 1 fault runs not seen' $(PATTERNS_SIM)/unknown.log || \
+	  { echo "$@: FAIL, the run did not fail on the unknown mismatches alone, log in $(PATTERNS_SIM)/unknown.log"; exit 1; }
+	@echo "$@: PASS, a fault that drives X mismatched only with unknowns and was not counted as seen"
 
 .DEFAULT_GOAL := $(patsim_default_goal)

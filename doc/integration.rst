@@ -560,29 +560,37 @@ the BIST, which holds the select at 0 itself, can show them. The spare
 cells have no function until a metal change connects them. The figures are
 given in the table below.
 
-============================== ============ ============ ===========================
-Figure                         Target       Release 1.3  Release 1.4
-============================== ============ ============ ===========================
-Test coverage                  at least 98% 96.16%       96.96%
-Fault coverage                 reported     92.70%       93.56%
-Faults shown by the chain test reported     60,983       62,386
-============================== ============ ============ ===========================
+============================== ============ ============ ============ =============
+Figure                         Target       Release 1.3  Release 1.4  Release 1.4.1
+============================== ============ ============ ============ =============
+Test coverage                  at least 98% 96.16%       96.96%       97.18%
+Fault coverage                 reported     92.70%       93.56%       93.76%
+Faults shown by the chain test reported     60,983       62,386       62,913
+============================== ============ ============ ============ =============
 
-The faults that kept release 1.3 below 98% are set against release 1.4 in
-the table below, by cause.
+Release 1.4.1 keeps the netlist, the layout and the pattern set of release
+1.4. Its generator splits the unknown start values of a broken scan cell's
+chain into cases while it judges the chain test, and counts a fault only
+where every case shows a known difference, which shows 527 more faults of
+the shift path. The tester's program is the same STIL file.
 
-======================================== =========== =========== ==================================
-Cause                                    Release 1.3 Release 1.4 Test point
-======================================== =========== =========== ==================================
-Macro read data unknown in capture       2,496       13          read-data bypass
-Macro read data unknown while shifting   978         236         read-data bypass
-Macro write data not observed            982         52          read-data bypass
-Macro address and enables not observed   1,608       541         observation flops
-Macro clock tree                         44          44          none, shown by the memory BIST
-Shift faults not shown by the chain test 2,701       2,186       complement chain test, reset pulse
-Search aborted or clock fault not shown  454         426         none
-Bypass select held at 0                  none        984         none, shown by nothing
-======================================== =========== =========== ==================================
+The faults that kept release 1.3 below 98% are set against release 1.4.1
+in the table below, by cause. Only the shift faults differ from release
+1.4, which left 2,186.
+
+======================================== =========== ============= ===================================
+Cause                                    Release 1.3 Release 1.4.1 Test point or method
+======================================== =========== ============= ===================================
+Macro read data unknown in capture       2,496       13            read-data bypass
+Macro read data unknown while shifting   978         236           read-data bypass
+Macro write data not observed            982         52            read-data bypass
+Macro address and enables not observed   1,608       541           observation flops
+Macro clock tree                         44          44            none, shown by the memory BIST
+Shift faults not shown by the chain test 2,701       1,659         complement chain test, reset
+                                                                   pulse, start values in cases
+Search aborted or clock fault not shown  454         426           none
+Bypass select held at 0                  none        984           none, shown by nothing
+======================================== =========== ============= ===================================
 
 The set leaves out transition and other delay faults, the macro arrays,
 which the memory BIST of section 8.2 tests, and the faults on the macro
@@ -803,7 +811,7 @@ The points below are not settled by any run or check of the block.
 * The reset bounds are not in the timing models (section 9.4).
 * The kit's extra DRC rules run in the record runs and not in the release
   runs, and the density rules in no run (section 9.6).
-* The stuck-at set reaches 96.96% test coverage by the patterns alone,
+* The stuck-at set reaches 97.18% test coverage by the patterns alone,
   against the target of 98% (section 8.3). The faults on the macro side of
   the bypass muxes are left to the memory BIST, which tests the mux inputs
   from the arrays and the selects stuck at 1 but not the selects stuck at

@@ -182,14 +182,14 @@ test setup of the integration notes (section 8.3), with ``test_bypass`` at
 1 in shift and capture. Its targets are given in the table below with the
 figures of release 1.3, which had no test points.
 
-=================== ==================== ====================== ===========================
-Figure              Target               Release 1.3            Release 1.4
-=================== ==================== ====================== ===========================
-Test coverage       at least 98%         96.16%                 96.96%
-Fault coverage      reported             92.70%                 93.56%
-Patterns            reported             512, 26.3 ms at 20 MHz 486,
+=================== ==================== ====================== ====================== ======================
+Figure              Target               Release 1.3            Release 1.4            Release 1.4.1
+=================== ==================== ====================== ====================== ======================
+Test coverage       at least 98%         96.16%                 96.96%                 97.18%
+Fault coverage      reported             92.70%                 93.56%                 93.76%
+Patterns            reported             512, 26.3 ms at 20 MHz 486,                   486, the same set
                                                                 25.10 ms at 20 MHz
-=================== ==================== ====================== ===========================
+=================== ==================== ====================== ====================== ======================
 
 Test coverage counts the detected faults over all collapsed faults less the
 redundant, tied and spare-cell ones, and fault coverage over all faults
@@ -227,8 +227,17 @@ before the chain test. On the delivered netlist of release 1.4 the
 complement pass gained 60 shift-path faults and 2,186 were left
 (``runs/test_patterns.rst``). The coverage is first
 measured on the placed netlist, where CI runs the generator, and reached
-96.89% there. The target is missed, and the miss stands
-as an open item with its cause (``runs/revision_1_4.rst``).
+96.89% there.
+
+Release 1.4.1 changes the generator alone. Where a broken cell takes an
+unknown value while shifting, because cells after it in its chain start
+unknown, the generator splits that value into the cases 0 and 1, up to 64
+cases, and counts the fault as detected only where every case unloads a
+known difference. That shows 527 more shift-path faults on the same
+netlist and the same patterns, 1,659 are left, and the coverage is 97.18%
+on the delivered netlist and 97.11% on the placed one. The target is
+missed, and the miss stands as an open item with its cause
+(``runs/revision_1_4.rst``, ``runs/test_patterns.rst`` section 6.10).
 
 2.5 Test points
 ---------------

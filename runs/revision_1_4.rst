@@ -147,3 +147,13 @@ only. No metal-only change has been made with the spare cells. The kit's
 extra DRC rules ran in the record run on both layouts with no marker, and
 not in the release run. The density rules ran in no run, since the block
 carries no fill.
+
+5. After the release
+====================
+
+Release 1.4.1 changes the pattern generator and the pattern simulation
+alone (``runs/test_patterns.rst``, section 6.10). On the same netlist and
+with the same STIL, the generator splits the unknown start values of the
+chain test into cases and shows 527 more shift-path faults, which raises
+the stuck-at test coverage from 96.96% to 97.18% and the fault coverage
+from 93.56% to 93.76%. Every other figure of the table above stands.

@@ -589,3 +589,113 @@ data. Of these, 420 are left in the class BT, on cells between a tap and
 its pin, and the coverage rose from 96.76% to 96.96%, measured on two
 layouts. The target is still missed, and the
 miss stands in ``signoff/pending`` as an open item rather than a failure.
+
+6.10 Release 1.4.1: start values split into cases
+-------------------------------------------------
+
+Release 1.4.1 changes the pattern generator and the pattern simulation
+alone. The netlist, the layout and the STIL are those of release 1.4.
+
+Method. A shift-path fault that makes a scan cell take its data input
+while shifting is shown by the chain test where the cells after it unload
+a value that differs from the chain word. The generator shifts the broken
+cell edge by edge in three values (section 6.3). Where its data input reads
+its own value or cells after it in its chain, an unknown start value of
+those cells stays unknown through a feedback such as a counter bit or a
+hold mux, and the fault was left undetected. The generator now splits such
+a cell's unknown values into cases. It runs the same sequence with 64
+lanes, one case each. Where a lane's cell takes an unknown value, the lane
+is copied into a free lane, and the two take 0 and 1. Since the three
+valued simulation never makes an unknown known, every start state of the
+chip follows one lane whose known values are its own. The fault counts as
+detected only where the unload of every lane shows a known difference from
+the chain word, by the last pass that a lane needs. Splits start at the
+second pass first, when the first pass has loaded the other chains, and
+then at the first edge. A fault whose cases outgrow 64 lanes stays
+undetected. The fault stays in the class ``DT`` with the cause "chain test,
+start values split into cases", the coverage report counts those faults,
+and ``make patterns`` lists them in ``build/patterns/acq_engine.split``.
+
+Before the method was kept, a trial copy of the generator was run on the
+delivered netlist of release 1.4. Splitting from the first edge alone
+gained 153 faults, since the other chains hold unknown start values for
+most of the first pass and the cases outgrow the lanes. Splitting from the
+second pass gained 515, and both in turn 527. With 1,024 lanes in place of
+64 the gain rose by 7 faults for a longer run, and that was not kept. Of
+the faults left, most read tens of cells after them in the chain that the
+first pass left unknown, and the rest read cells broken in other chains by
+the same scan-enable fault, or macro outputs under a select that the shift
+moves.
+
+Results. The generator gave the lines below on the delivered netlist of
+release 1.4 (``10_eco.v``, SHA-256 ``04ba1f26...``, from the release run's
+build) and on its placed netlist (``5_place.v``, ``8ae99efd...``), the
+netlist that CI runs.
+
+.. code-block:: text
+
+   atpg: chain test: 62913 faults detected, 527 of them with the start values split into cases, 236 blocked by macro read data, 1703 shift faults left undetected
+   atpg: classes: DT 242198, RE 318, TI 8756, MB 1870, UD 2085, BT 3084, SP 5520, patterns 486
+   patterns: OPEN, test coverage 97.18% (target 98%), fault coverage 93.76%, 486 patterns, 25.10 ms at 20 MHz
+   atpg: chain test: 60038 faults detected, 555 of them with the start values split into cases, 266 blocked by macro read data, 1853 shift faults left undetected
+   atpg: classes: DT 239367, RE 314, TI 8755, MB 1834, UD 2225, BT 3062, SP 5520, patterns 498
+   patterns: OPEN, test coverage 97.11% (target 98%), fault coverage 93.66%, 498 patterns, 25.72 ms at 20 MHz
+
+================================== ============ ============ ============ ============
+Figure                             Delivered,   Delivered,   Placed,      Placed,
+                                   1.4          1.4.1        1.4          1.4.1
+================================== ============ ============ ============ ============
+Detected                           241,671      242,198      238,812      239,367
+Undetected                         2,612        2,085        2,780        2,225
+Shift faults not shown             2,186        1,659        2,388        1,833
+Test coverage                      96.96%       97.18%       96.89%       97.11%
+Fault coverage                     93.56%       93.76%       93.45%       93.66%
+================================== ============ ============ ============ ============
+
+The columns of release 1.4 come from that release's generator, built from
+its commit, on the same two models. The split faults are 486 scan enables of single cells stuck at 0 and 41
+buffers of the scan enable tree. Only the chain test shows them, so the
+capture patterns and the STIL do not change: the STIL has the MD5 sum of
+release 1.4 (``d970beea...``). The complement pass now shows 572 faults
+that the first pass does not, against 60, since most split faults need the
+second pass. The target of 98% needs 244,253 detected faults, 2,055 more
+than the set detects, where 2,085 are undetected and 886 blocked by a macro
+for causes other than a select held at 0. It is still missed.
+
+Proof by simulation. ``make patterns-sim`` draws a third quota, 20 of the
+split faults, ahead of the other two. Each of them runs three times, each
+time from a start state of its own. With the fault taken out, the run
+loads every chain with random bits through the load of pattern 0, with no
+compare. It then puts the fault back and runs the test setup, the reset
+pulse and the chain tests. Every fault run, of any kind, now counts only a
+known mismatch (0 against 1), since an X at a strobe may be either value in
+the chip. Before, any mismatch counted. The run on the delivered netlist of
+release 1.4 gave the lines below. Every one of the 60 split runs showed 103
+to 552 known mismatches, and the other 180 faults showed no unknown among
+their mismatches, so the stricter count changes no verdict there.
+
+.. code-block:: text
+
+   draw of 200 detected faults with seed 1: 12 units, 52 cell types, 48 patterns, 166 on input pins and 34 on output pins
+   draw by kind: 20 split into cases, 50 blocked in release 1.3, 20 on a test point, 110 other
+   fault    1 u_capture_buffer.u_drop_counter.high[0]$_DFFE_PP0P_  SCE     0  sg13g2_sdfrbpq_1         1 split      start 1    480 mismatches    480 known  first pattern 1 load_unload shift 3 scan_out[4] ...
+   ...
+   patterns-sim-inject: PASS, 240 of 240 fault runs mismatched on their detecting pattern, 48 control runs clean, seed 1, 136 s
+
+``make patterns-sim-fault`` gets a third bad input. A tied fault on a tie
+cell, which can't change any value, is claimed in a copy of the fault list
+as detected by pattern 0 with the start values split into cases, and the
+run of it must fail:
+
+.. code-block:: text
+
+   claimed: tie_high_0_cell L_HI 1, a tied fault, as detected by pattern 0 with the start values split into cases
+   fault    1 tie_high_0_cell L_HI    1  sg13g2_tiehi             0 split      start 1      0 mismatches      0 known  FAIL, no known mismatch
+   patterns-sim-fault: PASS, the tied fault claimed as split into cases gave no known mismatch from a random start state
+
+Not run. The simulation samples three start states of each of 20 split
+faults, not every start state, and no bad input has a fault whose only
+mismatches are unknown, so the known-mismatch rule has been seen to fail
+only on a fault that shows no mismatch at all. The split rests on the
+generator's model of the shift, as every chain-test claim does. The placed
+netlist's set was not simulated.
