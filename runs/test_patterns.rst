@@ -682,20 +682,22 @@ their mismatches, so the stricter count changes no verdict there.
    ...
    patterns-sim-inject: PASS, 240 of 240 fault runs mismatched on their detecting pattern, 48 control runs clean, seed 1, 136 s
 
-``make patterns-sim-fault`` gets a third bad input. A tied fault on a tie
-cell, which can't change any value, is claimed in a copy of the fault list
-as detected by pattern 0 with the start values split into cases, and the
-run of it must fail:
+``make patterns-sim-fault`` gets two more bad inputs. A tied fault on a
+tie cell, which can't change any value, is claimed in a copy of the fault
+list as detected by pattern 0 with the start values split into cases, and
+the run of it must fail. A drawn fault is made to drive X in place of its
+stuck value in a copy of the faulty netlist, and its run, whose mismatches
+are then all unknown, must fail too:
 
 .. code-block:: text
 
    claimed: tie_high_0_cell L_HI 1, a tied fault, as detected by pattern 0 with the start values split into cases
    fault    1 tie_high_0_cell L_HI    1  sg13g2_tiehi             0 split      start 1      0 mismatches      0 known  FAIL, no known mismatch
    patterns-sim-fault: PASS, the tied fault claimed as split into cases gave no known mismatch from a random start state
+   fault    1 _42544_ Y       0  sg13g2_nand2_1           3 -               3 mismatches      0 known  FAIL, no known mismatch
+   patterns-sim-fault: PASS, a fault that drives X mismatched only with unknowns and was not counted as seen
 
 Not run. The simulation samples three start states of each of 20 split
-faults, not every start state, and no bad input has a fault whose only
-mismatches are unknown, so the known-mismatch rule has been seen to fail
-only on a fault that shows no mismatch at all. The split rests on the
-generator's model of the shift, as every chain-test claim does. The placed
-netlist's set was not simulated.
+faults, not every start state. The split rests on the generator's model of
+the shift, as every chain-test claim does. The placed netlist's set was not
+simulated with the new generator.
