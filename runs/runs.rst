@@ -61,6 +61,8 @@ Run Stage        Setup    Setup   Hold    Overflow  DRC         Area      Commit
 35  ECO sign-off 0.888    n/a     0.075   0         0, decks 0  2,821,949 aeba558   revision_1_4.rst
 36  sign-off     0.975    n/a     0.080   0         0, decks 0  2,821,949 6d9271b   signoff_10.rst
 37  ECO sign-off 0.888    n/a     0.075   0         0, decks 0  2,821,949 6d9271b   signoff_10.rst
+38  sign-off     0.975    n/a     0.080   0         0, decks 0  2,821,949 81ac471   signoff_11.rst
+39  ECO sign-off 0.888    n/a     0.075   0         0, decks 0  2,821,949 81ac471   signoff_11.rst
 === ============ ======== ======= ======= ========= =========== ========= ========= =============================
 
 Run 1 was timed with ideal clocks, so its hold figure is no measure of the
@@ -86,6 +88,8 @@ the kit's extra DRC rules, run 31 after its crossings check had failed in
 the capture mode and run 33 after every other check had passed, so neither
 wrote its figures. Runs 34 and 35 are the record run of that revision, and 36 and 37 the
 release 1.4 runs with the release bars, both SIGNOFF PASS, whose final
-DEFs equal those of 34 and 35. The RTL changed upstream between runs 7 and 8. The overflow of runs 6 and 7
+DEFs equal those of 34 and 35. Runs 38 and 39 are the release 1.4.1 runs,
+which changed the pattern generator alone, both SIGNOFF PASS, with the
+final DEFs and the STIL of 36 and 37. The RTL changed upstream between runs 7 and 8. The overflow of runs 6 and 7
 was left by the router after repair on edges with free tracks, and detailed
 routing cleared it.
