@@ -362,7 +362,7 @@ answers the STATUS command and is sent twice after each release of
 Word   Bits    Field
 ====== ======= ================================================================
 0      31:16   block identifier 0x5A01
-0      15:0    version 0x0100
+0      15:0    version, 0x0100 in revision A and 0x0101 in revision B
 1      1:0     activity: 0 idle, 1 search, 2 monitor, 3 BIST
 1      2       twiddle table valid
 1      3       code spectrum valid
@@ -399,6 +399,8 @@ Word   Bits    Field
 3      31:0    runner-up power ``P2`` in bin ``J``
 4      15:0    ratio ``P1 / P2`` as an unsigned 8.8 number
 4      16      runner-up is zero (the ratio then reads 0xFFFF)
+4      17      revision B: a grid sum of this search was clipped (13.1),
+               0 in revision A
 5      31:0    sample count at the first sample of the capture searched
 6      31:0    frequency word of bin ``J``
 7      31:0    ``clk_acq`` cycles from the start of the first bin to the end
@@ -602,7 +604,8 @@ memory order, in place, with 11 stages. In stage ``s`` the span is
 The result ``y[d]`` is the correlation at delay ``d`` in natural order. Its
 power ``yr^2 + yi^2`` is an unsigned 32-bit number. Block 0 of a bin writes
 the power into the grid and each later block adds to it, saturating at
-2^32 - 1.
+2^32 - 1. A sum that saturates is clipped, which revision B reports
+(13.1).
 
 10.6 Peak finder
 ----------------
@@ -666,3 +669,55 @@ in the same way as a fault in the array.
 With two butterflies one Doppler bin of one block takes at most 14,336
 ``clk_acq`` cycles in steady state, from the start of one bin to the start
 of the next with ``NK = 1``.
+
+13. Revisions
+=============
+
+Revision A is the block of releases 1.0 to 1.4. Revision B (release 1.5)
+is made from the revision A layout by a change in the metal layers alone,
+and differs from it only in the fields of the table below. Every other
+field, rule and figure of this document holds for both revisions, so each
+command gives the same answer in both apart from these bits.
+
+======================== =========== =========== ==============================
+Field                    Revision A  Revision B  Meaning
+======================== =========== =========== ==============================
+STATUS word 0, 15:0      0x0100      0x0101      version
+SEARCH_RESULT word 4, 17 0           clip flag   a grid sum of this search was
+                                                 clipped (13.1)
+======================== =========== =========== ==============================
+
+13.1 Clip flag
+--------------
+
+A grid sum of 10.5 is clipped when the true sum of the stored value and the
+power exceeds 2^32 - 1, so that 2^32 - 1 is written. This can happen only
+from the second block of a bin on, and a search with a strong signal and few
+halving stages in the inverse transform can clip its peak from the third
+block on. The ratio ``P1 / P2`` then understates the signal.
+
+In revision B a flag records it:
+
+* The flag is set by every clipped sum that is written into the grid during
+  a search, at any delay (0 to 2,047 alike), in any bin and any block.
+* It is cleared when a search or a monitor run starts, and by ``rst_acq_n``.
+  BIST, READ_GRID and the peak finder leave it unchanged.
+* SEARCH_RESULT word 4 bit 17 reports it. The engine stays busy until the
+  result has been sent and refuses a new run meanwhile, so the bit always
+  belongs to the search of its own result. A search that clips nowhere
+  reports 0, also after a search that clipped.
+
+A monitor run can't clip, so the monitor result has no flag. At ``F = 0`` a
+wiped point (10.1) is at most 4,095 x sqrt(18) = 17,374 in magnitude, and
+each forward stage halves, so a bin's power is at most 3.02e8 and four
+blocks add up to at most 1.21e9, below 2^32 - 1. Four blocks of samples
+that are all +3 + j3 give 4 x 2 x 12,285^2 = 1,207,369,800 at bin 0, close
+to that bound.
+
+13.2 Words held by the receiver
+-------------------------------
+
+The bits of the table above are part of the word as it is formed, so a word
+that waits while ``rsp_tready`` is low holds them, like every other bit of
+``rsp_tdata``, until it is taken (section 4.1).
+

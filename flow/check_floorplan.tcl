@@ -243,9 +243,23 @@ set fe_flops {}
 foreach cell [all_registers -clock clk_fe -cells] {
   dict set fe_flops [[sta::sta_to_db_inst $cell] getName] 1
 }
+# A spare cell is in use once a metal-only change has joined its output to
+# the logic. A spare flop in use belongs on a chain like any other.
+proc in_use {inst} {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set scan_flops 0
 foreach inst [$block getInsts] {
-  if {[string match sg13g2_sdf* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
+  if {[string match sg13g2_sdf* [[$inst getMaster] getName]] &&
+      (![string match spare_* [$inst getName]] || [in_use $inst])} {
     incr scan_flops
   }
 }
@@ -301,7 +315,7 @@ for {set chain 0} {$chain < $::scan_chains} {incr chain} {
     lappend faults "chain $chain ends on the synchronizer stage [lindex $flops end]"
   }
   foreach flop $flops {
-    if {[string match spare_* $flop]} {
+    if {[string match spare_* $flop] && ![in_use [$block findInst $flop]]} {
       lappend faults "chain $chain holds the spare flop $flop"
     }
     set on_fe [dict exists $fe_flops $flop]
@@ -378,11 +392,16 @@ if {[dict size $clusters] != $::spare_clusters} {
 }
 rule spares $faults "[dict size $clusters] clusters, [llength $spares] cells, gates fixed and flops placed"
 
-# Every input is tied low straight from a tie cell, the flops' clock pins
-# included, so that no spare flop is on a clock tree, and no output drives
-# anything.
+# Every input of a free spare is tied low straight from a tie cell, the
+# flops' clock pins included, so that no free spare flop is on a clock tree,
+# and no output drives anything.
 set faults {}
+set used {}
 foreach inst $spares {
+  if {[in_use $inst]} {
+    lappend used [$inst getName]
+    continue
+  }
   foreach iterm [$inst getITerms] {
     if {[$iterm getSigType] in {POWER GROUND}} continue
     set pin [$inst getName]/[[$iterm getMTerm] getName]
@@ -406,7 +425,7 @@ foreach inst $spares {
     }
   }
 }
-rule spare-ties $faults "every spare input on a $::spare_tie_cell, every output open"
+rule spare-ties $faults "every input of the [expr {[llength $spares] - [llength $used]}] free spares on a $::spare_tie_cell, every output open, [llength $used] in use"
 
 # Each cluster stands at the centre of its fixed cells. Clusters are looked
 # up in squares of the reach, so only the eight around a cell's own square
