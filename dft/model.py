@@ -546,8 +546,8 @@ class Model:
 
     # ------------------------------------------------------------------
     def find_spares(self):
-        """Spare cells by name, with the tie cells that feed them alone."""
-        self.spare = {name for name in self.instances if SPARE_CELL.fullmatch(name)}
+        """Free spare cells by name, with the tie cells that feed them alone."""
+        self.spare = {name for name in self.instances if SPARE_CELL.fullmatch(name) and not self.spare_in_use(name)}
         changed = bool(self.spare)
         while changed:
             changed = False
@@ -559,6 +559,11 @@ class Model:
                 if loads and all(sink in self.spare for sink in loads):
                     self.spare.add(name)
                     changed = True
+
+    def spare_in_use(self, name):
+        """A spare whose output a metal-only change has joined to the logic."""
+        cell_name, kind, cell, pins = self.instances[name]
+        return any(self.sinks.get(net) for pin in cell.outputs for net in pins.get(pin, ("", []))[1])
 
     # ------------------------------------------------------------------
     def trace_clocks(self):
