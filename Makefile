@@ -12,6 +12,8 @@ include checks/grid_current.mk
 include checks/clock_current.mk
 include checks/spare_cells.mk
 include eco/eco.mk
+include eco/rev_b.mk
+include eco/rev_b_checks.mk
 include dft/patterns.mk
 include checks/patterns_sim.mk
 include ci.mk
