@@ -225,12 +225,18 @@ foreach net [$block getNets] {
   }
   if {[$net getSigType] in {POWER GROUND}} continue
   set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    foreach layer [lsort -unique [lmap shape [$wire getShapes] { [$shape getTechLayer] getName }]] {
-      if {$layer ne "" && [[$tech findLayer $layer] getRoutingLevel] > $limit_level} {
-        lappend faults "[$net getName] is routed on $layer"
-      }
+  if {$wire eq "NULL"} continue
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set layers {}
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    set layer [$decoder getLayer]
+    if {$layer ne "NULL" && [$layer getRoutingLevel] > $limit_level} {
+      dict set layers [$layer getName] 1
     }
+  }
+  foreach layer [dict keys $layers] {
+    lappend faults "[$net getName] is routed on $layer"
   }
 }
 rule layers $faults "signals on Metal5 and below, TopMetal2 empty"
