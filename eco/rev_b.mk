@@ -11,7 +11,7 @@ REV_B_SRC      := $(REV_B)/src
 REV_B_SYNTH    := $(REV_B)/synth
 REV_B_STAMPS   := $(REV_B)/stamps
 REV_B_LOGS     := $(REV_B)/logs
-REV_B_PATCHES  := eco/rev_b_rtl.patch eco/rev_b_model.patch $(wildcard eco/rev_b_bench.patch)
+REV_B_PATCHES  := eco/rev_b_rtl.patch eco/rev_b_model.patch eco/rev_b_bench.patch
 REV_B_COPIED   := rtl tb model tests design.json
 
 REV_B_INPUTS    = $(shell find $(REV_B_COPIED) -type f ! -name '*.pyc' | sort) $(REV_B_PATCHES)
