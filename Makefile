@@ -13,6 +13,8 @@ include checks/clock_current.mk
 include checks/spare_cells.mk
 include eco/eco.mk
 include eco/rev_b.mk
+include eco/rev_b_apply.mk
+include eco/rev_b_eco.mk
 include eco/rev_b_checks.mk
 include dft/patterns.mk
 include checks/patterns_sim.mk
