@@ -193,8 +193,8 @@ check-floorplan-fault: $(BUILD)/5_place.odb
 
 picture: doc/layout.png
 
-# the picture shows the layout after the IR ECO, the one delivered
-PICTURE_FROM ?= $(ECO_STAGE)
+# the picture shows the revision B layout, the one delivered
+PICTURE_FROM ?= $(REV_B_STAGE)
 doc/layout.png: $(BUILD)/$(PICTURE_FROM).odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/$(PICTURE_FROM).def PICTURE_PNG=$@ $(OPENROAD) flow/picture.tcl
 
@@ -215,29 +215,44 @@ SIGNOFF_CHECKS ?= check-floorplan check-floorplan-fault netlist-sim layout-check
 LAYOUT_CHECKS   = NETSIM_NETLIST=$(BUILD)/$(1).v EQUIV_NETLIST=$(BUILD)/$(1).v UTIL_SKEW_DEF=$(BUILD)/$(1).def \
                   CLOCK_IR_FOLDER=build/signoff/$(2)/ir CLOCK_IR_DEF=build/signoff/$(2)/layout/final.def
 
-# A sign-off run rebuilds the layout from nothing, the IR ECO on it and the
-# views of the ECO layout, then runs both sign-off configurations side by
-# side and the project's own checks on each, and fails if any fails. The
-# current density checks take their load from sign-off's power analysis.
+# A sign-off run rebuilds the layout from nothing, the IR ECO on it, the
+# revision B copy, its synthesis and its metal-only stage on the IR ECO
+# layout, and the views of revision B, the layout delivered. It then runs
+# the three sign-off configurations side by side and the project's own
+# checks on each layout, and fails if any fails. The current density checks
+# take their load from sign-off's power analysis.
+REV_B_SIGNOFF = signoff run signoff/acq_engine_rev_b.toml
+REV_B_LAYOUT  = NETSIM_NETLIST=$(BUILD)/$(REV_B_STAGE).v NETSIM_SCAN_VIEW=$(BUILD)/views/acq_engine.scan.txt \
+                $(call LAYOUT_CHECKS,$(REV_B_STAGE),acq_engine_rev_b) RTL_FILES="$(REV_B_RTL)"
+REV_B_OWN     = VIEWS_FROM=$(REV_B_STAGE) CLOCK_CURRENT_DEF=$(BUILD)/$(REV_B_STAGE).def \
+                PATTERNS_NETLIST=$(BUILD)/$(REV_B_STAGE).v CLOCK_IR_FOLDER=build/signoff/acq_engine_rev_b/ir
+
 signoff:
-	rm -rf $(BUILD) $(ECO_WORK)
+	rm -rf $(BUILD) $(ECO_WORK) $(REV_B) $(REV_B_APPLY) $(REV_B_ECO_WORK) $(REV_B_CHECKS)
 	$(MAKE) gds
 	$(MAKE) eco
-	$(MAKE) views VIEWS_FROM=$(ECO_STAGE)
+	$(MAKE) rev-b-sources rev-b-synth rev-b-apply
+	$(MAKE) rev-b-eco
+	$(MAKE) views VIEWS_FROM=$(REV_B_STAGE)
+	$(MAKE) rev-b-lef-views
 	status=0; \
 	$(SIGNOFF) $(SIGNOFF_BARS) > build/signoff_main.log 2>&1 & main=$$!; \
 	sleep 60; \
 	$(ECO_SIGNOFF) $(SIGNOFF_BARS) > build/signoff_eco.log 2>&1 & eco=$$!; \
-	wait $$main || status=1; wait $$eco || status=1; \
-	cat build/signoff_main.log build/signoff_eco.log; \
+	sleep 60; \
+	$(REV_B_SIGNOFF) $(SIGNOFF_BARS) > build/signoff_rev_b.log 2>&1 & rev_b=$$!; \
+	wait $$main || status=1; wait $$eco || status=1; wait $$rev_b || status=1; \
+	cat build/signoff_main.log build/signoff_eco.log build/signoff_rev_b.log; \
 	for check in $(SIGNOFF_CHECKS); do $(MAKE) $$check $(call LAYOUT_CHECKS,9_final,acq_engine) || status=1; done; \
-	for check in netlist-sim layout-checks; do $(MAKE) $$check $(call LAYOUT_CHECKS,$(ECO_STAGE),acq_engine_eco) \
-	  NETSIM_SCAN_VIEW=$(BUILD)/views/acq_engine.scan.txt || status=1; done; \
-	for check in eco-check eco-goal-fault views-check views-check-fault views-sdc-check views-sdc-check-fault \
-	  grid-current grid-current-fault grid-current-before-eco clock-current clock-current-fault \
-	  patterns patterns-fault patterns-sim patterns-sim-fault; do \
-	  $(MAKE) $$check VIEWS_FROM=$(ECO_STAGE) || status=1; done; \
-	$(MAKE) ir-map CLOCK_IR_FOLDER=build/signoff/acq_engine_eco/ir || status=1; \
+	for check in netlist-sim layout-checks; do $(MAKE) $$check $(call LAYOUT_CHECKS,$(ECO_STAGE),acq_engine_eco) || status=1; done; \
+	for check in eco-check eco-goal-fault grid-current grid-current-fault grid-current-before-eco; do \
+	  $(MAKE) $$check || status=1; done; \
+	for check in netlist-sim layout-checks; do $(MAKE) $$check $(REV_B_LAYOUT) || status=1; done; \
+	for check in rev-b-equiv rev-b-equiv-base rev-b-apply-fault rev-b-rerouted-fault rev-b-eco-cells-fault \
+	  rev-b-floorplan rev-b-lef rev-b-lef-fault grid-current-rev-b views-check views-check-fault \
+	  views-sdc-check views-sdc-check-fault clock-current clock-current-fault \
+	  patterns patterns-fault patterns-sim patterns-sim-fault ir-map; do \
+	  $(MAKE) $$check $(REV_B_OWN) || status=1; done; \
 	exit $$status
 
 # timing and clocks alone, between layouts

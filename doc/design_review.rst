@@ -330,3 +330,111 @@ netlist (``runs/revision_1_4.rst``).
      - The clock tree stage, whose 7,397 sinks are the chain flops, and the
        spare rules of the floorplan check.
 
+
+4. Revision B
+=============
+
+Revision B adds a clip flag to the search result and changes the version,
+in the metal layers alone with the spare cells of release 1.4 (design
+specification section 9, interface specification section 13). Its plan was
+read by one more reader who had not written it, with the released RTL,
+scripts and records, and corrected. Findings B1 to B5 came from that review.
+The netlist change list was then read against the revision B RTL by a
+reader who had not written the list, who worked cases through the routed
+netlist, and findings B6 onward came from that reading. The findings are
+listed in the table below with the test or run that covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 8 28 23
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1
+     - The set term paired the carry with the wrong cycle's write enable.
+       A four-block search with few halving stages and its peak at delay 2
+       clips in block 2. The sum and its carry are formed in cycle 9 of the
+       grid accumulator, while ``wr_en`` is ``lanes_d9`` one cycle later, so
+       carry AND ``wr_en`` misses group 0 (delays 0 to 3) and pairs group
+       511's enable with the next sum. The result reports P1 = 0xFFFFFFFF
+       with the flag at 0.
+     - High
+     - The term is the carry AND ``lanes_d9[k]``, in the RTL and in the
+       change list.
+     - The bench's ``clip_start`` case (only clip at delay 1) and
+       ``clip_end`` (only at delay 2,046) on the revision B RTL and netlist
+       simulations, and the sign-off fault ``clip_term_on_wr_en``, whose
+       change list fails the proof.
+   * - B2
+     - The nearest clock nets beside the grid adders are gated or early.
+       ``data_clk`` is gated by the busy state and ``read_clk`` by a pending
+       read, so a clear at a search start can fall in a gated cycle and a
+       search that doesn't clip still reports the flag of the one before.
+       On the early macro clock tree the new scan link misses hold by about
+       0.1 ns at the fast corner.
+     - High
+     - The flag register takes leaf 428 of the ungated ``clk_acq`` register
+       tree, which clocks ``lanes_d7[3]`` and ``lanes_d8[3]``, and is
+       stitched between those two in chain 5.
+     - The bench's ``clip_clear`` case, and the slack of the new links in
+       all three modes at both corners (``runs/revision_b.rst``).
+   * - B3
+     - The response logic has a skid register beside its data register.
+       With ``rsp_tready`` low while search word 3 is on the link, word 4
+       enters the skid register. An OR at the data register's input,
+       decoded from the current index, either sets bit 17 of the held word
+       3 while ``rsp_tvalid`` is high or drops the flag, and the version bit
+       turns a held STATUS header's length 20 into 21.
+     - High
+     - Both bits are ORed into the word net that feeds both registers, from
+       the existing decodes of the packet kind and word index.
+     - The bench holds ``rsp_tready`` low as STATUS word 0 and SEARCH word 4
+       are presented, and the sign-off fault ``flag_after_hold_mux``, whose
+       change list fails the proof.
+   * - B4
+     - A monitor run can't clip, so a monitor flag could never be set. At
+       F = 0 a bin's power is at most 3.02e8 and four blocks give at most
+       1.21e9, below 2^32 - 1. Its stuck-at-0 mutant could never be caught.
+     - Medium
+     - No monitor flag. The interface specification states the bound.
+     - The ``monitor_bound`` case: four blocks of +3 + j3 give 1,207,369,800
+       at bin 0 and no flag.
+   * - B5
+     - One source with a revision define would have edited the frozen RTL
+       and bench, which the release keeps, in at least five RTL files and
+       the bench's block identifier.
+     - High
+     - The RTL, bench, model and case changes are patches in ``eco/``,
+       applied to a copy in the build folder, whose design description the
+       revision B configuration names. The base rebuilds unchanged.
+     - The lock check, and the base DEFs' MD5 sums in the release run.
+   * - B6
+     - The plan said that the stage reroutes the listed nets alone. A wire
+       of an untouched net can lie over a pin of a spare that the change
+       takes, since the spares were routed over as open pins. The router
+       must then move that wire, as it did for ``_03688_``, so 42 nets were
+       rerouted for 41 listed.
+     - Low
+     - The stage holds every other net and leaves free only those whose
+       wires cover a used spare pin. The bound of the sign-off goal allows
+       one such neighbour for each of the 13 spares in use, and the run
+       record names it.
+     - The stage's rerouted-nets check and sign-off's ``nets_rerouted``
+       goal.
+   * - B7
+     - The plan expected the flag to travel about 2.5 mm west to the
+       response logic through about five spare buffers, with about 20
+       gates from 12 to 15 clusters. In the 1.4 layout the bit-17 logic of
+       the response words stands at x = 2,899 um, about 250 um from the flag
+       register at x = 3,148 um, and only the link pins are on the west
+       edge. The list needs no route buffers.
+     - Low
+     - The change takes 12 gates and one flop from five clusters (41, 42,
+       44, 45 and 46). Two of the buffers carry the reset and scan enable
+       of the flag, because the leaf nets at the lane registers already
+       drive eight pins.
+     - The design specification section 9 and the integration notes give
+       the change as carried out.

@@ -778,24 +778,63 @@ tie net       net of the tie cell that holds the cell's inputs low
 ============= ==========================================================
 
 A metal-only change keeps the placement and the base layers and alters
-Metal1 to Metal5 and their vias alone. It proceeds as follows.
+Metal1 to Metal5 and their vias alone. It proceeds as follows, as it was
+carried out for revision B (section 10).
 
 1. Take from the view the spare cells nearest to the logic that changes,
-   with a flop only where a register is needed.
+   with a flop only where a register is needed, and list each pin with its
+   net and purpose.
 2. Disconnect each input that the change uses from its tie net, and wire
    it and the cell's output to their new nets in the metal layers.
-3. Wire a spare flop's clock from the nearest clock net of its domain, and
-   its reset from the domain's reset tree. The flop is on no clock tree and
-   no scan chain, so its clock arrival must be checked against the
-   registers that it talks to, and the chains can't load or unload it.
-4. Extract, time all three modes at every corner, and run DRC and LVS
-   again.
+3. Wire a spare flop's clock from a leaf of its domain's ungated register
+   tree beside the registers that it talks to, its reset from the domain's
+   reset tree, and stitch its scan pins between two chain neighbours on the
+   same leaf. Keep every leaf within the fanout limit of eight.
+4. Prove the changed netlist equal to the new RTL, reroute the touched nets
+   alone, extract, time all three modes at every corner, and run DRC and
+   LVS again.
 5. Generate the stuck-at patterns again, since the cells brought into use
    leave the spare-cell class and join the coverage.
 
 Unused spare cells stay tied, so they draw only leakage and never switch.
 
-10. Open items
+10. Revision B
+==============
+
+Revision B is the delivered layout of release 1.5. It adds the clip flag of
+SEARCH_RESULT word 4 bit 17 and reads version 0x0101 in STATUS word 0
+(interface specification, section 13), and every other port, packet and
+figure of these notes stays as in revision A. The cells, their places, the
+pins, the outline and the supply grid are those of release 1.4, so the LEF
+and the base layers are unchanged. The masks of Metal1 to Metal5 and Via1
+to Via4 change, and TopVia1, TopMetal1 and every base layer stay.
+
+The change takes 13 of the 828 spare cells, all beside the grid adders and
+the response words in the east half of the band (design specification,
+section 9.2). The spares left, by part of the band, are given in the
+table below.
+
+============================ ========= =========== ==========
+Part of the band             Clusters  Cells used  Cells left
+============================ ========= =========== ==========
+West, x below 1,500 um       17        0           204
+Middle, 1,500 to 3,000 um    27        3           321
+East, x from 3,000 um        25        10          290
+============================ ========= =========== ==========
+
+The flag register is a spare scan flop, now on chain 5 between
+``u_search_core.u_accumulator.lanes_d7[3]`` and ``lanes_d8[3]``. The chain
+view lists it in that place, and the chains are 1,026 to 1,028 flops long
+as before. ``acq_engine.spares.txt`` marks the cells in use by a tie net of
+``none``.
+
+The change was made by the procedure of section 9.7 on the database after
+the IR ECO: the list ``eco/rev_b_changes.txt``, its checks and its proof
+against the revision B RTL, the stage ``11_rev_b`` that reroutes the touched
+nets alone, and the sign-off configuration ``acq_engine_rev_b``. The run
+record is ``runs/revision_b.rst``.
+
+11. Open items
 ==============
 
 The points below are not settled by any run or check of the block.
@@ -816,5 +855,6 @@ The points below are not settled by any run or check of the block.
   the bypass muxes are left to the memory BIST, which tests the mux inputs
   from the arrays and the selects stuck at 1 but not the selects stuck at
   0, and transition faults have no patterns.
-* No metal-only change has yet been made with the spare cells, so the
-  procedure of section 9.7 has not been tried on the layout.
+* The spare cells have served one metal-only change, revision B, which
+  needed no route buffers. A change that must cross the band has not been
+  tried.

@@ -752,7 +752,8 @@ a scan chain or a clock tree. The instance names start with ``spare_``.
 The spare cells have no function, so their faults are left out of the
 coverage (section 2.4). ``make views`` lists them in a view of their own
 for the metal-only change, whose use is given in the integration notes
-(section 9.7).
+(section 9.7). Revision B takes 13 of them into use (section 9), which then
+join the logic, the coverage and, for the flop, a chain and the clock tree.
 
 7. Power grid and IR drop
 =========================
@@ -932,3 +933,98 @@ as a patch that the ECO stage applies to a copy.
 Release 1.4 revises the base layers once and changes no RTL, testbench or
 test case. Its test points are inserted into the synthesized netlist, so
 the mutant draw is that of release 1.3.
+
+Release 1.5 changes the function as revision B (section 9), with patches to
+a copy of the RTL, testbench, model and cases, so the frozen sources and the
+1.4 database stay as they are.
+
+9. Revision B
+=============
+
+Revision B (release 1.5) adds the clip flag of SEARCH_RESULT word 4 bit 17
+and the version 0x0101 (interface specification, section 13). A search with
+a strong signal and few halving stages in the inverse transform saturates
+the grid from its third block on, and nothing in the revision A result says
+so. The change is made on the delivered 1.4 layout after the IR ECO, in
+Metal1 to Metal5 and their vias alone, with the spare cells of section 6.5.
+Every cell, its size, orientation and place, the supply grid and the IR
+ECO's straps stay as they are, and every target of sections 1 to 8 applies
+to the revision B layout.
+
+9.1 Sources
+-----------
+
+The RTL, testbench, model and cases of release 1.4 stay as they are, so
+make rebuilds the 1.4 database bit for bit. The revision B changes are three
+patches in ``eco/``, which ``make rev-b-sources`` applies to a copy of the
+sources in ``build/rev_b/src`` with a design description of its own:
+
+============================ =================================================
+Patch                        Changes
+============================ =================================================
+``rev_b_rtl.patch``          the flag register and its set and clear in the
+                             grid accumulator, its path to the response
+                             words, the version
+``rev_b_model.patch``        the flag in the reference model, five cases
+``rev_b_bench.patch``        version, flag and back-pressure checks in the
+                             twelve runs of the bench
+============================ =================================================
+
+The flag register is set in the cycle where grid adder ``k`` forms its sum
+with a carry out for a lane that will be written (``lanes_d9[k]``), so the
+delays 0 to 3 and 2,044 to 2,047 count like the rest. It is cleared by the
+pulse that starts a search or monitor run and by ``rst_acq_n``, and clocked
+by the ungated ``clk_acq``. At the response logic the flag is part of the
+word that feeds both the output data register and its skid register, so a
+word held under back-pressure keeps it.
+
+9.2 Netlist change
+------------------
+
+The change is listed pin by pin, each with its purpose, in
+``eco/rev_b_changes.txt``. The response words of the 1.4 layout lie about
+250 um from the grid adders, so no route buffers are needed, and the change
+takes 13 spare cells from five clusters. The table below lists them.
+
+======= ================================== ===================================
+Cluster Cells                              Use
+======= ================================== ===================================
+46      AND2, AOI21                        clip terms of grid adders 0 and 1
+44      AND2, AOI21, scan flop, buffer     clip terms of adders 2 and 3, the
+                                           flag register, its reset
+45      AND2, inverter, AOI21, buffer      next state with the clear, the
+                                           flag's scan enable
+42      NAND2, OR2                         bit 17 term, version bit
+41      AND2                               bit 17 joined to the word net
+======= ================================== ===================================
+
+The flag register takes clock leaf 428 of the ungated ``clk_acq`` register
+tree, which clocks ``lanes_d7[3]`` and ``lanes_d8[3]``, and stands between
+them in scan chain 5, which grows from 1,027 to 1,028 flops, the length of
+the longest chain, so the test time is unchanged. The reset and scan-enable
+leaf nets at those registers already drive eight pins, the fanout limit, so
+``lanes_d8[3]`` and the flag take each through a spare buffer. The set terms
+use the existing carry nets of the four adders and the clear the east copy
+of the run start. Bits 17 and 0 are joined to the word nets from the
+existing decodes of the packet kind and word index (search word 4 and
+status word 0), and every used spare input is taken off its tie net.
+
+``make rev-b-apply`` checks that each spare is free, of the listed cell and
+within 355 um of the pins that it joins (the 150 um reach of section 6.5
+and one cluster pitch of 205 um), and writes the change into the placed
+netlist and as edits of the database. ``make rev-b-equiv`` proves the placed
+netlist with the change equal to the revision B RTL.
+
+9.3 Stage
+---------
+
+``make rev-b-eco`` reads ``10_eco``, makes the edits, reroutes the touched
+nets alone by an incremental global route and a detailed route with every
+other net held, and writes ``11_rev_b``. It checks that no cell is added,
+moved, resized or removed, and reports the slack through every touched net
+in all three modes at both corners. A net whose wire covers a pin of a
+spare in use must be moved too, and is the only other net allowed to
+change. Sign-off judges the layout with ``signoff/acq_engine_rev_b.toml``,
+whose frozen start is ``10_eco`` with the base layers, ports, pins and
+outline kept, and whose equivalence reference is the synthesized revision B
+copy.

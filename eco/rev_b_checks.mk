@@ -14,13 +14,16 @@ REV_B_CHECKS ?= build/rev_b_checks
 # below must pass. Utilization and the tap straps are rules of the start of
 # placement, which revision B keeps, and the chains of a routed netlist are
 # judged by the scan shift simulation, so those three are printed only.
+space := $(subst ,, )
 REV_B_FLOORPLAN_RULES := aspect orientation keep-out pins layers spares spare-ties spare-reach
 
 rev-b-floorplan:
 	@mkdir -p $(REV_B_CHECKS)
 	@[ -f $(BUILD)/$(REV_B_STAGE).def ] || { echo "FAIL rev-b-floorplan: $(BUILD)/$(REV_B_STAGE).def is missing"; exit 1; }
 	@CHECK_DEF=$(BUILD)/$(REV_B_STAGE).def $(OPENROAD) flow/check_floorplan.tcl > $(REV_B_CHECKS)/floorplan.log 2>&1; \
-	grep -E '^(PASS|FAIL) ' $(REV_B_CHECKS)/floorplan.log; \
+	for rule in $(REV_B_FLOORPLAN_RULES); do grep -E "^(PASS|FAIL) $$rule:" $(REV_B_CHECKS)/floorplan.log; done; \
+	grep -E '^(PASS|FAIL) ' $(REV_B_CHECKS)/floorplan.log | grep -v -E "^(PASS|FAIL) ($(subst $(space),|,$(REV_B_FLOORPLAN_RULES))):" | \
+	  sed 's/^[A-Z]* /not judged on a routed layout, /'; \
 	for rule in $(REV_B_FLOORPLAN_RULES); do \
 	  grep -q "^PASS $$rule:" $(REV_B_CHECKS)/floorplan.log || { echo "FAIL rev-b-floorplan: rule $$rule did not pass"; exit 1; }; done; \
 	used=$$(sed -n 's/^PASS spare-ties: .*, \([0-9]*\) in use$$/\1/p' $(REV_B_CHECKS)/floorplan.log); \
