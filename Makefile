@@ -239,7 +239,7 @@ signoff:
 	$(SIGNOFF) $(SIGNOFF_BARS) > build/signoff_main.log 2>&1 & main=$$!; \
 	sleep 60; \
 	$(ECO_SIGNOFF) $(SIGNOFF_BARS) > build/signoff_eco.log 2>&1 & eco=$$!; \
-	sleep 60; \
+	sleep 120; \
 	$(REV_B_SIGNOFF) $(SIGNOFF_BARS) > build/signoff_rev_b.log 2>&1 & rev_b=$$!; \
 	wait $$main || status=1; wait $$eco || status=1; wait $$rev_b || status=1; \
 	cat build/signoff_main.log build/signoff_eco.log build/signoff_rev_b.log; \
