@@ -63,6 +63,8 @@ Run Stage        Setup    Setup   Hold    Overflow  DRC         Area      Commit
 37  ECO sign-off 0.888    n/a     0.075   0         0, decks 0  2,821,949 6d9271b   signoff_10.rst
 38  sign-off     0.975    n/a     0.080   0         0, decks 0  2,821,949 81ac471   signoff_11.rst
 39  ECO sign-off 0.888    n/a     0.075   0         0, decks 0  2,821,949 81ac471   signoff_11.rst
+40  rev B        0.511    n/a     0.075   0         0, decks 0  2,821,949 6cca4bb   revision_b.rst
+    sign-off
 === ============ ======== ======= ======= ========= =========== ========= ========= =============================
 
 Run 1 was timed with ideal clocks, so its hold figure is no measure of the
@@ -90,6 +92,9 @@ wrote its figures. Runs 34 and 35 are the record run of that revision, and 36 an
 release 1.4 runs with the release bars, both SIGNOFF PASS, whose final
 DEFs equal those of 34 and 35. Runs 38 and 39 are the release 1.4.1 runs,
 which changed the pattern generator alone, both SIGNOFF PASS, with the
-final DEFs and the STIL of 36 and 37. The RTL changed upstream between runs 7 and 8. The overflow of runs 6 and 7
+final DEFs and the STIL of 36 and 37. Run 40 is the first sign-off run of
+the revision B configuration (``signoff/acq_engine_rev_b.toml``) on the
+metal-only stage after the IR ECO, which passed every check but the figure
+record, which had no row for it yet. The RTL changed upstream between runs 7 and 8. The overflow of runs 6 and 7
 was left by the router after repair on edges with free tracks, and detailed
 routing cleared it.
