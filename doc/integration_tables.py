@@ -602,16 +602,24 @@ def scan_chains(path, layout):
     except OSError as error:
         raise InputError(f"cannot read {path}: {error.strerror}")
     with stream:
+        # the flow's report, or the scan chain view of the hand-off, whose
+        # names lack the DEF's escapes
         for line, text in enumerate(stream, 1):
             words = text.split()
-            if not words:
+            if not words or words[0].startswith("#") or words == ["end"]:
                 continue
-            if words[0] == "chain":
+            if words[0] == "chain" and len(words) == 7:
+                if not words[1].isdigit() or not words[5].isdigit():
+                    raise InputError(f"{path}:{line}: not 'chain number in out clock length polarity'")
+                chains.append({"number": int(words[1]), "clock": words[4], "length": int(words[5]), "flops": []})
+            elif words[0] == "chain":
                 if len(words) != 4 or not words[1].isdigit() or not words[3].isdigit():
                     raise InputError(f"{path}:{line}: not 'chain number clock length'")
                 chains.append({"number": int(words[1]), "clock": words[2], "length": int(words[3]), "flops": []})
             elif len(words) == 1 and chains:
                 chains[-1]["flops"].append(words[0])
+            elif len(words) == 4 and words[0].isdigit() and chains:
+                chains[-1]["flops"].append(words[1].replace("[", "\\[").replace("]", "\\]"))
             else:
                 raise InputError(f"{path}:{line}: not read")
     if not chains:
@@ -630,11 +638,12 @@ def scan_chains(path, layout):
         for port in (f"scan_in[{chain['number']}]", f"scan_out[{chain['number']}]"):
             if port not in layout.pins:
                 raise InputError(f"{layout.path} has no pin {port} for chain {chain['number']}")
-    # The spare flops have their inputs tied and stand on no chain.
+    # Free spare flops have their inputs tied and stand on no chain, and a
+    # spare flop that a metal-only change took into use is on one.
     flops = sum(1 for name, master in layout.masters.items()
-                if SCAN_FLOP.match(master) and not name.startswith("spare_"))
+                if SCAN_FLOP.match(master) and (not name.startswith("spare_") or name in listed))
     if flops != len(listed):
-        raise InputError(f"{path} lists {len(listed)} flops, and the layout has {flops} scan flops besides the spare ones")
+        raise InputError(f"{path} lists {len(listed)} flops, and the layout has {flops} scan flops besides the free spare ones")
     return chains
 
 
