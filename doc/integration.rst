@@ -560,13 +560,19 @@ the BIST, which holds the select at 0 itself, can show them. The spare
 cells have no function until a metal change connects them. The figures are
 given in the table below.
 
-============================== ============ ============ ============ =============
-Figure                         Target       Release 1.3  Release 1.4  Release 1.4.1
-============================== ============ ============ ============ =============
-Test coverage                  at least 98% 96.16%       96.96%       97.18%
-Fault coverage                 reported     92.70%       93.56%       93.76%
-Faults shown by the chain test reported     60,983       62,386       62,913
-============================== ============ ============ ============ =============
+============================== ============ ============ ============ ============= =============
+Figure                         Target       Release 1.3  Release 1.4  Release 1.4.1 Release 1.5
+============================== ============ ============ ============ ============= =============
+Test coverage                  at least 98% 96.16%       96.96%       97.18%        97.18%
+Fault coverage                 reported     92.70%       93.56%       93.76%        93.76%
+Faults shown by the chain test reported     60,983       62,386       62,913        62,923
+============================== ============ ============ ============ ============= =============
+
+The set of release 1.5 is generated from the revision B netlist, in which
+13 spare cells joined the logic (section 10). Their faults left the spare
+class, 5,457 faults remain there, and the set has 509 patterns, 525,806
+cycles or 26.29 ms at 20 MHz, with the longest chain unchanged at 1,028
+flops.
 
 Release 1.4.1 keeps the netlist, the layout and the pattern set of release
 1.4. Its generator splits the unknown start values of a broken scan cell's

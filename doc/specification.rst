@@ -182,14 +182,14 @@ test setup of the integration notes (section 8.3), with ``test_bypass`` at
 1 in shift and capture. Its targets are given in the table below with the
 figures of release 1.3, which had no test points.
 
-=================== ==================== ====================== ====================== ======================
-Figure              Target               Release 1.3            Release 1.4            Release 1.4.1
-=================== ==================== ====================== ====================== ======================
-Test coverage       at least 98%         96.16%                 96.96%                 97.18%
-Fault coverage      reported             92.70%                 93.56%                 93.76%
-Patterns            reported             512, 26.3 ms at 20 MHz 486,                   486, the same set
-                                                                25.10 ms at 20 MHz
-=================== ==================== ====================== ====================== ======================
+=================== ==================== ====================== ====================== ====================== ======================
+Figure              Target               Release 1.3            Release 1.4            Release 1.4.1          Release 1.5, rev. B
+=================== ==================== ====================== ====================== ====================== ======================
+Test coverage       at least 98%         96.16%                 96.96%                 97.18%                 97.18%
+Fault coverage      reported             92.70%                 93.56%                 93.76%                 93.76%
+Patterns            reported             512, 26.3 ms at 20 MHz 486,                   486, the same set      509,
+                                                                25.10 ms at 20 MHz                            26.29 ms at 20 MHz
+=================== ==================== ====================== ====================== ====================== ======================
 
 Test coverage counts the detected faults over all collapsed faults less the
 redundant, tied and spare-cell ones, and fault coverage over all faults
