@@ -215,6 +215,8 @@ SIGNOFF_CHECKS ?= check-floorplan check-floorplan-fault netlist-sim layout-check
 LAYOUT_CHECKS   = NETSIM_NETLIST=$(BUILD)/$(1).v EQUIV_NETLIST=$(BUILD)/$(1).v UTIL_SKEW_DEF=$(BUILD)/$(1).def \
                   CLOCK_IR_FOLDER=build/signoff/$(2)/ir CLOCK_IR_DEF=build/signoff/$(2)/layout/final.def
 
+# Make expands a recipe whole before its first line runs, so the file list
+# of the revision B copy, which the run writes, is read by the shell.
 # A sign-off run rebuilds the layout from nothing, the IR ECO on it, the
 # revision B copy, its synthesis and its metal-only stage on the IR ECO
 # layout, and the views of revision B, the layout delivered. It then runs
@@ -223,7 +225,7 @@ LAYOUT_CHECKS   = NETSIM_NETLIST=$(BUILD)/$(1).v EQUIV_NETLIST=$(BUILD)/$(1).v U
 # take their load from sign-off's power analysis.
 REV_B_SIGNOFF = signoff run signoff/acq_engine_rev_b.toml
 REV_B_LAYOUT  = NETSIM_NETLIST=$(BUILD)/$(REV_B_STAGE).v NETSIM_SCAN_VIEW=$(BUILD)/views/acq_engine.scan.txt \
-                $(call LAYOUT_CHECKS,$(REV_B_STAGE),acq_engine_rev_b) RTL_FILES="$(REV_B_RTL)"
+                $(call LAYOUT_CHECKS,$(REV_B_STAGE),acq_engine_rev_b) RTL_FILES="$$($(REV_B_DESIGN) files)"
 REV_B_OWN     = VIEWS_FROM=$(REV_B_STAGE) CLOCK_CURRENT_DEF=$(BUILD)/$(REV_B_STAGE).def \
                 PATTERNS_NETLIST=$(BUILD)/$(REV_B_STAGE).v CLOCK_IR_FOLDER=build/signoff/acq_engine_rev_b/ir
 
@@ -266,12 +268,12 @@ clean:
 # Hand-off views
 # ----------------------------------------------------------------------------
 # GDS, LEF abstract, netlist, scan chains, spare cells, SPEF at each corner, and an SDC
-# and a Liberty model of each mode at each corner, of the delivered layout
-# after the IR ECO, in build/flow/views. make views-before-eco writes those
-# of the routed layout before the ECO into a folder of their own.
+# and a Liberty model of each mode at each corner, of the delivered layout,
+# revision B, in build/flow/views. make views-before-eco writes those of the
+# routed layout before the IR ECO into a folder of their own.
 VIEW_CORNERS := slow:slow_1p08V_125C typical:typ_1p20V_25C fast:fast_1p32V_m40C
 VIEW_MODES   := func shift capture
-VIEWS_FROM   ?= $(ECO_STAGE)
+VIEWS_FROM   ?= $(REV_B_STAGE)
 VIEWS_INPUT  ?= $(BUILD)
 VIEWS_OUTPUT ?= $(BUILD)/views
 VIEWS_LOGS   ?= $(LOGS)
