@@ -35,12 +35,14 @@ and are read from that layout and those runs alone. The generator stops
 without writing anything when a file is missing, a line is not understood,
 or a run read another layout. All other figures (clocks, port budgets,
 resets and test) come from the timing constraints of the block and from the
-two specifications. The tables below were generated from the ECO layout
-and sign-off run of the record run of release 1.4 (runs 34 and 35, commit
-``aeba558``), whose layout the release run rebuilt. The tap connections of
-section 4.1 and the current densities of section 4.4 come from ``make
-grid-current`` and ``make clock-current`` in that run, and the stuck-at
-figures of section 8.3 from ``make patterns`` on the same layout.
+two specifications. The tables below were generated from the revision B
+layout and its sign-off run in the record run of release 1.5 (runs 41 to
+43, commit ``bd35d86``), whose layout the release run rebuilt. The tap
+connections of section 4.1 and the current densities of section 4.4 come
+from ``make grid-current`` and ``make clock-current`` of the release 1.4
+record run on the layout after the IR ECO, whose grid and cells revision B
+keeps, and the stuck-at figures of section 8.3 from ``make patterns`` on
+the revision B layout.
 
 .. include:: integration_tables.rst
    :start-after: .. begin sources
