@@ -65,6 +65,14 @@ Run Stage        Setup    Setup   Hold    Overflow  DRC         Area      Commit
 39  ECO sign-off 0.888    n/a     0.075   0         0, decks 0  2,821,949 81ac471   signoff_11.rst
 40  rev B        0.511    n/a     0.075   0         0, decks 0  2,821,949 6cca4bb   revision_b.rst
     sign-off
+41  sign-off     0.975    n/a     0.080   0         0, decks 0  2,821,949 bd35d86   signoff_12.rst
+42  ECO sign-off n/a      n/a     n/a     0         not ended   2,821,949 bd35d86   signoff_12.rst
+43  rev B        0.511    n/a     0.075   0         0, decks 0  2,821,949 bd35d86   signoff_12.rst
+    sign-off
+44  sign-off     0.975    n/a     0.080   0         0, decks 0  2,821,949 af2d7fa   signoff_12.rst
+45  ECO sign-off 0.888    n/a     0.075   0         0, decks 0  2,821,949 af2d7fa   signoff_12.rst
+46  rev B        0.511    n/a     0.075   0         0, decks 0  2,821,949 af2d7fa   signoff_12.rst
+    sign-off
 === ============ ======== ======= ======= ========= =========== ========= ========= =============================
 
 Run 1 was timed with ideal clocks, so its hold figure is no measure of the
@@ -95,6 +103,10 @@ which changed the pattern generator alone, both SIGNOFF PASS, with the
 final DEFs and the STIL of 36 and 37. Run 40 is the first sign-off run of
 the revision B configuration (``signoff/acq_engine_rev_b.toml``) on the
 metal-only stage after the IR ECO, which passed every check but the figure
-record, which had no row for it yet. The RTL changed upstream between runs 7 and 8. The overflow of runs 6 and 7
+record, which had no row for it yet. Runs 41 to 43 are the record run of
+release 1.5, with the kit's extra DRC rules, in which the ECO configuration
+(run 42) was stopped for want of memory before its verdict, and runs 44 to
+46 the release 1.5 runs of the three configurations with the release bars,
+all SIGNOFF PASS, whose first two final DEFs equal those of 36 and 37. The RTL changed upstream between runs 7 and 8. The overflow of runs 6 and 7
 was left by the router after repair on edges with free tracks, and detailed
 routing cleared it.
