@@ -12,10 +12,6 @@ include checks/grid_current.mk
 include checks/clock_current.mk
 include checks/spare_cells.mk
 include eco/eco.mk
-include eco/rev_b.mk
-include eco/rev_b_apply.mk
-include eco/rev_b_eco.mk
-include eco/rev_b_checks.mk
 include dft/patterns.mk
 include checks/patterns_sim.mk
 include ci.mk
@@ -193,8 +189,8 @@ check-floorplan-fault: $(BUILD)/5_place.odb
 
 picture: doc/layout.png
 
-# the picture shows the revision B layout, the one delivered
-PICTURE_FROM ?= $(REV_B_STAGE)
+# the picture shows the layout after the IR ECO, the one delivered
+PICTURE_FROM ?= $(ECO_STAGE)
 doc/layout.png: $(BUILD)/$(PICTURE_FROM).odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/$(PICTURE_FROM).def PICTURE_PNG=$@ $(OPENROAD) flow/picture.tcl
 
@@ -215,46 +211,37 @@ SIGNOFF_CHECKS ?= check-floorplan check-floorplan-fault netlist-sim layout-check
 LAYOUT_CHECKS   = NETSIM_NETLIST=$(BUILD)/$(1).v EQUIV_NETLIST=$(BUILD)/$(1).v UTIL_SKEW_DEF=$(BUILD)/$(1).def \
                   CLOCK_IR_FOLDER=build/signoff/$(2)/ir CLOCK_IR_DEF=build/signoff/$(2)/layout/final.def
 
-# Make expands a recipe whole before its first line runs, so the file list
-# of the revision B copy, which the run writes, is read by the shell.
-# A sign-off run rebuilds the layout from nothing, the IR ECO on it, the
-# revision B copy, its synthesis and its metal-only stage on the IR ECO
-# layout, and the views of revision B, the layout delivered. It then runs
-# the three sign-off configurations side by side and the project's own
-# checks on each layout, and fails if any fails. The current density checks
-# take their load from sign-off's power analysis.
-REV_B_SIGNOFF = signoff run signoff/acq_engine_rev_b.toml
-REV_B_LAYOUT  = NETSIM_NETLIST=$(BUILD)/$(REV_B_STAGE).v NETSIM_SCAN_VIEW=$(BUILD)/views/acq_engine.scan.txt \
-                $(call LAYOUT_CHECKS,$(REV_B_STAGE),acq_engine_rev_b) RTL_FILES="$$($(REV_B_DESIGN) files)"
-REV_B_OWN     = VIEWS_FROM=$(REV_B_STAGE) CLOCK_CURRENT_DEF=$(BUILD)/$(REV_B_STAGE).def \
-                PATTERNS_NETLIST=$(BUILD)/$(REV_B_STAGE).v CLOCK_IR_FOLDER=build/signoff/acq_engine_rev_b/ir
+# A sign-off run rebuilds the layout from nothing, the IR ECO on it and the
+# views of the ECO layout, the one delivered. It then runs the three
+# sign-off configurations side by side, the layout before the ECO and the
+# ECO layout at 116.736 MHz and the ECO layout at 131.072 MHz, and the
+# project's own checks on each layout, and fails if any fails. The current
+# density checks take their load from the 131.072 MHz run, the heavier one.
+FAST_SIGNOFF = signoff run signoff/acq_engine_fast.toml
+FAST_LAYOUT  = $(call LAYOUT_CHECKS,$(ECO_STAGE),acq_engine_fast)
+FAST_OWN     = CLOCK_IR_FOLDER=build/signoff/acq_engine_fast/ir
 
 signoff:
-	rm -rf $(BUILD) $(ECO_WORK) $(REV_B) $(REV_B_APPLY) $(REV_B_ECO_WORK) $(REV_B_CHECKS)
+	rm -rf $(BUILD) $(ECO_WORK)
 	$(MAKE) gds
 	$(MAKE) eco
-	$(MAKE) rev-b-sources rev-b-synth rev-b-apply
-	$(MAKE) rev-b-eco
-	$(MAKE) views VIEWS_FROM=$(REV_B_STAGE)
-	$(MAKE) rev-b-lef-views
+	$(MAKE) views
 	status=0; \
 	$(SIGNOFF) $(SIGNOFF_BARS) > build/signoff_main.log 2>&1 & main=$$!; \
 	sleep 60; \
 	$(ECO_SIGNOFF) $(SIGNOFF_BARS) > build/signoff_eco.log 2>&1 & eco=$$!; \
 	sleep 120; \
-	$(REV_B_SIGNOFF) $(SIGNOFF_BARS) > build/signoff_rev_b.log 2>&1 & rev_b=$$!; \
-	wait $$main || status=1; wait $$eco || status=1; wait $$rev_b || status=1; \
-	cat build/signoff_main.log build/signoff_eco.log build/signoff_rev_b.log; \
+	$(FAST_SIGNOFF) $(SIGNOFF_BARS) > build/signoff_fast.log 2>&1 & fast=$$!; \
+	wait $$main || status=1; wait $$eco || status=1; wait $$fast || status=1; \
+	cat build/signoff_main.log build/signoff_eco.log build/signoff_fast.log; \
 	for check in $(SIGNOFF_CHECKS); do $(MAKE) $$check $(call LAYOUT_CHECKS,9_final,acq_engine) || status=1; done; \
 	for check in netlist-sim layout-checks; do $(MAKE) $$check $(call LAYOUT_CHECKS,$(ECO_STAGE),acq_engine_eco) || status=1; done; \
-	for check in eco-check eco-goal-fault grid-current grid-current-fault grid-current-before-eco; do \
+	$(MAKE) clock-ir $(FAST_LAYOUT) || status=1; \
+	for check in eco-check eco-goal-fault grid-current grid-current-fault grid-current-before-eco \
+	  views-check views-check-fault views-sdc-check views-sdc-check-fault clock-current clock-current-fault \
+	  lef-pins lef-pins-fault read-paths macro-offset patterns patterns-fault patterns-sim patterns-sim-fault; do \
 	  $(MAKE) $$check || status=1; done; \
-	for check in netlist-sim layout-checks; do $(MAKE) $$check $(REV_B_LAYOUT) || status=1; done; \
-	for check in rev-b-equiv rev-b-equiv-base rev-b-apply-fault rev-b-rerouted-fault rev-b-eco-cells-fault \
-	  rev-b-floorplan rev-b-lef rev-b-lef-fault grid-current-rev-b views-check views-check-fault \
-	  views-sdc-check views-sdc-check-fault clock-current clock-current-fault \
-	  patterns patterns-fault patterns-sim patterns-sim-fault ir-map; do \
-	  $(MAKE) $$check $(REV_B_OWN) || status=1; done; \
+	$(MAKE) ir-map $(FAST_OWN) || status=1; \
 	exit $$status
 
 # timing and clocks alone, between layouts
@@ -269,11 +256,11 @@ clean:
 # ----------------------------------------------------------------------------
 # GDS, LEF abstract, netlist, scan chains, spare cells, SPEF at each corner, and an SDC
 # and a Liberty model of each mode at each corner, of the delivered layout,
-# revision B, in build/flow/views. make views-before-eco writes those of the
+# after the IR ECO, in build/flow/views. make views-before-eco writes those of the
 # routed layout before the IR ECO into a folder of their own.
 VIEW_CORNERS := slow:slow_1p08V_125C typical:typ_1p20V_25C fast:fast_1p32V_m40C
 VIEW_MODES   := func shift capture
-VIEWS_FROM   ?= $(REV_B_STAGE)
+VIEWS_FROM   ?= $(ECO_STAGE)
 VIEWS_INPUT  ?= $(BUILD)
 VIEWS_OUTPUT ?= $(BUILD)/views
 VIEWS_LOGS   ?= $(LOGS)

@@ -6,7 +6,7 @@
 
 SIGNOFF := signoff run signoff/acq_engine.toml
 
-.PHONY: ci ci-function ci-model ci-layout ci-early ci-patterns ci-rev-b ci-rev-b-layout
+.PHONY: ci ci-function ci-model ci-layout ci-early ci-patterns
 
 # ----------------------------------------------------------------------------
 # Function
@@ -33,22 +33,9 @@ ci-patterns: place
 	$(MAKE) patterns patterns-fault PATTERNS=$(CI_PATTERNS) PATTERNS_NETLIST=build/flow/5_place.v \
 	  PATTERNS_VIEW=$(CI_PATTERNS)/acq_engine.scan.txt
 
+# The layout is closed at 131.072 MHz and signed off at both grades.
 ci-early: place
 	$(SIGNOFF) --early build/flow/5_place.def --out build/signoff/ci-early
+	signoff run signoff/acq_engine_fast.toml --early build/flow/5_place.def --out build/signoff/ci-early-fast
 
-# ----------------------------------------------------------------------------
-# Revision B
-# ----------------------------------------------------------------------------
-# The patched sources get the same function checks as the released ones,
-# and the change list is applied to the placed netlist and proved equal to
-# the revision B RTL. The placed layout holds the same spares in the same
-# places as the routed one, so the list's own checks run on it.
-ci-rev-b:
-	$(MAKE) rev-b-sources rev-b-model-test
-	signoff run signoff/acq_engine_rev_b.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci-rev-b
-
-ci-rev-b-layout: place
-	$(MAKE) rev-b-sources
-	$(MAKE) rev-b-equiv rev-b-equiv-base rev-b-apply-fault REV_B_APPLY_ROUTED=build/flow/5_place
-
-ci: tools-check ci-model ci-function ci-rev-b ci-layout ci-rev-b-layout ci-patterns ci-early
+ci: tools-check ci-model ci-function ci-layout ci-patterns ci-early

@@ -6,7 +6,7 @@
 # are written out here.
 CLOCK_CURRENT          := build/clock-current
 CLOCK_CURRENT_OPENROAD  = openroad -no_init -no_splash -exit
-CLOCK_CURRENT_DEF      ?= build/flow/11_rev_b.def
+CLOCK_CURRENT_DEF      ?= build/flow/10_eco.def
 CLOCK_CURRENT_VIEWS    ?= build/flow/views
 CLOCK_CURRENT_LEF      ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 CLOCK_CURRENT_MODES    ?= constraints/func.sdc constraints/shift.sdc

@@ -7,7 +7,7 @@ patsim_default_goal := $(.DEFAULT_GOAL)
 
 PATTERNS_STIL    ?= build/patterns/acq_engine.stil
 PATTERNS_FAULTS  ?= build/patterns/acq_engine.faults
-PATTERNS_NETLIST ?= build/flow/11_rev_b.v
+PATTERNS_NETLIST ?= build/flow/10_eco.v
 PATTERNS_VIEW    ?= build/flow/views/acq_engine.scan.txt
 PATTERNS_DRAW_SEED ?= 1
 PATTERNS_DRAWN   ?= 200

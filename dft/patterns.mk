@@ -3,7 +3,7 @@
 # ============================================================================
 
 PATTERNS            ?= build/patterns
-PATTERNS_NETLIST    ?= build/flow/11_rev_b.v
+PATTERNS_NETLIST    ?= build/flow/10_eco.v
 PATTERNS_VIEW       ?= build/flow/views/acq_engine.scan.txt
 PATTERNS_SEED       := 1
 PATTERNS_THREADS    := 4

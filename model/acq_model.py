@@ -276,11 +276,18 @@ def power(real, imag):
 
 
 def accumulate(block_powers):
-    """Add the powers of successive blocks (first axis) with saturation."""
+    """Add the powers of successive blocks (first axis) with saturation.
+
+    Returns the grid and, for each point, whether a sum passed 2^32 - 1,
+    which is the carry out of the grid adder.
+    """
     grid = np.zeros(block_powers.shape[1:], dtype=np.int64)
+    clipped = np.zeros(block_powers.shape[1:], dtype=bool)
     for block_power in block_powers:
-        grid = np.minimum(grid + block_power, GRID_MAX)
-    return grid
+        total = grid + block_power
+        clipped |= total > GRID_MAX
+        grid = np.minimum(total, GRID_MAX)
+    return grid, clipped
 
 
 # ----------------------------------------------------------------------------
@@ -318,10 +325,11 @@ def monitor_statistics(spectrum, threshold):
 # Engine
 # ----------------------------------------------------------------------------
 class SearchResult:
-    def __init__(self, words, grid, bins):
+    def __init__(self, words, grid, bins, clipped):
         self.words = words
         self.grid = grid
         self.bins = bins
+        self.clipped = clipped
 
     @property
     def delay(self):
@@ -338,6 +346,10 @@ class SearchResult:
     @property
     def zero_flag(self):
         return (self.words[4] >> 16) & 1
+
+    @property
+    def clip_flag(self):
+        return (self.words[4] >> 17) & 1
 
 
 class MonitorResult:
@@ -392,9 +404,11 @@ class AcqEngine:
         best = None
         bins = []
         grid = None
+        clipped = np.zeros((bin_count, POINTS), dtype=bool)
         for j in range(bin_count):
             frequency_word = (first_word + j * step_word) & WORD_MASK
-            grid = self.correlate_bin(in_phase, quadrature, frequency_word, block_count)
+            grid, clipped[j] = self.correlate_bin(in_phase, quadrature, frequency_word,
+                                                  block_count)
             delay, peak, runner_up, ratio, zero = find_peak(grid, self.exclusion)
             entry = (j, delay, peak, runner_up, ratio, zero, frequency_word)
             bins.append(entry)
@@ -407,11 +421,11 @@ class AcqEngine:
             j,
             peak,
             runner_up,
-            ratio | (zero << 16),
+            ratio | (zero << 16) | (int(clipped.any()) << 17),
             start_count & WORD_MASK,
             frequency_word,
         ]
-        return SearchResult(words, grid, bins)
+        return SearchResult(words, grid, bins, clipped)
 
     def monitor(self, capture, block_count):
         if not 1 <= block_count <= 4:
@@ -422,7 +436,7 @@ class AcqEngine:
         shape = (block_count, POINTS)
         spectrum = forward_fft(wiped_real.reshape(shape), wiped_imag.reshape(shape),
                                self.twiddles)
-        by_memory = accumulate(power(spectrum[0], spectrum[1]))
+        by_memory, _ = accumulate(power(spectrum[0], spectrum[1]))
         grid = np.empty(POINTS, dtype=np.int64)
         grid[bitrev11(np.arange(POINTS))] = by_memory
 

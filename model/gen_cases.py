@@ -249,6 +249,94 @@ def virus_case(root):
 
 
 # ----------------------------------------------------------------------------
+# Clipped grid sums
+# ----------------------------------------------------------------------------
+# With IFFT_SCALE at 0 no inverse stage halves, and a strong signal gives a
+# peak power above a third of 2^32 in every block, so its grid sum passes
+# 2^32 - 1 from the third block on.
+UNSCALED = (acq_model.RESET_EXCLUSION, 0x000, acq_model.RESET_THRESHOLD)
+
+
+def clipped_delays(result):
+    return [int(d) for d in np.nonzero(result.clipped.any(axis=0))[0]]
+
+
+def clipped_bins(result):
+    return [int(j) for j in np.nonzero(result.clipped.any(axis=1))[0]]
+
+
+def expect_clips(first, last, bins=None):
+    def check(result):
+        delays = clipped_delays(result)
+        if result.clip_flag != 1:
+            raise AssertionError("clip flag not set")
+        if not delays or delays[0] < first or delays[-1] > last:
+            raise AssertionError("clips outside delays %d to %d" % (first, last))
+        if bins is not None and clipped_bins(result) != bins:
+            raise AssertionError("clips in the wrong bins")
+    return check
+
+
+def expect_no_clip(result):
+    if result.clip_flag != 0 or result.clipped.any():
+        raise AssertionError("grid clipped")
+
+
+def clip_start_case(root):
+    replica = codes.replica("gps", 7)
+    code, _ = acq_model.code_payload(replica)
+    capture = signals.capture(111, replica, delay=1, doppler=0.0, cn0_dbhz=60.0)
+    return search_case(root, "clip_start",
+                "GPS L1 C/A PRN 7 at delay 1 and 0 Hz, C/N0 60 dB-Hz, one bin at 0 Hz "
+                "with 3 blocks and IFFT_SCALE 0. The peak sum is clipped in the third "
+                "block, and no delay outside 0 to 3 clips, so the clip flag is set by "
+                "grid row 0 alone.",
+                capture, code, 0, 0, 1, 3, registers=UNSCALED, check=expect_clips(0, 3))
+
+
+def clip_clear_case(root):
+    replica = codes.replica("gps", 7)
+    code, _ = acq_model.code_payload(replica)
+    capture = signals.capture(112, replica, delay=1, doppler=0.0, cn0_dbhz=70.0)
+    return search_case(root, "clip_clear",
+                "GPS L1 C/A PRN 7 at delay 1 and 0 Hz, C/N0 70 dB-Hz, one bin at 0 Hz "
+                "with 2 blocks and IFFT_SCALE 0. The peak sum is 0xFFFC0004, 262,139 "
+                "below 2^32 - 1, and nothing clips, so the clip flag is 0. Run after "
+                "clip_start, it shows the flag cleared at the start of a search.",
+                capture, code, 0, 0, 1, 2, registers=UNSCALED, check=expect_no_clip)
+
+
+def clip_end_case(root):
+    replica = codes.replica("gps", 7)
+    code, _ = acq_model.code_payload(replica)
+    capture = signals.capture(113, replica, delay=2046, doppler=0.0, cn0_dbhz=60.0)
+    return search_case(root, "clip_end",
+                "GPS L1 C/A PRN 7 at delay 2,046 and 0 Hz, C/N0 60 dB-Hz, one bin at "
+                "0 Hz with 3 blocks and IFFT_SCALE 0. The peak sum is clipped in the "
+                "third block, and no delay outside 2,044 to 2,047 clips, so the clip "
+                "flag is set by grid row 511 alone.",
+                capture, code, 0, 0, 1, 3, registers=UNSCALED,
+                check=expect_clips(2044, 2047))
+
+
+def clip_peak_case(root):
+    replica = codes.replica("gps", 7)
+    code, _ = acq_model.code_payload(replica)
+    first = signals.frequency_word(1500.0)
+    step = signals.frequency_word(1000.0)
+    doppler = signals.word_hertz(first)
+    capture = signals.capture(114, replica, delay=1000, doppler=doppler, cn0_dbhz=70.0)
+    return search_case(root, "clip_peak",
+                "GPS L1 C/A PRN 7 at delay 1,000 and 1,500 Hz, C/N0 70 dB-Hz, searched "
+                "over 2 bins from 1,500 Hz in steps of 1,000 Hz with 4 blocks and "
+                "IFFT_SCALE 0. In bin 0 the peak and both its neighbours are clipped, "
+                "so P1 is 2^32 - 1 at delay 999. Bin 1 clips nowhere, and its grid is "
+                "the one left after the run, yet the clip flag is set.",
+                capture, code, first, step, 2, 4, registers=UNSCALED,
+                check=expect_clips(999, 1001, bins=[0]))
+
+
+# ----------------------------------------------------------------------------
 # Monitor
 # ----------------------------------------------------------------------------
 def monitor_case(root):
@@ -272,6 +360,29 @@ def monitor_case(root):
     return result
 
 
+def monitor_bound_case(root):
+    capture = acq_model.encode_samples(np.full(acq_model.CAPTURE_LENGTH, 3),
+                                       np.full(acq_model.CAPTURE_LENGTH, 3))
+    twiddle = acq_model.twiddle_payload()
+    registers = (acq_model.RESET_EXCLUSION, acq_model.RESET_IFFT_SCALE,
+                 acq_model.RESET_THRESHOLD)
+    engine = acq_model.AcqEngine(twiddle, None, *registers)
+    result = engine.monitor(capture, 4)
+    bound = 4 * 2 * (3 * acq_model.WIPE_AMPLITUDE) ** 2
+    if int(result.grid[0]) != bound or int(result.grid.max()) != bound:
+        raise AssertionError("bin 0 is not at the monitor bound")
+
+    code = acq_model.code_payload(codes.replica("gps", 7))[0]
+    write_case(root, "monitor_bound",
+               "Every sample at +3 + j3, monitored over 4 blocks with the reset "
+               "THRESHOLD of 8.0. Bin 0 holds 4 x 2 x 12,285^2 = 1,207,369,800, the "
+               "largest sum that a monitor run can form, and no other bin holds power. "
+               "The code spectrum file holds GPS PRN 7 and is not used by the run.",
+               capture, twiddle, code, registers, acq_model.OPCODE_MONITOR,
+               (4,), result.words, result.grid)
+    return result
+
+
 CASES = {
     "gps":     gps_case,
     "beidou":  beidou_case,
@@ -281,6 +392,12 @@ CASES = {
     "wrap":    wrap_case,
     "zero":    zero_case,
     "virus":   virus_case,
+
+    "clip_start":    clip_start_case,
+    "clip_clear":    clip_clear_case,
+    "clip_end":      clip_end_case,
+    "clip_peak":     clip_peak_case,
+    "monitor_bound": monitor_bound_case,
 }
 
 
@@ -297,8 +414,12 @@ def main():
     for name in names:
         if name not in CASES:
             sys.exit("unknown case " + name)
-        CASES[name](root)
+        result = CASES[name](root)
         print("wrote", os.path.join("tests", "cases", name))
+        if isinstance(result, acq_model.SearchResult) and result.clip_flag:
+            print("  clipped in bins %s at delays %s" % (
+                " ".join(str(j) for j in clipped_bins(result)),
+                " ".join(str(d) for d in clipped_delays(result))))
 
 
 if __name__ == "__main__":

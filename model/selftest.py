@@ -235,6 +235,19 @@ def test_headroom():
 
 
 # ----------------------------------------------------------------------------
+# Clip flag
+# ----------------------------------------------------------------------------
+def test_clipping():
+    # a sum of exactly 2^32 - 1 fits, one more carries out of the adder
+    half = 1 << 31
+    block_powers = np.array([[half, half, 5], [half - 1, half, 7]], dtype=np.int64)
+    grid, clipped = acq_model.accumulate(block_powers)
+    record("grid clip edge", list(clipped) == [False, True, False]
+           and list(grid) == [acq_model.GRID_MAX, acq_model.GRID_MAX, 12],
+           "2^32 - 1 kept, 2^32 clipped to 0x%08X" % int(grid[1]))
+
+
+# ----------------------------------------------------------------------------
 # Case files
 # ----------------------------------------------------------------------------
 def test_cases():
@@ -269,6 +282,7 @@ def main():
     test_octants()
     test_exclusion()
     test_headroom()
+    test_clipping()
     test_cases()
     elapsed = time.perf_counter() - started
 

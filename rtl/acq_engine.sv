@@ -157,6 +157,7 @@ module acq_engine #(
   logic [31:0]    res_runner;
   logic [15:0]    res_ratio;
   logic           res_zero;
+  logic           res_clipped;
   logic [31:0]    res_freq;
   logic [31:0]    mon_mean;
   logic [11:0]    mon_count;
@@ -352,6 +353,7 @@ module acq_engine #(
     .res_runner         (res_runner),
     .res_ratio          (res_ratio),
     .res_zero           (res_zero),
+    .res_clipped        (res_clipped),
     .res_freq           (res_freq),
     .result_start_count (result_start_count),
     .result_cycles      (result_cycles),
@@ -431,6 +433,7 @@ module acq_engine #(
     .res_runner    (res_runner),
     .res_ratio     (res_ratio),
     .res_zero      (res_zero),
+    .res_clipped   (res_clipped),
     .res_freq      (res_freq),
     .mon_mean      (mon_mean),
     .mon_count     (mon_count),

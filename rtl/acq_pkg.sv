@@ -95,7 +95,7 @@ package acq_pkg;
   // Block identity and register reset values
   // --------------------------------------------------------------------------
   localparam logic [15:0] BLOCK_ID      = 16'h5A01;
-  localparam logic [15:0] BLOCK_VERSION = 16'h0100;
+  localparam logic [15:0] BLOCK_VERSION = 16'h0101;
 
   localparam logic [10:0] EXCLUSION_RESET  = 11'd2;
   localparam logic [10:0] IFFT_SCALE_RESET = 11'h554;

@@ -8,6 +8,7 @@ module grid_accumulator #(
   input  logic             rst_n,
   input  logic             scan_en,
   input  logic             active,
+  input  logic             run_start,
 
   // magnitude groups: lanes in cycle 6, magnitudes in cycle 8
   input  logic             mode_magnitude,
@@ -29,7 +30,10 @@ module grid_accumulator #(
   input  logic             bist_read,
   output logic [3:0]       wr_en,
   output logic [8:0]       wr_addr,
-  output logic [3:0][31:0] wr_data
+  output logic [3:0][31:0] wr_data,
+
+  // a grid sum of this run was clipped
+  output logic             clipped
 );
 
   // ==========================================================================
@@ -153,6 +157,30 @@ module grid_accumulator #(
   always_ff @(posedge data_clk) begin
     for (int k = 0; k < 4; k++) begin
       wr_data[k] <= total[k][32] ? 32'hFFFF_FFFF : total[k][31:0];
+    end
+  end
+
+  // ==========================================================================
+  // Clip flag
+  // ==========================================================================
+  // The carry is taken with lanes_d9, the lanes of the sum formed in this
+  // cycle, since wr_en is one cycle later and would miss group 0. The flag
+  // stays on the ungated clock so that a run start in a gated cycle clears it.
+  logic [3:0] clip_lanes;
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      clip_lanes[k] = total[k][32] & lanes_d9[k];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clipped <= 1'b0;
+    end else if (run_start) begin
+      clipped <= 1'b0;
+    end else if (|clip_lanes) begin
+      clipped <= 1'b1;
     end
   end
 

@@ -50,6 +50,7 @@ module packet_tx
   input  logic [31:0]    res_runner,
   input  logic [15:0]    res_ratio,
   input  logic           res_zero,
+  input  logic           res_clipped,
   input  logic [31:0]    res_freq,
   input  logic [31:0]    result_start_count,
   input  logic [31:0]    result_cycles,
@@ -250,7 +251,7 @@ module packet_tx
       5'd1:    search_word = {24'd0, res_bin};
       5'd2:    search_word = res_peak;
       5'd3:    search_word = res_runner;
-      5'd4:    search_word = {15'd0, res_zero, res_ratio};
+      5'd4:    search_word = {14'd0, res_clipped, res_zero, res_ratio};
       5'd5:    search_word = result_start_count;
       5'd6:    search_word = res_freq;
       default: search_word = result_cycles;

@@ -47,6 +47,7 @@ module search_core #(
   output logic [31:0]  res_runner,
   output logic [15:0]  res_ratio,
   output logic         res_zero,
+  output logic         res_clipped,
   output logic [31:0]  res_freq,
 
   // monitor result, held from done until the next start
@@ -641,6 +642,7 @@ module search_core #(
     .rst_n          (rst_n),
     .scan_en        (scan_en),
     .active         (busy),
+    .run_start      (start),
     .mode_magnitude (mode_magnitude),
     .first_block    (first_block),
     .group_valid    (grid_valid),
@@ -656,7 +658,8 @@ module search_core #(
     .bist_read      (bist_a_ren),
     .wr_en          (grid_wr_en_pin),
     .wr_addr        (grid_wr_addr_pin),
-    .wr_data        (grid_wr_data_pin)
+    .wr_data        (grid_wr_data_pin),
+    .clipped        (res_clipped)
   );
 
   sram_2p_512x32 u_grid0 (

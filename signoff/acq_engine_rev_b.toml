@@ -1,194 +1,0 @@
-# ============================================================================
-# acq_engine_rev_b.toml : sign-off configuration of revision B
-# ============================================================================
-include  = "signoff/acq_engine.limits.toml"
-name     = "acq_engine_rev_b"
-design   = "build/rev_b/src/design.json"
-patience = 3
-
-# Revision B is the layout after the IR ECO with spare cells joined in the
-# metal layers. Its sources are the released ones with the patches of eco/
-# applied, in a copy that make rev-b-sources writes.
-[vars]
-flow  = "build/flow"
-stage = "11_rev_b"
-
-[files]
-synth = "build/rev_b/synth/1_synth.v"
-def   = "$flow/$stage.def"
-gds   = "$flow/$stage.gds"
-
-# ----------------------------------------------------------------------------
-# Frozen
-# ----------------------------------------------------------------------------
-# Only the wiring on Metal1 to Metal5 and their vias may change. The logic
-# gains the clip flag and the clock tree one sink, the spare flop, so
-# neither is kept.
-[frozen]
-start  = "$flow/10_eco.def"
-keep   = ["base_layers", "ports", "pins", "outline"]
-reason = "revision B joins spare cells to the logic by metal alone, which changes the netlist and adds one clock sink"
-
-# ----------------------------------------------------------------------------
-# Goals
-# ----------------------------------------------------------------------------
-# A metal-only change adds, removes, moves and resizes no cell.
-[[goal]]
-figure = "cells_added"
-max    = 0
-
-[[goal]]
-figure = "cells_removed"
-max    = 0
-
-[[goal]]
-figure = "cells_moved"
-max    = 0
-
-[[goal]]
-figure = "cells_resized"
-max    = 0
-
-# The change list touches 41 nets: 13 new ones, the nets that gain or lose
-# a pin, and the tie nets that its spares leave. The router may also move
-# a neighbour whose wire covers a pin of a spare in use, one for each of
-# the 13 spares at most.
-[[goal]]
-figure = "nets_rerouted"
-max    = 54
-
-# The supply grid is that of the IR ECO, so its goal holds.
-[[goal]]
-figure = "ir_drop_mv"
-max    = 7.16
-
-# ----------------------------------------------------------------------------
-# Modes
-# ----------------------------------------------------------------------------
-[[mode]]
-name = "func"
-sdc  = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/shift.sdc"]
-
-[[mode]]
-name = "capture"
-sdc  = ["constraints/capture.sdc"]
-
-# Memory BIST against a stuck data bit in each macro in turn, and the macro
-# pin rules of the design specification, which the memory sites check in
-# three more runs. The design's own bench may not reach inside the design,
-# so the sites are bound here alone.
-[[extra_bench]]
-top      = "acq_engine_tb"
-files    = ["build/rev_b/src/tb/acq_engine_tb.sv", "tests/bench/macro_sites.sv"]
-plusargs = ["+test=macro_faults", "+test=packets", "+test=contention", "+test=reset_both"]
-
-# ----------------------------------------------------------------------------
-# Inserted logic
-# ----------------------------------------------------------------------------
-[[inserted]]
-hold   = { scan_en = 0 }
-ports  = ["scan_in*", "scan_out*"]
-stage  = "layout"
-reason = "scan chains are stitched by location after the first global placement"
-
-# The test points join the scan flops at the floorplan: a bypass mux on
-# every macro read bit and an observation flop on each macro port, under a
-# new port that the RTL lacks.
-[[inserted]]
-hold   = { test_bypass = 0 }
-ports  = ["test_bypass"]
-stage  = "layout"
-reason = "the test points are inserted into the synthesized netlist with the scan flops, and test_bypass is 0 in function"
-
-# ----------------------------------------------------------------------------
-# Crossings
-# ----------------------------------------------------------------------------
-[[crossing]]
-scheme = "reset"
-from   = ["rst_acq_n"]
-to     = ["u_reset_acq.stage1", "u_reset_acq.stage2"]
-modes  = ["func"]
-reason = "the main reset is asserted at once and released by a two-flop reset synchronizer"
-
-[[crossing]]
-scheme = "reset"
-from   = ["rst_fe_n"]
-to     = ["u_reset_fe.stage1", "u_reset_fe.stage2", "u_reset_fe_acq.stage1", "u_reset_fe_acq.stage2"]
-modes  = ["func"]
-reason = "the front-end reset has a synchronizer on each clock, since it clears both sides of the sample FIFO"
-
-# In test mode each reset synchronizer passes its pin straight to its
-# registers, and the tester holds both reset pins steady through every
-# capture cycle. The pins keep the bound of one shift period.
-[[crossing]]
-scheme = "other"
-from   = ["rst_acq_n", "rst_fe_n"]
-modes  = ["capture"]
-reason = "test mode bypasses the reset synchronizers and the tester holds the reset pins static in capture"
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_sample_fifo.read_gray", "u_sample_fifo.write_gray", "u_sample_fifo.acq_request", "u_sample_fifo.fe_acknowledge"]
-reason = "Gray-coded FIFO pointers and the reset request and acknowledge, each bit into a two-flop synchronizer"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_sample_fifo.storage"]
-to     = ["u_sample_fifo.out_count", "u_sample_fifo.out_follows", "u_sample_fifo.out_sample"]
-reason = "FIFO entries, read only once the synchronized write pointer shows them written"
-
-# ----------------------------------------------------------------------------
-# Macros
-# ----------------------------------------------------------------------------
-[[macro]]
-name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
-
-# The platform's Liberty of this macro states its output load limit in the
-# wrong unit, so the kit's own views are named here.
-[[macro]]
-name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
-lib  = { slow    = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib", fast    = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib" }
-
-[[macro]]
-name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
-
-# ----------------------------------------------------------------------------
-# Power
-# ----------------------------------------------------------------------------
-# The same workload and supply taps as the layout before the ECO, whose
-# configuration gives them.
-[power]
-workload    = "test=virus"
-mode        = "func"
-from_ns     = "virus_from_ns"
-to_ns       = "virus_to_ns"
-sources.VDD = [["TopMetal1", 450.000, 563.220], ["TopMetal1", 1350.000, 563.220], ["TopMetal1", 2250.000, 563.220], ["TopMetal1", 3150.000, 563.220], ["TopMetal1", 4050.000, 563.220]]
-sources.VSS = [["TopMetal1", 500.000, 563.220], ["TopMetal1", 1400.000, 563.220], ["TopMetal1", 2300.000, 563.220], ["TopMetal1", 3200.000, 563.220], ["TopMetal1", 4100.000, 563.220]]
-
-# ----------------------------------------------------------------------------
-# Faults
-# ----------------------------------------------------------------------------
-# Two change lists that the review of revision B found wrong. Each is
-# applied to the placed netlist and must fail the proof against the
-# revision B RTL.
-[[fault]]
-name    = "clip_term_on_wr_en"
-patch   = "tests/cases/rev_b_fault_wr_en.patch"
-command = "make rev-b-equiv"
-says    = "FAIL rev-b-equiv"
-needs   = ["build/flow/5_place.v", "build/flow/5_place.def", "build/flow/stages/*"]
-
-[[fault]]
-name    = "flag_after_hold_mux"
-patch   = "tests/cases/rev_b_fault_hold_mux.patch"
-command = "make rev-b-equiv"
-says    = "FAIL rev-b-equiv"
-needs   = ["build/flow/5_place.v", "build/flow/5_place.def", "build/flow/stages/*"]
-
