@@ -33,7 +33,7 @@ endef
 # Delivered layout and the one before the ECO
 # ----------------------------------------------------------------------------
 grid-current:
-	$(call grid_current,build/flow/10_eco.def,build/signoff/acq_engine_eco/power/instances.tsv,10_eco)
+	$(call grid_current,build/flow/10_eco.def,build/signoff/acq_engine_fast/power/instances.tsv,10_eco)
 
 grid-current-before-eco:
 	$(call grid_current,build/flow/9_final.def,build/signoff/acq_engine/power/instances.tsv,9_final)
@@ -45,7 +45,7 @@ grid-current-fault:
 	@mkdir -p $(GRID_CURRENT)
 	@python3 checks/grid_current.py cut build/flow/10_eco.def $(GRID_CURRENT)/fault.def \
 	  --rail $(GRID_CURRENT_FAULT_RAIL) --cut $(GRID_CURRENT_FAULT_CUT) --at $(GRID_CURRENT_FAULT_AT)
-	@python3 checks/grid_current.py check $(GRID_CURRENT)/fault.def --power build/signoff/acq_engine_eco/power/instances.tsv \
+	@python3 checks/grid_current.py check $(GRID_CURRENT)/fault.def --power build/signoff/acq_engine_fast/power/instances.tsv \
 	  --taps $(GRID_CURRENT_TAPS) --factor $(GRID_CURRENT_FACTOR) $(GRID_CURRENT_VIEWS) --label fault \
 	  --report $(GRID_CURRENT)/fault.rpt > /dev/null; \
 	status=$$?; \

@@ -83,10 +83,11 @@ set_false_path -hold -from [get_ports {rst_acq_n rst_fe_n}]
 # ----------------------------------------------------------------------------
 # The tester's two clocks have no fixed phase, so the crossings of the
 # sample FIFO and its reset handshake keep the functional bound of one
-# clk_acq period.
-set_max_delay 8.566 -ignore_clock_latency -from [get_clocks clk_shift_fe]  -to [get_clocks clk_shift_acq]
+# clk_acq period, that of the 131.072 MHz grade, so that both grades share
+# this file.
+set_max_delay 7.629 -ignore_clock_latency -from [get_clocks clk_shift_fe]  -to [get_clocks clk_shift_acq]
 # and back, as above
-set_max_delay 8.566 -ignore_clock_latency -from [get_clocks clk_shift_acq] -to [get_clocks clk_shift_fe]
+set_max_delay 7.629 -ignore_clock_latency -from [get_clocks clk_shift_acq] -to [get_clocks clk_shift_fe]
 # no hold check between the unrelated shift clocks, as above
 set_false_path -hold -from [get_clocks clk_shift_fe]  -to [get_clocks clk_shift_acq]
 # nor the other way, as above

@@ -5,7 +5,11 @@
 # ----------------------------------------------------------------------------
 # Clocks
 # ----------------------------------------------------------------------------
-set acq_period 8.566
+# clk_acq period of each grade. The layout is closed at 131.072 MHz, the
+# grade that a run gets unless ACQ_GRADE names the other.
+set acq_grades {131.072 7.629 116.736 8.566}
+set acq_grade  [expr {[info exists ::env(ACQ_GRADE)] ? $::env(ACQ_GRADE) : "131.072"}]
+set acq_period [dict get $acq_grades $acq_grade]
 set fe_period  61.035
 
 create_clock -name clk_acq -period $acq_period [get_ports clk_acq]

@@ -10,6 +10,8 @@ ECO_STAGE    ?= 10_eco
 ECO_WORK     ?= build/eco
 ECO_CONFIG   := signoff/acq_engine_eco.toml
 ECO_SIGNOFF   = signoff run $(ECO_CONFIG) -D flow=$(ECO_FLOW)
+# The 131.072 MHz grade draws the heavier load, so its map drives the ECO.
+ECO_MAP      := signoff run signoff/acq_engine_fast.toml -D flow=$(ECO_FLOW)
 ECO_OPENROAD := openroad -no_init -no_splash -exit
 ECO_KLAYOUT  := klayout -zz
 ECO_LAYOUT   := $(ECO_FLOW)/$(ECO_STAGE)
@@ -35,10 +37,10 @@ endef
 # ----------------------------------------------------------------------------
 # Hot spots of the layout before the ECO
 # ----------------------------------------------------------------------------
-# Sign-off's IR analysis of the virus run gives the voltage at each supply
-# pin. Its verdict does not matter here, only the voltages.
+# Sign-off's IR analysis of the virus run at 131.072 MHz gives the voltage
+# at each supply pin. Its verdict does not matter here, only the voltages.
 $(ECO_WORK)/ir_before/ir/VDD.voltage.csv: $(ECO_FLOW)/$(ECO_FROM).odb
-	$(call eco_stage,ir_before,$(ECO_SIGNOFF) -D stage=$(ECO_FROM) --only ir --out $(ECO_WORK)/ir_before || true)
+	$(call eco_stage,ir_before,$(ECO_MAP) -D stage=$(ECO_FROM) --only ir --out $(ECO_WORK)/ir_before || true)
 	@test -s $@ && test -s $(@D)/VSS.voltage.csv || { echo "eco: sign-off wrote no voltages in $(@D)"; exit 1; }
 
 $(ECO_WORK)/clock_cells_before.txt: $(ECO_FLOW)/$(ECO_FROM).odb
@@ -68,7 +70,7 @@ $(ECO_LAYOUT).gds: $(ECO_LAYOUT).odb flow/merge_gds.py
 # No tile of either rail stays above 80% of that rail's worst drop before
 # the ECO, and the worst clock cell drops at least 20% less.
 $(ECO_WORK)/ir_after/ir/VDD.voltage.csv: $(ECO_LAYOUT).gds
-	$(call eco_stage,ir_after,$(ECO_SIGNOFF) -D stage=$(ECO_STAGE) --only ir --out $(ECO_WORK)/ir_after || true)
+	$(call eco_stage,ir_after,$(ECO_MAP) -D stage=$(ECO_STAGE) --only ir --out $(ECO_WORK)/ir_after || true)
 	@test -s $@ && test -s $(@D)/VSS.voltage.csv || { echo "eco: sign-off wrote no voltages in $(@D)"; exit 1; }
 
 $(ECO_WORK)/clock_cells_after.txt: $(ECO_LAYOUT).odb
@@ -103,4 +105,4 @@ eco-maps: $(ECO_WORK)/ir_after/ir/VDD.voltage.csv
 # Sign-off checks of the ECO layout
 # ----------------------------------------------------------------------------
 eco-signoff: $(ECO_LAYOUT).gds
-	$(ECO_SIGNOFF) --only frozen,ir,power,grid,routing,antenna --out $(ECO_WORK)/signoff_partial
+	$(ECO_MAP) --only frozen,ir,power,grid,routing,antenna --out $(ECO_WORK)/signoff_partial

@@ -13,9 +13,12 @@ gds   = "build/flow/9_final.gds"
 # ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
+# The layout is closed at 131.072 MHz. This configuration signs it off at
+# the 116.736 MHz grade.
 [[mode]]
 name = "func"
 sdc  = ["constraints/func.sdc"]
+vars = { ACQ_GRADE = "116.736" }
 
 [[mode]]
 name = "shift"
