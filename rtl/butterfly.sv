@@ -160,33 +160,54 @@ module butterfly (
   end
 
   // ==========================================================================
-  // Cycle 5: products with rounding
+  // Cycle 5: products combined, with rounding
   // ==========================================================================
 
-  logic [3:0][31:0]   product_q;
+  // Both products of a component and the rounding term go through one
+  // carry-save tree and one carry-propagate add. A subtracted product
+  // enters inverted, and 257 makes up the two's complement of both parts.
+  logic               subtract_real;
+  logic signed [33:0] correction_real;
+  logic signed [33:0] rounding;
+  logic signed [33:0] real_high_0;
+  logic signed [33:0] real_low_0;
+  logic signed [33:0] real_high_1;
+  logic signed [33:0] real_low_1;
+  logic signed [33:0] imag_high_0;
+  logic signed [33:0] imag_low_0;
+  logic signed [33:0] imag_high_1;
+  logic signed [33:0] imag_low_1;
+  logic signed [33:0] combined_real_q;
+  logic signed [33:0] combined_imag_q;
   logic [31:0]        carry_q5;
   logic               unit_q5;
-  logic signed [31:0] rounding;
 
-  // the rounding constant goes on the added term of each component
-  assign rounding = (unit_q4 || mode_magnitude) ? 32'sd0 : 32'sd16384;
+  assign subtract_real   = !mode_magnitude;
+  assign correction_real = subtract_real ? 34'sd257 : 34'sd0;
+
+  // the rounding constant goes on each component once
+  assign rounding = (unit_q4 || mode_magnitude) ? 34'sd0 : 34'sd16384;
+
+  assign real_high_0 = 34'($signed(partial_high_q[0])) <<< 8;
+  assign real_low_0  = 34'($signed(partial_low_q[0]));
+  assign real_high_1 = 34'($signed(partial_high_q[1] ^ {24{subtract_real}})) <<< 8;
+  assign real_low_1  = 34'($signed(partial_low_q[1] ^ {25{subtract_real}}));
+  assign imag_high_0 = 34'($signed(partial_high_q[2])) <<< 8;
+  assign imag_low_0  = 34'($signed(partial_low_q[2]));
+  assign imag_high_1 = 34'($signed(partial_high_q[3])) <<< 8;
+  assign imag_low_1  = 34'($signed(partial_low_q[3]));
 
   always_ff @(posedge data_clk) begin
-    for (int i = 0; i < 4; i++) begin
-      product_q[i] <= ($signed(32'($signed(partial_high_q[i]))) <<< 8)
-                    + 32'($signed(partial_low_q[i]))
-                    + ((i == 0 || i == 2) ? rounding : 32'sd0);
-    end
-    carry_q5 <= carry_q4;
-    unit_q5  <= unit_q4;
+    combined_real_q <= real_high_0 + real_low_0 + real_high_1 + real_low_1 + rounding + correction_real;
+    combined_imag_q <= imag_high_0 + imag_low_0 + imag_high_1 + imag_low_1 + rounding;
+    carry_q5        <= carry_q4;
+    unit_q5         <= unit_q4;
   end
 
   // ==========================================================================
-  // Cycle 6: combine, shift and saturate
+  // Cycle 6: shift and saturate
   // ==========================================================================
 
-  logic signed [33:0] combined_real;
-  logic signed [33:0] combined_imag;
   logic signed [15:0] rotated_real;
   logic signed [15:0] rotated_imag;
   logic [31:0]        rotated_q;
@@ -195,22 +216,13 @@ module butterfly (
   logic signed [16:0] round_real_q6;
   logic signed [16:0] round_imag_q6;
 
-  always_comb begin
-    if (mode_magnitude) begin
-      combined_real = 34'($signed(product_q[0])) + 34'($signed(product_q[1]));
-    end else begin
-      combined_real = 34'($signed(product_q[0])) - 34'($signed(product_q[1]));
-    end
-    combined_imag = 34'($signed(product_q[2])) + 34'($signed(product_q[3]));
-  end
-
   // exact twiddles use unit factors and skip the Q1.15 shift
-  assign rotated_real = unit_q5 ? sat16(combined_real) : sat16(combined_real >>> 15);
-  assign rotated_imag = unit_q5 ? sat16(combined_imag) : sat16(combined_imag >>> 15);
+  assign rotated_real = unit_q5 ? sat16(combined_real_q) : sat16(combined_real_q >>> 15);
+  assign rotated_imag = unit_q5 ? sat16(combined_imag_q) : sat16(combined_imag_q >>> 15);
 
   always_ff @(posedge data_clk) begin
-    rotated_q  <= mode_magnitude ? combined_real[31:0] : {rotated_real, rotated_imag};
-    square_b_q    <= combined_imag[31:0];
+    rotated_q     <= mode_magnitude ? combined_real_q[31:0] : {rotated_real, rotated_imag};
+    square_b_q    <= combined_imag_q[31:0];
     carry_q6      <= carry_q5;
     round_real_q6 <= round_real_q5;
     round_imag_q6 <= round_imag_q5;
