@@ -11,6 +11,7 @@ include checks/views_sdc.mk
 include checks/grid_current.mk
 include checks/clock_current.mk
 include checks/spare_cells.mk
+include checks/read_path.mk
 include eco/eco.mk
 include dft/patterns.mk
 include checks/patterns_sim.mk
@@ -255,7 +256,9 @@ clean:
 # Hand-off views
 # ----------------------------------------------------------------------------
 # GDS, LEF abstract, netlist, scan chains, spare cells, SPEF at each corner, and an SDC
-# and a Liberty model of each mode at each corner, of the delivered layout,
+# and a Liberty model of each mode at each corner, with the functional SDC
+# of both grades (func at 131.072 MHz and func_116 at 116.736 MHz), of the
+# delivered layout,
 # after the IR ECO, in build/flow/views. make views-before-eco writes those of the
 # routed layout before the IR ECO into a folder of their own.
 VIEW_CORNERS := slow:slow_1p08V_125C typical:typ_1p20V_25C fast:fast_1p32V_m40C
@@ -289,10 +292,12 @@ views: $(VIEWS_INPUT)/$(VIEWS_FROM).odb $(VIEWS_INPUT)/$(VIEWS_FROM).gds
 	done
 	@for pair in $(VIEW_CORNERS); do \
 	  corner=$${pair%%:*}; library=$${pair#*:}; \
-	  for mode in $(VIEW_MODES); do \
+	  for mode in $(VIEW_MODES) func_116; do \
 	    echo "views: $$mode $$corner SDC"; \
 	    log=$(VIEWS_LOGS)/views_sdc_$${mode}_$$corner.log; \
-	    VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEW_LIBRARY=$$library $(VIEWS_ENV) $(OPENROAD) flow/views_sdc.tcl > $$log 2>&1 \
+	    grade=131.072; [ $$mode = func_116 ] && grade=116.736; \
+	    ACQ_GRADE=$$grade VIEW_MODE=$${mode%_116} VIEW_NAME=$$mode VIEW_CORNER=$$corner VIEW_LIBRARY=$$library \
+	    $(VIEWS_ENV) $(OPENROAD) flow/views_sdc.tcl > $$log 2>&1 \
 	      || { tail -20 $$log; exit 1; }; \
 	  done; \
 	done

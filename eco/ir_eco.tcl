@@ -3,6 +3,7 @@
 # ============================================================================
 
 source flow/common.tcl
+source flow/clock_report.tcl
 source eco/settings.tcl
 
 set ::clock_tree_built 1
@@ -163,7 +164,7 @@ if {$setup_slack < $::setup_margin || $hold_slack < 0.0 || $limits} {
   global_route -start_incremental
   repair_design
   repair_timing -setup -setup_margin $::setup_margin
-  repair_timing -hold  -hold_margin  $::hold_margin
+  repair_hold
   detailed_placement
   foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
@@ -210,6 +211,7 @@ write_timing_summary $::results/${::eco_stage}_timing.rpt
 report_checks -path_delay max -corner slow -group_path_count 10 -sort_by_slack -digits 3 > $::results/${::eco_stage}_setup_slow.rpt
 report_checks -path_delay min -corner fast -group_path_count 10 -sort_by_slack -digits 3 > $::results/${::eco_stage}_hold_fast.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $::results/${::eco_stage}_electrical.rpt
+write_clock_report   $::results/${::eco_stage}_clocks.rpt {clk_acq clk_fe} {slow fast}
 
 set summary [open $::results/${::eco_stage}_summary.rpt w]
 puts $summary "added: $::eco_added_counts"

@@ -145,6 +145,46 @@ proc read_flow_constraints {} {
   if {[[ord::get_db_block] findBTerm test_bypass] ne "NULL"} {
     read_constraints constraints/repair_bypass.sdc
   }
+
+  # The SRAM tree clocks the macros ahead of the registers, and their read
+  # paths close only through that lead. Until the tree is built the macro
+  # clock pins get the planned lead, so that placement does not spend
+  # itself on paths that the tree will close.
+  if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
+    set_clock_latency [expr {-$::macro_clock_lead}] [macro_clock_pins]
+  }
+}
+
+# The bypass paths of the capture mode need hold delay, and it must go on
+# the bypass input of each mux. After the mux it would also delay the
+# functional read path, which closes only through the early macro clock.
+# The nets from the muxes to the read registers are held for the repair.
+proc repair_hold {} {
+  set held {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match test_point_*_bypass_* [$inst getName]]} continue
+    set net [[$inst findITerm X] getNet]
+    if {$net eq "NULL" || [$net isDoNotTouch]} continue
+    $net setDoNotTouch 1
+    lappend held $net
+  }
+  repair_timing -hold -hold_margin $::hold_margin
+  foreach net $held {
+    $net setDoNotTouch 0
+  }
+}
+
+proc macro_clock_pins {} {
+  set pins {}
+  foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*"]] {
+    if {[lsearch -exact $::macro_clock_pin_names [get_property $pin lib_pin_name]] >= 0} {
+      lappend pins $pin
+    }
+  }
+  if {![llength $pins]} {
+    error "no macro clock pins found"
+  }
+  return $pins
 }
 
 # Faults in a check_setup report. The spare flops have their clocks tied

@@ -144,8 +144,10 @@ detailed_placement
 # ----------------------------------------------------------------------------
 # Constraints at the built tree
 # ----------------------------------------------------------------------------
-# Port delays count from the registers' mean clock arrival from here on.
+# Port delays count from the registers' mean clock arrival from here on,
+# and the macro clocks arrive through their own tree.
 set ::clock_tree_built 1
+unset_clock_latency [macro_clock_pins]
 estimate_parasitics -placement
 read_flow_constraints
 
@@ -155,7 +157,7 @@ read_flow_constraints
 repair_design
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $::setup_margin
-repair_timing -hold -hold_margin $::hold_margin
+repair_hold
 detailed_placement
 global_connect
 estimate_parasitics -placement

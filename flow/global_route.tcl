@@ -78,7 +78,7 @@ read_flow_constraints
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $::setup_margin
-repair_timing -hold -hold_margin $::hold_margin
+repair_hold
 detailed_placement
 route_without_overflow -end_incremental
 

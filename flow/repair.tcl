@@ -70,7 +70,7 @@ for {set round 1} {$round <= $::repair_rounds} {incr round} {
   global_route -start_incremental
   repair_design
   repair_timing -setup -setup_margin $::setup_margin
-  repair_timing -hold  -hold_margin  $::hold_margin
+  repair_hold
   detailed_placement
   puts "repair: round $round reroutes [reroute_changed $before] nets"
 

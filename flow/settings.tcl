@@ -84,6 +84,10 @@ set ::test_observed_ports 24
 # Placement
 # ----------------------------------------------------------------------------
 set ::place_density    0.60
+# The SRAM tree is planned to clock the macros this far ahead of the
+# registers at the slow corner, which the read path needs at 7.629 ns.
+set ::macro_clock_lead 0.75
+set ::macro_clock_pin_names {A_CLK B_CLK}
 set ::place_seed       1
 set ::setup_margin     0.0
 set ::net_tree_cells   {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
