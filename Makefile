@@ -12,6 +12,7 @@ include checks/grid_current.mk
 include checks/clock_current.mk
 include checks/spare_cells.mk
 include checks/read_path.mk
+include checks/lef_pins.mk
 include eco/eco.mk
 include dft/patterns.mk
 include checks/patterns_sim.mk
@@ -72,7 +73,7 @@ $(STAMPS)/1_synth_odb.sha: $(BUILD)/1_synth.v FORCE
 	$(call stamp,$< constraints/func.sdc flow/common.tcl flow/handoff.tcl,$(PNR_VERSION); $(call settings,Setup))
 
 $(STAMPS)/2_floorplan.sha: $(BUILD)/1_synth.odb FORCE
-	$(call stamp,$(BUILD)/1_synth.def constraints/func.sdc constraints/repair_bypass.sdc flow/common.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/test_points.tcl,$(PNR_VERSION); $(call settings,Setup|Floorplan|Test points))
+	$(call stamp,$(BUILD)/1_synth.def constraints/func.sdc constraints/repair_bypass.sdc flow/common.tcl flow/floorplan.tcl flow/pins_1_5.txt flow/scan_swap.tcl flow/test_points.tcl,$(PNR_VERSION); $(call settings,Setup|Floorplan|Test points))
 
 $(STAMPS)/3_grid.sha: $(BUILD)/2_floorplan.odb FORCE
 	$(call stamp,$(BUILD)/2_floorplan.def flow/common.tcl flow/grid.tcl,$(PNR_VERSION); $(call settings,Setup|Floorplan|Power grid))

@@ -111,25 +111,30 @@ source flow/test_points.tcl
 # ----------------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------------
-# The command link enters along the channel north of the capture buffer and
-# the response link leaves along the one south of it. The sample port comes
-# up through the gap between CS1 and FFT2.
-proc edge {role side} {
-  um [[[dict get $::macro $role] getBBox] $side]
+# The pin plan of release 1.4 put the command link along the channel north
+# of the capture buffer, the response link along the one south of it, and
+# the sample port up through the gap between CS1 and FFT2. The chip's
+# floorplan and its routes to the block were made against that plan, so
+# every signal pin now goes exactly where the release 1.5 abstract has it.
+set pin_plan [open flow/pins_1_5.txt r]
+set planned  {}
+foreach line [split [read $pin_plan] "\n"] {
+  if {[lindex $line 0] ne "shape" || [lindex $line 3] ni {Metal3 Metal4}} continue
+  lassign [lrange $line 5 8] x0 y0 x1 y1
+  dict set planned [lindex $line 1] [list [lindex $line 3] \
+    [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}] [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
 }
+close $pin_plan
 
-set north_channel [format "left:%.2f-%.2f" \
-  [expr {[edge capture0 yMax] + $::macro_halo}] [expr {[edge code0 yMin] - $::macro_halo}]]
-set south_channel [format "left:%.2f-%.2f" \
-  [expr {[edge code1 yMax] + $::macro_halo}] [expr {[edge capture2 yMin] - $::macro_halo}]]
-set sample_gap [format "bottom:%.2f-%.2f" \
-  [expr {[edge code1 xMax] + $::macro_halo}] [expr {[edge fft2 xMin] - $::macro_halo}]]
-
-set_io_pin_constraint -region $north_channel -pin_names [get_ports {clk_acq rst_acq_n cmd_* test_mode test_bypass scan_en bist_*}]
-set_io_pin_constraint -region $south_channel -pin_names [get_ports {rsp_* scan_in[*] scan_out[*]}]
-set_io_pin_constraint -region $sample_gap    -pin_names [get_ports {clk_fe rst_fe_n fe_*}]
-
-place_pins -hor_layers $::pin_layer_west -ver_layers $::pin_layer_south
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  if {![dict exists $planned $name]} {
+    error "pin $name has no place in the pin plan"
+  }
+  lassign [dict get $planned $name] layer x y width height
+  place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
+}
 
 # the pin plan is part of the outline, which later steps keep
 foreach bterm [$block getBTerms] {
