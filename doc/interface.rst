@@ -15,14 +15,15 @@ GNSS signal. For each Doppler bin it wipes the carrier from 1 ms blocks of
 2,048 samples, correlates each block with a code by a 2,048-point FFT, a
 product with the conjugate code spectrum and an inverse FFT, and adds the
 squared magnitudes into a grid of 2,048 delays. It reports the best delay,
-the best bin and the ratio of the peak to the runner-up. In monitor mode it
-builds the power spectrum of the unwiped samples and flags the bins that
-stand above a programmed multiple of the mean.
+the best bin and the ratio of the peak to the runner-up, and flags a search
+in which a grid sum was clipped. In monitor mode it builds the power
+spectrum of the unwiped samples and flags the bins that stand above a
+programmed multiple of the mean.
 
 Samples arrive on the sample port in the ``clk_fe`` domain. Commands and
 results travel as packets on two 32-bit AXI4-Stream links in the ``clk_acq``
-domain. Everything in this document is seen at the ports, and is enough to
-build a testbench from.
+domain. Everything in this document but two clears of the clip flag (10.8)
+is seen at the ports, and is enough to build a testbench from.
 
 2. Ports
 ========
@@ -33,7 +34,7 @@ block.
 ============== ===== ====== ============= ======================================
 Port           Dir   Width  Clock         Function
 ============== ===== ====== ============= ======================================
-clk_acq        in    1                    main clock, 116.736 MHz
+clk_acq        in    1                    main clock (section 3.1)
 rst_acq_n      in    1      async         reset of the ``clk_acq`` domain
 cmd_tdata      in    32     clk_acq       command link data
 cmd_tvalid     in    1      clk_acq       command link valid
@@ -113,8 +114,11 @@ table below.
 Clock      Frequency    Period       Notes
 ========== ============ ============ ==========================================
 clk_acq    116.736 MHz  8.566 ns     57 times the sample rate of 2.048 Msps
+clk_acq    131.072 MHz  7.629 ns     fast grade, 64 times the sample rate
 clk_fe     16.384 MHz   61.035 ns    may run slower, never faster
 ========== ============ ============ ==========================================
+
+Every cycle count of this document holds at both grades of ``clk_acq``.
 
 In scan shift and capture both clocks are driven at 20 MHz by the tester.
 
@@ -156,8 +160,9 @@ to either clock. A reset of one domain alone has the effects below.
 * The sample count restarts at 0 with the first sample after release.
 * The sample FIFO is cleared on both sides while the reset is low. A
   capture that is being filled is discarded, and filling starts again from
-  the first sample after the release, which is sample 0 and is stored. Complete captures, the tables, the registers and a
-  search or monitor run in progress are not affected.
+  the first sample after the release, which is sample 0 and is stored.
+  Complete captures, the tables, the registers and a search or monitor run
+  in progress are not affected.
 
 No port accepts a transfer while the logic behind it is in reset, and none
 accepts one before the first rising edge of its clock after the release.
@@ -362,7 +367,7 @@ answers the STATUS command and is sent twice after each release of
 Word   Bits    Field
 ====== ======= ================================================================
 0      31:16   block identifier 0x5A01
-0      15:0    version, 0x0100 in revision A and 0x0101 in revision B
+0      15:0    version 0x0101 (section 13)
 1      1:0     activity: 0 idle, 1 search, 2 monitor, 3 BIST
 1      2       twiddle table valid
 1      3       code spectrum valid
@@ -399,8 +404,7 @@ Word   Bits    Field
 3      31:0    runner-up power ``P2`` in bin ``J``
 4      15:0    ratio ``P1 / P2`` as an unsigned 8.8 number
 4      16      runner-up is zero (the ratio then reads 0xFFFF)
-4      17      revision B: a grid sum of this search was clipped (13.1),
-               0 in revision A
+4      17      clip flag: a grid sum of this search was clipped (10.8)
 5      31:0    sample count at the first sample of the capture searched
 6      31:0    frequency word of bin ``J``
 7      31:0    ``clk_acq`` cycles from the start of the first bin to the end
@@ -604,8 +608,7 @@ memory order, in place, with 11 stages. In stage ``s`` the span is
 The result ``y[d]`` is the correlation at delay ``d`` in natural order. Its
 power ``yr^2 + yi^2`` is an unsigned 32-bit number. Block 0 of a bin writes
 the power into the grid and each later block adds to it, saturating at
-2^32 - 1. A sum that saturates is clipped, which revision B reports
-(13.1).
+2^32 - 1. A sum that saturates is clipped (10.8).
 
 10.6 Peak finder
 ----------------
@@ -628,6 +631,39 @@ adds the power of each forward result ``X[p]`` into the grid at bin
 ``bitrev11(p)``, as 10.5 adds delays. The mean is
 ``M = floor(sum / 2048)`` over the 2,048 bins. Bin ``k`` is flagged when
 ``16 G[k] > T M``, where ``T`` is register THRESHOLD.
+
+10.8 Clip flag
+--------------
+
+A grid sum of 10.5 is clipped when the sum of the stored value and the
+power exceeds 2^32 - 1, so that 2^32 - 1 is written. Only a later block of
+a bin adds to a stored value, so a one-block search never clips. A search
+with a strong signal and few halving stages in the inverse transform can
+clip its peak from the third block on, and the ratio ``P1 / P2`` then
+understates the signal. The clip flag reports it in SEARCH_RESULT word 4
+bit 17, by the rules below.
+
+* The flag is set by every clipped sum that is written into the grid
+  during a search, at any delay (0 to 2,047 alike), in any bin and any
+  block.
+* It is cleared when a search or a monitor run starts, and as soon as
+  ``rst_acq_n`` is asserted. After either clear it stays 0 until a clipped
+  sum is written.
+* BIST, READ_GRID and the peak finder leave it unchanged.
+
+The engine stays busy until a result has been sent and refuses a new run
+meanwhile, so the bit always belongs to the search of its own result, and a
+search that clips nowhere reports 0 even after one that clipped. Note that
+every result that carries the flag follows the clear at the start of its
+own search, so the clear at a monitor start and the clear by ``rst_acq_n``
+can't be seen at the ports.
+
+A monitor run can't clip, so the monitor result has no flag. At ``F = 0`` a
+wiped point (10.1) is at most 4,095 x sqrt(18) = 17,374 in magnitude, and
+each forward stage halves, so a bin's power is at most 3.02e8 and four
+blocks add up to at most 1.21e9, below 2^32 - 1. Four blocks of samples
+that are all +3 + j3 give 4 x 2 x 12,285^2 = 1,207,369,800 at bin 0, close
+to that bound.
 
 11. Memory BIST
 ===============
@@ -670,54 +706,25 @@ With two butterflies one Doppler bin of one block takes at most 14,336
 ``clk_acq`` cycles in steady state, from the start of one bin to the start
 of the next with ``NK = 1``.
 
-13. Revisions
-=============
+13. Release history
+===================
 
-Revision A is the block of releases 1.0 to 1.4. Revision B (release 1.5)
-is made from the revision A layout by a change in the metal layers alone,
-and differs from it only in the fields of the table below. Every other
-field, rule and figure of this document holds for both revisions, so each
-command gives the same answer in both apart from these bits.
+The releases are listed in the table below. Each keeps every port, packet,
+register and rule of the one before, apart from what the table names.
 
-======================== =========== =========== ==============================
-Field                    Revision A  Revision B  Meaning
-======================== =========== =========== ==============================
-STATUS word 0, 15:0      0x0100      0x0101      version
-SEARCH_RESULT word 4, 17 0           clip flag   a grid sum of this search was
-                                                 clipped (13.1)
-======================== =========== =========== ==============================
+======= ======= ================================ ==============================
+Release Version Layout                           Function
+======= ======= ================================ ==============================
+1.4     0x0100  the revision A layout            no clip flag, bit 17 of
+                                                 SEARCH_RESULT word 4 reads 0
+1.5     0x0101  the 1.4 layout with Metal1 to    clip flag added (10.8)
+                Metal5 and their vias changed
+                (revision B)
+2.0     0x0101  new layout, closed at 131.072    as 1.5, with the fast grade
+                MHz and signed off at 131.072    of ``clk_acq`` (3.1)
+                MHz and 116.736 MHz
+======= ======= ================================ ==============================
 
-13.1 Clip flag
---------------
-
-A grid sum of 10.5 is clipped when the true sum of the stored value and the
-power exceeds 2^32 - 1, so that 2^32 - 1 is written. This can happen only
-from the second block of a bin on, and a search with a strong signal and few
-halving stages in the inverse transform can clip its peak from the third
-block on. The ratio ``P1 / P2`` then understates the signal.
-
-In revision B a flag records it:
-
-* The flag is set by every clipped sum that is written into the grid during
-  a search, at any delay (0 to 2,047 alike), in any bin and any block.
-* It is cleared when a search or a monitor run starts, and by ``rst_acq_n``.
-  BIST, READ_GRID and the peak finder leave it unchanged.
-* SEARCH_RESULT word 4 bit 17 reports it. The engine stays busy until the
-  result has been sent and refuses a new run meanwhile, so the bit always
-  belongs to the search of its own result. A search that clips nowhere
-  reports 0, also after a search that clipped.
-
-A monitor run can't clip, so the monitor result has no flag. At ``F = 0`` a
-wiped point (10.1) is at most 4,095 x sqrt(18) = 17,374 in magnitude, and
-each forward stage halves, so a bin's power is at most 3.02e8 and four
-blocks add up to at most 1.21e9, below 2^32 - 1. Four blocks of samples
-that are all +3 + j3 give 4 x 2 x 12,285^2 = 1,207,369,800 at bin 0, close
-to that bound.
-
-13.2 Words held by the receiver
--------------------------------
-
-The bits of the table above are part of the word as it is formed, so a word
-that waits while ``rsp_tready`` is low holds them, like every other bit of
-``rsp_tdata``, until it is taken (section 4.1).
-
+Release 2.0 builds revision B from the sources, so every command gets the
+same answer from releases 1.5 and 2.0. The version in STATUS word 0 tells
+release 1.4, which has no clip flag, from the later ones.
