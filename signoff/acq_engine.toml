@@ -5,10 +5,15 @@ include = "signoff/acq_engine.limits.toml"
 design  = "design.json"
 patience = 3
 
+# A trial on another copy of the layout names its folder, as in
+# -D flow=build/flow-trial.
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/1_synth.v"
-def   = "build/flow/9_final.def"
-gds   = "build/flow/9_final.gds"
+synth = "$flow/1_synth.v"
+def   = "$flow/9_final.def"
+gds   = "$flow/9_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -41,6 +46,13 @@ sdc  = ["constraints/capture.sdc"]
 top      = "acq_engine_tb"
 files    = ["tb/acq_engine_tb.sv", "tests/bench/macro_sites.sv"]
 plusargs = ["+test=macro_faults", "+test=packets", "+test=contention", "+test=reset_both"]
+
+# The clip flag's clears at a run start and by rst_acq_n, which the ports
+# never show, checked at the search core.
+[[extra_bench]]
+top      = "acq_engine_tb"
+files    = ["tb/acq_engine_tb.sv", "tests/bench/macro_sites.sv", "tests/bench/clip_sites.sv"]
+plusargs = ["+test=cases +clip_expect=search_clear,monitor_after_clip", "+test=reset_acq +clip_expect=reset_in_search"]
 
 [[inserted]]
 hold   = { scan_en = 0 }

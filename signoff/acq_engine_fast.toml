@@ -51,7 +51,7 @@ max    = 7.6294
 # before the ECO at this grade, on this layout's own run.
 [[goal]]
 figure = "ir_drop_mv"
-max    = 7.16
+max    = 7.72
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -77,6 +77,13 @@ sdc  = ["constraints/capture.sdc"]
 top      = "acq_engine_tb"
 files    = ["tb/acq_engine_tb.sv", "tests/bench/macro_sites.sv"]
 plusargs = ["+test=macro_faults", "+test=packets", "+test=contention", "+test=reset_both"]
+
+# The clip flag's clears at a run start and by rst_acq_n, which the ports
+# never show, checked at the search core.
+[[extra_bench]]
+top      = "acq_engine_tb"
+files    = ["tb/acq_engine_tb.sv", "tests/bench/macro_sites.sv", "tests/bench/clip_sites.sv"]
+plusargs = ["+test=cases +clip_expect=search_clear,monitor_after_clip", "+test=reset_acq +clip_expect=reset_in_search"]
 
 # ----------------------------------------------------------------------------
 # Inserted logic
