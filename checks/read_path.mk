@@ -75,3 +75,30 @@ macro-offset-fault:
 	  grep -q '^FAIL macro-offset: ' $(READ_PATHS)/$$file.log || { cat $(READ_PATHS)/$$file.log; exit 1; }; \
 	done; \
 	echo "PASS macro-offset-fault: a lead of 0.70 ns and a report without macros both fail"
+
+# ----------------------------------------------------------------------------
+# Path classes
+# ----------------------------------------------------------------------------
+# The worst setup path of each class at the slow corner, for the run
+# records: on the placed layout with estimated wires, and on each sign-off
+# run's layout and extracted parasitics at its grade.
+CLASSES_FLOW ?= build/flow
+
+.PHONY: path-classes
+path-classes:
+	@mkdir -p $(READ_PATHS)
+	@[ -f $(CLASSES_FLOW)/5_place.def ] || { echo "FAIL path-classes: $(CLASSES_FLOW)/5_place.def is missing"; exit 1; }
+	@FLOW_RESULTS=$(CLASSES_FLOW) CLASSES_DEF=$(CLASSES_FLOW)/5_place.def CLASSES_REPORT=$(READ_PATHS)/classes_5_place.rpt \
+	  $(READ_PATHS_OPENROAD) checks/path_classes.tcl > $(READ_PATHS)/classes_5_place.log 2>&1 \
+	  || { tail -5 $(READ_PATHS)/classes_5_place.log; echo "FAIL path-classes: 5_place"; exit 1; }
+	@echo "path-classes: 5_place, estimated wires, 131.072 MHz"; cat $(READ_PATHS)/classes_5_place.rpt
+	@for run in $(READ_PATHS_RUNS); do \
+	  config=$${run%%:*}; grade=$${run#*:}; folder=build/signoff/$$config; \
+	  for file in $$folder/layout/final.def $$folder/parasitics/$(READ_PATHS_SLOW).spef; do \
+	    [ -f $$file ] || { echo "FAIL path-classes: $$file is missing; run that sign-off configuration first"; exit 1; }; done; \
+	  ACQ_GRADE=$$grade FLOW_RESULTS=$(READ_PATHS) CLASSES_DEF=$$folder/layout/final.def \
+	    CLASSES_SPEF=$$folder/parasitics/$(READ_PATHS_SLOW).spef CLASSES_REPORT=$(READ_PATHS)/classes_$$config.rpt \
+	    $(READ_PATHS_OPENROAD) checks/path_classes.tcl > $(READ_PATHS)/classes_$$config.log 2>&1 \
+	    || { tail -5 $(READ_PATHS)/classes_$$config.log; echo "FAIL path-classes: $$config"; exit 1; }; \
+	  echo "path-classes: $$config, sign-off parasitics, $$grade MHz"; cat $(READ_PATHS)/classes_$$config.rpt; \
+	done

@@ -4,7 +4,10 @@
 
 VIEWS_SDC_CHECK     ?= build/views-work/sdc
 VIEWS_SDC_VIEWS     ?= $(or $(VIEWS_CHECK_VIEWS),build/flow/views)
-VIEWS_SDC_MODES     := func shift capture
+# func is the functional mode at 131.072 MHz, func_116 the same at
+# 116.736 MHz
+VIEWS_SDC_MODES     := func func_116 shift capture
+views_sdc_grade      = grade=131.072; [ $$mode = func_116 ] && grade=116.736; sdc=constraints/$${mode%_116}.sdc
 VIEWS_SDC_OPENROAD   = openroad -no_init -no_splash -exit
 
 # Both SDCs resolve to the same constraints on the same netlist and
@@ -47,8 +50,8 @@ views-sdc-check:
 	  done; done
 	@for mode in $(VIEWS_SDC_MODES); do \
 	  for pair in $(VIEW_CORNERS); do \
-	    corner=$${pair%%:*}; library=$${pair#*:}; folder=$(VIEWS_SDC_CHECK)/run; \
-	    ( $(call views_sdc_time,project,constraints/$$mode.sdc,$$corner,$$library,$$folder/project_$${mode}_$$corner.tsv,$$folder/project_$${mode}_$$corner.log) \
+	    corner=$${pair%%:*}; library=$${pair#*:}; folder=$(VIEWS_SDC_CHECK)/run; $(views_sdc_grade); \
+	    ( ACQ_GRADE=$$grade $(call views_sdc_time,project,$$sdc,$$corner,$$library,$$folder/project_$${mode}_$$corner.tsv,$$folder/project_$${mode}_$$corner.log) \
 	      || touch $$folder/project_$${mode}_$$corner.stopped ) & \
 	    ( $(call views_sdc_time,view,$(VIEWS_SDC_VIEWS)/acq_engine.$$mode.$$corner.sdc,$$corner,$$library,$$folder/view_$${mode}_$$corner.tsv,$$folder/view_$${mode}_$$corner.log) \
 	      || touch $$folder/view_$${mode}_$$corner.stopped ) & \

@@ -163,7 +163,7 @@ if {$setup_slack < $::setup_margin || $hold_slack < 0.0 || $limits} {
   }
   global_route -start_incremental
   repair_design
-  repair_timing -setup -setup_margin $::setup_margin
+  repair_setup
   repair_hold
   detailed_placement
   foreach net [$block getNets] {

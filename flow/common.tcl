@@ -155,6 +155,23 @@ proc read_flow_constraints {} {
   }
 }
 
+# Setup repair may rebuild a mux as gates. The stuck-at test model needs
+# each bypass mux and its select as inserted, so both are held through it,
+# and may still be sized afterwards.
+proc repair_setup {} {
+  set held {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match test_point_*_bypass_* [$inst getName]] && ![string match test_point_*_select [$inst getName]]} continue
+    if {[$inst isDoNotTouch]} continue
+    $inst setDoNotTouch 1
+    lappend held $inst
+  }
+  repair_timing -setup -setup_margin $::setup_margin
+  foreach inst $held {
+    $inst setDoNotTouch 0
+  }
+}
+
 # The bypass paths of the capture mode need hold delay, and it must go on
 # the bypass input of each mux. After the mux it would also delay the
 # functional read path, which closes only through the early macro clock.

@@ -156,7 +156,7 @@ read_flow_constraints
 # ----------------------------------------------------------------------------
 repair_design
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $::setup_margin
+repair_setup
 repair_hold
 detailed_placement
 global_connect

@@ -77,7 +77,7 @@ read_flow_constraints
 
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $::setup_margin
+repair_setup
 repair_hold
 detailed_placement
 route_without_overflow -end_incremental

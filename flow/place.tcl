@@ -48,7 +48,7 @@ detailed_placement
 
 # setup at the worse of the slow and fast corners, hold once the tree is built
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $::setup_margin
+repair_setup
 detailed_placement
 optimize_mirroring
 

@@ -69,7 +69,7 @@ for {set round 1} {$round <= $::repair_rounds} {incr round} {
   set before [pin_snapshot]
   global_route -start_incremental
   repair_design
-  repair_timing -setup -setup_margin $::setup_margin
+  repair_setup
   repair_hold
   detailed_placement
   puts "repair: round $round reroutes [reroute_changed $before] nets"

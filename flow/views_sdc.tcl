@@ -6,6 +6,7 @@ source flow/common.tcl
 
 set ::clock_tree_built 1
 set mode    $env(VIEW_MODE)
+set name    $env(VIEW_NAME)
 set corner  $env(VIEW_CORNER)
 set library $env(VIEW_LIBRARY)
 set stage   $env(VIEWS_FROM)
@@ -35,12 +36,16 @@ read_spef $views/$::design.$corner.spef
 # this corner. Written back, the picked clock pin stands in the file by
 # name, the clocks are propagated, and nothing is sourced.
 read_sdc constraints/$mode.sdc
-set written $views/$::design.$mode.$corner.sdc
+set written $views/$::design.$name.$corner.sdc
 write_sdc -digits 6 $written.body
 
 set body [open $written.body r]
 set output [open $written w]
-puts $output "# $::design, $mode mode at the $corner corner ($library), resolved on layout $stage"
+if {$mode eq "func"} {
+  puts $output "# $::design, $mode mode at $env(ACQ_GRADE) MHz at the $corner corner ($library), resolved on layout $stage"
+} else {
+  puts $output "# $::design, $mode mode at the $corner corner ($library), resolved on layout $stage"
+}
 puts $output "# Port budgets count from the clock arrival at the named register, the one"
 puts $output "# nearest the mean arrival of its clock at this corner. Read it with the"
 puts $output "# $corner SPEF of the block."

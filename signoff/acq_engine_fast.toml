@@ -48,10 +48,11 @@ max    = 7.6294
 # tile of either rail may drop more than 80% of that rail's worst drop
 # before it, which the ECO's own check judges rail by rail. The figure
 # here is the worse rail's drop, so its bound is 80% of the worse rail
-# before the ECO at this grade, on this layout's own run.
+# before the ECO at this grade, on this layout's own run (VSS at 11.51 mV,
+# so 9.21 mV).
 [[goal]]
 figure = "ir_drop_mv"
-max    = 7.72
+max    = 9.21
 
 # ----------------------------------------------------------------------------
 # Modes
