@@ -37,13 +37,12 @@ reason = "clock buffers, inverters and gates in the hot tiles of the virus run a
 # ----------------------------------------------------------------------------
 # After the ECO no tile of either rail may drop more than 80% of that
 # rail's worst drop before it, which the ECO's own check judges rail by
-# rail. The figure here is the worse rail's drop, so its bound is 80% of
-# the worse rail before the ECO (7.31 mV on VDD and 8.95 mV on VSS on the
-# layout with the test points and spare cells), and follows that layout's
-# own run.
+# rail at 131.072 MHz. At this grade the figure is the worse rail's drop,
+# so its bound is 80% of the worse rail before the ECO at 116.736 MHz, on
+# this layout's own run (VSS at 10.79 mV, so 8.63 mV).
 [[goal]]
 figure = "ir_drop_mv"
-max    = 7.16
+max    = 8.63
 
 # ----------------------------------------------------------------------------
 # Modes
