@@ -438,3 +438,70 @@ listed in the table below with the test or run that covers each.
        drive eight pins.
      - The design specification section 9 and the integration notes give
        the change as carried out.
+
+5. Release 2.0
+==============
+
+Release 2.0 folds revision B into the sources and adds a 131.072 MHz grade
+of one new layout, which is signed off at 131.072 MHz and at 116.736 MHz
+(design specification section 10). The metal-only machinery of revision B,
+which some rows of section 4 name, left the sources with it, and those rows
+stand for release 1.5 at its tag. The plan of the grade was read by one
+more reader who had not written it, with the released RTL, scripts and
+records and the kit's Liberty files. Each finding fails at the fast grade
+alone. They are listed in the table below with the test or run that covers
+each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 8 28 23
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R18
+     - The read-path budget charged the bypass mux at 0.20 ns, where the
+       1.4 record measured 0.413 ns with its repair. At 7.629 ns the read
+       path before skew is 7.629 - 6.900 - 0.345 - 0.250 - 0.300 - 0.413
+       = -0.58 ns, so a macro clock 0.5 ns early leaves -0.08 ns, and the
+       IR ECO's clock buffer moves can shrink the lead of the 1.4 tree.
+     - Medium
+     - The macro clocks at least 0.75 ns ahead of the registers at the
+       slow corner, reported after the clock stage, the final stage and
+       the ECO. Placement is given that planned lead on the macro clock
+       pins. The budget of specification section 5.1 takes the measured
+       mux cost. The bypass hold repair puts its delay on the bypass input
+       of each mux, where it can't delay the read path.
+     - ``make macro-offset`` on the stage clock reports, and ``make
+       read-paths`` on the extracted parasitics of each sign-off run at
+       both grades, with the hold through the bypass inputs at the fast
+       corner.
+   * - R19
+     - Booth recoding was proposed for the butterfly, but the recorded
+       worst paths run from ``product_q`` to ``rotated_q``, the combine of
+       cycle 6 (a 34-bit sum or difference of two products, the Q1.15
+       shift, saturation and output muxes), about -0.05 ns at 7.629 ns.
+       Booth recoding shortens cycle 4 alone.
+     - Medium
+     - The combine moves into cycle 5 as one carry-save tree and one
+       carry-propagate add per component, and cycle 6 keeps the shift,
+       saturation and muxes. Booth recoding only if cycle 4 then leads.
+     - The locked bench on the changed RTL, the equivalence proof, and
+       placed and sign-off timing at 7.629 ns, where no path from
+       ``product_q`` to ``rotated_q`` exists any more.
+   * - R20
+     - The integration notes sized the chip's TopVia2 arrays and TopMetal2
+       widths from the 1.5 tap currents at 1.25 times the virus power. At
+       131.072 MHz every tap current rises by about 12%, so the busiest VDD
+       tap goes from 33.4 to about 37.5 mA and needs 8 cuts where the table
+       gives 7, and the chip's share of the drop grows from 4.8 to about
+       5.4 mV.
+     - Medium
+     - The integration notes restate the tap table and the drop shares for
+       the fast grade. The block keeps 14.4 mV for any cell and 9.6 mV for
+       clock cells, and 2.0 replaces 1.5 only in a chip sized to those
+       figures.
+     - The tap currents and drop of the ``acq_engine_fast`` sign-off run in
+       the notes' tables, and the clock-cell drop check at that grade.
