@@ -221,6 +221,11 @@ LAYOUT_CHECKS   = NETSIM_NETLIST=$(BUILD)/$(1).v EQUIV_NETLIST=$(BUILD)/$(1).v U
 # project's own checks on each layout, and fails if any fails. The current
 # density checks take their load from the 131.072 MHz run, the heavier one.
 FAST_SIGNOFF = signoff run signoff/acq_engine_fast.toml
+# Three runs at their default job count ran out of memory together in the
+# record run of release 2.0, where the ECO configuration was stopped in its
+# IR analysis beside six processes of the kit's extra DRC rules. Four jobs
+# a run keep the three within the machine's 48 GB.
+SIGNOFF_JOBS ?= -j 4
 FAST_LAYOUT  = $(call LAYOUT_CHECKS,$(ECO_STAGE),acq_engine_fast)
 FAST_OWN     = CLOCK_IR_FOLDER=build/signoff/acq_engine_fast/ir
 
@@ -230,11 +235,11 @@ signoff:
 	$(MAKE) eco
 	$(MAKE) views
 	status=0; \
-	$(SIGNOFF) $(SIGNOFF_BARS) > build/signoff_main.log 2>&1 & main=$$!; \
+	$(SIGNOFF) $(SIGNOFF_BARS) $(SIGNOFF_JOBS) > build/signoff_main.log 2>&1 & main=$$!; \
 	sleep 60; \
-	$(ECO_SIGNOFF) $(SIGNOFF_BARS) > build/signoff_eco.log 2>&1 & eco=$$!; \
+	$(ECO_SIGNOFF) $(SIGNOFF_BARS) $(SIGNOFF_JOBS) > build/signoff_eco.log 2>&1 & eco=$$!; \
 	sleep 120; \
-	$(FAST_SIGNOFF) $(SIGNOFF_BARS) > build/signoff_fast.log 2>&1 & fast=$$!; \
+	$(FAST_SIGNOFF) $(SIGNOFF_BARS) $(SIGNOFF_JOBS) > build/signoff_fast.log 2>&1 & fast=$$!; \
 	wait $$main || status=1; wait $$eco || status=1; wait $$fast || status=1; \
 	cat build/signoff_main.log build/signoff_eco.log build/signoff_fast.log; \
 	for check in $(SIGNOFF_CHECKS); do $(MAKE) $$check $(call LAYOUT_CHECKS,9_final,acq_engine) || status=1; done; \
