@@ -19,20 +19,20 @@ acq_engine,wire_length_um,3.76997e+06
 acq_engine_eco,bench_bin_cycles,13565
 acq_engine_eco,bench_virus_from_ns,1.26317e+06
 acq_engine_eco,bench_virus_to_ns,2.99534e+06
-acq_engine_eco,cell_area_um2,898687
+acq_engine_eco,cell_area_um2,899701
 acq_engine_eco,core_area_um2,4.94467e+06
 acq_engine_eco,die_area_um2,5.06898e+06
 acq_engine_eco,die_aspect,3.99489
-acq_engine_eco,excepted_endpoints,7252
+acq_engine_eco,excepted_endpoints,7256
 acq_engine_eco,exceptions,28
-acq_engine_eco,hold_slack_ns,0.075172
-acq_engine_eco,max_delays_ns,119.601
+acq_engine_eco,hold_slack_ns,0.070508
+acq_engine_eco,max_delays_ns,127.23
 acq_engine_eco,period_ns,8.566
-acq_engine_eco,power_mw,81.068
-acq_engine_eco,setup_slack_ns,0.887616
-acq_engine_eco,synth_cells,40623
-acq_engine_eco,timed_endpoints,55485
-acq_engine_eco,wire_length_um,3.77595e+06
+acq_engine_eco,power_mw,82.454
+acq_engine_eco,setup_slack_ns,0.982652
+acq_engine_eco,synth_cells,40535
+acq_engine_eco,timed_endpoints,54774
+acq_engine_eco,wire_length_um,3.77277e+06
 acq_engine_fast,bench_bin_cycles,13565
 acq_engine_fast,bench_virus_from_ns,1.23438e+06
 acq_engine_fast,bench_virus_to_ns,2.94114e+06
