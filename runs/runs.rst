@@ -73,6 +73,21 @@ Run Stage        Setup    Setup   Hold    Overflow  DRC         Area      Commit
 45  ECO sign-off 0.888    n/a     0.075   0         0, decks 0  2,821,949 af2d7fa   signoff_12.rst
 46  rev B        0.511    n/a     0.075   0         0, decks 0  2,821,949 af2d7fa   signoff_12.rst
     sign-off
+47  place        -0.029   -6.933  n/a     n/a       n/a         n/a       b8a9eeb   grade_2_0.rst
+48  final        0.580    0.000   0.070   0         0           n/a       f840181   grade_2_0.rst
+49  final        0.240    0.000   0.097   0         0           n/a       ce080ee   grade_2_0.rst
+50  sign-off     0.988    n/a     0.090   0         0, decks    n/a       ce080ee   grade_2_0.rst
+                                                    not ended
+51  ECO sign-off 0.405    n/a     0.066   0         0, decks    2,821,552 38ddc2c   grade_2_0.rst
+                                                    not ended
+52  fast         0.293    n/a     0.071   0         0, decks 0  2,822,964 09aca20   grade_2_0.rst
+    sign-off
+53  place        0.414    0.000   n/a     n/a       n/a         n/a       09aca20   grade_2_0.rst
+54  sign-off     1.030    n/a     0.067   0         0, decks 0  2,822,964 0163701   grade_2_0.rst
+55  ECO sign-off n/a      n/a     n/a     0         not ended   2,822,964 0163701   grade_2_0.rst
+56  fast         0.293    n/a     0.071   0         0, decks 0  2,822,964 0163701   grade_2_0.rst
+    sign-off
+57  ECO sign-off 0.983    n/a     0.071   0         0, decks 0  2,822,964 0163701   grade_2_0.rst
 === ============ ======== ======= ======= ========= =========== ========= ========= =============================
 
 Run 1 was timed with ideal clocks, so its hold figure is no measure of the
@@ -110,3 +125,16 @@ release 1.5, with the kit's extra DRC rules, in which the ECO configuration
 all SIGNOFF PASS, whose first two final DEFs equal those of 36 and 37. The RTL changed upstream between runs 7 and 8. The overflow of runs 6 and 7
 was left by the router after repair on edges with free tracks, and detailed
 routing cleared it.
+
+Runs 47 to 57 are of release 2.0, closed at 7.629 ns. Runs 47 to 53 were
+trial layouts of the working tree, each listed with the commit that holds
+its change. Runs 50 to 52 were sign-off runs of those layouts, runs 50 and
+51 stopped in the kit's extra DRC rules once the check that decided the
+next change had run, and run 52 of the 131.072 MHz configuration
+(``signoff/acq_engine_fast.toml``) complete, which failed only its figure
+record, which had no row for it yet. Run 53 placed the sources before
+the butterfly change with the flow of run 52. Runs 54 to 56 are the record
+run of release 2.0, in which the ECO configuration (run 55) ran out of
+memory after its power check, and run 57 made that configuration again
+alone with ``--record`` on the same layout. The DEFs of runs 52 to 57 are
+equal.
