@@ -20,6 +20,12 @@ below as the interface specification, and its floorplan and clocking in
 specification. These notes give what the chip needs to place the block,
 feed it, clock it, time its ports, reset it and test it.
 
+These notes are those of release 2.0, one layout that runs ``clk_acq`` at
+either of two grades, 131.072 MHz or 116.736 MHz. Where a figure depends
+on the grade, both are given, and the chip uses those of the grade that it
+runs. Release 2.0 replaces release 1.5 only in a chip sized to the figures
+of section 4 (section 10).
+
 1.1 Sources of the figures
 --------------------------
 
@@ -35,14 +41,15 @@ and are read from that layout and those runs alone. The generator stops
 without writing anything when a file is missing, a line is not understood,
 or a run read another layout. All other figures (clocks, port budgets,
 resets and test) come from the timing constraints of the block and from the
-two specifications. The tables below were generated from the revision B
-layout and its sign-off run in the record run of release 1.5 (runs 41 to
-43, commit ``bd35d86``), whose layout the release run rebuilt. The tap
-connections of section 4.1 and the current densities of section 4.4 come
-from ``make grid-current`` and ``make clock-current`` of the release 1.4
-record run on the layout after the IR ECO, whose grid and cells revision B
-keeps, and the stuck-at figures of section 8.3 from ``make patterns`` on
-the revision B layout.
+two specifications. The tables below were generated from the release 2.0
+layout after the IR ECO (stage ``10_eco``) and its sign-off run at
+131.072 MHz, ``acq_engine_fast``, in the record run of release 2.0 (run 56,
+commit ``0163701``). The figures of the 116.736 MHz grade come from the
+sign-off run ``acq_engine_eco`` of the same layout (run 57), generated in
+the same way. The tap connections of section 4.1 and the current densities
+of section 4.4 come from ``make grid-current`` and ``make clock-current``
+of the record run on that layout, and the stuck-at figures of section 8.3
+from ``make patterns`` on its netlist.
 
 .. include:: integration_tables.rst
    :start-after: .. begin sources
@@ -128,7 +135,7 @@ analysis feeds the block at these ten points alone, with ideal supplies, and
 the chip must connect its grid to every one of them by TopVia2 arrays over
 the tap squares. The currents below are those of the power virus, a
 testbench run that keeps every macro busy in each cycle it can while the
-next capture fills.
+next capture fills, at 131.072 MHz, the grade of the higher currents.
 
 .. include:: integration_tables.rst
    :start-after: .. begin taps
@@ -142,29 +149,55 @@ the centerline, or with any other plan that feeds all ten squares.
 The project's own solve of the grid (section 4.4) splits the load between
 the taps somewhat differently from sign-off's analysis, because the two
 model the rails differently. The chip's connection to each tap must carry
-the larger of the two figures at 1.25 times the virus power, which the
-table below gives with the TopVia2 cuts and the TopMetal2 width that carry
-it at the kit's limits at 125 C (5 mA a cut and 8 mA per um). A tap square
-of 10 um holds 25 TopVia2 cuts at the kit's spacing and enclosure.
+the larger of the two figures at 1.25 times the virus power of the grade
+that it runs. The table below gives them for 131.072 MHz, with the TopVia2
+cuts and the TopMetal2 width that carry them at the kit's limits at 125 C
+(5 mA a cut and 8 mA per um). Its inputs are the following.
 
-====== ======== =========== ============= ============ ========== ==============
-Rail   Tap x    Own solve   Sign-off      Design       TopVia2    TopMetal2
-       (um)     (mA)        (mA)          (mA)         cuts, min  width, min (um)
-====== ======== =========== ============= ============ ========== ==============
-VDD    450      6.31        9.44          9.44         2          1.2
-VDD    1,350    26.08       23.35         26.08        6          3.3
-VDD    2,250    33.42       31.33         33.42        7          4.2
-VDD    3,150    15.05       14.50         15.05        4          1.9
-VDD    4,050    3.58        5.81          5.81         2          0.7
-VSS    500      6.39        8.14          8.14         2          1.0
-VSS    1,400    27.65       25.81         27.65        6          3.5
-VSS    2,300    32.49       30.01         32.49        7          4.1
-VSS    3,200    14.83       15.81         15.81        4          2.0
-VSS    4,100    3.08        4.67          4.67         1          0.6
-====== ======== =========== ============= ============ ========== ==============
+* Own solve: the tap currents of ``make grid-current`` on the release 2.0
+  layout after the IR ECO, loaded with 1.25 times the power of each
+  instance in sign-off run ``acq_engine_fast`` (run 56, 104.83 mW in all).
+* Sign-off: the tap currents of the same run, from the table above, times
+  1.25.
+* Design current: the larger of the two.
+* TopVia2 cuts: the design current over 5 mA, rounded up.
+* TopMetal2 width: the design current over 8 mA per um, rounded up to
+  0.1 um.
+
+A tap square of 10 um holds 25 TopVia2 cuts at the kit's spacing and
+enclosure. The last two columns give the cuts and width of the release 1.5
+table for comparison.
+
+====== ======== ========= ========= ========= ======== ========= ======== =========
+Rail   Tap x    Own solve Sign-off  Design    TopVia2  TopMetal2 1.5      1.5
+       (um)     (mA)      (mA)      (mA)      cuts,    width,    cuts     width
+                                              min      min (um)           (um)
+====== ======== ========= ========= ========= ======== ========= ======== =========
+VDD    450      6.54      9.58      9.58      2        1.2       2        1.2
+VDD    1,350    26.70     23.70     26.70     6        3.4       6        3.3
+VDD    2,250    34.30     32.48     34.30     7        4.3       7        4.2
+VDD    3,150    15.97     15.39     15.97     4        2.0       4        1.9
+VDD    4,050    3.85      6.19      6.19      2        0.8       2        0.7
+VSS    500      6.98      9.04      9.04      2        1.2       2        1.0
+VSS    1,400    27.76     25.39     27.76     6        3.5       6        3.5
+VSS    2,300    33.65     31.33     33.65     7        4.3       7        4.1
+VSS    3,200    15.68     16.70     16.70     4        2.1       4        2.0
+VSS    4,100    3.30      4.90      4.90      1        0.7       1        0.6
+====== ======== ========= ========= ========= ======== ========= ======== =========
 
 The kit's minimum TopMetal2 width of 2 um exceeds the smaller figures of
-the last column.
+the width columns. The busiest VDD tap (x = 2,250 um) rises from 33.42 mA
+in release 1.5 to 34.30 mA and still needs 7 cuts, at 4.90 mA a cut. The
+TopMetal2 widths rise by up to 0.2 um. A chip built to the 1.5 table would
+carry 8.09 to 8.35 mA per um on the branches to four taps (VDD at x = 1,350
+and 2,250 um, VSS at x = 2,300 and 3,200 um), over the kit's limit, and
+its TopVia2 arrays would stay within theirs.
+
+The virus power rose about 2% from 116.736 MHz to 131.072 MHz in the record
+run, where the plan expected 12% (design specification, section 7.2). A
+chip that sizes its connections for power in proportion to the clock
+takes the 1.5 design currents times 1.123. The busiest VDD tap then
+carries 37.5 mA and needs 8 cuts and 4.7 um of TopMetal2.
 
 4.2 Sharing of the drop limit
 -----------------------------
@@ -186,15 +219,41 @@ Any cell                    1.6% (2%, 24 mV)   0.4% (0.5%, 6 mV) 1.2% (1.5%, 18 
 Clock buffers and gates     1.2% (1.5%, 18 mV) 0.4% (0.5%, 6 mV) 0.8% (1%, 12 mV)
 =========================== ================== ================= =================
 
-The chip's grid must thus hold the drop from its supply to each tap within
-4.8 mV on each rail at the virus currents of section 4.1 (6 mV at 1.25
-times), with its own other loads on the same grid. The block's share of the
-clock-cell limit is the tighter one, and the measured drop inside the block
-is set against both shares in the table below.
+The shares hold at both grades, each at the virus power of its own grade.
+The block keeps 14.4 mV for any cell and 9.6 mV for clock cells. The chip's
+grid must thus hold the drop from its supply to each tap within 4.8 mV on
+each rail at the virus currents of the grade that it runs (6 mV at 1.25
+times), with its own other loads on the same grid. At 131.072 MHz these
+are the currents of section 4.1, 69.88 mA a rail, where release 1.5 drew
+67.56 mA. A chip grid that held 4.8 mV at the 1.5 currents therefore drops
+about 4.96 mV at 131.072 MHz, over its share, and about 5.4 mV if the
+currents rise with the clock as section 4.1 allows. The block's share of
+the clock-cell limit is the tighter one, and the measured drop inside the
+block at 131.072 MHz is set against both shares in the table below.
 
 .. include:: integration_tables.rst
    :start-after: .. begin drop
    :end-before: .. end drop
+
+The power and the worst drop of both grades on the same layout are given
+in the table below, each from the sign-off run of its grade in the record
+run of release 2.0, with those of release 1.5 from its record run at
+116.736 MHz.
+
+================ ==================== =========== =========== =========== ==========
+Grade            Sign-off run         Virus power Worst drop, Worst drop, Clock-cell
+                                                  VDD         VSS         drop
+================ ==================== =========== =========== =========== ==========
+131.072 MHz      ``acq_engine_fast``  83.86 mW    5.33 mV     5.86 mV     5.85 mV
+116.736 MHz      ``acq_engine_eco``   82.45 mW    5.24 mV     5.78 mV     5.77 mV
+1.5, 116.736 MHz ``acq_engine_rev_b`` 81.08 mW    5.46 mV     5.75 mV     5.75 mV
+================ ==================== =========== =========== =========== ==========
+
+Every figure is within the block's shares of 14.4 mV and 9.6 mV at both
+grades. The plan expected about 91 mW at 131.072 MHz, in proportion to the
+clock, and the cause of the measured rise of about 2% has not been
+traced. Scaled by the clock ratio of 1.123, the worst drop would be about
+6.6 mV, still within the block's shares.
 
 4.3 IR map
 ----------
@@ -214,31 +273,38 @@ by ``make ir-map CLOCK_IR_FOLDER=RUN/ir``.
 -------------------
 
 The current of every wire piece and via array of both rails was solved at
-1.25 times the virus power, fed at the ten taps alone, and held to the kit's
-DC limits moved to 125 C (``make grid-current``). The clock-tree nets were
-held to the limits of their weakest wire and via at their average current
-(``make clock-current``). Every piece passes, and the worst ratio of each
-layer is given in the table below. The method and its limits are in
-``runs/current_density.rst``.
+1.25 times the virus power of the 131.072 MHz grade, fed at the ten taps
+alone, and held to the kit's DC limits moved to 125 C (``make
+grid-current``). The clock-tree nets were held to the limits of their
+weakest wire and via at their average current at 131.072 MHz (``make
+clock-current``). Both ran on the release 2.0 layout after the IR ECO in
+its record run, with the power of sign-off run ``acq_engine_fast``. Every
+piece passes, and the worst ratio of each layer is given in the table
+below. The method and its limits are in ``runs/current_density.rst``.
 
 =========== ============= ================================================
 Layer       Worst ratio   Piece
 =========== ============= ================================================
-Metal1      0.732         VDD rail beside the tap at x = 2,250 um
-Metal4      0.031         SRAM supply pin
-Metal5      0.798         VSS band strap beside the tap at x = 2,300 um
-TopMetal1   0.230         VSS tap strap at x = 2,300 um
-Via1-4      0.136         VDD rail stack at (3,150.00, 567.00) um
+Metal1      0.893         VSS rail beside the tap at x = 2,300 um
+Metal4      0.032         SRAM supply pin
+Metal5      0.778         VSS band strap beside the tap at x = 2,300 um
+TopMetal1   0.223         VSS tap strap at x = 2,300 um
+Via1-4      0.134         VSS rail stack at (2,295.76, 555.66) um
 TopVia1     0.338         VSS band strap to tap strap at x = 2,300 um
-Clock nets  0.535         clknet_3_1_0__00856_ (Metal2 to Metal4, single
-                          cuts)
+Clock nets  0.632         clknet_4_1_0_clock_trunk12329 (Metal2 to
+                          Metal4, single cuts)
 =========== ============= ================================================
+
+At 116.736 MHz the clock-net currents are lower in the ratio of the clocks
+and the grid's in the ratio of the virus powers, so the table bounds both
+grades. Release 1.5 had 0.798 on the grid (Metal5) and 0.535 on the clock
+nets at 116.736 MHz.
 
 The limits assume Black's equation with the values usual for the kit's
 Al-Cu metals, an activation energy of 0.9 eV (the stricter end of 0.7 to
 0.9 eV) and a current exponent of 2, since the kit gives no temperature
 model. With an exponent of 1 they halve, and the
-worst Metal5 and Metal1 pieces of the grid would stand at 1.68 and 1.64
+worst Metal1 and Metal5 pieces of the grid would stand at 1.79 and 1.56
 times their limits.
 
 5. Clocks
@@ -251,11 +317,19 @@ modes. They are given in the table below.
 =============== ======== ============== ============================ ==========================
 Clock           Port     Modes          Period                       Driven by
 =============== ======== ============== ============================ ==========================
-clk_acq         clk_acq  func           8.566 ns (116.736 MHz)       chip clock
+clk_acq         clk_acq  func           7.629 ns (131.072 MHz) or    chip clock, never faster
+                                        8.566 ns (116.736 MHz)       than its grade
 clk_fe          clk_fe   func           61.035 ns (16.384 MHz)       front end, never faster
 clk_shift_acq   clk_acq  shift, capture 50 ns (20 MHz)               tester
 clk_shift_fe    clk_fe   shift, capture 50 ns (20 MHz)               tester
 =============== ======== ============== ============================ ==========================
+
+``clk_acq`` has two grades, and the chip runs the block at one of them. At
+131.072 MHz it is eight times ``clk_fe``, which the chip may use to derive
+it, although the block itself assumes no phase relation between the two.
+The layout is one and the same for both grades. It is closed at
+131.072 MHz and signed off at both (design specification, section 10). The
+chip loads the functional SDC of its grade (section 9).
 
 Each clock port feeds one tree. The ``clk_acq`` tree is fed by a trunk from
 the west pin to the centre of the band, and the SRAM clocks are taken early
@@ -275,37 +349,71 @@ by the mean insertion delay, at each corner. Any difference is clock skew
 between the two ends of the link, which the chip counts into the outside
 delay of 3.7 ns for setup and against the minimum of 0 ns for hold.
 
+5.1 Synchronizers
+-----------------
+
+The signals that cross between ``clk_fe`` and ``clk_acq`` pass through
+two-flop synchronizers inside the block, as given in the table below. The
+chip adds none.
+
+================================ ============ ======================================
+Synchronizer                     Clock        Signals
+================================ ============ ======================================
+``u_sample_fifo.u_sync_acq``     clk_acq      write pointer (3 Gray bits), reset
+                                              acknowledge
+``u_sample_fifo.u_sync_fe``      clk_fe       read pointer (3 Gray bits), reset
+                                              request
+``u_reset_acq``                  clk_acq      release of ``rst_acq_n``
+``u_reset_fe_acq``               clk_acq      release of ``rst_fe_n``
+``u_reset_fe``                   clk_fe       release of ``rst_fe_n``
+================================ ============ ======================================
+
+The first flop of a synchronizer has one period of its clock, less the
+clock-to-output delay of that flop and the setup of the second, to resolve.
+On the ``clk_fe`` side nothing changes with the grade. On the ``clk_acq``
+side the 131.072 MHz grade shortens that time by 0.937 ns and samples
+12.3% more often than the 116.736 MHz grade, while the write pointer still
+changes at most once a ``clk_fe`` cycle. For a flop of resolution time
+constant tau, the MTBF of each ``clk_acq`` synchronizer is therefore lower
+at 131.072 MHz by the factor 1.123 x exp(0.937 ns / tau). The kit gives no
+metastability data for its flops (tau and the capture window), so no
+absolute MTBF has been computed for either grade.
+
 6. Port budgets
 ===============
 
 6.1 Functional mode
 -------------------
 
-The functional mode constraints give the outside delays in the table below.
-Each delay counts from the mean arrival of its clock at the block's
-registers (section 5). The minimum outside delay is 0 ns on every port, so
-the block holds its own hold checks at its pins with no outside delay.
+The functional mode constraints give the outside delays in the table below
+for both grades. Each delay counts from the mean arrival of its clock at
+the block's registers (section 5). The minimum outside delay is 0 ns on
+every port, so the block holds its own hold checks at its pins with no
+outside delay.
 
-====================================================== ====== ======== ===================
-Ports                                                  Dir    Clock    Outside delay (ns)
-====================================================== ====== ======== ===================
-cmd_tdata, cmd_tvalid, cmd_tlast, rsp_tready           in     clk_acq  3.7
-cmd_tready, rsp_tdata, rsp_tvalid, rsp_tlast           out    clk_acq  3.7
-fe_i, fe_q, fe_valid                                   in     clk_fe   30.0
-bist_start, scan_in[0] to scan_in[6]                   in     clk_acq  4.283
-bist_done, bist_fail, scan_out[0] to scan_out[6]       out    clk_acq  4.283
-scan_in[7]                                             in     clk_fe   30.518
-scan_out[7]                                            out    clk_fe   30.518
-rst_acq_n                                              in     clk_acq  4.283
-rst_fe_n                                               in     clk_fe   30.518
-test_mode, scan_en, test_bypass                        in     none     constant in a mode
-====================================================== ====== ======== ===================
+================================================= ====== ======== ============ ============
+Ports                                             Dir    Clock    Outside (ns) Outside (ns)
+                                                                  131.072 MHz  116.736 MHz
+================================================= ====== ======== ============ ============
+cmd_tdata, cmd_tvalid, cmd_tlast, rsp_tready      in     clk_acq  3.7          3.7
+cmd_tready, rsp_tdata, rsp_tvalid, rsp_tlast      out    clk_acq  3.7          3.7
+fe_i, fe_q, fe_valid                              in     clk_fe   30.0         30.0
+bist_start, scan_in[0] to scan_in[6]              in     clk_acq  3.815        4.283
+bist_done, bist_fail, scan_out[0] to scan_out[6]  out    clk_acq  3.815        4.283
+scan_in[7]                                        in     clk_fe   30.518       30.518
+scan_out[7]                                       out    clk_fe   30.518       30.518
+rst_acq_n                                         in     clk_acq  3.815        4.283
+rst_fe_n                                          in     clk_fe   30.518       30.518
+test_mode, scan_en, test_bypass                   in     none     constant     constant
+================================================= ====== ======== ============ ============
 
-The test ports and resets take half the period of their clock outside.
-Each reset is bounded to one period of its own clock, half of it outside,
-with clock latency ignored and no removal check, because its release passes
-through a reset synchronizer. The chip may therefore drive the resets from
-any source.
+The links keep 3.7 ns outside at both grades, so at 131.072 MHz about
+3.7 ns are left inside the block, against 4.6 ns at 116.736 MHz. The test
+ports and resets take half the period of their clock outside. Each reset
+is bounded to one period of its own clock, half of it outside, with clock
+latency ignored and no removal check, because its release passes through a
+reset synchronizer. The chip may therefore drive the resets from any
+source.
 
 6.2 Test modes
 --------------
@@ -315,7 +423,8 @@ domain has 25 ns outside against ``clk_shift_acq``, and every port of the
 ``clk_fe`` domain 25 ns against ``clk_shift_fe``, half the shift period in
 each case. Each reset is bounded to one shift period, half of it outside,
 and the paths between the two domains keep the functional bound of one
-``clk_acq`` period.
+``clk_acq`` period of the faster grade, 7.629 ns, so that both grades share
+the test mode files.
 
 6.3 Environment
 ---------------
@@ -344,14 +453,14 @@ input driver, so the chip's own drivers apply when it reads them.
 Each domain has an active-low reset, asserted asynchronously and released
 through a two-flop synchronizer in its own clock domain. The minimum low
 times of the interface specification (section 3.2) are given in the table
-below in ns at the nominal periods.
+below in ns at the nominal periods of both grades.
 
-=========== ========================== ============ ============================
-Reset       Minimum low time           At nominal   Clocks running
-=========== ========================== ============ ============================
-rst_acq_n   3 ``clk_acq`` periods      25.7 ns      ``clk_acq`` and ``clk_fe``
-rst_fe_n    3 ``clk_fe`` periods       183.1 ns     ``clk_fe`` and ``clk_acq``
-=========== ========================== ============ ============================
+=========== ====================== ============= ============= ============================
+Reset       Minimum low time       131.072 MHz   116.736 MHz   Clocks running
+=========== ====================== ============= ============= ============================
+rst_acq_n   3 ``clk_acq`` periods  22.9 ns       25.7 ns       ``clk_acq`` and ``clk_fe``
+rst_fe_n    3 ``clk_fe`` periods   183.1 ns      183.1 ns      ``clk_fe`` and ``clk_acq``
+=========== ====================== ============= ============= ============================
 
 Both clocks must run during each reset and after it, because a reset of
 either domain clears both sides of the sample FIFO through a handshake
@@ -410,8 +519,8 @@ bist_start   0                 rising edge       0                 0
                                starts a run
 rst_acq_n    functional        1                 1                 1
 rst_fe_n     functional        1                 1                 1
-clk_acq      116.736 MHz       running, at most  20 MHz            one pulse or none
-                               116.736 MHz
+clk_acq      grade's clock     running, at most  20 MHz            one pulse or none
+                               grade's clock
 clk_fe       16.384 MHz        running, at most  20 MHz            one pulse or none
                                16.384 MHz
 scan_in      0                 0                 chain data        pattern
@@ -465,11 +574,11 @@ twiddle table and the code spectrum invalid, so the processor loads both
 tables again before the next search.
 
 The comparators read each macro through its bypass muxes, so a fault on the
-path from an array to its readers fails that macro's bit like a fault in
-the array. The BIST, simulated on the netlists before and after the
-IR-drop ECO, gave a fail map of 0 with ``test_bypass`` at 0 and at 1. It
-reported a stuck array bit, and a stuck-at fault on a mux input from the
-array at each of the 16 macros.
+path from an array to its readers fails that macro's bit like a fault in the
+array. The BIST, simulated on the netlists before and after the IR-drop ECO
+in the record run of release 2.0, gave a fail map of 0 with ``test_bypass``
+at 0 and at 1. It reported a stuck array bit, and a stuck-at fault on a mux
+input from the array at each of the 16 macros.
 
 8.3 Stuck-at patterns
 ---------------------
@@ -537,18 +646,18 @@ single stuck-at faults on every pin of every standard cell, collapsed by
 equivalence, is given in the table below beside that of release 1.3, which
 had no test points.
 
-======================== =========== =========== ========================
-Class                    Release 1.3 Release 1.4 Release 1.4, uncollapsed
-======================== =========== =========== ========================
-Detected                 231,904     241,671     339,120
-Redundant                306         318         347
-Tied                     8,693       8,756       9,060
-Blocked by a macro       6,108       1,870       2,709
-Macro side of the bypass none        3,084       3,788
-Undetected               3,155       2,612       3,206
-Spare cells              none        5,520       6,486
-Total                    250,166     263,831     364,716
-======================== =========== =========== ========================
+======================== =========== =========== ======================== ===========
+Class                    Release 1.3 Release 1.4 Release 1.4, uncollapsed Release 2.0
+======================== =========== =========== ======================== ===========
+Detected                 231,904     241,671     339,120                  240,259
+Redundant                306         318         347                      275
+Tied                     8,693       8,756       9,060                    8,620
+Blocked by a macro       6,108       1,870       2,709                    2,123
+Macro side of the bypass none        3,084       3,788                    3,045
+Undetected               3,155       2,612       3,206                    1,802
+Spare cells              none        5,520       6,486                    5,520
+Total                    250,166     263,831     364,716                  261,644
+======================== =========== =========== ======================== ===========
 
 The test coverage counts the detected faults over all faults less the
 redundant, tied and spare-cell ones, and the fault coverage over all faults
@@ -562,15 +671,21 @@ the BIST, which holds the select at 0 itself, can show them. The spare
 cells have no function until a metal change connects them. The figures are
 given in the table below.
 
-============================== ============ ============ ============ ============= =============
-Figure                         Target       Release 1.3  Release 1.4  Release 1.4.1 Release 1.5
-============================== ============ ============ ============ ============= =============
-Test coverage                  at least 98% 96.16%       96.96%       97.18%        97.18%
-Fault coverage                 reported     92.70%       93.56%       93.76%        93.76%
-Faults shown by the chain test reported     60,983       62,386       62,913        62,923
-============================== ============ ============ ============ ============= =============
+============================== ============ ============ ============ ============= ============= =============
+Figure                         Target       Release 1.3  Release 1.4  Release 1.4.1 Release 1.5   Release 2.0
+============================== ============ ============ ============ ============= ============= =============
+Test coverage                  at least 98% 96.16%       96.96%       97.18%        97.18%        97.18%
+Fault coverage                 reported     92.70%       93.56%       93.76%        93.76%        93.81%
+Faults shown by the chain test reported     60,983       62,386       62,913        62,923        61,677
+============================== ============ ============ ============ ============= ============= =============
 
-The set of release 1.5 is generated from the revision B netlist, in which
+The set of release 2.0 is generated from its own netlist after the IR ECO
+in the record run of release 2.0 (``make patterns``). It has 491 patterns,
+498,392 cycles or 24.92 ms at 20 MHz, with chains of 1,010 flops, and
+``make patterns-sim`` passed on it (``runs/grade_2_0.rst``). Its class
+counts are those of the last column of the class table above, collapsed.
+
+The set of release 1.5 was generated from the revision B netlist, in which
 13 spare cells joined the logic (section 10). Their faults left the spare
 class, 5,457 faults remain there, and the set has 509 patterns, 525,806
 cycles or 26.29 ms at 20 MHz, with the longest chain unchanged at 1,028
@@ -616,7 +731,11 @@ signoff`` writes the same views. ``make views-before-eco`` writes those of
 stage ``9_final``, the layout before the ECO, into
 ``build/flow/views-before-eco``. The views are given in the table below,
 where MODE is ``func``, ``shift`` or ``capture`` and CORNER is one of the
-corners of the second table.
+corners of the second table. The SDC views have a fourth mode,
+``func_116``, the functional mode of the 116.736 MHz grade. ``func`` is
+that of the 131.072 MHz grade, and the two differ in the ``clk_acq``
+period and in what follows from it (the half-period budgets of the test
+ports and ``rst_acq_n``, the reset bound and the crossing bound).
 
 =================== ================================ ========= =========
 View                File                             Mode      Corner
@@ -628,8 +747,12 @@ Scan chains         acq_engine.scan.txt              shift     all
 Spare cells         acq_engine.spares.txt            all       all
 SPEF                acq_engine.CORNER.spef           all       CORNER
 SDC                 acq_engine.MODE.CORNER.sdc       MODE      CORNER
+SDC, 116.736 MHz    acq_engine.func_116.CORNER.sdc   func      CORNER
 Liberty model       acq_engine.MODE.CORNER.lib       MODE      CORNER
 =================== ================================ ========= =========
+
+The GDS, LEF, netlist, SPEF and Liberty models are those of the one layout
+and serve both grades.
 
 The corners name the kit's libraries in the table below.
 
@@ -650,11 +773,12 @@ model has the library name ``acq_engine_MODE_CORNER`` and the cell
 9.2 What the chip loads
 -----------------------
 
-The chip loads the files in the table below for each mode and corner that
-it times. Each SDC sets ``test_mode``, ``scan_en`` and ``test_bypass`` by
-case analysis, so the chip must hold them at the values that the table of
-section 8.1 gives for the phase that the mode times (function, scan shift
-or scan capture).
+The chip loads the files in the table below for each mode and corner that it
+times, with the functional SDC of its grade (``func`` at 131.072 MHz,
+``func_116`` at 116.736 MHz). Each SDC sets ``test_mode``, ``scan_en`` and
+``test_bypass`` by case analysis, so the chip must hold them at the values
+that the table of section 8.1 gives for the phase that the mode times
+(function, scan shift or scan capture).
 
 =========================== =================================================
 Timing of the chip          Files of the block
@@ -672,7 +796,10 @@ Chip-level test             acq_engine.scan.txt, with the shift and capture
 
 Each SDC view is written from an OpenROAD timing session of the delivered
 layout at its corner, with that corner's SPEF, by reading the mode's
-constraints of ``constraints/`` and writing them back. Clocks are
+constraints of ``constraints/`` and writing them back. The ``func`` and
+``func_116`` views are both written from ``constraints/func.sdc``, with the
+grade set to 131.072 MHz and 116.736 MHz, and the first line of each names
+its grade. Clocks are
 propagated, the port budgets of section 6 stand as numbers, the driving
 cell, load, case analysis, derates and exceptions are plain SDC commands,
 and no file is sourced. A budget counts from the clock arrival at one
@@ -690,16 +817,15 @@ crossing bounds of section 6.2. The layout flow also reads
 for hold at the functional clock. That file steers the repair alone and is
 in no view.
 
-``make views-sdc-check`` reads each view in a session that has not loaded
-the clock arrival helper, and stops on any ``source`` command and on any
-object query that matches nothing in the netlist. It then times the
-delivered netlist with the view and, in another session, with the
-project's constraints, and requires the same worst setup and hold slack,
-the same count of unconstrained endpoints and the same worst slack at every
-port, within 1 ps. ``make views-sdc-check-fault`` shows it failing on a
+``make views-sdc-check`` reads each view in a session that has not loaded the
+clock arrival helper, and stops on any ``source`` command and on any object
+query that matches nothing in the netlist. It then times the delivered netlist
+with the view and, in another session, with the project's constraints, and
+requires the same worst setup and hold slack, the same count of unconstrained
+endpoints and the same worst slack at every port, within 1 ps, for the four
+modes of the SDC views. ``make views-sdc-check-fault`` shows it failing on a
 view that sources the helper, a view whose reference pin is not in the
-netlist, and a view with the late input delay of ``cmd_tvalid`` 0.1 ns
-larger.
+netlist, and a view with the late input delay of ``cmd_tvalid`` 0.1 ns larger.
 
 9.4 Timing models
 -----------------
@@ -748,7 +874,8 @@ without waivers, with the SRAMs as black boxes: the main front-end and
 back-end rules and the well rules. A release run of over 10,000 cells
 leaves out the kit's extra rules, as the release runs of 1.0 and 1.1 did.
 Those rules ran in runs 19 and 20, on the layout of releases 1.0 to 1.3,
-and in runs 34 and 35, the record run of release 1.4, on both its layouts,
+in runs 34 and 35, the record run of release 1.4, on both its layouts,
+and in runs 54 to 57, the record run of release 2.0, on both its layouts,
 and raised no marker. The density rules were run in no run,
 because the block's GDS carries no fill. It holds the kit's filler cells
 in the rows and no shape on any fill layer. The chip must place its metal,
@@ -787,7 +914,7 @@ tie net       net of the tie cell that holds the cell's inputs low
 
 A metal-only change keeps the placement and the base layers and alters
 Metal1 to Metal5 and their vias alone. It proceeds as follows, as it was
-carried out for revision B (section 10).
+carried out for revision B in release 1.5 (section 10).
 
 1. Take from the view the spare cells nearest to the logic that changes,
    with a flop only where a register is needed, and list each pin with its
@@ -806,41 +933,39 @@ carried out for revision B (section 10).
 
 Unused spare cells stay tied, so they draw only leakage and never switch.
 
-10. Revision B
-==============
+10. Release 2.0 and revision B
+==============================
 
-Revision B is the delivered layout of release 1.5. It adds the clip flag of
-SEARCH_RESULT word 4 bit 17 and reads version 0x0101 in STATUS word 0
-(interface specification, section 13), and every other port, packet and
-figure of these notes stays as in revision A. The cells, their places, the
-pins, the outline and the supply grid are those of release 1.4, so the LEF
-and the base layers are unchanged. The masks of Metal1 to Metal5 and Via1
-to Via4 change, and TopVia1, TopMetal1 and every base layer stay.
+Release 2.0 is a new layout of the block, closed at 131.072 MHz and signed
+off at 131.072 MHz and at 116.736 MHz (design specification, section 10).
+Its function is that of revision B, the delivered layout of release 1.5. It
+has the clip flag of SEARCH_RESULT word 4 bit 17 and reads version 0x0101
+in STATUS word 0 (interface specification, section 13), and every other
+port and packet stays as in revision A.
 
-The change takes 13 of the 828 spare cells, all beside the grid adders and
-the response words in the east half of the band (design specification,
-section 9.2). The spares left, by part of the band, are given in the
-table below.
+The outline, the pin names, layers and positions, the use of the layers
+and the supply taps are those of release 1.5, so the chip's floorplan and
+its signal routing to the block stay. ``make lef-pins`` holds the LEF of
+release 2.0 to the pin table of release 1.5 in every sign-off run. The
+cells are placed and routed anew, so every mask of the block changes.
 
-============================ ========= =========== ==========
-Part of the band             Clusters  Cells used  Cells left
-============================ ========= =========== ==========
-West, x below 1,500 um       17        0           204
-Middle, 1,500 to 3,000 um    27        3           321
-East, x from 3,000 um        25        10          290
-============================ ========= =========== ==========
+Release 2.0 replaces release 1.5 only in a chip whose supply connections
+and grid are sized to the figures of section 4 for the grade that it runs.
+At 131.072 MHz that means the TopMetal2 widths of section 4.1, four of
+which must be wider than in the 1.5 table, and a chip grid that holds 4.8 mV to
+each tap at the 131.072 MHz currents (section 4.2). The chip must also
+load the functional SDC of its grade (section 9) and hold each reset low
+for the minimum of section 7 at its clock.
 
-The flag register is a spare scan flop, now on chain 5 between
-``u_search_core.u_accumulator.lanes_d7[3]`` and ``lanes_d8[3]``. The chain
-view lists it in that place, and the chains are 1,026 to 1,028 flops long
-as before. ``acq_engine.spares.txt`` marks the cells in use by a tie net of
-``none``.
-
-The change was made by the procedure of section 9.7 on the database after
-the IR ECO: the list ``eco/rev_b_changes.txt``, its checks and its proof
-against the revision B RTL, the stage ``11_rev_b`` that reroutes the touched
-nets alone, and the sign-off configuration ``acq_engine_rev_b``. The run
-record is ``runs/revision_b.rst``.
+In release 1.5 revision B was made on the 1.4 layout in Metal1 to Metal5
+and their vias alone, by the procedure of section 9.7. It took 13 of the
+828 spare cells, one of them a scan flop for the flag. The change, its
+checks and its figures are recorded in ``runs/revision_b.rst``, and
+release 1.5 stays buildable at tag ``v1.5``. In release 2.0 the flag is an
+ordinary register of the RTL on a ``clk_acq`` chain, so all 69
+clusters and 828 spare cells are free again, and ``acq_engine.spares.txt``
+lists none in use. The chains hold 7,278 flops, 1,010 in each ``clk_acq``
+chain (section 8.1).
 
 11. Open items
 ==============
@@ -863,6 +988,13 @@ The points below are not settled by any run or check of the block.
   the bypass muxes are left to the memory BIST, which tests the mux inputs
   from the arrays and the selects stuck at 1 but not the selects stuck at
   0, and transition faults have no patterns.
-* The spare cells have served one metal-only change, revision B, which
-  needed no route buffers. A change that must cross the band has not been
-  tried.
+* The spare cells served one metal-only change, revision B in release 1.5,
+  which needed no route buffers. A change that must cross the band has not
+  been tried, and none has been tried on the release 2.0 layout.
+* No absolute MTBF of the synchronizers is given, because the kit has no
+  metastability data for its flops (section 5.1).
+* The virus power rose about 2% from 116.736 MHz to 131.072 MHz, where the
+  plan expected 12%, and the cause has not been traced. The currents and
+  drops of section 4 at 131.072 MHz may therefore be understated by up to
+  about 8%, and section 4.1 gives the tap connections for currents in
+  proportion to the clock as well.

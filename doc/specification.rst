@@ -18,6 +18,10 @@ of 2-bit I/Q samples. Its ports, packets, registers and arithmetic are given
 in "SAPELO-ACQ acquisition engine: interface", cited below as the interface
 specification, and are not repeated here.
 
+Release 2.0 is one layout that runs at either of two grades of the main
+clock, 116.736 MHz and 131.072 MHz (section 10). Its function and register
+map are those of revision B (section 9).
+
 1.1 Acquisition method
 ----------------------
 
@@ -84,6 +88,11 @@ Budget                                          14,336            27,648
 Margin                                          774 (5.4%)        1,286 (4.7%)
 ============ ================================== ================= =================
 
+The sustained run of the testbench measures 13,565 cycles a bin on the RTL
+of release 2.0 (the bench figure ``bench_bin_cycles``), as on every earlier
+release. One bin of one block then takes 116.2 us at 116.736 MHz and
+103.5 us at 131.072 MHz.
+
 2. Clocks, resets and modes
 ===========================
 
@@ -95,14 +104,32 @@ are fixed because the sign-off limits refer to them, and the two test modes
 share the shift clocks. The functional clocks are those of interface
 specification 3.1.
 
-=============== ======== ============== ============ ==================================
-Clock           Port     Modes          Frequency    Registers
-=============== ======== ============== ============ ==================================
-clk_acq         clk_acq  func           116.736 MHz  all but the sample input stage
-clk_fe          clk_fe   func           16.384 MHz   sample input stage, FIFO write side
-clk_shift_acq   clk_acq  shift, capture 20 MHz       scan chains 0 to 6
-clk_shift_fe    clk_fe   shift, capture 20 MHz       scan chain 7
-=============== ======== ============== ============ ==================================
+=============== ======== ============== ==================== ==================================
+Clock           Port     Modes          Frequency            Registers
+=============== ======== ============== ==================== ==================================
+clk_acq         clk_acq  func           131.072 MHz          all but the sample input stage
+                                        or 116.736 MHz
+clk_fe          clk_fe   func           16.384 MHz           sample input stage, FIFO write side
+clk_shift_acq   clk_acq  shift, capture 20 MHz               scan chains 0 to 6
+clk_shift_fe    clk_fe   shift, capture 20 MHz               scan chain 7
+=============== ======== ============== ==================== ==================================
+
+``clk_acq`` has two grades, given in the table below. The chip chooses one,
+and the same layout serves both (section 10).
+
+============= ============ =============== ============================================
+Grade         Period       Cycles a sample Use
+============= ============ =============== ============================================
+131.072 MHz   7.629 ns     64              eight times ``clk_fe``; the layout is closed
+                                           at this period
+116.736 MHz   8.566 ns     57              the main clock of the requirements
+============= ============ =============== ============================================
+
+The functional constraints set the ``clk_acq`` period once, from the grade
+that a run names (``ACQ_GRADE``, 131.072 by default), and nothing else in
+them differs between the grades. The shift and capture modes serve both
+grades, and their crossing bound is the shorter ``clk_acq`` period
+(section 5.3).
 
 The functional clocks are asynchronous. The only crossings are the sample
 FIFO, whose Gray-coded pointers pass through ``sync_2ff`` synchronizers, and
@@ -159,9 +186,12 @@ capture  1           0         1             clk_shift_acq, clk_shift_fe
 
 The design has full scan in eight chains. Chains 0 to 6 hold the ``clk_acq``
 registers and chain 7 the ``clk_fe`` registers. No chain mixes domains. The
-7,373 registers of the RTL and the 24 observation flops of section 2.5 give
-7,397 scan flops, 1,024 to 1,030 in each ``clk_acq`` chain and 208 in
-chain 7. Clock gates are ``sg13g2_slgcp_1`` cells behind the
+RTL of release 2.0 has 7,254 registers, 119 fewer than that of release 1.5,
+because the clip flag joined it (section 9) and each butterfly's product
+stage lost 60 flops (section 4.2). With the 24 observation flops of
+section 2.5 they give 7,278 scan flops, 1,010 in each ``clk_acq`` chain
+and 208 in chain 7. Release 1.5 had 7,398, 1,026 to 1,028 in each
+``clk_acq`` chain. Clock gates are ``sg13g2_slgcp_1`` cells behind the
 ``clock_gate`` wrapper, with their test enable on ``scan_en``. In test mode
 the reset synchronizers are bypassed, which gives the tester direct control
 of the resets. The macros are outside the chains and are tested by BIST
@@ -190,6 +220,11 @@ Fault coverage      reported             92.70%                 93.56%          
 Patterns            reported             512, 26.3 ms at 20 MHz 486,                   486, the same set      509,
                                                                 25.10 ms at 20 MHz                            26.29 ms at 20 MHz
 =================== ==================== ====================== ====================== ====================== ======================
+
+The pattern set of release 2.0 is generated again from its own netlist. In
+the record run of release 2.0 it reaches 97.18% test coverage and 93.81%
+fault coverage with 491 patterns, 24.92 ms at 20 MHz
+(``runs/grade_2_0.rst``).
 
 Test coverage counts the detected faults over all collapsed faults less the
 redundant, tied and spare-cell ones, and fault coverage over all faults
@@ -243,8 +278,8 @@ missed, and the miss stands as an open item with its cause
 ---------------
 
 The test points are inserted into the synthesized netlist by the layout
-flow's test stage, right after the scan flops are swapped in, so the RTL is
-the one released in 1.3. They are controlled by the input ``test_bypass``
+flow's test stage, right after the scan flops are swapped in, so they are
+not part of the RTL. They are controlled by the input ``test_bypass``
 and consist of a read-data bypass at each macro and an observation flop at
 each macro port.
 
@@ -293,7 +328,8 @@ Total                                                             1,436   24,954
 
 Every macro data output already ends at a register or a comparator, so the
 bypass opens no combinational loop. The mux sits on the functional read
-path, where it takes about 0.2 ns of the slack of section 5.1. Sign-off
+path, where it costs 0.413 ns with the inverter pairs that repair placed
+beside it in release 1.4 (section 5.1). Sign-off
 compares the netlist with the RTL in the functional mode with
 ``test_bypass`` held at 0, and the netlist simulations of the testbench
 hold it at 0 too.
@@ -328,7 +364,8 @@ Three properties of these macros shape the design.
   the bypass mux of section 2.5, and the macro clocks are taken early by
   useful skew (section 5.1).
 * The inputs have a negative setup and a hold of up to about 1.05 ns at the
-  slow corner at realistic slews, which leaves about 5 ns of spare setup.
+  slow corner at realistic slews, which leaves about 5 ns of spare setup at
+  8.566 ns and about 4 ns at 7.629 ns.
 * A two-port macro has no conflict handling. A read and a write of one
   address in one cycle must not be scheduled (section 4.4).
 
@@ -438,24 +475,36 @@ the inverse. Each adder is bypassed in the phases that do not use it.
 
 The in-place stage schedule limits the loop to 10 cycles from read to write.
 The plan placed it at 9. The RTL takes the full 10, with the stages in the
-table below, because the product was split into partial products, their
-sums and a separate combine with saturation to fit the slow-corner period.
-A stage still takes 512 + 10 cycles, as the cycle budget assumes.
+table below, because the multiply is split into partial products, their
+combination, and a cycle of shift and saturation to fit the slow-corner
+period. A stage still takes 512 + 10 cycles, as the cycle budget assumes.
 
-======= ============================================================
+======= ==================================================================
 Cycle   Stage
-======= ============================================================
+======= ==================================================================
 0       address and enables registered at the bank's pins, read
 1       macro access, data captured at the bank's pins
 2       read crossbar and transport to the butterfly
 3       pre-add and halving (forward transform), operand select
-4       multiplier partial products, by byte of the twiddle
-5       partial products summed, rounding term added
-6       product terms combined, shifted and saturated
+4       partial products, by upper and lower byte of the right operand
+5       both products of each component and the rounding term in one
+        carry-save tree and one 34-bit carry-propagate add
+6       Q1.15 shift, saturation and output muxes
 7       post-add with rounding and scaling (inverse transform)
 8       write crossbar and transport to the bank
 9       data and address registered at the bank's pins, write
-======= ============================================================
+======= ==================================================================
+
+The right operand of the multipliers is the twiddle, the code spectrum or
+the data itself, by phase. In cycle 5 a subtracted product (the second
+product of the real part, except in the magnitude phase) enters the tree
+inverted in both its byte parts, and the constant 257 makes up the two's
+complement of both. Each component is registered there as one 34-bit sum
+(``combined_real_q``, ``combined_imag_q``), where release 1.5 registered
+the four 32-bit products and combined them in cycle 6. The combine was the
+worst setup class of release 1.5 (``product_q`` to ``rotated_q``) and would
+fail at 7.629 ns (design review, R19). The change keeps the loop at 10
+cycles and takes 60 flops from each butterfly.
 
 4.3 Grid loop
 -------------
@@ -497,57 +546,91 @@ runs in memory order, and no reordering pass is needed.
 
 The tightest budget is the read path from a macro's clock pin to the
 flip-flop at its data pin. Its slack at the slow corner, before clock skew,
-is derived in the table below.
+is derived in the table below for both grades. The bypass mux is charged at
+its cost measured in release 1.4, the mux and the inverter pairs that
+repair placed beside it.
 
-============================================ ==========
-Item                                         Time (ns)
-============================================ ==========
-clk_acq period                               8.566
-read access, worst slew and load             - 6.900
-late derate of 5% on the access              - 0.345
-setup uncertainty                            - 0.250
-setup of the scan flip-flop at the pin       - 0.30
-bypass mux, with late derate                 about - 0.20
-slack before clock skew                      about 0.57
-============================================ ==========
+============================================ ============ ============
+Item                                         8.566 ns     7.629 ns
+============================================ ============ ============
+clk_acq period                               8.566        7.629
+read access, worst slew and load             - 6.900      - 6.900
+late derate of 5% on the access              - 0.345      - 0.345
+setup uncertainty                            - 0.250      - 0.250
+setup of the scan flip-flop at the pin       - 0.300      - 0.300
+bypass mux with its repair                   - 0.413      - 0.413
+slack before clock skew                      0.358        - 0.579
+============================================ ============ ============
 
-The macro clock is taken early by useful skew, which adds to this slack.
+The macro clocks are therefore taken early by useful skew, and at 7.629 ns
+the read path closes only through that lead. The macro clocks must lead
+the registers' mean arrival by at least 0.75 ns at the slow corner, which
+leaves about 0.17 ns for the skew among the read registers and the derate
+of the two clock paths. The lead is given by the SRAM tree of its own,
+tapped from the second buffer of the ``clk_acq`` trunk (section 8). In the
+record run of release 2.0 the macro clocks lead by 0.93 to 0.96 ns at the
+slow corner after the clock stage, and by 0.96 to 1.02 ns after routing
+and after the IR ECO, whose clock cell moves could otherwise shrink the
+lead. The release 1.4 tree led by 0.76 ns. On the layout after the IR ECO
+the read path has +1.230 ns of slack at 116.736 MHz and +0.293 ns at
+131.072 MHz, where the review had estimated about +0.15 ns. The read paths
+are the worst setup paths of the faster grade (``runs/grade_2_0.rst``).
+
+Until the tree is built, the flow gives the macro clock pins a latency of
+-0.75 ns, the planned lead, so that placement and its repair do not spend
+area on read paths that the tree will close. ``make macro-offset`` fails
+when the lead in any of the stage clock reports after the clock stage, the
+final stage and the IR ECO is below 0.75 ns. ``make read-paths`` times the
+read paths at the slow corner on the extracted parasitics of each sign-off
+run at its grade.
+
 The same skew shortens the hold requirement of the macro inputs and is paid
-for from their spare setup (section 3.2). The routed design of release 1.3,
-without the bypass mux, had 1.138 ns of setup slack at the slow corner and
-1.500 ns on the read path itself. That of release 1.4 has 0.888 ns, and
-1.087 ns on the read path, on the layout after the IR ECO.
+for from their spare setup (section 3.2). Its effect at the fast corner is
+timed by sign-off, not assumed. The routed design of release 1.3, without
+the bypass mux, had 1.138 ns of setup slack at the slow corner and 1.500 ns
+on the read path itself. That of release 1.4 had 0.888 ns, and 1.087 ns on
+the read path, on the layout after the IR ECO at 8.566 ns.
 
 5.2 Port budgets
 ----------------
 
 Port budgets count from the mean clock arrival at the registers. The time
 left inside the block after the outside delay and the setup uncertainty is
-given in the table below.
+given in the table below. The outside delays are the same at both grades.
 
-================================ ========== ============== ================
-Ports                            Clock      Outside delay  Left inside
-================================ ========== ============== ================
-cmd_* and rsp_*, inputs          clk_acq    3.7 ns         4.6 ns
-cmd_* and rsp_*, outputs         clk_acq    3.7 ns         4.6 ns
-fe_i, fe_q, fe_valid             clk_fe     30 ns          30.8 ns
-test ports                       own clock  half period    half period
-================================ ========== ============== ================
+========================= ========== ============== ============= =============
+Ports                     Clock      Outside delay  Left inside,  Left inside,
+                                                    8.566 ns      7.629 ns
+========================= ========== ============== ============= =============
+cmd_* and rsp_*, inputs   clk_acq    3.7 ns         4.6 ns        3.7 ns
+cmd_* and rsp_*, outputs  clk_acq    3.7 ns         4.6 ns        3.7 ns
+fe_i, fe_q, fe_valid      clk_fe     30 ns          30.8 ns       30.8 ns
+test ports and resets     own clock  half period    half period   half period
+========================= ========== ============== ============= =============
 
 Link inputs go straight into flip-flops near the west edge, and link outputs
 come straight from flip-flops. The inside part of a port path is thus a
-flip-flop, a buffer and a short wire.
+flip-flop, a buffer and a short wire, which fits in the 3.7 ns left at the
+faster grade. Half the ``clk_acq`` period is 4.283 ns at 116.736 MHz and
+3.815 ns at 131.072 MHz. Sign-off times the port paths at both grades.
 
 5.3 Clock crossing and resets
 -----------------------------
 
 Each path between the two functional clocks is held to a maximum delay of
-one ``clk_acq`` period, with clock latency ignored and no hold check. The
-bits of a Gray pointer then arrive less than a cycle apart, and a FIFO entry
-settles before the pointer that announces it. Clock groups and false paths
-are not used there, since either would remove this bound. Each reset input is
-bounded to half a period of its own clock, and its removal check is dropped
-because the release passes through a synchronizer.
+one ``clk_acq`` period of the grade, 8.566 ns or 7.629 ns, with clock
+latency ignored and no hold check. The bits of a Gray pointer then arrive
+less than a cycle apart, and a FIFO entry settles before the pointer that
+announces it. Clock groups and false paths are not used there, since
+either would remove this bound. The shift and capture modes, which both
+grades share, keep the bound of the shorter period, 7.629 ns, between the
+two shift clocks.
+
+Each reset input is bounded to one period of its own clock, 8.566 ns or
+7.629 ns for ``rst_acq_n`` and 61.035 ns for ``rst_fe_n``, half of it
+taken outside the block. Its removal check is dropped because the release
+passes through a synchronizer. In the test modes the bound is one shift
+period.
 
 5.4 Bypass paths
 ----------------
@@ -557,8 +640,8 @@ at a macro's pins through the bypass mux to a read register at the same
 macro. It exists only with ``test_bypass`` at 1, so the functional mode
 does not time it, and in the shift mode the read registers take their scan
 input. The capture mode times it at 20 MHz. Setup is then easy, and hold is
-the risk, because the path is short and the released block's worst hold
-slack at the fast corner was 0.037 ns.
+the risk, because the path is short and the worst hold slack of release 1.3
+at the fast corner was 0.037 ns.
 
 The layout flow repairs in the functional mode alone. Its repair therefore
 also reads ``constraints/repair_bypass.sdc``, which lifts the case analysis
@@ -567,19 +650,31 @@ functional clock. The capture mode's clock trees and hold uncertainty are
 those of ``clk_acq``, so a path that holds there holds in capture too. The
 file makes false paths of ``test_bypass`` itself and of the select gates'
 outputs, because neither changes while a macro is read. Sign-off does not
-read it. The capture mode's worst slack in release 1.4 is given in the table
-below.
+read it.
 
-=============== ================== ================== ========================
-Corner          Setup slack (ns)   Hold slack (ns)    Bypass paths, hold (ns)
-=============== ================== ================== ========================
-slow            6.744              0.202              0.527
-fast            7.918              0.075              0.181
-=============== ================== ================== ========================
+The hold delay of a bypass path must go on the bypass input of its mux.
+After the mux it would also delay the functional read path, which at
+7.629 ns closes only through the early macro clock (section 5.1). The flow's
+hold repair therefore holds the nets from each bypass mux to its read
+register while it runs (design review, R18). The capture mode's worst slack
+is given in the table below.
 
-The figures are those of the layout after the IR ECO. The worst hold path
-of the capture mode is a functional path, and the bypass paths, timed on
-sign-off's parasitics by ``checks/read_path.tcl``, hold with more margin.
+========= ======== ================== ================== ========================
+Release   Corner   Setup slack (ns)   Hold slack (ns)    Bypass paths, hold (ns)
+========= ======== ================== ================== ========================
+1.4       slow     6.744              0.202              0.527
+1.4       fast     7.918              0.075              0.181
+2.0       slow     5.937              0.270              not measured
+2.0       fast     7.020              0.071              0.193
+========= ======== ================== ================== ========================
+
+The figures are those of the layout after the IR ECO, for release 2.0 from
+the sign-off run ``acq_engine_fast`` of its record run and ``make
+read-paths`` on its parasitics. The worst hold path of the capture mode is
+a functional path, and the bypass paths, timed on sign-off's parasitics by
+``checks/read_path.tcl``, hold with more margin. The setup slack of the
+capture mode fell in release 2.0 because both test modes bound the
+crossings to the shorter ``clk_acq`` period of 7.629 ns (section 5.3).
 
 6. Floorplan
 ============
@@ -661,6 +756,12 @@ select nets, which fan out to 32 or 64 muxes each. The added area raises
 the utilization of the core of 4,944,709 um2 from 56.2% to about 57%
 (57.1% measured), and the count stays within the ceiling
 of 62,000 placed cells.
+
+Release 2.0 is a new layout with the outline, macro places, grid, test
+points and spare cells of release 1.4. In its record run synthesis gave
+40,535 cells, and the final stage holds 51,282 cells besides the 16
+macros, 2,822,964 um2 with them, at a utilization of 57.1%
+(``runs/grade_2_0.rst``).
 
 6.2 Macro rows and band
 -----------------------
@@ -752,8 +853,9 @@ a scan chain or a clock tree. The instance names start with ``spare_``.
 The spare cells have no function, so their faults are left out of the
 coverage (section 2.4). ``make views`` lists them in a view of their own
 for the metal-only change, whose use is given in the integration notes
-(section 9.7). Revision B takes 13 of them into use (section 9), which then
-join the logic, the coverage and, for the flop, a chain and the clock tree.
+(section 9.7). Revision B took 13 of them into use in the release 1.5
+layout (section 9). In release 2.0 the flag is part of the RTL, so all 828
+spare cells are free again.
 
 7. Power grid and IR drop
 =========================
@@ -796,10 +898,13 @@ VSS    500, 1,400, 2,300, 3,200, 4,100
 7.2 Load and limits
 -------------------
 
-The power virus is expected near 80 mW (about 65 mA, or 13 mA a tap per
-rail), since the four FFT banks alone take about 310 pJ a cycle. Static drop
-is linear in the load, and the per-rail limits at 1.25 times the virus power
-scale to the virus power itself as the table below shows.
+The power virus is expected near 80 mW at 116.736 MHz (about 65 mA, or
+13 mA a tap per rail), since the four FFT banks alone take about 310 pJ a
+cycle. Power rises about in proportion to the clock, so at 131.072 MHz it is
+expected near 91 mW (about 76 mA). Static drop is linear in the load, and
+the per-rail limits at 1.25 times the virus power scale to the virus power
+itself as the table below shows. They apply at each grade to that grade's
+own virus power, so the 131.072 MHz grade is the one that binds.
 
 =================================== ==================== ====================
 Limit                               At 1.25 x virus      At virus power
@@ -808,24 +913,37 @@ Static drop, anywhere               2% (24 mV)           1.6% (19.2 mV)
 Drop at clock buffers and gates     1.5% (18 mV)         1.2% (14.4 mV)
 =================================== ==================== ====================
 
-Sign-off's drop analysis of the routed layout on the virus run, with the
-taps above as the only sources, gave 80.6 mW and a worst static drop of
-7.30 mV on VDD and 7.61 mV on VSS (0.63%), about 40% of the limit at the
-virus power, and after the ECO of section 7.3 5.22 mV and 5.78 mV (0.48%)
-at 80.9 mW (``runs/signoff_6.rst``). The wide Metal5 straps over the
-macro rows and the TopMetal1 mesh carry most of the current, so the narrow
-band straps cost little drop. Before the ECO the drop is highest at about
-x = 1,800 to 1,950 um, midway between the taps at 1,350 and 2,250 um, on
-VDD at y = 310 um beside the south row's FFT banks and on VSS at y = 957 um
-beside the north row's, where the banks meet the butterflies. There any
-added Metal5 strap takes a track from the crossbar.
+In release 1.0, sign-off's drop analysis of the routed layout on the virus
+run, with the taps above as the only sources, gave 80.6 mW and a worst static
+drop of 7.30 mV on VDD and 7.61 mV on VSS (0.63%), about 40% of the limit at
+the virus power, and after the ECO of section 7.3 5.22 mV and 5.78 mV (0.48%)
+at 80.9 mW (``runs/signoff_6.rst``). The wide Metal5 straps over the macro
+rows and the TopMetal1 mesh carry most of the current, so the narrow band
+straps cost little drop. Before the ECO the drop is highest at about x = 1,800
+to 1,950 um, midway between the taps at 1,350 and 2,250 um, on VDD at y = 310
+um beside the south row's FFT banks and on VSS at y = 957 um beside the north
+row's, where the banks meet the butterflies. There any added Metal5 strap
+takes a track from the crossbar.
 
 The test points and spare cells of release 1.4 are estimated to add under
 1% to the virus power, since the bypass muxes switch with the read data and
 the spare cells not at all. The routed layout of release 1.4 gave
 81.07 mW and, after the ECO, a worst static drop of
 5.46 mV on VDD and 5.75 mV on VSS, and
-5.75 mV at a clock cell.
+5.75 mV at a clock cell. The revision B layout of release 1.5 kept these
+drops at 81.08 mW.
+
+For release 2.0 the plan expected about 91 mW at 131.072 MHz and a drop
+near 6.5 mV after the ECO. In the record run of release 2.0 the virus run
+at 131.072 MHz drew 83.86 mW, with a worst static drop of 5.33 mV on VDD
+and 5.86 mV on VSS (0.49%) and 5.85 mV at a clock cell after the ECO
+(sign-off run ``acq_engine_fast``). At 116.736 MHz the same layout drew
+82.45 mW, with 5.24 mV on VDD, 5.78 mV on VSS and 5.77 mV at a clock cell
+(``acq_engine_eco``). The power thus rose 2% with the clock, not 12%, and
+the cause has not been traced (``runs/grade_2_0.rst``).
+Scaled by the clock ratio of 1.12, the drop would still be about 6.6 mV,
+within the block's own shares of the limits in the integration notes
+(section 4.2).
 
 7.3 Virus run and ECO
 ---------------------
@@ -868,18 +986,27 @@ the worse rail's before it. The ECO layout has its own
 sign-off configuration with the same locked limits and a frozen table that
 starts from the routed database before the ECO (``runs/ir_eco.rst``).
 
+In release 2.0 the hot spots, and the ECO's own goal, are taken from the
+virus run at 131.072 MHz, the heavier of the two loads. The one ECO layout
+is then signed off at both grades (section 8). In the record run of
+release 2.0 the ECO took the worst drop at 131.072 MHz from 7.58 to
+5.33 mV on VDD and from 11.51 to 5.86 mV on VSS, and at a clock cell from
+9.82 to 5.85 mV, with 35 TopMetal1 straps, 40 band straps and 12,850 via
+stacks added and 316 clock cells moved (``runs/grade_2_0.rst``).
+
 7.4 Current density
 -------------------
 
-Every wire piece and via array of both rails must carry at most its DC
-limit at 1.25 times the virus power, fed at the ten taps alone, and every
-clock-tree net at most the limit of its weakest wire and via at its average
-current. The limits are those of the kit's process specification (section
-2.15), for 11 years at 105 C, moved to the 125 C of the slow corner by a
-factor of 0.500, as the table below gives. The factor comes from Black's
-equation for the kit's Al-Cu metals, with an activation energy of 0.9 eV
-and a current exponent of 2. The figures for wires are per
-um of drawn width at every width, and those for vias per cut.
+Every wire piece and via array of both rails must carry at most its DC limit
+at 1.25 times the virus power, fed at the ten taps alone, and every clock-tree
+net at most the limit of its weakest wire and via at its average current. In
+release 2.0 both are judged at 131.072 MHz, the grade of the higher currents.
+The limits are those of the kit's process specification (section 2.15), for 11
+years at 105 C, moved to the 125 C of the slow corner by a factor of 0.500, as
+the table below gives. The factor comes from Black's equation for the kit's
+Al-Cu metals, with an activation energy of 0.9 eV and a current exponent of 2.
+The figures for wires are per um of drawn width at every width, and those for
+vias per cut.
 
 =========== ============= ============= ============================================
 Layer       At 125 C      Worst ratio   Piece
@@ -893,10 +1020,16 @@ TopVia1     0.7 mA a cut  0.351         VSS band strap to tap strap at x = 2,300
 Clock nets  as above      0.439         clknet_5_2_0__00863_, 285 fF at 116.7 MHz
 =========== ============= ============= ============================================
 
-The ratios are those of the delivered layout in the release 1.2 run
-(``runs/current_density.rst``). The grid's load reaches the taps mainly
-through the second and third tap of each rail, which carry 27.2 and
-32.9 mA at most.
+The ratios are those of the delivered layout in the release 1.2 run at
+116.736 MHz (``runs/current_density.rst``). The grid's load reaches the
+taps mainly through the second and third tap of each rail, which carried
+27.2 and 32.9 mA at most in that run. The layout of releases 1.4 and 1.5
+had a worst grid ratio of 0.798 and a worst clock net at 0.535. Currents
+were expected to scale with the clock, to about 0.90 and 0.60 at
+131.072 MHz. The layout of release 2.0 after the IR ECO gave 0.893 (a VSS
+rail on Metal1 beside the tap at x = 2,300 um) and 0.632 at 131.072 MHz
+in its record run (``make grid-current`` and ``make clock-current``), and
+its ratios by layer are given in the integration notes (section 4.4).
 
 8. Flow and sign-off
 ====================
@@ -909,17 +1042,42 @@ floorplan the scan flip-flops are swapped in and the test points of
 section 2.5 inserted. After the first global placement the chains are
 stitched by location, and after the second the spare cells of section 6.5
 are placed. The clock tree starts at the centre of the band, fed by a trunk
-from the west-edge pin.
+from the west-edge pin, and the macro clock pins have a tree of their own,
+tapped from the second trunk buffer (``runs/sram_clock_tree.rst``). The
+flow closes the layout at 7.629 ns, the 131.072 MHz grade.
 
 The testbench checks the RTL and the netlists against the bit-exact reference
 model, and its virus run also measures the cycles per bin. Sign-off is the
-``signoff`` command with the locked limits of the block. Short scripts of
-the project cover the scan shift simulation, the four-state simulation after
-reset, the drop at clock cells, the current density of the grid and the
-clock nets, the utilization, and the floorplan and scan rules. The
-hand-off views are GDS, LEF, the netlist, the scan chains, the spare cells,
-SPEF at each corner, and SDC and Liberty of each of the three modes at each
-corner.
+``signoff`` command with the locked limits of the block, in the three
+configurations of the table below. Each includes the same limits. The
+locked ``clk_acq`` period is a longest bound, so 7.629 ns passes it, and the
+fast configuration has a goal of its own that the period is at most
+7.6294 ns.
+
+=================== ===================================== ==============
+Configuration       Layout                                clk_acq
+=================== ===================================== ==============
+``acq_engine``      routed, before the IR ECO (9_final)   116.736 MHz
+``acq_engine_eco``  after the IR ECO (10_eco), delivered  116.736 MHz
+``acq_engine_fast`` after the IR ECO (10_eco), delivered  131.072 MHz
+=================== ===================================== ==============
+
+The fast configuration reads ``design_fast.json``, the design description
+with the ``clk_acq`` period of its grade, so that the testbench, the
+netlist simulations and the virus run go at 131.072 MHz. Its frozen table,
+modes, macros and taps are those of the ECO configuration, and its power
+and drop figures are those of its own clock. CI runs sign-off's early
+checks on the placed layout in both the first and the fast configuration.
+
+Short scripts of the project cover the scan shift simulation, the
+four-state simulation after reset, the drop at clock cells, the current
+density of the grid and the clock nets, the utilization, the floorplan and
+scan rules, the macro clock lead (``make macro-offset``) and the read and
+bypass paths (``make read-paths``). The hand-off views are GDS, LEF, the
+netlist, the scan chains, the spare cells, SPEF at each corner, and SDC and
+Liberty of each of the three modes at each corner. The functional SDC is
+written for both grades, ``func`` at 131.072 MHz and ``func_116`` at
+116.736 MHz. The other views serve both grades, since there is one layout.
 
 8.1 RTL freeze
 --------------
@@ -934,97 +1092,149 @@ Release 1.4 revises the base layers once and changes no RTL, testbench or
 test case. Its test points are inserted into the synthesized netlist, so
 the mutant draw is that of release 1.3.
 
-Release 1.5 changes the function as revision B (section 9), with patches to
+Release 1.5 changed the function as revision B (section 9), with patches to
 a copy of the RTL, testbench, model and cases, so the frozen sources and the
-1.4 database stay as they are.
+1.4 database stayed as they were.
+
+Release 2.0 changes the RTL and builds a new layout. Revision B is folded
+into the sources, with the testbench, model and cases of revision B, and
+the butterfly's combine moves into cycle 5 for the 131.072 MHz grade
+(section 4.2). The testbench of revision B passes on the changed RTL, and
+sign-off runs it at both grades. The metal-only machinery of revision B
+has left the sources, and release 1.5 stays buildable at tag ``v1.5``.
 
 9. Revision B
 =============
 
-Revision B (release 1.5) adds the clip flag of SEARCH_RESULT word 4 bit 17
-and the version 0x0101 (interface specification, section 13). A search with
-a strong signal and few halving stages in the inverse transform saturates
+Revision B adds the clip flag of SEARCH_RESULT word 4 bit 17 and the
+version 0x0101 (interface specification, section 13). A search with a
+strong signal and few halving stages in the inverse transform saturates
 the grid from its third block on, and nothing in the revision A result says
-so. The change is made on the delivered 1.4 layout after the IR ECO, in
-Metal1 to Metal5 and their vias alone, with the spare cells of section 6.5.
-Every cell, its size, orientation and place, the supply grid and the IR
-ECO's straps stay as they are, and every target of sections 1 to 8 applies
-to the revision B layout.
+so. Release 1.5 made the change in the metal layers alone, and release 2.0
+has it in the RTL.
 
-9.1 Sources
------------
+9.1 Clip flag
+-------------
 
-The RTL, testbench, model and cases of release 1.4 stay as they are, so
-make rebuilds the 1.4 database bit for bit. The revision B changes are three
-patches in ``eco/``, which ``make rev-b-sources`` applies to a copy of the
-sources in ``build/rev_b/src`` with a design description of its own:
+The flag is the register ``clipped`` of the grid accumulator. It is set in
+the cycle where grid adder ``k`` forms its sum with a carry out for a lane
+that will be written (``lanes_d9[k]``). The write enable comes one cycle
+later and would miss the group of delays 0 to 3, so the carry is never
+paired with it. The flag is cleared by the pulse that starts a search or
+monitor run and by ``rst_acq_n``. It is clocked by the ungated ``clk_acq``,
+so that a run start in a cycle where the accumulator's clock is gated still
+clears it, and it is on a scan chain like every other register.
 
-============================ =================================================
-Patch                        Changes
-============================ =================================================
-``rev_b_rtl.patch``          the flag register and its set and clear in the
-                             grid accumulator, its path to the response
-                             words, the version
-``rev_b_model.patch``        the flag in the reference model, five cases
-``rev_b_bench.patch``        version, flag and back-pressure checks in the
-                             twelve runs of the bench
-============================ =================================================
+At the response logic the flag and the version bit are part of the word
+that feeds both the output data register and its skid register, so a word
+held under back-pressure keeps them and stays steady. A monitor run can't
+clip (interface specification, section 13), and its result is unchanged.
 
-The flag register is set in the cycle where grid adder ``k`` forms its sum
-with a carry out for a lane that will be written (``lanes_d9[k]``), so the
-delays 0 to 3 and 2,044 to 2,047 count like the rest. It is cleared by the
-pulse that starts a search or monitor run and by ``rst_acq_n``, and clocked
-by the ungated ``clk_acq``. At the response logic the flag is part of the
-word that feeds both the output data register and its skid register, so a
-word held under back-pressure keeps it.
+9.2 The metal-only change of release 1.5
+----------------------------------------
 
-9.2 Netlist change
-------------------
+Release 1.5 made revision B on the delivered 1.4 layout after the IR ECO,
+in Metal1 to Metal5 and their vias alone. The frozen RTL, testbench, model
+and cases stayed as they were, and the revision B changes were patches
+applied to a copy of the sources. A listed change joined 13 spare cells
+from five clusters beside the grid adders and the response words, 12 gates
+and one scan flop. The flop took a leaf of the ungated ``clk_acq`` register
+tree and stood in scan chain 5 between ``lanes_d7[3]`` and ``lanes_d8[3]``.
+The changed netlist was proved equal to the revision B RTL, and a stage
+rerouted the 42 touched nets alone. No cell was added, moved, resized or
+removed, so the LEF and the base layers were those of release 1.4. A sign-off
+configuration of its own judged the layout, with the 1.4 ECO layout as its
+frozen start.
 
-The change is listed pin by pin, each with its purpose, in
-``eco/rev_b_changes.txt``. The response words of the 1.4 layout lie about
-250 um from the grid adders, so no route buffers are needed, and the change
-takes 13 spare cells from five clusters. The table below lists them.
+The change, its checks and its figures are recorded in
+``runs/revision_b.rst``. The sources, scripts and configurations of release
+1.5 stay buildable at tag ``v1.5``.
 
-======= ================================== ===================================
-Cluster Cells                              Use
-======= ================================== ===================================
-46      AND2, AOI21                        clip terms of grid adders 0 and 1
-44      AND2, AOI21, scan flop, buffer     clip terms of adders 2 and 3, the
-                                           flag register, its reset
-45      AND2, inverter, AOI21, buffer      next state with the clear, the
-                                           flag's scan enable
-42      NAND2, OR2                         bit 17 term, version bit
-41      AND2                               bit 17 joined to the word net
-======= ================================== ===================================
+10. The 131.072 MHz grade
+=========================
 
-The flag register takes clock leaf 428 of the ungated ``clk_acq`` register
-tree, which clocks ``lanes_d7[3]`` and ``lanes_d8[3]``, and stands between
-them in scan chain 5, which grows from 1,027 to 1,028 flops, the length of
-the longest chain, so the test time is unchanged. The reset and scan-enable
-leaf nets at those registers already drive eight pins, the fanout limit, so
-``lanes_d8[3]`` and the flag take each through a spare buffer. The set terms
-use the existing carry nets of the four adders and the clear the east copy
-of the run start. Bits 17 and 0 are joined to the word nets from the
-existing decodes of the packet kind and word index (search word 4 and
-status word 0), and every used spare input is taken off its tie net.
+The chip's next version derives ``clk_acq`` as eight times the front end's
+16.384 MHz clock, 131.072 MHz, and the engine has a grade at that clock.
+Release 2.0 is one new layout that serves both grades. It is closed at
+131.072 MHz and signed off at 131.072 MHz and at the 116.736 MHz of the
+requirements. The outline, the pin names, layers and positions, and the
+supply taps are those of release 1.5, so the chip's floorplan and its
+routing to the block stay. The layout is new, so every mask changes. The
+function and the register map are those of revision B, version 0x0101
+included, because the grade changes the layout and not the function.
 
-``make rev-b-apply`` checks that each spare is free, of the listed cell and
-within 355 um of the pins that it joins (the 150 um reach of section 6.5
-and one cluster pitch of 205 um), and writes the change into the placed
-netlist and as edits of the database. ``make rev-b-equiv`` proves the placed
-netlist with the change equal to the revision B RTL.
+10.1 Targets at both grades
+---------------------------
 
-9.3 Stage
----------
+Every target of sections 1 to 9 stays. The targets that depend on the
+clock hold at both grades, as given in the table below with the power and
+drop of the record run of release 2.0 (sign-off runs ``acq_engine_eco``
+and ``acq_engine_fast``). The drop limits and the current density apply to
+the virus power of each grade.
 
-``make rev-b-eco`` reads ``10_eco``, makes the edits, reroutes the touched
-nets alone by an incremental global route and a detailed route with every
-other net held, and writes ``11_rev_b``. It checks that no cell is added,
-moved, resized or removed, and reports the slack through every touched net
-in all three modes at both corners. A net whose wire covers a pin of a
-spare in use must be moved too, and is the only other net allowed to
-change. Sign-off judges the layout with ``signoff/acq_engine_rev_b.toml``,
-whose frozen start is ``10_eco`` with the base layers, ports, pins and
-outline kept, and whose equivalence reference is the synthesized revision B
-copy.
+=================================== ================= =================
+Target                              116.736 MHz       131.072 MHz
+=================================== ================= =================
+clk_acq period, setup at the slow   8.566 ns          7.629 ns
+corner, 5% OCV, 0.25 ns uncertainty
+Hold at both corners                0.05 ns           0.05 ns
+                                    uncertainty       uncertainty
+Link ports, outside delay           3.7 ns            3.7 ns
+Link ports, left inside             4.6 ns            3.7 ns
+Sample port, outside delay          30 ns             30 ns
+Crossing and rst_acq_n bound, func  8.566 ns          7.629 ns
+Crossing bound, shift and capture   7.629 ns          7.629 ns
+Static drop at 1.25 x virus power   2% (24 mV)        2% (24 mV)
+Clock-cell drop, likewise           1.5% (18 mV)      1.5% (18 mV)
+One bin of one block, 13,565 cycles 116.2 us          103.5 us
+Virus power, expected               about 81 mW       about 91 mW
+Virus power, record run of 2.0      82.45 mW          83.86 mW
+Worst drop after the ECO, same run  5.78 mV           5.86 mV
+=================================== ================= =================
+
+Scan shift and capture stay at 20 MHz. The loops stay at 10 cycles
+(butterfly) and 6 (grid), so a bin still takes at most 14,336 cycles, and
+the 16 macros, the test points, the capture mode and the spare cells stay
+as in release 1.4. Hold does not depend on the period. At 131.072 MHz a
+search covers 12.3% more bins a second.
+
+10.2 Changes for the grade
+--------------------------
+
+The review of the grade found three faults, each of which fails at
+131.072 MHz alone (design review, section 5). They are fixed as the table
+below gives.
+
+======= ================================================= ===============
+Finding Fix                                               Section
+======= ================================================= ===============
+R18     read-path budget at the measured mux cost, macro  5.1, 5.4
+        clocks at least 0.75 ns early after the clock
+        stage and after the ECO, bypass hold delay on the
+        bypass input
+R19     butterfly combine moved into cycle 5              4.2
+R20     tap connections and drop shares of the chip       integration
+        restated for 131.072 MHz                          notes, 4
+======= ================================================= ===============
+
+10.3 Sign-off and figures
+-------------------------
+
+The three configurations of section 8 sign off the one layout, before the
+IR ECO at 116.736 MHz and after it at both grades. In the record run of
+release 2.0 all three gave ``SIGNOFF PASS`` (runs 54, 56 and 57, the ECO
+configuration made again after a run stopped for want of memory). After
+the ECO the worst setup slack at the slow corner is +0.983 ns at
+116.736 MHz and +0.293 ns at 131.072 MHz, where the worst path is a macro
+read path, and the worst hold slack is +0.071 ns at the fast corner. The IR ECO is driven by
+the virus run at 131.072 MHz, and the current density is judged at that
+grade. The plan expected power in proportion to the clock, about 91 mW in
+the virus run at 131.072 MHz, with a worst drop near 6.5 mV after the ECO
+and the worst grid piece and clock net near 0.90 and 0.60 of their limits.
+The record run of release 2.0 gave 83.86 mW, 5.86 mV, 0.893 and 0.632
+(sections 7.2 and 7.4). The stuck-at patterns are generated again for the
+new netlist (section 2.4).
+
+The measured figures of both grades, set against release 1.5, are given
+in ``runs/grade_2_0.rst``, and those that the chip needs (power, drop, tap
+currents and current density of each grade) in the integration notes.
