@@ -169,6 +169,22 @@ It was made again on the same layout with ``--record`` and four jobs (run
 check of the record run passed but the clock-cell drop of the ECO layout at
 116.736 MHz, which had no IR analysis to read until run 57.
 
+Runs 58 to 60 were a first release run, ``make signoff`` from a clean
+checkout of commit ``39cae2e``, which held the record rows of runs 54 and
+56 and still the release 1.5 rows of the ECO configuration. ``acq_engine``
+and ``acq_engine_fast`` gave ``SIGNOFF PASS`` with the release bars, and
+the ECO configuration failed its figure record alone, on those old rows:
+
+.. code-block:: text
+
+   FAIL  record       17 of 19 items passed, 0 s
+           fail excepted_endpoints: 7256, recorded as 7252 (within 0.02)
+           fail max_delays_ns: 127.23, recorded as 119.6 (within 2.39)
+
+Its own checks were stopped when the build disk filled with the trial
+folders of the session, and the run was not finished. The rows of run 57
+were committed, and the release run was made again (section 8).
+
 The own checks of the record run gave the figures below, each on the
 layout after the IR ECO unless the line says otherwise.
 

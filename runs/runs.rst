@@ -88,6 +88,10 @@ Run Stage        Setup    Setup   Hold    Overflow  DRC         Area      Commit
 56  fast         0.293    n/a     0.071   0         0, decks 0  2,822,964 0163701   grade_2_0.rst
     sign-off
 57  ECO sign-off 0.983    n/a     0.071   0         0, decks 0  2,822,964 0163701   grade_2_0.rst
+58  sign-off     n/a      n/a     n/a     0         0, decks 0  n/a       39cae2e   grade_2_0.rst
+59  ECO sign-off n/a      n/a     n/a     0         0, decks 0  n/a       39cae2e   grade_2_0.rst
+60  fast         n/a      n/a     n/a     0         0, decks 0  n/a       39cae2e   grade_2_0.rst
+    sign-off
 === ============ ======== ======= ======= ========= =========== ========= ========= =============================
 
 Run 1 was timed with ideal clocks, so its hold figure is no measure of the
@@ -136,5 +140,8 @@ record, which had no row for it yet. Run 53 placed the sources before
 the butterfly change with the flow of run 52. Runs 54 to 56 are the record
 run of release 2.0, in which the ECO configuration (run 55) ran out of
 memory after its power check, and run 57 made that configuration again
-alone with ``--record`` on the same layout. The DEFs of runs 52 to 57 are
-equal.
+alone with ``--record`` on the same layout. Runs 58 to 60 were a first
+release run, in which the ECO configuration failed its figure record alone,
+on the rows of release 1.5, and whose own checks were stopped when the
+build disk filled, before their figures were read off. The DEFs of runs
+52 to 57 are equal.
