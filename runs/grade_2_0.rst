@@ -183,7 +183,7 @@ the ECO configuration failed its figure record alone, on those old rows:
 
 Its own checks were stopped when the build disk filled with the trial
 folders of the session, and the run was not finished. The rows of run 57
-were committed, and the release run was made again (section 8).
+were committed, and the release run was made again (runs 61 to 63).
 
 The own checks of the record run gave the figures below, each on the
 layout after the IR ECO unless the line says otherwise.
@@ -202,6 +202,20 @@ and VSS from 11.51 to 5.86 mV, and the worst clock cell from 9.82 to 5.85
 mV. It added 35 TopMetal1 straps, 40 band straps and 12,850 via stacks,
 moved 316 clock cells and rerouted 8,674 nets, and left setup at +0.293 ns
 at 131.072 MHz.
+
+Runs 61 to 63 are the release run of 2.0, ``make signoff`` from a clean
+checkout of commit ``926b551``, which took 92 minutes. All three
+configurations gave ``SIGNOFF PASS`` with the release bars, and their
+figures and DEFs equal those of the record run:
+
+.. code-block:: text
+
+   SIGNOFF PASS acq_engine: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS acq_engine_eco: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS acq_engine_fast: 31 passed; not applicable: rebuilt, levels, faults
+
+Every own check and fault case of the run passed, and ``make signoff``
+ended with exit status 0.
 
 6. Before and after
 ===================

@@ -92,6 +92,10 @@ Run Stage        Setup    Setup   Hold    Overflow  DRC         Area      Commit
 59  ECO sign-off n/a      n/a     n/a     0         0, decks 0  n/a       39cae2e   grade_2_0.rst
 60  fast         n/a      n/a     n/a     0         0, decks 0  n/a       39cae2e   grade_2_0.rst
     sign-off
+61  sign-off     1.030    n/a     0.067   0         0, decks 0  2,822,964 926b551   grade_2_0.rst
+62  ECO sign-off 0.983    n/a     0.071   0         0, decks 0  2,822,964 926b551   grade_2_0.rst
+63  fast         0.293    n/a     0.071   0         0, decks 0  2,822,964 926b551   grade_2_0.rst
+    sign-off
 === ============ ======== ======= ======= ========= =========== ========= ========= =============================
 
 Run 1 was timed with ideal clocks, so its hold figure is no measure of the
@@ -143,5 +147,7 @@ memory after its power check, and run 57 made that configuration again
 alone with ``--record`` on the same layout. Runs 58 to 60 were a first
 release run, in which the ECO configuration failed its figure record alone,
 on the rows of release 1.5, and whose own checks were stopped when the
-build disk filled, before their figures were read off. The DEFs of runs
-52 to 57 are equal.
+build disk filled, before their figures were read off. Runs 61 to 63 are
+the release 2.0 runs, ``make signoff`` from a clean checkout of commit
+``926b551``, all three SIGNOFF PASS with the release bars. The DEFs of runs
+52 to 57 and 61 to 63 are equal.
