@@ -84,6 +84,12 @@ load_ff    = 20
 figure = "bench_bin_cycles"
 max    = 14336
 
+# share of the virus run's power window spent inside a search, from the
+# testbench's workload run: the engine runs in every cycle it can
+[[goal]]
+figure = "bench_virus_busy_pct"
+min    = 99
+
 # ----------------------------------------------------------------------
 # Outline
 # ----------------------------------------------------------------------
