@@ -13,6 +13,7 @@ include checks/grid_current.mk
 include checks/clock_current.mk
 include checks/spare_cells.mk
 include checks/read_path.mk
+include checks/macro_power.mk
 include checks/lef_pins.mk
 include eco/eco.mk
 include dft/patterns.mk
