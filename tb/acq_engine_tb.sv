@@ -61,6 +61,10 @@ module acq_engine_tb;
   localparam int          BIN_CYCLES_MAX   = 14336;
   localparam int          BIST_CYCLES_MAX  = 25000;
 
+  // virus captures streamed from the start, and searches in its window
+  localparam int          VIRUS_STREAMED   = 4;
+  localparam int          VIRUS_STEADY     = 3;
+
   // cycles after the release of rst_acq_n, or after a waiting response has
   // been sent, that cmd_tready may stay low
   localparam int          READY_GRACE      = 4;
@@ -2731,10 +2735,18 @@ module acq_engine_tb;
       longint      span_one;
       longint      span_case;
       longint      bin_cycles;
+      longint      overhead;
+      longint      window_from;
+      longint      window_cycles;
+      longint      run_cycles;
+      longint      waited;
+      logic [31:0] dropped;
       int          case_bins;
       int          steady_bins;
       int          delay;
+      int          capture;
       packet       result;
+      packet       status;
 
       load_case("virus", c);
       if (c == null) return;
@@ -2769,10 +2781,12 @@ module acq_engine_tb;
       configure_case(c);
       set_reg(REG_CAPTURE_CTRL, 32'h1);
 
-      // captures back to back from the looped samples
+      // Captures 0 to 3 stream back to back from the looped samples, for
+      // the one-bin, case and priming searches and the first steady one.
+      // Each later capture is queued as a search releases its buffer.
       fork
         begin
-          forever begin
+          while (positions.size() < VIRUS_STREAMED) begin
             if (fe_queue.size() < CAPTURE_SAMPLES) begin
               push_samples(c.samples, position);
               positions.push_back(position);
@@ -2813,23 +2827,64 @@ module acq_engine_tb;
         return;
       end
 
-      // Steady state: each search is sent as the one before ends, waits for
-      // the capture that fills meanwhile, and must end before the next one
-      // does, so it holds as many bins as fit in a capture time with margin.
-      steady_bins = int'((capture_cycles() - 6000) / bin_cycles);
-      if (steady_bins > 4) steady_bins = 4;
-      if (steady_bins < 1) steady_bins = 1;
-      $display("FIGURE virus_from_ns %0d", longint'($realtime));
-      for (int p = 2; p < 5; p++) begin
+      // The case ran on a READY capture, so its span less word 7 is the
+      // command and result overhead alone.
+      overhead = span_case - longint'(result.payload(7));
+
+      // Steady state: every search outlasts the fill of the next capture,
+      // which starts as its buffer is released with the result before.
+      steady_bins = int'(capture_cycles() / bin_cycles) + 1;
+      if (steady_bins > 255) steady_bins = 255;
+
+      // +virus_bins=N sets a shorter load, which the wait check must fail
+      if ($value$plusargs("virus_bins=%d", steady_bins)) note("virus bin count set by +virus_bins");
+      note($sformatf("virus steady searches of %0d bins, %0d cycles of overhead", steady_bins, overhead));
+
+      // priming search, which waits for capture 2 since the case was short
+      while (positions.size() < VIRUS_STREAMED) wait_fe_cycles(64);
+      repeat_command(c, case_bins - 1, steady_bins, words);
+      send_packet(words, -1, 1'b0);
+      issued = cmd_last_cycle;
+      take_result(result, "virus priming search", capture_cycles() + run_timeout(steady_bins));
+      if (result == null) return;
+      push_samples(c.samples, position);
+      positions.push_back(position);
+      check_search_result(last_bin, result, segment_count[positions[2]], result.cycle - issued,
+                          "virus priming search");
+      get_status(status);
+      dropped = status == null ? 32'h0 : status.payload(3);
+
+      // power window, from the first acceptance to the last result
+      run_cycles = 0;
+      for (int s = 0; s < VIRUS_STEADY; s++) begin
+        capture = VIRUS_STREAMED - 1 + s;
         repeat_command(c, case_bins - 1, steady_bins, words);
         send_packet(words, -1, 1'b0);
         issued = cmd_last_cycle;
+        if (s == 0) begin
+          window_from = issued;
+          $display("FIGURE virus_from_ns %0d", longint'($realtime));
+        end
         take_result(result, "virus steady search", capture_cycles() + run_timeout(steady_bins));
         if (result == null) return;
-        check_search_result(last_bin, result, segment_count[positions[p]], result.cycle - issued,
-                            $sformatf("virus steady search %0d", p));
+        if (s + 1 < VIRUS_STEADY) begin
+          push_samples(c.samples, position);
+          positions.push_back(position);
+        end
+        check_search_result(last_bin, result, segment_count[positions[capture]], result.cycle - issued,
+                            $sformatf("virus steady search %0d", capture));
+        run_cycles += longint'(result.payload(7));
+        waited = result.cycle - issued - longint'(result.payload(7)) - overhead;
+        if (waited > 0) fail($sformatf("virus steady search %0d waited %0d cycles for its capture", capture, waited));
       end
+      window_cycles = result.cycle - window_from;
       $display("FIGURE virus_to_ns %0d", longint'($realtime));
+      $display("FIGURE virus_busy_pct %0.2f", 100.0 * real'(run_cycles) / real'(window_cycles));
+      note($sformatf("virus window of %0d cycles, %0d of them in a run", window_cycles, run_cycles));
+
+      // no sample dropped in the window
+      get_status(status);
+      if (status != null) check_word("samples dropped in the virus window", status.payload(3), dropped);
     endtask
 
   endclass

@@ -7,6 +7,7 @@ set -e
 cd "$(dirname "$0")/.."
 
 out=${OUT:-build/bench}
+period=${PERIOD_NS:-8.566}
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 
@@ -46,7 +47,7 @@ for run in $runs; do
     *,*) args="$args +seed=${run#*,}" ;;
   esac
   start=$(date +%s.%N)
-  $out/obj/sim $args +period_ns=8.566 > $out/$name.log 2>&1 || true
+  $out/obj/sim $args +period_ns=$period > $out/$name.log 2>&1 || true
   end=$(date +%s.%N)
   wall=$(echo "$end - $start" | bc)
   simulated=$(grep -o '^simulated [0-9.]* us' $out/$name.log | tail -1 | cut -d' ' -f2)
