@@ -35,10 +35,10 @@ clip_flag_rtl = $(shell python3 -c 'import json; print(" ".join("$(1)/" + f for 
 CLIP_FLAG_DIRECT  := $(CLIP_FLAG)/direct
 
 CLIP_FLAG_CASES   := +test=cases +clip_expect=search_clear,monitor_after_clip
-CLIP_FLAG_RESET   := +test=reset_acq +clip_expect=reset_in_search
+CLIP_FLAG_RESET   := +test=reset_acq +clip_expect=reset_in_search,reset_in_transform
 CLIP_FLAG_MONITOR := +test=cases +clip_expect=search_clear,monitor_clear
-CLIP_FLAG_ONES    := +test=reset_acq +clip_expect=reset_clear,reset_in_search +verilator+rand+reset+1
-CLIP_FLAG_X       := +test=reset_acq +clip_expect=reset_clear,reset_in_search
+CLIP_FLAG_ONES    := +test=reset_acq +clip_expect=reset_clear,reset_in_search,reset_in_transform +verilator+rand+reset+1
+CLIP_FLAG_X       := +test=reset_acq +clip_expect=reset_clear,reset_in_search,reset_in_transform
 CLIP_FLAG_PERIOD  := +period_ns=8.566
 
 # The bench is built with sign-off's options for unknown values, so that
@@ -137,6 +137,8 @@ clip-flag:
 # ----------------------------------------------------------------------------
 # Each fault must fail on the clip check's message. The monitor fault leaves
 # every port unchanged, since the search after it clears the flag anyway.
+# The reset fault is also caught from a start of zeros, where only the
+# reset in a clipping transform finds the flag set.
 clip-flag-fault:
 	$(call clip_flag_inputs,$@)
 	$(call clip_flag_copy,$@,run_start)
@@ -147,8 +149,9 @@ clip-flag-fault:
 	$(call clip_flag_catch,$@,$(CLIP_FLAG)/monitor_start/cases_direct.log,$(CLIP_FLAG_DIRECT),$(CLIP_FLAG)/monitor_start/obj/sim $(CLIP_FLAG_MONITOR) $(CLIP_FLAG_PERIOD),clip flag still set after a monitor start)
 	$(call clip_flag_copy,$@,reset)
 	$(call clip_flag_build,$@,$(CLIP_FLAG)/reset,$(CLIP_FLAG)/reset)
+	$(call clip_flag_catch,$@,$(CLIP_FLAG)/reset/reset_acq.log,$(CURDIR),$(CLIP_FLAG)/reset/obj/sim $(CLIP_FLAG_RESET) $(CLIP_FLAG_PERIOD),clip flag is 1 while the reset is in effect)
 	$(call clip_flag_catch,$@,$(CLIP_FLAG)/reset/reset_acq_ones.log,$(CURDIR),$(CLIP_FLAG)/reset/obj/sim $(CLIP_FLAG_ONES) $(CLIP_FLAG_PERIOD),clip flag is 1 while the reset is in effect)
 	$(call clip_flag_catch,$@,$(CLIP_FLAG)/reset/simulator_reset_acq.log,$(CURDIR),$(call CLIP_FLAG_SIM,$(CLIP_FLAG)/reset) $(CLIP_FLAG_X) $(CLIP_FLAG_PERIOD),clip flag is x while the reset is in effect)
-	@echo "$@: PASS, each of the 3 faults failed on the clip check's own message"
+	@echo "$@: PASS, each of the 3 faults failed on the clip check's own message, in 5 runs"
 
 .DEFAULT_GOAL := $(clip_flag_default_goal)

@@ -76,7 +76,7 @@ plusargs = ["+test=macro_faults", "+test=packets", "+test=contention", "+test=re
 [[extra_bench]]
 top      = "acq_engine_tb"
 files    = ["tb/acq_engine_tb.sv", "tests/bench/macro_sites.sv", "tests/bench/clip_sites.sv"]
-plusargs = ["+test=cases +clip_expect=search_clear,monitor_after_clip", "+test=reset_acq +clip_expect=reset_in_search"]
+plusargs = ["+test=cases +clip_expect=search_clear,monitor_after_clip", "+test=reset_acq +clip_expect=reset_in_search,reset_in_transform"]
 
 # ----------------------------------------------------------------------------
 # Inserted logic

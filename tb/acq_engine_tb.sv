@@ -81,6 +81,9 @@ module acq_engine_tb;
   localparam longint      MONITOR_BOUND    = 64'd4 * 64'd2 * (64'd3 * 64'd4095) ** 2;
   localparam int          CLIP_BIT         = 17;
 
+  // earliest cycle after a clip_start command at which reset_acq resets it
+  localparam int          CLIP_RESET_AFTER = 40300;
+
   // cases are read from this folder, relative to the repository root
   localparam string       CASE_ROOT        = "tests/cases/";
 
@@ -2482,7 +2485,9 @@ module acq_engine_tb;
     // ------------------------------------------------------------------------
     static task automatic run_reset_acq();
       case_data    c;
+      case_data    clipping;
       logic [31:0] words[$];
+      longint      position;
       int          discards;
       int          cut_at;
       packet       status;
@@ -2549,6 +2554,29 @@ module acq_engine_tb;
       pulse_acq_reset();
       words = '{header(OP_STATUS, 0)};
       recover_after_acq_reset(words, "in a search");
+
+      // In a transform with the clip flag set. The case clips delays 0 to 3
+      // early in the magnitude phase of its third and last block, about
+      // 40,180 to 40,700 cycles after the command, and the reset falls
+      // inside that phase. Only the clip sites can see the clear.
+      load_case("clip_start", clipping);
+      if (clipping == null) return;
+      if (!clips(clipping) || clipping.command[6] != 32'h301) begin
+        fail("case clip_start is not a clipping search of three blocks");
+      end
+      fe_random_fill = 1'b0;
+      drain_samples();
+      configure_case(clipping);
+      set_reg(REG_CAPTURE_CTRL, 32'h1);
+      push_samples(clipping.samples, position);
+      wait_capture_ready(position, "clip_start capture");
+      case_command(clipping, words);
+      send_packet(words, -1, 1'b0);
+      wait_cycles(CLIP_RESET_AFTER + $urandom_range(300));
+      #(real'($urandom_range(80)) / 10.0);
+      pulse_acq_reset();
+      words = '{header(OP_STATUS, 0)};
+      recover_after_acq_reset(words, "in a transform with the clip flag set");
 
       // and the next capture, with the reset at a random phase in the traffic
       set_reg(REG_CAPTURE_CTRL, 32'h1);
@@ -2939,7 +2967,7 @@ module acq_engine_tb;
     // watchdog at about twice a run's simulated time
     case (test_name)
       "packets":      limit_ns = 0.5e6;
-      "reset_acq":    limit_ns = 2.0e6;
+      "reset_acq":    limit_ns = 3.5e6;
       "reset_both":   limit_ns = 2.0e6;
       "beidou":       limit_ns = 2.5e6;
       "glonass":      limit_ns = 2.5e6;

@@ -20,12 +20,15 @@
 //   monitor_after_clip  a monitor run starts after a search of the run clipped
 //   reset_in_search     rst_acq_n falls alone while a search is accepted
 //   reset_in_run        rst_acq_n falls alone while a search runs
+//   reset_in_transform  rst_acq_n falls alone while a search is past the
+//                       start of its first bin with the flag at 1
 module clip_flag_check (
   input logic             clk,
   input logic             rst_n,
   input logic             run_start,
   input logic             monitor,
   input logic             busy,
+  input logic             bin_start,
   input logic             clipped,
   input logic [3:0]       clip_lanes,
   input logic [3:0]       grid_write,
@@ -34,7 +37,7 @@ module clip_flag_check (
 
   import acq_pkg::ACT_SEARCH;
 
-  localparam int EVENTS = 6;
+  localparam int EVENTS = 7;
 
   typedef enum int {
     SEARCH_CLEAR,
@@ -42,11 +45,12 @@ module clip_flag_check (
     RESET_CLEAR,
     MONITOR_AFTER_CLIP,
     RESET_IN_SEARCH,
-    RESET_IN_RUN
+    RESET_IN_RUN,
+    RESET_IN_TRANSFORM
   } event_kind;
 
   string names [EVENTS] = '{"search_clear", "monitor_clear", "reset_clear", "monitor_after_clip",
-                            "reset_in_search", "reset_in_run"};
+                            "reset_in_search", "reset_in_run", "reset_in_transform"};
 
   // Every variable has a start value, because a run may fill the others
   // with ones.
@@ -60,6 +64,7 @@ module clip_flag_check (
   bit    run_is_monitor    = 1'b0;
   string run_kind          = "search";
   bit    search_clipped    = 1'b0;
+  bit    bins_begun        = 1'b0;
   int    starts            = 0;
   int    clips             = 0;
   int    resets            = 0;
@@ -69,6 +74,7 @@ module clip_flag_check (
   bit    window_alone      = 1'b0;
   bit    window_in_search  = 1'b0;
   bit    window_running    = 1'b0;
+  bit    window_transform  = 1'b0;
 
   initial where = $sformatf("%m");
 
@@ -114,6 +120,7 @@ module clip_flag_check (
       window_alone     = acq_engine_tb.rst_acq_n === 1'b0 && acq_engine_tb.rst_fe_n === 1'b1;
       window_in_search = acq_engine_tb.dut.activity === ACT_SEARCH;
       window_running   = busy === 1'b1 && !run_is_monitor;
+      window_transform = window_running && bins_begun && clipped === 1'b1;
     end
   end
 
@@ -135,6 +142,7 @@ module clip_flag_check (
       if (acq_engine_tb.rst_fe_n !== 1'b1) window_alone = 1'b0;
       reset_seen     = 1'b1;
       search_clipped = 1'b0;
+      bins_begun     = 1'b0;
       if (clipped !== 1'b0) begin
         acq_engine_tb.fail($sformatf("%s: clip flag is %b while the reset is in effect", where, clipped));
       end
@@ -145,6 +153,7 @@ module clip_flag_check (
       if (window_open) begin
         if (window_alone && window_in_search) counts[RESET_IN_SEARCH]++;
         if (window_alone && window_running) counts[RESET_IN_RUN]++;
+        if (window_alone && window_transform) counts[RESET_IN_TRANSFORM]++;
         window_open = 1'b0;
       end
 
@@ -165,7 +174,9 @@ module clip_flag_check (
         starts++;
         if (clipped === 1'b1) counts[run_is_monitor ? MONITOR_CLEAR : SEARCH_CLEAR]++;
         if (run_is_monitor && search_clipped) counts[MONITOR_AFTER_CLIP]++;
+        bins_begun = 1'b0;
       end
+      if (bin_start === 1'b1) bins_begun = 1'b1;
       if (|clip_lanes === 1'b1) begin
         clips++;
         if (!run_is_monitor) search_clipped = 1'b1;
@@ -211,6 +222,7 @@ bind search_core clip_flag_check u_clip_site (
   .run_start  (start),
   .monitor    (monitor),
   .busy       (busy),
+  .bin_start  (bin_start),
   .clipped    (res_clipped),
   .clip_lanes (u_accumulator.clip_lanes),
   .grid_write (u_accumulator.wr_en),
