@@ -2859,8 +2859,8 @@ module acq_engine_tb;
       // command and result overhead alone.
       overhead = span_case - longint'(result.payload(7));
 
-      // Steady state: every search outlasts the fill of the next capture,
-      // which starts as its buffer is released with the result before.
+      // Each steady search outlasts the fill of the next capture, whose
+      // samples start as the search before releases its buffer.
       steady_bins = int'(capture_cycles() / bin_cycles) + 1;
       if (steady_bins > 255) steady_bins = 255;
 
