@@ -248,7 +248,8 @@ signoff:
 	$(MAKE) clock-ir $(FAST_LAYOUT) || status=1; \
 	for check in eco-check eco-goal-fault grid-current grid-current-fault grid-current-before-eco \
 	  views-check views-check-fault views-sdc-check views-sdc-check-fault clock-current clock-current-fault \
-	  lef-pins lef-pins-fault read-paths macro-offset macro-offset-fault path-classes patterns patterns-fault patterns-sim patterns-sim-fault; do \
+	  lef-pins lef-pins-fault read-paths macro-offset macro-offset-fault path-classes macro-power macro-power-fault \
+	  patterns patterns-fault patterns-sim patterns-sim-fault; do \
 	  $(MAKE) $$check || status=1; done; \
 	$(MAKE) ir-map $(FAST_OWN) || status=1; \
 	exit $$status

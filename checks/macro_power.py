@@ -221,6 +221,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("signoff_folder", help="a sign-off run's folder with power/ and activity/")
     parser.add_argument("--report", required=True)
+    parser.add_argument("--joint-instances", help="writes the power table with each macro at its joint figure")
     arguments = parser.parse_args()
 
     folder = arguments.signoff_folder.rstrip("/")
@@ -251,6 +252,7 @@ def main():
         lines.append(f"Macro power of {folder}, {len(macros)} macros, typical Liberty")
         lines.append(f"{'instance':52} {'cell':34} {'timer mW':>9} {'independent':>11} {'joint':>8} "
                      f"{'clock pin':>9} {'joint clock':>11}")
+        joint_of = {}
         sums = {"timer": 0.0, "independent": 0.0, "joint": 0.0, "clock": 0.0, "joint_clock": 0.0, "leakage": 0.0}
         for instance, cell in macros:
             def duty(pin):
@@ -280,6 +282,7 @@ def main():
             leakage = cells[cell]["leakage_nw"] * 1e-9
             independent += leakage
             joint += leakage
+            joint_of[instance] = joint
             timer = instances[instance][1]
             for key, value in (("timer", timer), ("independent", independent), ("joint", joint),
                                ("clock", clock), ("joint_clock", joint_clock), ("leakage", leakage)):
@@ -307,8 +310,29 @@ def main():
         return 1
     lines.append(f"PASS macro-power: the independent sum equals sign-off's macro power within "
                  f"{AGREEMENT * 100:.0f}%")
+    if arguments.joint_instances:
+        write_joint(f"{folder}/power/instances.tsv", arguments.joint_instances, joint_of)
+        lines.append(f"power table with the joint macro figures in {arguments.joint_instances}")
     write(arguments.report, lines)
     return 0
+
+
+# The sign-off table with each macro's total replaced by its joint figure,
+# the difference booked as internal power, for the grid's own solve.
+def write_joint(source, target, joint_of):
+    with open(source) as stream, open(target, "w") as output:
+        header = stream.readline()
+        output.write(header)
+        columns = header.rstrip("\n").split("\t")
+        internal = columns.index("internal_w")
+        total = columns.index("total_w")
+        for line in stream:
+            fields = line.rstrip("\n").split("\t")
+            if fields[0] in joint_of:
+                added = joint_of[fields[0]] - float(fields[total])
+                fields[internal] = repr(float(fields[internal]) + added)
+                fields[total] = repr(joint_of[fields[0]])
+            output.write("\t".join(fields) + "\n")
 
 
 def write(path, lines):
