@@ -11,6 +11,10 @@ GRID_CURRENT_VIEWS     = --tech-lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdce
                          --cell-lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
                          --memories $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
 
+# GRID_CURRENT_EXPLAIN=0.9 splits the current of every piece above that
+# ratio into the part drawn by its own cells and the lateral part.
+GRID_CURRENT_EXPLAIN  ?=
+
 # The bad layout keeps one cut in the TopVia1 array that joins the band
 # strap of highest current to the middle VDD tap strap, 17 um north of the
 # tap.
@@ -18,7 +22,7 @@ GRID_CURRENT_FAULT_RAIL := VDD
 GRID_CURRENT_FAULT_CUT  := TopVia1
 GRID_CURRENT_FAULT_AT   := 2250.00 580.23
 
-.PHONY: grid-current grid-current-before-eco grid-current-fault
+.PHONY: grid-current grid-current-before-eco grid-current-fault grid-current-explain-fault
 
 # grid_current def power label: solve both rails and judge every piece
 define grid_current
@@ -26,7 +30,7 @@ define grid_current
 	@for file in $(1) $(2) $(GRID_CURRENT_TAPS); do \
 	  [ -f $$file ] || { echo "FAIL grid-current $(3): $$file is missing; build the layout and run its sign-off first"; exit 1; }; done
 	@python3 checks/grid_current.py check $(1) --power $(2) --taps $(GRID_CURRENT_TAPS) --factor $(GRID_CURRENT_FACTOR) \
-	  $(GRID_CURRENT_VIEWS) --label $(3) --report $(GRID_CURRENT)/$(3).rpt
+	  $(GRID_CURRENT_VIEWS) --label $(3) --report $(GRID_CURRENT)/$(3).rpt $(if $(GRID_CURRENT_EXPLAIN),--explain $(GRID_CURRENT_EXPLAIN))
 endef
 
 # ----------------------------------------------------------------------------
@@ -55,3 +59,29 @@ grid-current-fault:
 	 && grep -qF "FAIL grid-current fault: $$spot carries" $(GRID_CURRENT)/fault.rpt; then \
 	  echo "PASS grid-current-fault: the array left with one cut is the one piece named over its limit"; \
 	else echo "FAIL grid-current-fault: the array left with one cut was not named alone over its limit (exit $$status)"; exit 1; fi
+
+# ----------------------------------------------------------------------------
+# Split of lateral and own current
+# ----------------------------------------------------------------------------
+# A small layout with known currents at 1 times its load: one tapped strap
+# feeds a rail that carries 0.15 mA through to an untapped strap and 0.01 mA
+# to its own cell, and the untapped strap feeds a 0.15 mA cell on a rail of
+# its own. Each listed piece must get its class and split, so a split that
+# calls every piece lateral, or every piece own, fails.
+GRID_LATERAL := tests/cases/grid_lateral
+
+grid-current-explain-fault:
+	@mkdir -p $(GRID_CURRENT)
+	@python3 checks/grid_current.py check $(GRID_LATERAL).def --power $(GRID_LATERAL)_power.tsv --taps $(GRID_LATERAL)_taps.toml \
+	  --factor 1 $(GRID_CURRENT_VIEWS) --label lateral --report $(GRID_CURRENT)/lateral.rpt --explain 0.1 > /dev/null; \
+	status=$$?; missed=0; \
+	while read -r rail layer x y class own lateral; do \
+	  case "$$rail" in ''|'#'*) continue;; esac; \
+	  if ! grep -qE "^$$rail +$$layer .* $$own +$$lateral $$class +\($$x, $$y\)" $(GRID_CURRENT)/lateral.rpt; then \
+	    echo "missed: $$rail $$layer at ($$x, $$y) is not $$class with $$own mA own and $$lateral mA lateral"; \
+	    missed=$$((missed + 1)); fi; \
+	done < $(GRID_LATERAL)_expect.txt; \
+	grep -E '^(VDD|VSS) +(Metal1|Via1) .* (own|lateral) +\(' $(GRID_CURRENT)/lateral.rpt; \
+	if [ $$status -eq 0 ] && [ $$missed -eq 0 ]; then \
+	  echo "PASS grid-current-explain-fault: every listed piece of the small layout has its known class and split"; \
+	else echo "FAIL grid-current-explain-fault: $$missed pieces misclassified (exit $$status)"; exit 1; fi

@@ -587,7 +587,141 @@ def solve_rail(network, wire_edges, via_edges, load, fixed):
         "nodes": count, "free": size, "iterations": iterations, "residual": error,
         "flow": flow, "worst_drop": float(drop.max()), "taps": taps,
         "loads": float(current.sum()), "floating": int(numpy.sum(~fed)),
+        "compact": compact, "first": first, "second": second, "load": current, "held": held,
     }
+
+# ----------------------------------------------------------------------------
+# Lateral and own current
+# ----------------------------------------------------------------------------
+# A run is the stretch of one wire between two connections, where a
+# connection is any node with a via, a tap, a branch or a joint to another
+# layer's shape, or the dead end of a wire. Only cell loads sit inside a run.
+# Of the current in a wire piece, the lateral part is the current that
+# enters the run at one connection and leaves it at the other, and the own
+# part is the rest, drawn by the cells of the run. A via array hands its
+# current to its landing, the first node beyond it that is not the bare pad
+# of a via stack. Its own part is its share, in proportion to the current
+# that arrives there, of the load that the landing feeds directly (cells on
+# the landing node and the own loads of the runs that leave it). The rest
+# passes on to other vias or through a run to a further connection. A piece
+# is called lateral when the lateral part is the larger.
+class Runs:
+    def __init__(self, wire_edges, via_edges, result):
+        self.wires = len(wire_edges)
+        self.layers = [edge[3].layer for edge in wire_edges] + [None] * len(via_edges)
+        self.first = result["first"]
+        self.second = result["second"]
+        self.forward = -result["flow"]
+        self.load = result["load"]
+        self.held = result["held"]
+        ends = numpy.concatenate([self.first, self.second])
+        edges = numpy.concatenate([numpy.arange(len(self.first))] * 2)
+        order = numpy.argsort(ends, kind="stable")
+        self.edges = edges[order]
+        self.starts = numpy.searchsorted(ends[order], numpy.arange(len(self.load) + 1))
+
+    def incident(self, node):
+        return self.edges[self.starts[node]:self.starts[node + 1]].tolist()
+
+    def other_end(self, edge, node):
+        return int(self.second[edge]) if self.first[edge] == node else int(self.first[edge])
+
+    def inflow(self, node, edge):
+        # current from the node into the edge
+        return float(self.forward[edge]) if self.first[edge] == node else -float(self.forward[edge])
+
+    def interior(self, node):
+        edges = self.incident(node)
+        return (not self.held[node] and len(edges) == 2 and all(edge < self.wires for edge in edges)
+                and self.layers[edges[0]] == self.layers[edges[1]])
+
+    def walk(self, edge, start):
+        # from one end of a wire piece along its run to the far connection
+        node = self.other_end(edge, start)
+        inner = []
+        seen = {start}
+        while self.interior(node) and node not in seen:
+            seen.add(node)
+            inner.append(node)
+            edge = [other for other in self.incident(node) if other != edge][0]
+            node = self.other_end(edge, node)
+        return node, edge, inner
+
+    def run(self, edge):
+        west, west_edge, west_inner = self.walk(edge, int(self.second[edge]))
+        east, east_edge, east_inner = self.walk(edge, int(self.first[edge]))
+        into_west = self.inflow(west, west_edge)
+        into_east = self.inflow(east, east_edge)
+        through = 0.0 if west == east else max(0.0, -min(into_west, into_east))
+        own_load = float(sum(self.load[node] for node in set(west_inner + east_inner)))
+        return west, east, through, own_load
+
+    def landing(self, edge):
+        # the node that a via array hands its current to, past bare pads
+        node = int(self.second[edge]) if self.forward[edge] >= 0 else int(self.first[edge])
+        seen = set()
+        while not self.held[node] and self.load[node] == 0 and node not in seen:
+            edges = self.incident(node)
+            if len(edges) != 2 or any(other < self.wires for other in edges):
+                break
+            seen.add(node)
+            edge = edges[0] if edges[1] == edge else edges[1]
+            node = self.other_end(edge, node)
+        return node
+
+    def direct_share(self, node):
+        # share of the current arriving at a node that its own loads take
+        leaving = float(self.load[node])
+        direct = float(self.load[node])
+        for edge in self.incident(node):
+            out = self.inflow(node, edge)
+            if out <= 0:
+                continue
+            leaving += out
+            if edge < self.wires:
+                far, far_edge, _ = self.walk(edge, node)
+                direct += max(0.0, out + min(0.0, self.inflow(far, far_edge)))
+        return direct / leaving if leaving > 0 else 0.0
+
+
+def node_places(network, shapes, compact):
+    places = {}
+    for key, node in network.index.items():
+        if key[0] == "shape":
+            shape = shapes[key[1]]
+            middle = ((shape.box[1] + shape.box[3]) / 2) if shape.horizontal else ((shape.box[0] + shape.box[2]) / 2)
+            place = (key[2] / 1000.0, middle) if shape.horizontal else (middle, key[2] / 1000.0)
+        else:
+            place = (key[2] / 1000.0, key[3] / 1000.0)
+        places.setdefault(int(compact[network.root(node)]), (place, key[1] if key[0] == "pad" else shapes[key[1]].layer))
+    return places
+
+
+def explain_rail(rail, network, shapes, wire_edges, via_edges, result, pieces, threshold):
+    runs = Runs(wire_edges, via_edges, result)
+    places = node_places(network, shapes, result["compact"])
+    rows = []
+    for number, piece in enumerate(pieces):
+        ratio, kind, layer, size, where, milliamps, limit = piece
+        if ratio <= threshold:
+            continue
+        if number < runs.wires:
+            west, east, through, own_load = runs.run(number)
+            lateral = min(through * 1e3, milliamps)
+            ends = sorted([places[west][0], places[east][0]])
+            span = f"({ends[0][0]:.2f}, {ends[0][1]:.2f}) to ({ends[1][0]:.2f}, {ends[1][1]:.2f})"
+            run_load = f"{own_load * 1e3:.4f}"
+        else:
+            node = runs.landing(number)
+            own = milliamps * runs.direct_share(node)
+            lateral = milliamps - own
+            (x, y), landing_layer = places[node]
+            span = f"lands on {landing_layer} at ({x:.2f}, {y:.2f})"
+            run_load = f"{float(runs.load[node]) * 1e3:.4f}"
+        own = milliamps - lateral
+        group = "lateral" if lateral >= own else "own"
+        rows.append((ratio, rail, kind, layer, size, where, milliamps, own, lateral, group, run_load, span))
+    return rows
 
 # ----------------------------------------------------------------------------
 # Bad layout
@@ -657,12 +791,16 @@ def run_check(arguments):
     lines.append(f"limits at {current_limits.JUNCTION_CELSIUS:g} C: {current_limits.DERATING:.3f} times the figures "
                  f"at {current_limits.SPECIFIED_CELSIUS:g} C")
     everything = []
+    explained = []
     for rail in RAILS:
         network, wire_edges, via_edges, load, fixed = build_rail(
             rail, wires[rail], vias[rail], macro_shapes[rail], cells[rail], macros[rail], taps[rail], resistances)
         result = solve_rail(network, wire_edges, via_edges, load, fixed)
         pieces = judge_rail(wire_edges, via_edges, result["flow"])
         everything += [(piece[0], rail) + piece[1:] for piece in pieces]
+        if arguments.explain is not None:
+            explained += explain_rail(rail, network, wires[rail] + macro_shapes[rail], wire_edges, via_edges,
+                                      result, pieces, arguments.explain)
 
         lines.append("")
         lines.append(f"{rail}: {result['nodes']} nodes, {len(wire_edges)} wire pieces, {len(via_edges)} via arrays, "
@@ -702,6 +840,18 @@ def run_check(arguments):
     for ratio, rail, kind, layer, size, where, current, limit in everything[:10]:
         lines.append(f"{rail:5} {layer:10} {kind:11} {size:10} {ratio:8.4f} {current:11.4f} {limit:9.4f}  "
                      f"({where[0]:.2f}, {where[1]:.2f})")
+    if arguments.explain is not None:
+        explained.sort(key=lambda row: row[0], reverse=True)
+        lines.append("")
+        lines.append(f"Pieces above {arguments.explain:g} of their limits, {len(explained)}: own current is drawn by the "
+                     f"cells of the piece's run, or fed directly by a via array at its landing, and lateral current "
+                     f"passes from one connection to another")
+        lines.append(f"{'rail':5} {'layer':10} {'piece':11} {'size':10} {'ratio':>8} {'current mA':>11} {'own mA':>8} "
+                     f"{'lateral mA':>10} {'class':8} {'where (um)':22} {'run load mA':>11}  run (um)")
+        for ratio, rail, kind, layer, size, where, current, own, lateral, group, run_load, span in explained:
+            place = f"({where[0]:.2f}, {where[1]:.2f})"
+            lines.append(f"{rail:5} {layer:10} {kind:11} {size:10} {ratio:8.4f} {current:11.4f} {own:8.4f} "
+                         f"{lateral:10.4f} {group:8} {place:22} {run_load:>11}  {span}")
     over = [piece for piece in everything if piece[0] > 1.0]
     for ratio, rail, kind, layer, size, where, current, limit in over[:20]:
         failures.append(f"{rail} {kind} on {layer} ({size}) at ({where[0]:.2f}, {where[1]:.2f}) carries "
@@ -724,6 +874,8 @@ def main():
     check.add_argument("--memories", required=True)
     check.add_argument("--label", required=True)
     check.add_argument("--report", required=True)
+    check.add_argument("--explain", type=float, metavar="RATIO",
+                       help="split the current of every piece above this ratio into own and lateral")
     cut = commands.add_parser("cut")
     cut.add_argument("input")
     cut.add_argument("output")
