@@ -16,6 +16,7 @@ include checks/read_path.mk
 include checks/macro_power.mk
 include checks/lef_pins.mk
 include eco/eco.mk
+include trials/grid_trial.mk
 include dft/patterns.mk
 include checks/patterns_sim.mk
 include ci.mk

@@ -386,7 +386,7 @@ def nm(value):
     return int(round(value * 1000))
 
 
-def build_rail(rail, wires, vias, macro_shapes, cells, macros, taps, resistances):
+def build_rail(rail, wires, vias, macro_shapes, cells, macros, taps, resistances, tap_um=None):
     network = Network()
     shapes = wires + macro_shapes
     index = defaultdict(Index)
@@ -451,7 +451,7 @@ def build_rail(rail, wires, vias, macro_shapes, cells, macros, taps, resistances
         if not found:
             raise CannotRun(f"no {rail} {layer} strap under the tap at ({x:.3f}, {y:.3f})")
         strap = max(found, key=lambda shape: shape.width_across(shape.horizontal))
-        half = strap.width_across(strap.horizontal) / 2
+        half = (tap_um or strap.width_across(strap.horizontal)) / 2
         low = nm((x if strap.horizontal else y) - half)
         high = nm((x if strap.horizontal else y) + half)
         strap.points.update((low, high))
@@ -794,7 +794,8 @@ def run_check(arguments):
     explained = []
     for rail in RAILS:
         network, wire_edges, via_edges, load, fixed = build_rail(
-            rail, wires[rail], vias[rail], macro_shapes[rail], cells[rail], macros[rail], taps[rail], resistances)
+            rail, wires[rail], vias[rail], macro_shapes[rail], cells[rail], macros[rail], taps[rail], resistances,
+            arguments.tap_um)
         result = solve_rail(network, wire_edges, via_edges, load, fixed)
         pieces = judge_rail(wire_edges, via_edges, result["flow"])
         everything += [(piece[0], rail) + piece[1:] for piece in pieces]
@@ -874,6 +875,8 @@ def main():
     check.add_argument("--memories", required=True)
     check.add_argument("--label", required=True)
     check.add_argument("--report", required=True)
+    check.add_argument("--tap-um", type=float,
+                       help="length of strap held at the supply at each tap, if not the strap's width")
     check.add_argument("--explain", type=float, metavar="RATIO",
                        help="split the current of every piece above this ratio into own and lateral")
     cut = commands.add_parser("cut")
