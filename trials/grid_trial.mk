@@ -12,21 +12,24 @@
 GRID_TRIAL            ?= build/grid-trial
 GRID_TRIAL_LAYOUT     ?= build/flow
 GRID_TRIAL_POWER      ?= build/signoff/acq_engine_fast/power/instances.tsv
+# A power file of each layout, where the two were analysed apart
+GRID_TRIAL_POWER_9_final ?= $(GRID_TRIAL_POWER)
+GRID_TRIAL_POWER_10_eco  ?= $(GRID_TRIAL_POWER)
 GRID_TRIAL_VIRUS_MW   ?= 115
 GRID_TRIAL_EXPLAIN    ?= 0.6
 GRID_TRIAL_THREADS    ?= 4
-GRID_TRIAL_CANDIDATES ?= none m5_rows m5_rows_4 tap_30 tap_30_half tap_30_rows tap_30_stacks
-GRID_TRIAL_PICTURES   ?= m5_rows_4 tap_30
-GRID_TRIAL_STAGES     := 9_final 10_eco
-GRID_TRIAL_LOADS      := measured $(GRID_TRIAL_VIRUS_MW)mW
-GRID_TRIAL_TAPS        = $(GRID_TRIAL_LAYOUT)/supply_taps.toml
+GRID_TRIAL_CANDIDATES ?= none m5_rows m5_rows_4 tap_30 tap_30_half tap_30_rows tap_30_stacks tap_30_stitch
+GRID_TRIAL_PICTURES   ?= m5_rows tap_30
+GRID_TRIAL_STAGES     ?= 9_final 10_eco
+GRID_TRIAL_LOADS      ?= measured $(GRID_TRIAL_VIRUS_MW)mW
+GRID_TRIAL_TAPS       ?= $(GRID_TRIAL_LAYOUT)/supply_taps.toml
 # The tap square stays 10 um long on a wider strap, as the chip's TopVia2
 # array on it is sized for the frozen strap.
 GRID_TRIAL_TAP_UM     := 10
 
-.PHONY: grid-trial grid-trial-solve grid-trial-route
+.PHONY: grid-trial grid-trial-solve grid-trial-route grid-trial-detailed
 
-grid-trial grid-trial-solve grid-trial-route $(GRID_TRIAL)/%: PNR_THREADS = $(GRID_TRIAL_THREADS)
+grid-trial grid-trial-solve grid-trial-route grid-trial-detailed $(GRID_TRIAL)/%: PNR_THREADS = $(GRID_TRIAL_THREADS)
 
 # grid_trial_step log command: runs one step with its log
 define grid_trial_step
@@ -39,7 +42,7 @@ endef
 # ----------------------------------------------------------------------------
 $(GRID_TRIAL)/load/%_factors.txt: trials/trial_load.py
 	@mkdir -p $(@D)
-	python3 trials/trial_load.py $(GRID_TRIAL_LAYOUT)/$*.def $(GRID_TRIAL_POWER) --output $(@D)/$*_power.tsv --factors $@ --virus-mw $(GRID_TRIAL_VIRUS_MW)
+	python3 trials/trial_load.py $(GRID_TRIAL_LAYOUT)/$*.def $(GRID_TRIAL_POWER_$*) --output $(@D)/$*_power.tsv --factors $@ --virus-mw $(GRID_TRIAL_VIRUS_MW)
 
 # ----------------------------------------------------------------------------
 # Solves
@@ -107,6 +110,15 @@ $(foreach candidate,$(GRID_TRIAL_CANDIDATES),$(eval $(call grid_trial_route,$(ca
 grid-trial-route: $(foreach candidate,$(GRID_TRIAL_CANDIDATES),$(GRID_TRIAL)/route/$(candidate)/congestion.txt)
 
 grid-trial: $(GRID_TRIAL)/summary.txt
+
+# The proposed candidate goes on through the flow's detailed routing, whose
+# checker must find the wider straps clean.
+GRID_TRIAL_DETAILED ?= tap_30
+
+grid-trial-detailed: $(GRID_TRIAL)/route/$(GRID_TRIAL_DETAILED)/trial_gcells.txt
+	$(call grid_trial_step,$(GRID_TRIAL)/route/$(GRID_TRIAL_DETAILED)/logs/8_route.log,FLOW_RESULTS=$(GRID_TRIAL)/route/$(GRID_TRIAL_DETAILED) $(PNR_RUN) flow/route.tcl)
+	@cat $(GRID_TRIAL)/route/$(GRID_TRIAL_DETAILED)/8_route_timing.rpt
+	@echo "grid-trial: $(GRID_TRIAL_DETAILED) routed, $$(wc -l < $(GRID_TRIAL)/route/$(GRID_TRIAL_DETAILED)/8_route_drc.rpt) lines in 8_route_drc.rpt"
 
 $(GRID_TRIAL)/summary.txt: grid-trial-solve grid-trial-route trials/trial_summary.py
 	python3 trials/trial_summary.py $(GRID_TRIAL) --candidates $(GRID_TRIAL_CANDIDATES) \

@@ -112,7 +112,7 @@ if {![llength $rail_stack]} {
 foreach net_name {VDD VSS} {
   set trial_wire($net_name) [odb::dbSWire_create [$block findNet $net_name] ROUTED]
 }
-set counts [dict create top_straps 0 band_straps 0 band_um 0.0 band_track_um 0.0 crossing_vias 0 stacks 0]
+set counts [dict create top_straps 0 band_straps 0 band_um 0.0 band_track_um 0.0 crossing_vias 0 stacks 0 stitches 0]
 
 proc add_box {net_name layer x0 y0 x1 y1} {
   odb::dbSBox_create $::trial_wire($net_name) $layer $x0 $y0 $x1 $y1 STRIPE
@@ -162,6 +162,14 @@ set band_spacing [$band_layer getSpacing]
 set band_pitch   [$band_layer getPitch]
 set band_tracks  [expr {int(ceil(($band_width + 2.0 * $band_spacing) / $band_pitch))}]
 
+foreach net_name {VDD VSS} {
+  dict set band_boxes $net_name [supply_boxes $net_name $band_layer]
+  dict set top_straps $net_name [lsort -integer -unique [lmap box [supply_boxes $net_name $top_layer] {
+    if {![vertical $box]} continue
+    expr {([lindex $box 0] + [lindex $box 2]) / 2}
+  }]]
+}
+
 if {$band_rows > 0} {
   if {![dict exists $crossing_vias $band_width]} {
     error "no via from a Metal5 strap of [um $band_width] um to TopMetal1 in the frozen grid"
@@ -182,14 +190,6 @@ if {$band_rows > 0} {
       set halo [expr {round($::macro_halo * $dbu)}]
       lappend macro_boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
     }
-  }
-
-  foreach net_name {VDD VSS} {
-    dict set band_boxes $net_name [supply_boxes $net_name $band_layer]
-    dict set top_straps $net_name [lsort -integer -unique [lmap box [supply_boxes $net_name $top_layer] {
-      if {![vertical $box]} continue
-      expr {([lindex $box 0] + [lindex $box 2]) / 2}
-    }]]
   }
 
   # the taps in pairs, each VDD tap with the VSS tap nearest to it
@@ -290,6 +290,66 @@ if {[llength $stack_offsets]} {
 }
 
 # ----------------------------------------------------------------------------
+# Rails doubled on Metal5
+# ----------------------------------------------------------------------------
+# The rails of each net nearest the tap's centreline get a Metal5 strap of
+# the band's width over them, from the tap strap to stitch_span each way,
+# joined to the rail by the lower vias of the rail stack every
+# stitch_pitch, clear of the stacks under the straps.
+set stitch_rails [dict get $trial stitch_rails]
+set stitch_span  [expr {round([dict get $trial stitch_span] * $dbu)}]
+set stitch_pitch [expr {round([dict get $trial stitch_pitch] * $dbu)}]
+set lower_stack  [lrange $rail_stack 0 end-1]
+if {$stitch_rails > 0} {
+  foreach tap $taps {
+    lassign $tap net_name x y
+    set rails {}
+    foreach rail [supply_boxes $net_name $rail_layer] {
+      lassign $rail x0 y0 x1 y1
+      if {$x0 <= $x - $stitch_span && $x1 >= $x + $stitch_span} {
+        lappend rails [expr {($y0 + $y1) / 2}]
+      }
+    }
+    set rails [lsort -command [list apply {{centre a b} {expr {abs($a - $centre) - abs($b - $centre)}}} $y] [lsort -integer -unique $rails]]
+    set other [expr {$net_name eq "VDD" ? "VSS" : "VDD"}]
+    set x0 [expr {$x - $stitch_span}]
+    set x1 [expr {$x + $stitch_span}]
+    set doubled 0
+    foreach middle $rails {
+      if {$doubled == $stitch_rails} break
+      set y0 [expr {$middle - $band_width / 2 - $band_spacing}]
+      set y1 [expr {$middle + $band_width / 2 + $band_spacing}]
+      set blocked 0
+      foreach box [dict get $band_boxes $other] {
+        if {[overlaps $box $x0 $y0 $x1 $y1]} {
+          set blocked 1
+          break
+        }
+      }
+      if {$blocked} continue
+      incr doubled
+      add_box $net_name $band_layer $x0 [expr {$middle - $band_width / 2}] $x1 [expr {$middle + $band_width / 2}]
+      dict incr counts band_straps
+      dict set counts band_um [expr {[dict get $counts band_um] + [um [expr {$x1 - $x0}]]}]
+      dict set counts band_track_um [expr {[dict get $counts band_track_um] + $band_tracks * [um [expr {$x1 - $x0}]]}]
+      for {set stitch_x [expr {$x0 + $stitch_pitch / 2}]} {$stitch_x < $x1} {incr stitch_x $stitch_pitch} {
+        set free 1
+        foreach strap_x [dict get $top_straps $net_name] {
+          if {abs($stitch_x - $strap_x) < [dict get $trial tap_width] * $dbu / 2 + $stitch_pitch / 2} {
+            set free 0
+          }
+        }
+        if {!$free} continue
+        foreach via $lower_stack {
+          add_via $net_name $via $stitch_x $middle
+        }
+        dict incr counts stitches
+      }
+    }
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Copy and summary
 # ----------------------------------------------------------------------------
 save_stage $env(GRID_TRIAL_STAGE)
@@ -299,6 +359,6 @@ puts $summary "candidate $candidate: $trial"
 puts $summary "added: top_straps [dict get $counts top_straps] band_straps [dict get $counts band_straps]\
   band_um [format %.0f [dict get $counts band_um]] band_tracks_each $band_tracks\
   band_track_um [format %.0f [dict get $counts band_track_um]] crossing_vias [dict get $counts crossing_vias]\
-  stacks [dict get $counts stacks]"
+  stacks [dict get $counts stacks] stitches [dict get $counts stitches]"
 close $summary
 puts "grid trial $candidate: $counts"
