@@ -505,3 +505,87 @@ each.
        figures.
      - The tap currents and drop of the ``acq_engine_fast`` sign-off run in
        the notes' tables, and the clock-cell drop check at that grade.
+
+6. Release 2.1
+==============
+
+Release 2.1 replaces the steady state of the virus run, which the capture
+rate paced, with one at full duty, and sizes the grid for the higher load
+(design specification section 7.2). The plan was read by one more reader
+who had not written it, with the released testbench, specifications,
+records, grid and ECO scripts and current solver. The findings are listed
+in the table below with the test or run that covers each. The release is
+made in two steps, the virus and its load on the release 2.0 layout first,
+and the grid change once the new testbench is locked again, so R23 is
+covered in part.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 8 28 23
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R21
+     - An accepted search waits in the control unit until a capture is
+       READY. On the 2.0 virus at 7.629 ns each steady search waits about
+       11,300 cycles, so a busy figure from acceptance to result reads
+       above 99.9% on a window of which 72.8% is in a run.
+     - High
+     - The figure is the sum of SEARCH_RESULT word 7, the run's own cycles
+       from the start of its first bin, over the window's searches, as a
+       share of the window's ``clk_acq`` cycles.
+     - ``FIGURE virus_busy_pct`` of the virus run, 99.97% at both grades,
+       and the same measure on the 2.0 virus, 82.12% and 74.22%
+       (``runs/virus_full_duty.rst``).
+   * - R22
+     - The search before the window is the two-bin case search, 27,130
+       cycles, against a fill of 58,371 or 65,539 cycles, so the first
+       steady search waited about 31,200 or 38,400 cycles inside the window.
+     - High
+     - One priming search of the steady length comes before the window,
+       which starts at the acceptance of the first steady search.
+     - The busy figure at both grades, and the run's own check that no
+       window search waits for its capture, which fails with four bins a
+       search (``+virus_bins=4``).
+   * - R23
+     - A full-duty map is close to the 2.0 map times 1.25 to 1.37, so the
+       2.0 ECO adds nearly the same straps and stacks. The worst 2.0 piece,
+       the Metal1 VSS rail beside the tap at x = 2,300 um, carries lateral
+       current from the tap strap to its neighbours, which a shorter rail
+       run does not reduce.
+     - Medium
+     - The full-duty load is measured on the 2.0 layout and on the 2.0 ECO
+       driven by the full-duty map, with the current solve and with trial
+       grids. The grid script is to add lateral Metal5 conductance beside
+       each tap, which makes a new layout closed at both grades.
+     - ``make grid-current`` with ``--explain`` on the trial ECO and the
+       trial grids (``runs/virus_full_duty.rst``,
+       ``runs/grid_2_1_trials.rst``). The new layout and its timing at both
+       grades remain to be made.
+   * - R24
+     - With the testbench out of the lock, the record run and the final
+       sign-off run would pass the lock check with any edit to the
+       arithmetic of ``bench_bin_cycles``, for example a divisor that
+       halves the bin time.
+     - Medium
+     - The one-bin and case searches and that arithmetic stay as released,
+       and the new testbench is locked again before any grid work or
+       record run.
+     - The virus run's one-bin and case searches, equal to release 2.0,
+       and ``FIGURE bin_cycles 13565``. The lock check against the
+       re-locked testbench remains to be run.
+   * - R25
+     - The clear of the clip flag by ``rst_acq_n`` can't be seen at the
+       ports, so a separate reset run passes with or without it, and the
+       bench already holds the twelve runs that sign-off takes.
+     - Medium
+     - The case joins the ``reset_acq`` run, with the reset inside the
+       magnitude phase of the third block of ``clip_start``, after its
+       first clipped sum, and the clip-sites bench checks the flag at the
+       search core.
+     - ``make clip-flag`` with the event ``reset_in_transform`` demanded,
+       and ``make clip-flag-fault``, in which the copy without the reset
+       clear fails at that case from a start of zeros.

@@ -199,6 +199,16 @@ chip that sizes its connections for power in proportion to the clock
 takes the 1.5 design currents times 1.123. The busiest VDD tap then
 carries 37.5 mA and needs 8 cuts and 4.7 um of TopMetal2.
 
+That virus was paced by its captures and kept the engine in a run for only
+74% of its window at 131.072 MHz. At full duty, the virus of the present
+testbench, the same layout draws 114.14 mW at 131.072 MHz, and the busiest
+VDD tap carries 47.07 mA at 1.25 times that power, which needs 10 cuts and
+5.9 um of TopMetal2. A chip built to the table above would carry up to
+6.7 mA a cut and 11.3 mA per um of its branches. The full-duty tap table is
+in the run record of the full-duty virus (``runs/virus_full_duty.rst``,
+section 4.3), and this table will be restated with the grid change that
+the full-duty load calls for.
+
 4.2 Sharing of the drop limit
 -----------------------------
 

@@ -945,12 +945,31 @@ Scaled by the clock ratio of 1.12, the drop would still be about 6.6 mV,
 within the block's own shares of the limits in the integration notes
 (section 4.2).
 
+That virus was paced by its captures. Each search held four bins and then
+waited about 11,300 cycles at 131.072 MHz for the next capture, so only
+82% of its window at 116.736 MHz and 74% at 131.072 MHz was spent in a run.
+The virus of section 7.3 now runs at full duty. On the release 2.0 layout
+after the ECO it draws 101.67 mW at 116.736 MHz and 114.14 mW at 131.072
+MHz, with a worst static drop of 7.17 and 8.05 mV and 7.16 and 8.04 mV at
+a clock cell, and the power follows the clock in every component
+(``runs/virus_full_duty.rst``). Sign-off's power analysis takes the SRAM
+enables of a port as independent and so charges each read and write at the
+product of two duties. Counted under the pin rules of section 3.2, the
+macros draw 8.38 mW more at 131.072 MHz, 122.52 mW in all. At that load
+the grid's current solve puts the rail and the band straps beside the
+central taps over their limits (section 7.4).
+
 7.3 Virus run and ECO
 ---------------------
 
 The virus is a testbench run that repeats search passes on full-scale random
 samples while the next capture fills, and accesses each macro in each cycle
-that it can. Its switching activity gives the power map for the static IR
+that it can. Each steady search holds five bins, which outlast the fill of
+the next capture at either grade, and the samples of that capture start as
+the search before releases its buffer, so the engine is in a run in every
+cycle of the power window. The window holds three such searches after a
+priming one, and the run prints the share of it spent in a run as
+``virus_busy_pct`` (99.97% at both grades). Its switching activity gives the power map for the static IR
 analysis of the routed design. Hot spots are cleared as an ECO on the routed
 database, by added straps and vias and by spreading clock buffers. The frozen
 RTL and scripts stay unchanged, the ECO has a separate sign-off run under the
@@ -1030,6 +1049,16 @@ were expected to scale with the clock, to about 0.90 and 0.60 at
 rail on Metal1 beside the tap at x = 2,300 um) and 0.632 at 131.072 MHz
 in its record run (``make grid-current`` and ``make clock-current``), and
 its ratios by layer are given in the integration notes (section 4.4).
+
+The full-duty virus exceeds these limits on the 2.0 layout. At 131.072 MHz
+after the ECO the worst piece is the same VSS rail at 1.130 of its limit,
+and 16 pieces are over, all within 25 um of a central tap strap and all
+carrying mostly lateral current from the tap strap towards the neighbouring
+straps of their net. Before the ECO the worst is 1.002, and at 116.736 MHz
+after the ECO 1.006 (``runs/virus_full_duty.rst``). The clock nets keep
+0.632, since their load does not depend on the virus. The grid change that
+adds lateral Metal5 conductance beside each tap is sized in
+``runs/grid_2_1_trials.rst`` and is not yet part of the flow.
 
 8. Flow and sign-off
 ====================
@@ -1190,6 +1219,8 @@ One bin of one block, 13,565 cycles 116.2 us          103.5 us
 Virus power, expected               about 81 mW       about 91 mW
 Virus power, record run of 2.0      82.45 mW          83.86 mW
 Worst drop after the ECO, same run  5.78 mV           5.86 mV
+Virus power, full duty, 2.0 layout  101.67 mW         114.14 mW
+Worst drop after the ECO, same run  7.17 mV           8.05 mV
 =================================== ================= =================
 
 Scan shift and capture stay at 20 MHz. The loops stay at 10 cycles

@@ -4,7 +4,7 @@
    ==========================================================================
 
 ============================================================
-Run record (draft): trial grids for the full-duty virus load
+Run record: trial grids for the full-duty virus load
 ============================================================
 
 1. Method
@@ -34,7 +34,7 @@ the copy folder. The first global route of that stage is repeated with the
 router's full report, and the tracks of every gcell are compared with the
 unchanged grid within 150 um of each of the three central tap pairs
 (x = 1,350/1,400, 2,250/2,300 and 3,150/3,200 um) and 150 um of the
-centreline. A gcell counts as full where the tracks used on Metal5, by
+centerline. A gcell counts as full where the tracks used on Metal5, by
 signal wires, supply shapes and the layer's adjustment, reach its capacity.
 
 The runs were made with the commands below, with the layout folder and the
@@ -169,7 +169,7 @@ Candidate      Change near each of the ten taps                  Metal5    Metal
 ============== ================================================= ========= ========= ==========
 none           release 2.0 grid                                  0         0
 m5_rows        two Metal5 straps of 2 um per net in the rows     16        20,160    48 TopVia1
-               nearest the centreline, 100 um each way from the                        arrays
+               nearest the centerline, 100 um each way from the                        arrays
                tap strap, with a TopVia1 array at each strap of
                the net (the plan's candidate)
 m5_rows_4      as m5_rows, four straps per net                   28        35,280    84 TopVia1
@@ -181,7 +181,7 @@ tap_30_rows    tap_30 and m5_rows                                16        20,16
 tap_30_stacks  tap_30 and a rail stack 12 um each side of the    0         0         1,586
                middle of the tap strap at every rail                                   stacks
 tap_30_stitch  tap_30 and the three rails per net nearest the    30        27,000    360 stacks
-               centreline doubled on Metal5 for 75 um each way,                        of Via1
+               centerline doubled on Metal5 for 75 um each way,                        of Via1
                joined every 10 um                                                      to Via4
 ============== ================================================= ========= ========= ==========
 
@@ -252,7 +252,7 @@ length of 3,769,966 um and setup of +0.261 ns against +0.263 ns. The
 picture ``runs/grid_2_1_congestion.png`` shows Metal5 use around the three
 central taps, the unchanged grid above and m5_rows below, from blue
 (empty) through green and yellow to red (full), with the tap columns
-marked in white. The new straps run at the centreline, and near the tap
+marked in white. The new straps run at the centerline, and near the tap
 at x = 2,250 um they fill 4 more gcells.
 
 9. Rejected candidates
@@ -283,7 +283,7 @@ at x = 2,250 um they fill 4 more gcells.
 ============
 
 The TopMetal1 strap under each of the ten taps is widened from 10 um to
-30 um over the whole height of the block, centred on the tap. Nothing else of
+30 um over the whole height of the block, centered on the tap. Nothing else of
 the grid changes. At the full-duty load scaled to 115 mW the worst piece is
 0.837 of its limit after the 2.0 ECO and 0.838 after the trial ECO, and
 0.884 before the ECO. The next pieces after the ECO are at 0.825 and 0.820.
@@ -296,6 +296,15 @@ busiest tap rises from 47.43 to 49.19 mA at 1.25 times 115 mW (x =
 2,250 um). Both need 10 TopVia2 cuts at 5 mA a cut, where the tap table of the
 integration notes gives 7, so that table must be restated for the full-duty
 load. The wider strap leaves room for a larger TopVia2 array.
+
+Sign-off's power analysis understates the macros, which it charges at the
+product of two enable duties (``runs/virus_full_duty.rst``, section 3).
+With the macros counted under the specification's pin rules the full-duty
+virus draws 122.52 mW at 131.072 MHz, above the 115 mW of the target. At
+that load (``checks/macro_power.py --joint-instances``, then ``make
+grid-trial-solve`` with ``GRID_TRIAL_LOADS=measured``) tap_30 gives 0.855
+after the trial ECO and 0.894 before the ECO, against 1.176 and 1.030 for
+the unchanged grid, so the proposal holds near 0.9 at the higher load too.
 
 The strap stays below the 35 um at which the kit asks for slits, keeps
 5 um from the ECO's straps at 25 um from the tap, and raises the

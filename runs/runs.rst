@@ -96,6 +96,27 @@ Run Stage        Setup    Setup   Hold    Overflow  DRC         Area      Commit
 62  ECO sign-off 0.983    n/a     0.071   0         0, decks 0  2,822,964 926b551   grade_2_0.rst
 63  fast         0.293    n/a     0.071   0         0, decks 0  2,822,964 926b551   grade_2_0.rst
     sign-off
+64  ECO          0.307    0.000   0.077   0         0           2,822,964 54769b2   virus_full_duty.rst
+65  power, IR    n/a      n/a     n/a     n/a       n/a         n/a       54769b2   virus_full_duty.rst
+66  power, IR    n/a      n/a     n/a     n/a       n/a         n/a       54769b2   virus_full_duty.rst
+67  power, IR    n/a      n/a     n/a     n/a       n/a         n/a       54769b2   virus_full_duty.rst
+68  power, IR    n/a      n/a     n/a     n/a       n/a         n/a       54769b2   virus_full_duty.rst
+69  power, IR    n/a      n/a     n/a     n/a       n/a         n/a       652d7a3   virus_full_duty.rst
+70  power, IR    n/a      n/a     n/a     n/a       n/a         n/a       652d7a3   virus_full_duty.rst
+71  power, IR    n/a      n/a     n/a     n/a       n/a         n/a       652d7a3   virus_full_duty.rst
+72  power, IR    n/a      n/a     n/a     n/a       n/a         n/a       652d7a3   virus_full_duty.rst
+73  ECO          0.305    0.000   0.083   0         0           n/a       652d7a3   virus_full_duty.rst
+74  power, IR    n/a      n/a     n/a     n/a       n/a         n/a       652d7a3   virus_full_duty.rst
+75  power, IR    n/a      n/a     n/a     n/a       n/a         n/a       652d7a3   virus_full_duty.rst
+76  global route 0.104    n/a     n/a     0         n/a         n/a       959f688   grid_2_1_trials.rst
+77  global route 0.074    n/a     n/a     0         n/a         n/a       959f688   grid_2_1_trials.rst
+78  global route 0.069    n/a     n/a     0         n/a         n/a       959f688   grid_2_1_trials.rst
+79  global route 0.104    n/a     n/a     0         n/a         n/a       959f688   grid_2_1_trials.rst
+80  global route 0.104    n/a     n/a     0         n/a         n/a       959f688   grid_2_1_trials.rst
+81  global route 0.074    n/a     n/a     0         n/a         n/a       959f688   grid_2_1_trials.rst
+82  global route 0.010    n/a     n/a     0         n/a         n/a       959f688   grid_2_1_trials.rst
+83  global route 0.124    n/a     n/a     0         n/a         n/a       959f688   grid_2_1_trials.rst
+84  route        0.261    n/a     n/a     0         0           n/a       959f688   grid_2_1_trials.rst
 === ============ ======== ======= ======= ========= =========== ========= ========= =============================
 
 Run 1 was timed with ideal clocks, so its hold figure is no measure of the
@@ -151,3 +172,17 @@ build disk filled, before their figures were read off. Runs 61 to 63 are
 the release 2.0 runs, ``make signoff`` from a clean checkout of commit
 ``926b551``, all three SIGNOFF PASS with the release bars. The DEFs of runs
 52 to 57 and 61 to 63 are equal.
+
+Runs 64 to 84 measure the power virus at full duty on the layout of
+release 2.0 and size the grid change for its load. Run 64 rebuilt the 2.0
+layout and its IR ECO, with the figures of the 2.0 record. Runs 65 to 68
+measured power and drop on the 2.0 virus, and runs 69 to 72 on the
+full-duty virus, each on the layouts before and after the ECO at 116.736
+and 131.072 MHz. Run 73 made the 2.0 ECO again driven by the full-duty map
+at 131.072 MHz, and runs 74 and 75 measured it at both grades
+(``virus_full_duty.rst``). Runs 76 to 83 took the eight trial grids of
+``grid_2_1_trials.rst`` (none, m5_rows, m5_rows_4, tap_30, tap_30_half,
+tap_30_rows, tap_30_stacks and tap_30_stitch) from a copy of the grid stage
+through global route, with no overflow left after the router's repair, and
+run 84 took tap_30 through detailed routing. The trial grids are not part
+of the flow.

@@ -74,9 +74,9 @@ def windows(taps):
 
 
 def measure(xs, ys, grids, layer_names, pair, reach_y):
-    vdd_x, vss_x, centre_y = pair
+    vdd_x, vss_x, center_y = pair
     columns = (xs >= vdd_x - WINDOW_X_UM) & (xs < vss_x + WINDOW_X_UM)
-    rows = (ys >= centre_y - reach_y) & (ys < centre_y + reach_y)
+    rows = (ys >= center_y - reach_y) & (ys < center_y + reach_y)
     capacity = sum(grids[layer][0] for layer in layer_names)[np.ix_(rows, columns)]
     usage = sum(grids[layer][1] for layer in layer_names)[np.ix_(rows, columns)]
     share = usage / np.maximum(capacity, 1)
@@ -90,9 +90,9 @@ def measure(xs, ys, grids, layer_names, pair, reach_y):
 
 
 def panel(xs, ys, grids, layer, pair):
-    vdd_x, vss_x, centre_y = pair
+    vdd_x, vss_x, center_y = pair
     columns = (xs >= vdd_x - WINDOW_X_UM) & (xs < vss_x + WINDOW_X_UM)
-    rows = (ys >= centre_y - PICTURE_Y_UM) & (ys < centre_y + PICTURE_Y_UM)
+    rows = (ys >= center_y - PICTURE_Y_UM) & (ys < center_y + PICTURE_Y_UM)
     capacity, usage = grids[layer]
     share = (usage / np.maximum(capacity, 1))[np.ix_(rows, columns)]
     picture = np.zeros(share.shape + (3,), dtype=np.uint8)
@@ -127,7 +127,7 @@ def main():
     top = layers[-1]
 
     print(f"Global route near the central taps, {arguments.label} against the unchanged grid "
-          f"(x {WINDOW_X_UM:g} um beyond each tap pair, y {WINDOW_Y_UM:g} um either side of the centreline)")
+          f"(x {WINDOW_X_UM:g} um beyond each tap pair, y {WINDOW_Y_UM:g} um either side of the centerline)")
     print(f"{'taps x (um)':16} {'layers':10} {'used %':>8} {'base %':>8} {'worst %':>8} {'full':>6} {'base':>6} "
           f"{'over':>6} {'base':>6} {'gcells':>7}")
     for pair in pairs:

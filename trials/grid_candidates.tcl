@@ -5,9 +5,9 @@
 # Lengths in um. The TopMetal1 strap under each tap takes tap_width, over
 # tap_reach each way from the tap, or its whole length where tap_reach is 0.
 # Each tap pair gets m5_rows Metal5 straps per net in the rows nearest the
-# centreline, reaching m5_span east and west of the tap strap. Rail stacks
+# centerline, reaching m5_span east and west of the tap strap. Rail stacks
 # go in at stack_offsets from the middle of each tap strap. The stitch_rails
-# rails of each net nearest a tap's centreline are doubled on Metal5 over
+# rails of each net nearest a tap's centerline are doubled on Metal5 over
 # stitch_span each way, joined every stitch_pitch.
 set ::grid_candidate_defaults {
   tap_width 10.0 tap_reach 0 m5_rows 0 m5_span 0.0 m5_width 2.0 stack_offsets {}

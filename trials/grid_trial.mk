@@ -12,7 +12,7 @@
 GRID_TRIAL            ?= build/grid-trial
 GRID_TRIAL_LAYOUT     ?= build/flow
 GRID_TRIAL_POWER      ?= build/signoff/acq_engine_fast/power/instances.tsv
-# A power file of each layout, where the two were analysed apart
+# A power file of each layout, where the two were analyzed apart
 GRID_TRIAL_POWER_9_final ?= $(GRID_TRIAL_POWER)
 GRID_TRIAL_POWER_10_eco  ?= $(GRID_TRIAL_POWER)
 GRID_TRIAL_VIRUS_MW   ?= 115

@@ -152,7 +152,7 @@ foreach tap $taps {
 # ----------------------------------------------------------------------------
 # Metal5 straps beside the taps
 # ----------------------------------------------------------------------------
-# The rows nearest each tap's centreline take the new straps, the nets in
+# The rows nearest each tap's centerline take the new straps, the nets in
 # turn. A row that holds a Metal5 strap already counts for its net, and a
 # row near any other Metal5 shape or a macro is passed over.
 set band_rows  [dict get $trial m5_rows]
@@ -208,7 +208,7 @@ if {$band_rows > 0} {
 
     set have [dict create VDD 0 VSS 0]
     set turn VSS
-    foreach middle [lsort -command [list apply {{centre a b} {expr {abs($a - $centre) - abs($b - $centre)}}} $y] $row_middles] {
+    foreach middle [lsort -command [list apply {{center a b} {expr {abs($a - $center) - abs($b - $center)}}} $y] $row_middles] {
       if {[dict get $have VDD] >= $band_rows && [dict get $have VSS] >= $band_rows} break
       set y0 [expr {$middle - $band_width / 2}]
       set y1 [expr {$middle + $band_width / 2}]
@@ -292,7 +292,7 @@ if {[llength $stack_offsets]} {
 # ----------------------------------------------------------------------------
 # Rails doubled on Metal5
 # ----------------------------------------------------------------------------
-# The rails of each net nearest the tap's centreline get a Metal5 strap of
+# The rails of each net nearest the tap's centerline get a Metal5 strap of
 # the band's width over them, from the tap strap to stitch_span each way,
 # joined to the rail by the lower vias of the rail stack every
 # stitch_pitch, clear of the stacks under the straps.
@@ -310,7 +310,7 @@ if {$stitch_rails > 0} {
         lappend rails [expr {($y0 + $y1) / 2}]
       }
     }
-    set rails [lsort -command [list apply {{centre a b} {expr {abs($a - $centre) - abs($b - $centre)}}} $y] [lsort -integer -unique $rails]]
+    set rails [lsort -command [list apply {{center a b} {expr {abs($a - $center) - abs($b - $center)}}} $y] [lsort -integer -unique $rails]]
     set other [expr {$net_name eq "VDD" ? "VSS" : "VDD"}]
     set x0 [expr {$x - $stitch_span}]
     set x1 [expr {$x + $stitch_span}]
