@@ -20,7 +20,8 @@ ci-function:
 # ----------------------------------------------------------------------------
 # Layout through placement
 # ----------------------------------------------------------------------------
-ci-layout: test netlist-sim equiv equiv-fault layout-checks-fault macro-faults macro-faults-fault clip-flag clip-flag-fault
+ci-layout: test netlist-sim equiv equiv-fault layout-checks-fault macro-faults macro-faults-fault clip-flag clip-flag-fault \
+  grid-current-explain-fault
 
 # Test patterns of the placed netlist, whose chains are already stitched,
 # with the model's bad inputs.

@@ -70,18 +70,30 @@ grid-current-fault:
 # calls every piece lateral, or every piece own, fails.
 GRID_LATERAL := tests/cases/grid_lateral
 
-grid-current-explain-fault:
-	@mkdir -p $(GRID_CURRENT)
-	@python3 checks/grid_current.py check $(GRID_LATERAL).def --power $(GRID_LATERAL)_power.tsv --taps $(GRID_LATERAL)_taps.toml \
-	  --factor 1 $(GRID_CURRENT_VIEWS) --label lateral --report $(GRID_CURRENT)/lateral.rpt --explain 0.1 > /dev/null; \
+# grid_lateral_compare power report: count the listed pieces that the solve
+# with that power file does not split as expected
+define grid_lateral_compare
+	python3 checks/grid_current.py check $(GRID_LATERAL).def --power $(1) --taps $(GRID_LATERAL)_taps.toml \
+	  --factor 1 $(GRID_CURRENT_VIEWS) --label lateral --report $(2) --explain 0.1 > /dev/null; \
 	status=$$?; missed=0; \
 	while read -r rail layer x y class own lateral; do \
 	  case "$$rail" in ''|'#'*) continue;; esac; \
-	  if ! grep -qE "^$$rail +$$layer .* $$own +$$lateral $$class +\($$x, $$y\)" $(GRID_CURRENT)/lateral.rpt; then \
+	  if ! grep -qE "^$$rail +$$layer .* $$own +$$lateral $$class +\($$x, $$y\)" $(2); then \
 	    echo "missed: $$rail $$layer at ($$x, $$y) is not $$class with $$own mA own and $$lateral mA lateral"; \
 	    missed=$$((missed + 1)); fi; \
-	done < $(GRID_LATERAL)_expect.txt; \
+	done < $(GRID_LATERAL)_expect.txt
+endef
+
+# The same layout with the far cell's load cut to a third must miss the
+# expected split, so that the comparison is seen to fail.
+grid-current-explain-fault:
+	@mkdir -p $(GRID_CURRENT)
+	@$(call grid_lateral_compare,$(GRID_LATERAL)_power.tsv,$(GRID_CURRENT)/lateral.rpt); \
 	grep -E '^(VDD|VSS) +(Metal1|Via1) .* (own|lateral) +\(' $(GRID_CURRENT)/lateral.rpt; \
-	if [ $$status -eq 0 ] && [ $$missed -eq 0 ]; then \
-	  echo "PASS grid-current-explain-fault: every listed piece of the small layout has its known class and split"; \
-	else echo "FAIL grid-current-explain-fault: $$missed pieces misclassified (exit $$status)"; exit 1; fi
+	if [ $$status -ne 0 ] || [ $$missed -ne 0 ]; then \
+	  echo "FAIL grid-current-explain-fault: $$missed pieces misclassified (exit $$status)"; exit 1; fi
+	@awk -F'\t' 'BEGIN {OFS = "\t"} $$1 == "sink" {$$6 = $$6 / 3} {print}' $(GRID_LATERAL)_power.tsv > $(GRID_CURRENT)/lateral_bad_power.tsv
+	@$(call grid_lateral_compare,$(GRID_CURRENT)/lateral_bad_power.tsv,$(GRID_CURRENT)/lateral_bad.rpt) > /dev/null; \
+	if [ $$status -ne 0 ] || [ $$missed -eq 0 ]; then \
+	  echo "FAIL grid-current-explain-fault: the bad load was not caught ($$missed pieces missed, exit $$status)"; exit 1; fi; \
+	echo "PASS grid-current-explain-fault: every listed piece of the small layout has its known class and split, and $$missed of them miss it under a bad load"
