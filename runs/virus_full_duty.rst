@@ -61,6 +61,24 @@ first clipped sum, and the clip sites require the event
 there from a start of zeros with "clip flag is 1 while the reset is in
 effect".
 
+The runs of the testbench against release 2.0 are given in the table
+below. The code of every run not named there is unchanged, and the only
+edits they share are new constants.
+
+============== =========== =========== ==================================================
+Run            Simulated,  Wall time   Change against release 2.0
+               8.566 ns    (sign-off)
+============== =========== =========== ==================================================
+virus          3.9 ms      3.1 s       priming search, three five-bin searches at full
+                                       duty, captures queued at each result, the wait,
+                                       start count and dropped-sample checks, and
+                                       ``FIGURE virus_busy_pct`` (2.0: 3.0 ms, 2.0 s)
+reset_acq      1.7 ms      1.1 s       ``clip_start`` reset alone in the magnitude phase
+                                       of its third block, then recovery, and a
+                                       watchdog of 3.5 ms (2.0: 0.8 ms, 0.6 s)
+all others     as 2.0      as 2.0      none
+============== =========== =========== ==================================================
+
 2. Runs
 =======
 
@@ -263,7 +281,9 @@ VSS    4,100    4.25      6.34      6.34      2        0.8       1        0.7
 ====== ======== ========= ========= ========= ======== ========= ======== =========
 
 The busiest VDD tap rises from 34.30 to 47.07 mA and needs 10 cuts, the top
-of the 9 or 10 that the plan expected. With the macros counted under the pin
+of the 9 or 10 that the plan expected. At 116.736 MHz (run 70) the same tap
+carries 41.93 mA in the own solve and 39.74 mA by sign-off, 9 cuts, and
+the busiest VSS tap (x = 2,300 um) 41.14 and 38.38 mA. With the macros counted under the pin
 rules (section 3) it carries 49.68 mA, still 10 cuts. The integration notes
 keep the 2.0 table until the grid change is made and released.
 
@@ -299,20 +319,28 @@ on its layout at the full-duty power is nearly that of the 2.0 ECO layout:
 by the cells of its run, the stretch of the same rail or strap between its
 neighbouring via connections, and the lateral part that passes through the
 run from one connection to another. Every piece over its limit carries
-mostly lateral current, as the table below gives for the worst eight.
+mostly lateral current, as the table below gives.
 
 ======== ========== ======================= ======= ======== ====== ========
 Rail     Layer      Piece at (um)           Ratio   Current  Own    Lateral
                                                     (mA)     (mA)   (mA)
 ======== ========== ======================= ======= ======== ====== ========
 VSS      Metal1     2,288.84, 555.66        1.131   0.249    0.100  0.148
-VDD      Metal5     1,362.50, 565.11        1.083   2.165    0      2.165
+VSS      Metal1     2,281.80, 555.66        1.125   0.247    0.099  0.148
+VDD      Metal5     1,362.50, 565.11        1.083   2.165    0.000  2.165
 VSS      Metal1     2,291.12, 563.22        1.076   0.237    0.101  0.136
-VSS      Metal5     1,412.50, 553.77        1.065   2.130    0      2.130
-VSS      Metal5     2,312.50, 553.77        1.065   2.129    0      2.129
+VSS      Metal5     1,412.50, 553.77        1.065   2.130    0.000  2.130
+VSS      Metal5     2,312.50, 553.77        1.065   2.129    0.000  2.129
 VDD      Metal1     2,254.40, 567.00        1.047   0.230    0.057  0.173
-VDD      Metal5     2,262.50, 565.11        1.046   2.091    0      2.091
-VSS      Metal1     1,405.20, 563.22        1.034   0.227    0.005  0.223
+VDD      Metal1     2,255.16, 567.00        1.047   0.230    0.057  0.173
+VDD      Metal5     2,262.50, 565.11        1.046   2.091    0.000  2.091
+VSS      Metal5     1,412.50, 542.43        1.039   2.077    0.000  2.077
+VSS      Metal1     1,405.20, 563.22        1.034   0.227    0.004  0.223
+VSS      Metal1     1,410.84, 563.22        1.014   0.223    0.000  0.223
+VSS      Metal1     1,416.60, 563.22        1.014   0.223    0.000  0.223
+VSS      Metal1     1,418.40, 563.22        1.014   0.223    0.000  0.223
+VSS      Metal1     1,419.94, 563.22        1.014   0.223    0.000  0.223
+VSS      Metal1     1,404.48, 555.66        1.012   0.222    0.006  0.217
 ======== ========== ======================= ======= ======== ====== ========
 
 All 16 pieces lie within 25 um of the TopMetal1 strap of a central tap
