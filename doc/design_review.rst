@@ -446,7 +446,7 @@ Release 2.0 folds revision B into the sources and adds a 131.072 MHz grade
 of one new layout, which is signed off at 131.072 MHz and at 116.736 MHz
 (design specification section 10). The metal-only machinery of revision B,
 which some rows of section 4 name, left the sources with it, and those rows
-stand for release 1.5 at its tag. The plan of the grade was read by one
+stand for release 1.5 at commit ``af2d7fa``. The plan of the grade was read by one
 more reader who had not written it, with the released RTL, scripts and
 records and the kit's Liberty files. Each finding fails at the fast grade
 alone. They are listed in the table below with the test or run that covers

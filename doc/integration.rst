@@ -971,7 +971,7 @@ In release 1.5 revision B was made on the 1.4 layout in Metal1 to Metal5
 and their vias alone, by the procedure of section 9.7. It took 13 of the
 828 spare cells, one of them a scan flop for the flag. The change, its
 checks and its figures are recorded in ``runs/revision_b.rst``, and
-release 1.5 stays buildable at tag ``v1.5``. In release 2.0 the flag is an
+release 1.5 stays buildable at commit ``af2d7fa``. In release 2.0 the flag is an
 ordinary register of the RTL on a ``clk_acq`` chain, so all 69
 clusters and 828 spare cells are free again, and ``acq_engine.spares.txt``
 lists none in use. The chains hold 7,278 flops, 1,010 in each ``clk_acq``

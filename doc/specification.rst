@@ -1130,7 +1130,7 @@ into the sources, with the testbench, model and cases of revision B, and
 the butterfly's combine moves into cycle 5 for the 131.072 MHz grade
 (section 4.2). The testbench of revision B passes on the changed RTL, and
 sign-off runs it at both grades. The metal-only machinery of revision B
-has left the sources, and release 1.5 stays buildable at tag ``v1.5``.
+has left the sources, and release 1.5 stays buildable at commit ``af2d7fa``.
 
 9. Revision B
 =============
@@ -1177,7 +1177,7 @@ frozen start.
 
 The change, its checks and its figures are recorded in
 ``runs/revision_b.rst``. The sources, scripts and configurations of release
-1.5 stay buildable at tag ``v1.5``.
+1.5 stay buildable at commit ``af2d7fa``.
 
 10. The 131.072 MHz grade
 =========================

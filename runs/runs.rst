@@ -117,6 +117,9 @@ Run Stage        Setup    Setup   Hold    Overflow  DRC         Area      Commit
 82  global route 0.010    n/a     n/a     0         n/a         n/a       959f688   grid_2_1_trials.rst
 83  global route 0.124    n/a     n/a     0         n/a         n/a       959f688   grid_2_1_trials.rst
 84  route        0.261    n/a     n/a     0         0           n/a       959f688   grid_2_1_trials.rst
+85  sign-off     1.030    n/a     0.067   0         0, decks 0  2,822,964 84e65d0   virus_full_duty.rst
+86  ECO sign-off 0.983    n/a     0.076   0         0, decks 0  n/a       84e65d0   virus_full_duty.rst
+87  fast         0.293    n/a     0.076   0         0, decks 0  n/a       84e65d0   virus_full_duty.rst
 === ============ ======== ======= ======= ========= =========== ========= ========= =============================
 
 Run 1 was timed with ideal clocks, so its hold figure is no measure of the
@@ -185,4 +188,7 @@ at 131.072 MHz, and runs 74 and 75 measured it at both grades
 tap_30_rows, tap_30_stacks and tap_30_stitch) from a copy of the grid stage
 through global route, with no overflow left after the router's repair, and
 run 84 took tap_30 through detailed routing. The trial grids are not part
-of the flow.
+of the flow. Runs 85 to 87 are ``make signoff`` from a clean checkout of
+commit ``84e65d0`` with the full-duty virus and the release bars, whose ECO
+equals run 73. All three failed the figure record alone, on the virus
+window and power, and the kit's extra DRC rules did not run.

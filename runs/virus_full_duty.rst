@@ -93,6 +93,28 @@ the same with the full-duty virus at commit ``652d7a3``. Run 73 made the
 2.0 ECO again on a copy of the layout before it, driven by the full-duty
 map at 131.072 MHz, and runs 74 and 75 measured it at both grades.
 
+Runs 85 to 87 were ``make signoff`` from a clean checkout of commit
+``84e65d0`` with the release bars, the flow of release 2.0 and the
+full-duty virus, so its ECO was driven by the full-duty map and gave the
+layout, drops and timing of run 73 (setup +0.293 ns at 131.072 MHz and
++0.983 ns at 116.736 MHz, hold +0.076 ns). Every check of the three
+configurations passed but the figure record, which holds the 2.0 virus and
+failed on the figure ``bench_virus_busy_pct``, which it lacks, the window
+times and the power. Of the project's own checks, ``grid-current`` failed at
+1.131 and its bad-input case ``grid-current-fault`` failed because the
+clean layout is already over its limits, and every other one passed. The
+clock nets of that ECO layout gave 0.643. These misses stand in
+``signoff/pending``:
+
+.. code-block:: text
+
+   FAIL  record       15 of 19 items passed, 0 s
+   SIGNOFF FAIL acq_engine_fast (not signed off): 30 passed; failed: record
+           fail power_mw: 114.15, recorded as 83.863 (within 1.68)
+   FAIL grid-current 10_eco: VSS wire on Metal1 (0.44 um) at (2288.84, 555.66)
+        carries 0.2486 mA, 1.13 times its limit of 0.2199 mA
+   PASS grid-current 9_final: every piece within its limit, worst ratio 0.8927
+
 3. Power by component
 =====================
 
