@@ -120,6 +120,7 @@ Run Stage        Setup    Setup   Hold    Overflow  DRC         Area      Commit
 85  sign-off     1.030    n/a     0.067   0         0, decks 0  2,822,964 84e65d0   virus_full_duty.rst
 86  ECO sign-off 0.983    n/a     0.076   0         0, decks 0  n/a       84e65d0   virus_full_duty.rst
 87  fast         0.293    n/a     0.076   0         0, decks 0  n/a       84e65d0   virus_full_duty.rst
+88  fast         0.293    n/a     0.076   0         0, decks 0  n/a       ba0bc92   virus_full_duty.rst
 === ============ ======== ======= ======= ========= =========== ========= ========= =============================
 
 Run 1 was timed with ideal clocks, so its hold figure is no measure of the
@@ -191,4 +192,7 @@ run 84 took tap_30 through detailed routing. The trial grids are not part
 of the flow. Runs 85 to 87 are ``make signoff`` from a clean checkout of
 commit ``84e65d0`` with the full-duty virus and the release bars, whose ECO
 equals run 73. All three failed the figure record alone, on the virus
-window and power, and the kit's extra DRC rules did not run.
+window and power, and the kit's extra DRC rules did not run. Run 88
+repeated the 131.072 MHz configuration on the layout of run 87 without the
+release bars, with the rows of ``signoff/pending`` at commit ``ba0bc92``,
+and gave SIGNOFF OPEN on the record alone.

@@ -115,6 +115,10 @@ clock nets of that ECO layout gave 0.643. These misses stand in
         carries 0.2486 mA, 1.13 times its limit of 0.2199 mA
    PASS grid-current 9_final: every piece within its limit, worst ratio 0.8927
 
+Run 88 repeated ``acq_engine_fast`` on the same layout without the release
+bars and with those rows, and ended ``SIGNOFF OPEN acq_engine_fast (not
+signed off): 30 passed; open: record``.
+
 3. Power by component
 =====================
 
