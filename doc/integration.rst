@@ -328,7 +328,10 @@ modes. They are given in the table below.
 Clock           Port     Modes          Period                       Driven by
 =============== ======== ============== ============================ ==========================
 clk_acq         clk_acq  func           7.629 ns (131.072 MHz) or    chip clock, never faster
-                                        8.566 ns (116.736 MHz)       than its grade
+                                        8.566 ns (116.736 MHz)       than its grade; may run
+                                                                     slower than its grade, but
+                                                                     at least twice the
+                                                                     frequency of ``clk_fe``
 clk_fe          clk_fe   func           61.035 ns (16.384 MHz)       front end, never faster
 clk_shift_acq   clk_acq  shift, capture 50 ns (20 MHz)               tester
 clk_shift_fe    clk_fe   shift, capture 50 ns (20 MHz)               tester
@@ -573,7 +576,8 @@ By pin, the tester proceeds as follows.
    stuck-at run, since the run holds the bypass off and reads the arrays
    either way.
 2. Hold ``test_mode`` stable for at least four ``clk_acq`` cycles.
-3. Raise ``bist_start``. A level that is already high when ``rst_acq_n`` is
+3. Raise ``bist_start``, with the command link kept idle and every answer
+   sent around the edge. A level that is already high when ``rst_acq_n`` is
    released is not taken as a start.
 4. Wait for ``bist_done`` to rise. It falls when the run starts.
 5. Read ``bist_fail``, which is 1 when any macro failed. The fail map

@@ -113,8 +113,12 @@ table below.
 ========== ============ ============ ==========================================
 Clock      Frequency    Period       Notes
 ========== ============ ============ ==========================================
-clk_acq    116.736 MHz  8.566 ns     57 times the sample rate of 2.048 Msps
-clk_acq    131.072 MHz  7.629 ns     fast grade, 64 times the sample rate
+clk_acq    116.736 MHz  8.566 ns     57 times the sample rate of 2.048 Msps;
+                                     may run slower than its grade, but at
+                                     least twice the frequency of ``clk_fe``
+clk_acq    131.072 MHz  7.629 ns     fast grade, 64 times the sample rate;
+                                     may run slower than its grade, but at
+                                     least twice the frequency of ``clk_fe``
 clk_fe     16.384 MHz   61.035 ns    may run slower, never faster
 ========== ============ ============ ==========================================
 
@@ -144,6 +148,8 @@ to either clock. A reset of one domain alone has the effects below.
 
 * ``cmd_tready``, ``rsp_tvalid``, ``rsp_tlast`` and ``bist_done`` go low
   while the reset is low. A response packet in flight is cut short.
+  ``cmd_tready`` rises within four ``clk_acq`` cycles after the release of
+  ``rst_acq_n``.
 * Every register of section 7 returns to its reset value. The twiddle table
   and the code spectrum are marked invalid (their contents stay but are not
   used until they are loaded again). Both captures are discarded. A search,
@@ -158,11 +164,11 @@ to either clock. A reset of one domain alone has the effects below.
 
 * The sample port accepts no sample while the reset is low.
 * The sample count restarts at 0 with the first sample after release.
-* The sample FIFO is cleared on both sides while the reset is low. A
-  capture that is being filled is discarded, and filling starts again from
-  the first sample after the release, which is sample 0 and is stored.
-  Complete captures, the tables, the registers and a search or monitor run
-  in progress are not affected.
+* The sample FIFO is cleared on both sides while the reset is low. A capture
+  that is being filled is discarded (its buffer becomes EMPTY when the reset
+  is asserted), and filling starts again from the first sample after the
+  release, which is sample 0 and is stored. Complete captures, the tables,
+  the registers and a search or monitor run in progress are not affected.
 
 No port accepts a transfer while the logic behind it is in reset, and none
 accepts one before the first rising edge of its clock after the release.
@@ -288,9 +294,10 @@ in bits 15:0, each a 16-bit two's complement fraction of 32,768.
 A load that is accepted marks its table invalid at its header, writes each
 word as it arrives, and marks the table valid only when ``tlast`` arrives on
 the last word. A load cut short, too long or cut by ``rst_acq_n`` leaves the
-table invalid. A load that is refused (BUSY, BAD_LENGTH found at the header)
-leaves the table and its validity unchanged. BIST leaves both tables
-invalid. ``rst_acq_n`` marks both invalid.
+table invalid. A load that is refused (BUSY, or BAD_LENGTH found at the
+header, a ``tlast`` on the header included) leaves the table and its
+validity unchanged. BIST leaves both tables invalid. ``rst_acq_n`` marks
+both invalid.
 
 5.5 SEARCH
 ----------
@@ -374,15 +381,21 @@ Word   Bits    Field
 1      5:4     capture buffer 0 state (section 8.3)
 1      7:6     capture buffer 1 state
 1      8       sent after a reset (1) or on request (0)
-2      31:0    sample count of the last sample taken from the FIFO
-3      31:0    samples dropped because no capture buffer was free
-4      31:0    sample count at the first sample of the ready capture
+2      31:0    sample count of the last sample taken from the FIFO, 0 until a
+               sample has been taken after the release of ``rst_acq_n``
+3      31:0    samples dropped since the release of ``rst_acq_n`` because no
+               capture buffer was free
+4      31:0    sample count at the first sample of the ready capture, 0 while
+               no buffer is READY
 5      31:0    error packets sent since reset
 6      15:0    fail map of the last BIST run (section 11)
 6      16      a BIST run has ended since reset
 7-10   31:0    registers 0 to 3 of section 7
 11-19  31:0    0
 ====== ======= ================================================================
+
+Each word is read as it is sent, so a packet that waits on the link can
+show the effect of a later command.
 
 6.3 ACK (0x82) and REG_VALUE (0x83)
 -----------------------------------
@@ -408,6 +421,7 @@ Word   Bits    Field
 5      31:0    sample count at the first sample of the capture searched
 6      31:0    frequency word of bin ``J``
 7      31:0    ``clk_acq`` cycles from the start of the first bin to the end
+               of the last bin's peak search
 ====== ======= ================================================================
 
 6.5 MONITOR_RESULT (0x91), BIST_RESULT (0x92) and GRID_DATA (0x93)
@@ -448,12 +462,13 @@ Address Name            Bits   Reset    Function
 8.1 Samples
 -----------
 
-A sample is taken on each rising edge of ``clk_fe`` at which ``fe_valid``
-is high and ``rst_fe_n`` has been released. In normal operation a sample
-arrives in every eighth cycle (2.048 Msps). The block accepts one in every
-cycle. Each of ``fe_i`` and ``fe_q`` is in sign and magnitude form: bit 1
-is the sign (1 for negative) and bit 0 the magnitude (0 for 1, 1 for 3), so
-the values are +1, +3, -1 and -3.
+A sample is taken on each rising edge of ``clk_fe`` at which ``fe_valid`` is
+high and ``rst_fe_n`` has been released. Samples are taken from the first
+rising edge of ``clk_fe`` after the release of ``rst_fe_n`` on. In normal
+operation a sample arrives in every eighth cycle (2.048 Msps). The block
+accepts one in every cycle. Each of ``fe_i`` and ``fe_q`` is in sign and
+magnitude form: bit 1 is the sign (1 for negative) and bit 0 the magnitude
+(0 for 1, 1 for 3), so the values are +1, +3, -1 and -3.
 
 8.2 Sample count
 ----------------
@@ -477,18 +492,20 @@ Code   State       Meaning
 3      BUSY        being searched or monitored
 ====== =========== ===========================================================
 
-While CAPTURE_CTRL is 1 the writer fills an EMPTY buffer from the next
-sample. A capture is 8,192 samples with consecutive sample counts. If the
-FIFO is reset, or a sample count does not follow the one before, the
-filling buffer starts again. When a buffer is full it becomes READY, and a
-READY buffer that was already there becomes EMPTY, so the READY capture is
-always the newest. If no buffer is EMPTY the writer drops the sample and
-counts it in status word 3. Clearing CAPTURE_CTRL empties a FILLING buffer,
-and while CAPTURE_CTRL is 0 samples are discarded without being counted.
+While CAPTURE_CTRL is 1 the writer fills an EMPTY buffer, buffer 0 first
+when both are EMPTY, from the next sample. A capture is 8,192 samples with
+consecutive sample counts. If the FIFO is reset, or a sample count does not
+follow the one before, the filling buffer starts again. When a buffer is
+full it becomes READY, and a READY buffer that was already there becomes
+EMPTY, so the READY capture is always the newest. If no buffer is EMPTY the
+writer drops the sample and counts it in status word 3. Clearing
+CAPTURE_CTRL empties a FILLING buffer, and while CAPTURE_CTRL is 0 samples
+are discarded without being counted, apart from a BIST run (section 11).
 
 A search or monitor run takes the READY buffer and marks it BUSY. With no
-READY buffer it waits until one completes (section 5.5). At the end of the
-run the buffer becomes EMPTY.
+READY buffer it waits until one completes (section 5.5). When the run's
+last peak search or monitor pass ends, before its result is sent, the
+buffer becomes EMPTY.
 
 9. Acceptance and contention
 ============================
@@ -512,9 +529,10 @@ BIST            yes     BUSY        BUSY         not possible
 =============== ======= =========== ============ =========================
 
 A load occupies the command link until its ``tlast``, so no other command
-can meet it. ``bist_start`` is ignored unless the engine is idle and no load
-is in progress. The other places where requests meet one resource are
-listed below with their outcome.
+can meet it. ``bist_start`` is ignored unless the engine is idle, no load is
+in progress, no GRID_DATA answer is waiting or being sent, and no command
+acts in the same cycle. The other places where requests meet one resource
+are listed below with their outcome.
 
 * Read and write of one address of a two-port bank in one cycle: never
   scheduled. The FFT sequencer and the grid accumulator keep them apart.
@@ -639,7 +657,7 @@ A grid sum of 10.5 is clipped when the sum of the stored value and the
 power exceeds 2^32 - 1, so that 2^32 - 1 is written. Only a later block of
 a bin adds to a stored value, so a one-block search never clips. A search
 with a strong signal and few halving stages in the inverse transform can
-clip its peak from the third block on, and the ratio ``P1 / P2`` then
+clip its peak from the second block on, and the ratio ``P1 / P2`` then
 understates the signal. The clip flag reports it in SEARCH_RESULT word 4
 bit 17, by the rules below.
 
@@ -668,15 +686,16 @@ to that bound.
 11. Memory BIST
 ===============
 
-BIST runs March C- on all 16 macros through their BIST ports, both ports
-of the two-port macros. It is started by the BIST command, or by a rising
-edge of ``bist_start`` while ``test_mode`` is 1. ``test_mode`` must be
-stable for at least four ``clk_acq`` cycles before that edge, and a
-``bist_start`` that is already high when ``rst_acq_n`` is released is not
-taken as an edge. It stops the capture
-writer, discards both captures, marks both tables invalid and counts the
-samples that arrive meanwhile as dropped. The fail map has one bit a macro,
-1 for a fault, in the order below.
+BIST runs March C- on all 16 macros through their BIST ports, both ports of
+the two-port macros. It is started by the BIST command, or by a rising edge
+of ``bist_start`` while ``test_mode`` is 1. ``test_mode`` must be stable for
+at least four ``clk_acq`` cycles before that edge, and a ``bist_start`` that
+is already high when ``rst_acq_n`` is released is not taken as an edge. It
+stops the capture writer, discards both captures, marks both tables invalid
+and counts the samples that arrive meanwhile as dropped, whatever
+CAPTURE_CTRL holds. The writer resumes when ``bist_done`` rises. A run
+started by ``bist_start`` sends no BIST_RESULT. The fail map has one bit a
+macro, 1 for a fault, in the order below.
 
 ====== ==========================================
 Bits   Macros

@@ -168,7 +168,10 @@ reset synchronizer of its own on ``clk_acq``. That side is held clear while
 ``rst_fe_n`` is low and is released two ``clk_acq`` edges after it rises,
 well before the front-end side is released two ``clk_fe`` edges after it.
 The first sample after the release is therefore written into an empty FIFO
-and stored, as the interface specification 3.2 requires.
+and stored, as the interface specification 3.2 requires. The sample port
+registers and their copy are not reset, so they carry the samples of the
+first ``clk_fe`` edges after the release to the count, and the sample of the
+first rising edge after the release of ``rst_fe_n`` is taken as sample 0.
 
 2.3 Modes and scan
 ------------------
@@ -1138,7 +1141,7 @@ has left the sources, and release 1.5 stays buildable at commit ``af2d7fa``.
 Revision B adds the clip flag of SEARCH_RESULT word 4 bit 17 and the
 version 0x0101 (interface specification, section 13). A search with a
 strong signal and few halving stages in the inverse transform saturates
-the grid from its third block on, and nothing in the revision A result says
+the grid from its second block on, and nothing in the revision A result says
 so. Release 1.5 made the change in the metal layers alone, and release 2.0
 has it in the RTL.
 
