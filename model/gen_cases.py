@@ -337,6 +337,47 @@ def clip_peak_case(root):
 
 
 # ----------------------------------------------------------------------------
+# Ties at the peak
+# ----------------------------------------------------------------------------
+# A strong signal between two delays clips three neighbouring sums, which
+# then hold P1 = 2^32 - 1 alike, so the peak D must be the lowest of them.
+# The two cases place that lowest delay at the first and at the third delay
+# of a grid row of four, each with the delay after it in the same row.
+def expect_tie(first):
+    def check(result):
+        clipped = clipped_delays(result)
+        tied = [int(d) for d in np.nonzero(result.grid == result.grid.max())[0]]
+        if clipped != [first, first + 1, first + 2] or tied != clipped:
+            raise AssertionError("P1 is not held by delays %d to %d alone" % (first, first + 2))
+        if result.delay != first or result.words[2] != acq_model.GRID_MAX:
+            raise AssertionError("peak not at the lowest tied delay %d" % first)
+    return check
+
+
+def peak_tie_case(root, name, seed, first):
+    replica = codes.replica("gps", 7)
+    code, _ = acq_model.code_payload(replica)
+    capture = signals.capture(seed, replica, delay=first + 1, doppler=0.0, cn0_dbhz=70.0)
+    return search_case(root, name,
+                "GPS L1 C/A PRN 7 at delay %s and 0 Hz, C/N0 70 dB-Hz, one bin at 0 Hz "
+                "with 4 blocks and IFFT_SCALE 0. The sums at delays %s to %s are clipped, "
+                "so all three hold P1 = 2^32 - 1, and the peak is the lowest of them, "
+                "delay %s, which is delay %d of grid row %d and is tied with the delay "
+                "after it in the same row."
+                % ("{:,}".format(first + 1), "{:,}".format(first), "{:,}".format(first + 2),
+                   "{:,}".format(first), first % 4, first // 4),
+                capture, code, 0, 0, 1, 4, registers=UNSCALED, check=expect_tie(first))
+
+
+def peak_tie_1000_case(root):
+    return peak_tie_case(root, "peak_tie_1000", 115, 1000)
+
+
+def peak_tie_1002_case(root):
+    return peak_tie_case(root, "peak_tie_1002", 116, 1002)
+
+
+# ----------------------------------------------------------------------------
 # Monitor
 # ----------------------------------------------------------------------------
 def monitor_case(root):
@@ -397,6 +438,8 @@ CASES = {
     "clip_clear":    clip_clear_case,
     "clip_end":      clip_end_case,
     "clip_peak":     clip_peak_case,
+    "peak_tie_1000": peak_tie_1000_case,
+    "peak_tie_1002": peak_tie_1002_case,
     "monitor_bound": monitor_bound_case,
 }
 

@@ -194,6 +194,15 @@ def test_exclusion():
     record("zero runner-up", (runner_up, ratio, zero) == (0, 0xFFFF, 1),
            "W 1024 gives P2 %d, ratio 0x%04X, flag %d" % (runner_up, ratio, zero))
 
+    # P1 at several delays: D is the lowest of them, at each delay of a row
+    passed = True
+    for first in range(1000, 1004):
+        grid = np.full(POINTS, 10, dtype=np.int64)
+        grid[first:first + 3] = 5000
+        delay, peak, runner_up, ratio, zero = acq_model.find_peak(grid, 2)
+        passed = passed and (delay, peak) == (first, 5000)
+    record("tie at the peak", passed, "D is the lowest of three delays with P1, from 1000 to 1003")
+
     grid = np.zeros(POINTS, dtype=np.int64)
     grid[[5, 700]] = [70000, 200]
     delay, peak, runner_up, ratio, zero = acq_model.find_peak(grid, 2)

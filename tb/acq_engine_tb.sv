@@ -3001,8 +3001,8 @@ module acq_engine_tb;
       "beidou":       bench_tasks::run_single_case("beidou");
       "glonass":      bench_tasks::run_single_case("glonass");
       "cases": begin
-        names = {"monitor", "clip_start", "clip_clear", "twiddle", "clip_end", "wrap", "clip_peak", "zero",
-                 "monitor_bound"};
+        names = {"monitor", "clip_start", "clip_clear", "peak_tie_1000", "twiddle", "clip_end", "peak_tie_1002",
+                 "wrap", "clip_peak", "zero", "monitor_bound"};
         bench_tasks::run_case_sequence(names);
       end
       "packets":      bench_tasks::run_packets();
