@@ -7,6 +7,7 @@ include checks/netlist_sim.mk
 include checks/layout_checks.mk
 include checks/macro_faults.mk
 include checks/clip_flag.mk
+include checks/bench_faults.mk
 include checks/views.mk
 include checks/views_sdc.mk
 include checks/grid_current.mk

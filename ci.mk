@@ -6,7 +6,7 @@
 
 SIGNOFF := signoff run signoff/acq_engine.toml
 
-.PHONY: ci ci-function ci-model ci-layout ci-early ci-patterns
+.PHONY: ci ci-function ci-bench-faults ci-model ci-layout ci-early ci-patterns
 
 # ----------------------------------------------------------------------------
 # Function
@@ -16,6 +16,9 @@ ci-model:
 
 ci-function:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci-function
+
+# Faults of the RTL that the bench must catch at the ports.
+ci-bench-faults: bench-faults
 
 # ----------------------------------------------------------------------------
 # Layout through placement
@@ -39,4 +42,4 @@ ci-early: place
 	$(SIGNOFF) --early build/flow/5_place.def --out build/signoff/ci-early
 	signoff run signoff/acq_engine_fast.toml --early build/flow/5_place.def --out build/signoff/ci-early-fast
 
-ci: tools-check ci-model ci-function ci-layout ci-patterns ci-early
+ci: tools-check ci-model ci-function ci-bench-faults ci-layout ci-patterns ci-early

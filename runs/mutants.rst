@@ -372,3 +372,69 @@ thirteen runs also passed in the four-state simulator on the RTL, and
 ``signoff run --release`` refuses ``--only``, so the release figures
 above are the notes for the design's own bench. The mutant draw is
 unchanged.
+
+6. A tie within a lane pair at the peak
+=======================================
+
+The one-line fault below, in the peak finder's comparison of the two
+delays of a lane pair, passed every run of the bench at commit
+``5748bc3``.
+
+.. code-block:: text
+
+   rtl/peak_finder.sv, line 198
+   old: if (masked_q[2*p] >= masked_q[2*p+1]) begin
+   new: if (masked_q[2*p] > masked_q[2*p+1]) begin
+
+It gives a tie within a pair to the higher delay. The peak ``D`` is the
+lowest delay that holds ``P1`` (interface specification, section 10.6), so
+the fault shows at the ports only when ``P1`` is held by both delays of a
+pair and the lower of them is the lowest delay that holds it. No case of
+that commit had such a grid: ``clip_peak`` holds ``P1`` at delays 999 to
+1,001, where 999 is the last delay of its row and wins by the order of the
+rows. The thirteen runs of ``tb/run.sh`` with the bench of ``5748bc3`` on a
+copy of the RTL with the fault all ended in BENCH PASS.
+
+The model now writes the cases ``peak_tie_1000`` and ``peak_tie_1002``
+(``tb/README.rst``, section 2.2), in which three clipped sums hold ``P1``
+and the lowest of them is the first or the third delay of grid row 250.
+The ``cases`` run searches both. With the fault it fails on word 0 of
+both results, and nothing else:
+
+.. code-block:: text
+
+   ERROR 2496779.330 ns: peak_tie_1000 result word 0 is 0x000003e9, expected 0x000003e8
+   ERROR 4034393.057 ns: peak_tie_1002 result word 0 is 0x000003eb, expected 0x000003ea
+
+``make bench-faults``, which ``make ci`` runs, applies the fault from
+``tests/cases/bench_fault_peak_tie.patch`` to a copy of the RTL and passes
+only when the ``cases`` run fails on both of these errors. Given the bench
+of ``5748bc3`` in place of the present one, it failed as it must:
+
+.. code-block:: text
+
+   bench-faults: FAIL, fault peak_tie ended in 'BENCH PASS', log in .../build/verif/bench_faults/peak_tie/run.log
+
+The model's self-test also checks the rule on a grid with ``P1`` at three
+delays from each of the four delays of a row. With a model that takes the
+highest such delay, given by hand and not committed, that check failed.
+
+``signoff run signoff/acq_engine.toml --only
+lock,design,bench,coverage,mutants -j 8`` with the two cases reported the
+lines below. With both benches its report gives 99.8% of lines, 99.4% of
+branches, 30 of 30 mutants and 19 of 20 control mutants. These figures and
+the survivor are those of the run of section 5.
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 55 s
+   PASS  coverage     3 of 3 items passed, 67 s
+         note: lines: 99.7% by the design's own bench alone, which is what binds at a release
+         note: branches: 99.2% by the design's own bench alone, which is what binds at a release
+   PASS  mutants      2 of 2 items passed, 243 s
+         note: all: 86.7% by the design's own bench alone, which is what binds at a release
+         note: control: 90.0% by the design's own bench alone, which is what binds at a release
+         note: survivor 92 (control): rtl/control.sv:343: u_control.take_done inverted
+
+The netlist runs of the bench (``--only gatesim``) were not run with the
+two cases.
