@@ -436,5 +436,11 @@ the survivor are those of the run of section 5.
          note: control: 90.0% by the design's own bench alone, which is what binds at a release
          note: survivor 92 (control): rtl/control.sv:343: u_control.take_done inverted
 
-The netlist runs of the bench (``--only gatesim``) were not run with the
-two cases.
+``signoff run signoff/acq_engine.toml --only gatesim -j 4``, on the
+netlists of ``make gds`` at commit ``c36e6bb``, ran the twelve runs with the
+two cases on ``1_synth`` and ``9_final``:
+
+.. code-block:: text
+
+   PASS  gatesim      24 of 24 items passed, 709 s
+         note: inputs that the RTL lacks were held: test_bypass=0
